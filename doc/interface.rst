@@ -1,0 +1,389 @@
+Huangpu-HJE interface
+=====================
+
+Huangpu-HJE joins 64-bit tuples. The host streams a build relation and then a
+probe relation into the engine, the shuffle partition sends every tuple over the
+fabric to the node that owns its key, and the receiving node builds a hash table
+from the build tuples and emits one 96-bit match for each pair of build and
+probe tuples with equal keys. This document states what is seen at the ports and
+registers, fully enough to verify the engine from it. The plan
+(doc/plan.rst) gives the internal structure.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - clk
+     - in
+     - Core clock, 0.943 ns. Every port but the register port is timed to it.
+   * - rst_n
+     - in
+     - Core reset, active low, asynchronous to both clocks.
+   * - reg_clk
+     - in
+     - Register port clock, 5.0 ns, asynchronous to clk.
+   * - reg_rst_n
+     - in
+     - Register port reset, active low, asynchronous to both clocks.
+   * - scan_en
+     - in
+     - Selects the scan path of every flop and enables every clock gate. Held
+       low in functional operation.
+   * - scan_in[35:0], scan_out[35:0]
+     - in, out
+     - Scan chains. Bits [5:0] are the top level's own, [11:6] the shuffle
+       partition's, and [17:12], [23:18], [29:24] and [35:30] those of slices 0
+       to 3. They are stitched in the layout, so the RTL drives scan_out low.
+
+Each reset is synchronized in its own domain. Both resets must be held low for
+at least 16 clk cycles and at least 4 reg_clk cycles, whichever is longer
+(about 20 ns), and clk and reg_clk must run during that time.
+
+Host tuples
+-----------
+
+A tuple is a 32-bit key in bits [63:32] and a 32-bit payload in [31:0]. A host
+beat carries two tuples: tuple 2k in bits [63:0] and tuple 2k+1 in [127:64].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - host_in_valid
+     - in
+     - Beat valid.
+   * - host_in_ready
+     - out
+     - Registered. A beat is taken on a rising edge of clk with valid and ready
+       both high.
+   * - host_in_data[127:0]
+     - in
+     - Two tuples.
+   * - res_out_valid
+     - out
+     - Match valid.
+   * - res_out_ready
+     - in
+     - A match is taken on a rising edge with valid and ready both high. Valid
+       and data hold until taken.
+   * - res_out_data[127:0]
+     - out
+     - A match, in the format below.
+
+The host writes the tuple count of a phase before it starts the phase, and then
+sends exactly ceil(count/2) beats. An odd count leaves bits [127:64] of the last
+beat unused; they are ignored. Beats sent outside a phase, or beyond the count,
+are not accepted (host_in_ready stays low).
+
+.. list-table:: Match format on res_out_data
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:0]
+     - Probe payload
+   * - [63:32]
+     - Build payload
+   * - [95:64]
+     - Key
+   * - [97:96]
+     - Slice that produced the match
+   * - [98]
+     - 1 when the build tuple was found in the stash, 0 when in a bucket slot
+   * - [127:99]
+     - Zero
+
+Hash
+----
+
+h is the CRC-32C (Castagnoli, reflected polynomial 0x82F63B78, initial value
+0xFFFFFFFF, final XOR 0xFFFFFFFF) of the key's four bytes, least significant
+byte first. For the ASCII string "123456789" it is 0xE3069283, and for key
+0x12345678 it is 0xB2131DF3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of h
+     - Use
+   * - [2:0]
+     - Destination node
+   * - [4:3]
+     - Slice
+   * - [13:5]
+     - Bucket (the low log2(BUCKETS) bits are used)
+   * - [20:14]
+     - Stash index
+
+For key 0x12345678: node 3, slice 2, bucket 239, stash index 76.
+
+Fabric link
+-----------
+
+The transmit and receive ports connect to the fabric port controller in the
+notch. Both are 128-bit valid/ready interfaces with the same handshake as the
+host ports: fab_tx_valid, fab_tx_ready and fab_tx_data[127:0] leave the engine,
+and fab_rx_valid, fab_rx_ready and fab_rx_data[127:0] enter it. fab_rx_ready is
+registered.
+
+Frames
+~~~~~~
+
+Every frame starts with a header beat. A batch header is followed by
+ceil(n/2) data beats for its n tuples, two tuples a beat in the host's order; an
+odd count leaves the upper half of its last data beat zero. Credit and reset
+headers are one beat long. A full batch of 32 tuples takes 17 beats.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:124]
+     - Kind: 1 batch, 2 credit, 15 link reset. Other values are header errors.
+   * - [123:121]
+     - Source node
+   * - [120:118]
+     - Destination node
+   * - [117]
+     - Phase: 0 build, 1 probe
+   * - [116]
+     - Join bit
+   * - [115]
+     - End of stream
+   * - [114:109]
+     - Tuple count, 0 to 32
+   * - [108:93]
+     - Credit field
+   * - [92:61]
+     - CRC-32 of the batch's tuples
+   * - [60:16]
+     - Zero
+   * - [15:0]
+     - CRC-16 of bits [127:16]
+
+The CRC-16 is CRC-16/CCITT-FALSE (polynomial 0x1021, not reflected, initial
+value 0xFFFF, no final XOR) over bits [127:16] taken as 14 bytes, most
+significant byte first. The CRC-32 is the IEEE CRC-32 (reflected polynomial
+0xEDB88320, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF, as zlib's crc32)
+over the batch's tuples in order, each as eight bytes least significant byte
+first. An empty batch carries the CRC-32 of no bytes, 0.
+
+Credits
+~~~~~~~
+
+The port controller keeps a buffer of K = 4 batches for each destination node.
+Each batch the engine sends, with or without tuples, uses one credit of its
+destination. In headers that the controller sends, the credit field holds eight
+2-bit counts, bits [2d+1:2d] of the field for destination d, each a number of
+credits returned. In headers that the engine sends, bits [3:0] of the field hold
+the number of lane-buffer slots freed since the last header that the engine
+sent, 0 to 8, and bits [15:4] are zero. Credits are carried in batch headers and
+in credit headers; a credit header has all fields but kind, source and credit
+zero. The engine sends a credit header when it has credits to return and no
+batch to send.
+
+Link reset
+~~~~~~~~~~
+
+A reset header has kind 15, the source node, zero in every other field but the
+credit field, and a valid CRC-16. After its core reset the engine sends 17
+reset headers in a row before anything else. A frame holds at most 16 data
+beats, so at least one of the 17 lands where the controller expects a header.
+Their credit field is 8, the number of free lane-buffer slots, and it sets the
+controller's credit count for this engine rather than adding to it.
+
+After its core reset the receive side discards every beat until it has seen 17
+reset headers in a row. The last of them sets each destination's transmit
+credits to its 2-bit count in that header's credit field, which the controller
+fills with K. No batch is sent before that. The controller drops every batch
+buffered for or from the engine when it sees the engine's reset, and sends its
+own 17 reset headers after that.
+
+Link errors
+~~~~~~~~~~~
+
+A header that fails its CRC-16, has an unknown kind or a count over 32 stops the
+receive side: the sticky link error in STATE is set, and every beat is taken
+and discarded until the next core reset. A batch whose data fails its CRC-32 is
+dropped, counted in the shuffle status, and its slot and credit are returned.
+
+Transmit order
+~~~~~~~~~~~~~~
+
+During a phase the engine sends each full batch of 32 tuples to a destination
+that holds a credit, choosing among destinations round robin. Once the phase's
+last host beat is taken, each destination gets one batch marked end of stream
+after its last full batch, in fixed destination order from 0 to 7. That batch
+holds the destination's partial remainder, 0 to 31 tuples, and needs a credit
+like any batch. Full batches of later destinations may go out between them.
+
+Receive
+~~~~~~~
+
+A batch is accepted into one of eight lane-buffer slots. A batch with no tuples
+takes no slot. A build batch is released to the join slices only while the
+engine builds with the same join bit, and a probe batch only once this node's
+build phase is done with the same join bit. Batches of the next phase may
+therefore arrive early and wait. End-of-stream headers are counted for each
+phase and join bit as they arrive. The receive side of a phase is done when
+eight end-of-stream headers of that phase and join bit have arrived and every
+batch of it has left the lane buffers.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - reg_req
+     - in
+     - Request, held high until reg_ack rises.
+   * - reg_ack
+     - out
+     - Acknowledge, registered.
+   * - reg_write
+     - in
+     - 1 for a write, 0 for a read. Stable while reg_req is high.
+   * - reg_addr[7:0]
+     - in
+     - Word address. Stable while reg_req is high.
+   * - reg_wdata[31:0]
+     - in
+     - Write data. Stable while reg_req is high.
+   * - reg_rdata[31:0]
+     - out
+     - Read data, valid while reg_ack is high.
+
+Every port is sampled and driven on the rising edge of reg_clk. The host raises
+reg_req, the engine performs the access in the clk domain and raises reg_ack,
+the host lowers reg_req, and the engine lowers reg_ack. A new request may start
+once reg_ack is low. An access takes about 6 reg_clk cycles.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x00
+     - ID
+     - R
+     - 0x484A4530
+   * - 0x01
+     - NODE
+     - RW
+     - [2:0] this node's number
+   * - 0x02
+     - COUNT
+     - RW
+     - [31:0] tuple count of the next phase
+   * - 0x03
+     - CTRL
+     - W
+     - Writing 1 to [0] starts a build with join bit [2]. Writing 1 to [1]
+       starts a probe. Reads 0.
+   * - 0x04
+     - STATE
+     - R
+     - [2:0] sequencer state (0 idle, 1 build, 2 build done, 3 probe, 4 probe
+       done), [3] sticky link error, [4] every partition out of reset, [5] join
+       bit of the current join
+   * - 0x05
+     - SELECT
+     - RW
+     - [1:0] slice, [6:4] status word
+   * - 0x06
+     - SLICE_STATUS
+     - R
+     - Status word [6:4] of SELECT from slice [1:0] of SELECT
+   * - 0x07
+     - SHUFFLE_STATUS
+     - R
+     - Status word [6:4] of SELECT from the shuffle partition
+   * - 0x08
+     - MATCHES
+     - R
+     - Matches sent on res_out since the last build start
+   * - 0x09
+     - TUPLES
+     - R
+     - Host tuples taken since the last phase start
+
+Reads of other addresses return 0, and writes to them and to read-only
+registers are ignored. A start build is taken only in idle and probe done, and
+a start probe only in build done; others are ignored. A start build clears
+every slice's hash table in one cycle.
+
+.. list-table:: Slice status words
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - [0] bucket-and-stash overflow flag (reads 0 in A0), [1] slice idle
+   * - 1
+     - Builds done since the last build start
+   * - 2
+     - Probes done since the last probe start
+   * - 3
+     - Matches emitted since the last build start
+   * - 4
+     - Builds dropped because bucket and stash entry were full
+   * - 5
+     - Builds placed in the stash
+
+.. list-table:: Shuffle status words
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - [0] link error, [1] transmit idle, [2] receive phase done, [3] link up
+       (17 reset headers received)
+   * - 1
+     - Batches sent
+   * - 2
+     - Batches received into the lane buffers
+   * - 3
+     - Batches dropped for a CRC-32 error
+   * - 4
+     - Transmit credits, 4 bits for each destination
+
+Counters wrap. Words 6 and 7 read 0.
+
+Join sequence
+-------------
+
+1. Write NODE and COUNT, then CTRL with [0] set and the join bit. The engine
+   clears its hash tables, and takes ceil(COUNT/2) beats.
+2. STATE reads build done once this node's stream has been sent, eight
+   end-of-stream headers of the build have arrived, and every build tuple is in
+   a table.
+3. Once every node reads build done, write COUNT and CTRL with [1] set. The
+   probe runs the same way, and STATE reads probe done once every match has left
+   res_out.
+4. Once every node reads probe done, the next join may start, with the other
+   join bit.
+
+Outcomes left free
+------------------
+
+- Builds that meet on one bucket or stash entry may be placed in either order.
+  The slot that each tuple takes, and which tuple is dropped when the bucket and
+  the stash entry are both full, are not specified. At most two tuples of a
+  bucket and one of a stash entry are kept. A dropped build gives no match.
+- Matches of one probe leave in the order slot 0, slot 1, stash. The order of
+  matches between probes that go to different slices is not specified.
+- Each probe tuple gives one match for each kept build tuple with its key.
