@@ -336,7 +336,7 @@ every slice's hash table in one cycle.
    * - 1
      - Builds done since the last build start
    * - 2
-     - Probes done since the last probe start
+     - Probes done since the last build start
    * - 3
      - Matches emitted since the last build start
    * - 4
