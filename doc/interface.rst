@@ -340,8 +340,6 @@ every slice's hash table in one cycle.
    * - 3
      - Matches emitted since the last build start
    * - 4
-     - Builds dropped because bucket and stash entry were full
-   * - 5
      - Builds placed in the stash
 
 .. list-table:: Shuffle status words
@@ -361,7 +359,7 @@ every slice's hash table in one cycle.
    * - 4
      - Transmit credits, 4 bits for each destination
 
-Counters wrap. Words 6 and 7 read 0.
+Counters wrap. Words that the tables leave out read 0.
 
 Join sequence
 -------------
