@@ -1,0 +1,75 @@
+# MODE
+# func and shift are the sign-off modes. The layout reads the file with no mode
+# and leaves scan_en free, so that one run repairs the shift paths as well.
+# views is func without the port drivers, for the partition's timing views.
+if {[info exists ::env(SDC_MODE)]} {
+    set sdc_mode $::env(SDC_MODE)
+} else {
+    set sdc_mode layout
+}
+if {$sdc_mode ni {func shift layout views}} {
+    error "unknown SDC_MODE $sdc_mode"
+}
+
+# CLOCK
+if {$sdc_mode eq "shift"} {
+    set period 10000
+} else {
+    set period 943
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The bucket banks and the stash have a typical view only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+
+# SCAN
+if {$sdc_mode eq "shift"} {
+    # Shift mode: every flop takes its scan input and every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+} elseif {$sdc_mode ne "layout"} {
+    # Functional mode: the scan path is closed.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+if {$sdc_mode ne "views"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# PIN BUDGETS
+# Every pin is a flop or feeds one. Each side keeps 943 - 660 - 28 = 255 ps for
+# its flop and pin buffer, and the top's wire gets 943 - 28 - 30 - 255 - 25 =
+# 605 ps between a partition pin and a top flop (30 ps skew, 25 ps setup).
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set pin_delay [expr {round(0.70 * $period)}]
+
+set control_in [get_ports {rst join_clear status_sel*}]
+set control_out [get_ports {rst_done idle status_word*}]
+set tuple_in [get_ports {in_valid* in0_data* in1_data*}]
+set tuple_out [get_ports in_credit]
+set match_in [get_ports match_credit]
+set match_out [get_ports {match_valid match_data*}]
+set scan_in [get_ports {scan_en scan_in*}]
+set scan_out [get_ports scan_out*]
+
+foreach ports [list $control_in $tuple_in $match_in $scan_in] {
+    set_input_delay {*}$core -max $pin_delay $ports
+    set_input_delay {*}$core -min 0 $ports
+}
+foreach ports [list $control_out $tuple_out $match_out $scan_out] {
+    set_output_delay {*}$core -max $pin_delay $ports
+    set_output_delay {*}$core -min 0 $ports
+}

@@ -1,0 +1,111 @@
+# MODE
+# func and shift are the sign-off modes. The layout reads the file with no mode
+# and leaves scan_en free, so that one run repairs the shift paths as well.
+if {[info exists ::env(SDC_MODE)]} {
+    set sdc_mode $::env(SDC_MODE)
+} else {
+    set sdc_mode layout
+}
+if {$sdc_mode ni {func shift layout}} {
+    error "unknown SDC_MODE $sdc_mode"
+}
+
+# CLOCKS
+# In shift mode both clocks run at 10 ns. Each scan chain keeps to one clock,
+# so the crossing bounds below hold in both modes.
+if {$sdc_mode eq "shift"} {
+    set core_period 10000
+    set register_period 10000
+} else {
+    set core_period 943
+    set register_period 5000
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name reg_clk -period $register_period [get_ports reg_clk]
+set_clock_uncertainty -setup 28 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SCAN
+if {$sdc_mode eq "shift"} {
+    # Shift mode: every flop takes its scan input and every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+} elseif {$sdc_mode eq "func"} {
+    # Functional mode: the scan path is closed.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# Host and results, west edge
+set host_in [get_ports {host_in_valid host_in_data*}]
+set host_out [get_ports host_in_ready]
+set result_in [get_ports res_out_ready]
+set result_out [get_ports {res_out_valid res_out_data*}]
+foreach ports [list $host_in $result_in] {
+    set_input_delay {*}$core -max 470 $ports
+    set_input_delay {*}$core -min 0 $ports
+}
+foreach ports [list $host_out $result_out] {
+    set_output_delay {*}$core -max 470 $ports
+    set_output_delay {*}$core -min 0 $ports
+}
+
+# Fabric, notch edges
+set fabric_in [get_ports {fab_tx_ready fab_rx_valid fab_rx_data*}]
+set fabric_out [get_ports {fab_tx_valid fab_tx_data* fab_rx_ready}]
+set_input_delay {*}$core -max 380 $fabric_in
+set_input_delay {*}$core -min 0 $fabric_in
+set_output_delay {*}$core -max 380 $fabric_out
+set_output_delay {*}$core -min 0 $fabric_out
+
+# Register port, south edge
+set register_in [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_out [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$register -max 2250 $register_in
+set_input_delay {*}$register -min 0 $register_in
+set_output_delay {*}$register -max 2250 $register_out
+set_output_delay {*}$register -min 0 $register_out
+
+# Scan, south edge
+# The tester gets half the core period at either end of a chain.
+set scan_delay [expr {round(0.5 * $core_period)}]
+set scan_in [get_ports {scan_en scan_in*}]
+set scan_out [get_ports scan_out*]
+set_input_delay {*}$core -max $scan_delay $scan_in
+set_input_delay {*}$core -min 0 $scan_in
+set_output_delay {*}$core -max $scan_delay $scan_out
+set_output_delay {*}$core -min 0 $scan_out
+
+# RESETS
+# rst_n and reg_rst_n are asynchronous and enter two-flop synchronizers. The
+# wire from the pin to the first stage is bounded to one core period, and hold
+# is not checked because the pins have no clock.
+set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n reg_rst_n}]
+# Asynchronous reset pins, as above: no hold check.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# REGISTER PORT CROSSING
+# clk and reg_clk are asynchronous. Every path between them ends in a
+# synchronizer or on data that stays stable until a synchronized toggle
+# enables its capture, two core clocks later at the earliest. One core period
+# of delay keeps that data settled before the capture.
+set_max_delay -ignore_clock_latency 943 -from [get_clocks reg_clk] -to [get_clocks clk]
+# Same bound in the other direction, for the acknowledge toggle and read data.
+set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks reg_clk]
+# Hold between unrelated edges has no meaning: no hold check from reg_clk to clk.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# No hold check from clk to reg_clk either.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
