@@ -1,0 +1,124 @@
+# LAYOUT
+PNR ?= openroad
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
+LAYOUT_PYTHON ?= python3
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYOUT_PARTITIONS := hje_slice hje_shuffle
+LAYOUT_LEVELS := $(LAYOUT_PARTITIONS) hje_top
+LAYOUT_CORNERS := slow typical fast
+
+LAYOUT_TECH_LEF := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef
+LAYOUT_CELL_LEFS := $(foreach vt,L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LAYOUT_CELL_GDS := $(foreach vt,L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_MACROS_hje_slice := fakeram_256x128 fakeram7_128x64
+LAYOUT_MACROS_hje_shuffle := fakeregfile_64x64 fakeregfile_128x64
+LAYOUT_MACROS_hje_top :=
+LAYOUT_BLOCKS_hje_top := $(LAYOUT_PARTITIONS)
+
+# $(call layout_stage,SCRIPT,LOG,ENVIRONMENT): one stage of level $*, logged
+define layout_stage
+@mkdir -p build/$*/logs
+@echo "layout of $*: $(2)"
+@LEVEL=$* THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) PYTHON=$(LAYOUT_PYTHON) $(3) \
+	$(PNR) -exit flow/$(1).tcl > build/$*/logs/$(2).log 2>&1 \
+	|| { tail -n 30 build/$*/logs/$(2).log; exit 1; }
+@grep -h "^STAGE" build/$*/logs/$(2).log || true
+endef
+
+LAYOUT_COMMON := flow/common.tcl flow/platform.tcl
+
+# STAGES
+build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/synth.v build/%/synth.sdc \
+		flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(wildcard flow/pdn_*.tcl) \
+		flow/settings/%.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,floorplan,2_floorplan)
+
+build/%/3_1_place_global.odb build/%/3_1_place_global.def build/%/3_1_place_global.v: \
+		build/%/2_floorplan.odb flow/global_place.tcl flow/spares.tcl flow/spares.py \
+		flow/scan.tcl flow/scan_chains.py flow/settings/%.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,global_place,3_1_place_global)
+
+build/%/3_place.odb build/%/3_place.def: build/%/3_1_place_global.odb flow/place.tcl \
+		flow/settings/%.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,place,3_place)
+
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/settings/%.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,cts,4_cts)
+
+build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/settings/%.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,route,5_route)
+
+build/%/6_final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/5_route.odb \
+		flow/final.tcl flow/settings/%.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,final,6_final)
+
+# GDS
+# Cells come from the kit's GDS and each partition from its own; the memories
+# have no layout and stay empty cells.
+build/%/final.gds: build/%/final.def flow/gds.py
+	$(GDS_PYTHON) -c "import klayout.db" || { echo "no klayout module in $(GDS_PYTHON)"; exit 1; }
+	$(GDS_PYTHON) flow/gds.py --def $< --top $* --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+		--lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) \
+			$(LAYOUT_MACROS_$*:%=$(LAYOUT_PLATFORM)/lef/%.lef) \
+			$(foreach block,$(LAYOUT_BLOCKS_$*),build/$(block)/views/$(block).lef) \
+		--gds $(LAYOUT_CELL_GDS) $(foreach block,$(LAYOUT_BLOCKS_$*),build/$(block)/final.gds) \
+		--allow-empty 'fake(ram|regfile).*' --output $@ > build/$*/logs/gds.log 2>&1 \
+		|| { tail -n 20 build/$*/logs/gds.log; exit 1; }
+
+# VIEWS AND PICTURES
+# Each corner's timing view is written in a session that holds that corner
+# alone, so that no view takes another corner's delays.
+define layout_views
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib &: build/$(1)/6_final.odb build/$(1)/final.spef flow/views.tcl
+	$$(call layout_stage,views,views_slow,CORNERS=slow)
+build/$(1)/views/$(1)_typical.lib: build/$(1)/6_final.odb build/$(1)/final.spef flow/views.tcl
+	$$(call layout_stage,views,views_typical,CORNERS=typical)
+build/$(1)/views/$(1)_fast.lib: build/$(1)/6_final.odb build/$(1)/final.spef flow/views.tcl
+	$$(call layout_stage,views,views_fast,CORNERS=fast)
+endef
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(level))))
+
+$(foreach block,$(LAYOUT_BLOCKS_hje_top), \
+	$(eval build/hje_top/2_floorplan.odb: build/$(block)/views/$(block).lef \
+		$(LAYOUT_CORNERS:%=build/$(block)/views/$(block)_%.lib)) \
+	$(eval build/hje_top/final.gds: build/$(block)/final.gds))
+
+build/%/layout.png: build/%/final.def flow/picture.tcl
+	LEVEL=$* LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/picture.tcl > build/$*/logs/picture.log 2>&1 \
+		|| { tail -n 20 build/$*/logs/picture.log; exit 1; }
+
+# CHECKS
+# The placed design against the floorplan and scan targets, and once against
+# a small case that breaks them, which must fail.
+.PHONY: $(LAYOUT_LEVELS:%=check-layout-%) check-layout-case
+$(LAYOUT_LEVELS:%=check-layout-%): check-layout-%: build/%/2_floorplan.def build/%/3_place.def
+	$(LAYOUT_PYTHON) flow/check_targets.py --settings flow/settings/$*.tcl \
+		--floorplan build/$*/2_floorplan.def --placed build/$*/3_place.def \
+		$(if $(wildcard build/$*/final.def),--routed build/$*/final.def) \
+		--lef $(LAYOUT_CELL_LEFS) $(LAYOUT_MACROS_$*:%=$(LAYOUT_PLATFORM)/lef/%.lef) \
+			$(foreach block,$(LAYOUT_BLOCKS_$*),build/$(block)/views/$(block).lef)
+
+check-layout-case:
+	@mkdir -p build
+	@$(LAYOUT_PYTHON) flow/check_targets.py --settings tests/cases/layout_targets/settings.tcl \
+		--floorplan tests/cases/layout_targets/floorplan.def \
+		--placed tests/cases/layout_targets/placed.def \
+		--lef $(LAYOUT_CELL_LEFS) $(LAYOUT_PLATFORM)/lef/fakeram7_128x64.lef \
+		> build/check-layout-case.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^[1-9][0-9]* faults$$" build/check-layout-case.log; then \
+		cat build/check-layout-case.log; \
+		echo "the layout check did not find the faults of its case"; exit 1; \
+	fi; \
+	tail -n 1 build/check-layout-case.log | sed 's/^/layout check case: /'
+
+LAYOUT_CI_CHECKS := check-layout-hje_slice check-layout-case
+
+# RUN RECORDS
+.PHONY: $(LAYOUT_LEVELS:%=record-%)
+$(LAYOUT_LEVELS:%=record-%): record-%:
+	$(LAYOUT_PYTHON) flow/run_record.py $* build/$*/reports runs/runs.csv

@@ -1,0 +1,75 @@
+# Places each macro of macro_places against the core edge or at the fraction
+# of the core that its entry names. The kit's memories have every signal pin
+# on their west edge in R0, so MY turns the pins east.
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+proc snap {value step direction} {
+  set units [expr {$value / $step}]
+  set units [expr {$direction eq "up" ? ceil($units - 1e-6) : floor($units + 1e-6)}]
+  return [expr {$units * $step}]
+}
+
+set placed {}
+foreach place $macro_places {
+  lassign $place pattern x_anchor y_anchor facing
+  set matches {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "macro pattern $pattern matches [llength $matches] macros"
+  }
+  set inst [lindex $matches 0]
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+
+  switch $x_anchor {
+    west    { set x [snap $core_lx $macro_step_x up] }
+    east    { set x [snap [expr {$core_ux - $width}] $macro_step_x down] }
+    default { set x [snap [expr {$core_lx + $x_anchor * ($core_ux - $core_lx) - $width / 2}] $macro_step_x down] }
+  }
+  switch $y_anchor {
+    south   { set y [snap $core_ly $macro_step_y up] }
+    north   { set y [snap [expr {$core_uy - $height}] $macro_step_y down] }
+    default { set y [snap [expr {$core_ly + $y_anchor * ($core_uy - $core_ly) - $height / 2}] $macro_step_y down] }
+  }
+  set orient [dict get {west R0 east MY} $facing]
+
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  lappend placed $inst
+  puts [format "MACRO: %s %s at %.3f %.3f %s, pins face %s" [$inst getName] [$master getName] $x $y $orient $facing]
+}
+
+# Every macro must have an entry, lie in the core and keep its halo clear of
+# the others.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch $placed $inst] < 0} {
+    error "macro [$inst getName] has no entry in macro_places"
+  }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $placed {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  foreach other $placed {
+    if {$other eq $inst} {
+      continue
+    }
+    set near [$other getBBox]
+    if {[$box xMin] < [$near xMax] + $halo && [$near xMin] < [$box xMax] + $halo &&
+        [$box yMin] < [$near yMax] + $halo && [$near yMin] < [$box yMax] + $halo} {
+      error "macros [$inst getName] and [$other getName] are closer than the halo"
+    }
+  }
+}

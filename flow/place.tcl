@@ -1,0 +1,22 @@
+source flow/common.tcl
+load_stage 3_1_place_global
+load_constraints
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# REPAIR AND LEGALIZE
+# Every port gets a buffer of its own beside its pin, scan inputs included now
+# that they are joined.
+buffer_ports -buffer_cell $port_buffer_master
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+
+save_stage 3_place
+write_def $build_dir/3_place.def
+report_checks -path_delay max -group_path_count 5 -corner slow > $build_dir/reports/3_place_setup.rpt
+report_stage 3_place

@@ -1,0 +1,45 @@
+import csv
+import subprocess
+import sys
+from pathlib import Path
+
+HEADER = ["level", "stage", "wns_ns", "tns_ns", "hold_ns", "overflow", "drc", "area_um2", "commit"]
+STAGES = ["2_floorplan", "3_1_place_global", "3_place", "4_cts", "5_1_grt", "5_route", "6_final"]
+
+
+def read_metrics(path):
+    values = {}
+    for line in path.read_text().splitlines():
+        name, value = line.split()
+        values[name] = value
+    return values
+
+
+def main():
+    level, reports, table = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
+    reached = [stage for stage in STAGES if (reports / f"{stage}.metrics").exists()]
+    if not reached:
+        sys.exit(f"no stage of {level} has run")
+    stage = reached[-1]
+    metrics = read_metrics(reports / f"{stage}.metrics")
+    overflow = "0" if "5_1_grt" in reached else ""
+    drc = read_metrics(reports / "5_route.metrics").get("drc_violations", "") if "5_route" in reached else ""
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    row = [level, stage, metrics["setup_wns_ns"], metrics["setup_tns_ns"], metrics["hold_wns_ns"],
+           overflow, drc, metrics["cell_area_um2"], commit]
+
+    if table.exists():
+        with table.open() as handle:
+            header = next(csv.reader(handle))
+        if header != HEADER:
+            sys.exit(f"{table} has the header {header}, not {HEADER}")
+    else:
+        with table.open("w", newline="") as handle:
+            csv.writer(handle).writerow(HEADER)
+    with table.open("a", newline="") as handle:
+        csv.writer(handle).writerow(row)
+    print(",".join(row))
+
+
+if __name__ == "__main__":
+    main()
