@@ -1,0 +1,189 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR := $(PLATFORM_DIR)/lef
+kit-libs = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+	$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
+SLOW_LIBS := $(call kit-libs,SS)
+TYPICAL_LIBS := $(call kit-libs,TT)
+FAST_LIBS := $(call kit-libs,FF)
+KIT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# LEVELS
+PARTITIONS := hje_slice hje_shuffle
+LEVELS := $(PARTITIONS) hje_top
+CORNERS := slow typical fast
+
+DESIGN_hje_top := design.json
+DESIGN_hje_slice := designs/hje_slice.json
+DESIGN_hje_shuffle := designs/hje_shuffle.json
+
+MACROS_hje_slice := fakeram_256x128 fakeram7_128x64
+MACROS_hje_shuffle := fakeregfile_64x64 fakeregfile_128x64
+MACROS_hje_top :=
+BOXES_hje_top := $(PARTITIONS)
+RESETS_hje_top := rst_n reg_rst_n
+RESETS_hje_slice := rst
+RESETS_hje_shuffle := rst
+
+design-field = $(shell python3 scripts/design_field.py $(1) $(2))
+
+$(foreach level,$(LEVELS), \
+	$(eval SOURCES_$(level) := $(call design-field,$(DESIGN_$(level)),files)) \
+	$(eval MACRO_LIBS_$(level) := $(MACROS_$(level):%=$(KIT_LIB_DIR)/%.lib)) \
+	$(eval MACRO_LEFS_$(level) := $(MACROS_$(level):%=$(KIT_LEF_DIR)/%.lef)))
+
+# The top is built against the partitions' slow views once they exist, and
+# against bare boxes before that.
+VIEW_LIBS_hje_top := $(wildcard $(foreach partition,$(PARTITIONS), \
+	build/$(partition)/views/$(partition)_slow.lib))
+
+# CONTENT STAMPS
+# build/hash/FILE holds the sha256 of FILE and is rewritten only when the
+# content changes. A stage whose prerequisites are $(call content,FILES) is
+# redone for new content and not for new dates.
+content = $(addprefix build/hash/,$(1))
+
+build/hash/%: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.NOTINTERMEDIATE:
+.PHONY: FORCE
+FORCE:
+
+# LAYOUT
+-include flow/layout.mk
+
+# SYNTHESIS
+define level_rules
+SYNTH_INPUTS_$(1) := $$(DESIGN_$(1)) $$(SOURCES_$(1)) constraints/$(1).sdc tools/synth.tcl \
+	tools/tools.mk $$(VIEW_LIBS_$(1))
+
+build/$(1)/synth.v build/$(1)/synth.sdc &: $$(call content,$$(SYNTH_INPUTS_$(1)))
+	$$(call synthesize,$(1))
+	cp constraints/$(1).sdc build/$(1)/synth.sdc
+	@python3 scripts/cells.py build/$(1)/synth.v
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views
+$(1)-synth: build/$(1)/synth.v build/$(1)/synth.sdc
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-place: build/$(1)/3_place.odb build/$(1)/3_place.def
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-route: build/$(1)/5_route.odb
+$(1)-final: build/$(1)/final.def build/$(1)/final.gds build/$(1)/final.v
+$(1)-views: build/$(1)/views/$(1).lef $(CORNERS:%=build/$(1)/views/$(1)_%.lib)
+
+# EQUIVALENCE
+EQUIV_STAGE_$(1) ?= 3_place
+
+.PHONY: $(1)-equiv
+$(1)-equiv: build/$(1)/$$(EQUIV_STAGE_$(1)).odb build/$(1)/synth.v
+	$$(call prove,$(1),build/$(1)/$$(EQUIV_STAGE_$(1)).odb)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+.PHONY: synth
+synth: $(LEVELS:%=%-synth)
+
+# HAND-OFF VIEWS
+# The engine goes to chip integration as one block: its GDS, abstract, timing
+# views, netlist, parasitics and constraints.
+ifdef layout_views
+$(eval $(call layout_views,hje_top))
+endif
+
+HANDOFF := $(foreach kind,gds lef v spef sdc,build/handoff/hje_top.$(kind)) \
+	$(CORNERS:%=build/handoff/hje_top_%.lib)
+
+build/handoff/hje_top.gds: build/hje_top/final.gds
+build/handoff/hje_top.lef: build/hje_top/views/hje_top.lef
+build/handoff/hje_top.v: build/hje_top/final.v
+build/handoff/hje_top.spef: build/hje_top/final.spef
+build/handoff/hje_top.sdc: constraints/hje_top.sdc
+$(CORNERS:%=build/handoff/hje_top_%.lib): build/handoff/hje_top_%.lib: build/hje_top/views/hje_top_%.lib
+
+$(HANDOFF):
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: $(HANDOFF)
+
+# SIMULATION
+SIM_SOURCES := $(wildcard model/macros/*.sv) $(SOURCES_hje_top) \
+	$(call design-field,design.json,bench.files)
+SIM_TOP := $(call design-field,design.json,bench.top)
+
+.PHONY: sim
+sim:
+	@mkdir -p build/sim
+	@python3 scripts/design_field.py design.json bench.plusargs > build/sim/runs.txt
+	@test -s build/sim/runs.txt || { echo "design.json names no bench run"; exit 1; }
+	@run=0; while read -r plusargs; do \
+		run=$$((run + 1)); \
+		echo "run $$run: $$plusargs"; \
+		$(call simulate,$(SIM_TOP),$(SIM_SOURCES),$$plusargs,1,build/sim/run$$run.log); \
+		tail -n 1 build/sim/run$$run.log; \
+	done < build/sim/runs.txt
+
+# MODEL
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi
+
+# SIGN-OFF
+# Each level runs alone, partitions first, because the top reads their views
+# and their sign-off reports.
+SIGNOFF_CHECKS += check-slvt
+
+.PHONY: signoff checks check-slvt
+signoff:
+	$(MAKE) $(foreach partition,$(PARTITIONS),$(partition)-final $(partition)-views)
+	$(MAKE) hje_top-final
+	scripts/steps.sh \
+		"signoff run signoff/hje_slice.toml -j $(THREADS)" \
+		"signoff run signoff/hje_shuffle.toml -j $(THREADS)" \
+		"signoff run signoff/hje_top.toml -j $(THREADS)" \
+		"$(MAKE) checks"
+
+checks: $(SIGNOFF_CHECKS)
+
+check-slvt: $(LEVELS:%=build/%/final.v)
+	python3 scripts/cells.py --slvt-limit 32 $^
+
+# CI
+# The flow stops at placement for the main partition. The other levels are
+# held to their constraints on the synthesized netlist.
+CI_LEVEL := hje_slice
+CI_OUT := build/ci
+
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_OUT)
+	@scripts/steps.sh \
+		$(foreach level,$(LEVELS),"signoff run signoff/$(level).toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/$(level).function") \
+		"$(MAKE) synth" \
+		"python3 scripts/cells.py --slvt-limit 32 $(LEVELS:%=build/%/synth.v)" \
+		"$(MAKE) $(CI_LEVEL)-place" \
+		"$(MAKE) $(CI_LEVEL)-equiv" \
+		"signoff run signoff/$(CI_LEVEL).toml --early build/$(CI_LEVEL)/3_place.def --out $(CI_OUT)/$(CI_LEVEL).early" \
+		$(foreach level,$(filter-out $(CI_LEVEL),$(LEVELS)),"signoff run signoff/$(level).toml --early build/$(level)/synth.v --out $(CI_OUT)/$(level).early") \
+		$(foreach check,$(LAYOUT_CI_CHECKS),"$(MAKE) $(check)")
+
+# CLEAN
+.PHONY: clean
+clean:
+	rm -rf $(LEVELS:%=build/%) build/hash build/handoff build/sim build/ci
