@@ -203,7 +203,8 @@ controller's credit count for this engine rather than adding to it.
 After its core reset the receive side discards every beat until it has seen 17
 reset headers in a row. The last of them sets each destination's transmit
 credits to its 2-bit count in that header's credit field, which the controller
-fills with K. No batch is sent before that. The controller drops every batch
+fills with K. In a reset header a count of 0 stands for four credits, so K = 4
+is sent as 0. No batch is sent before that. The controller drops every batch
 buffered for or from the engine when it sees the engine's reset, and sends its
 own 17 reset headers after that.
 
