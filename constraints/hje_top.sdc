@@ -1,12 +1,13 @@
 # MODE
 # func and shift are the sign-off modes. The layout reads the file with no mode
 # and leaves scan_en free, so that one run repairs the shift paths as well.
+# views is func without the port drivers, for the hand-off timing views.
 if {[info exists ::env(SDC_MODE)]} {
     set sdc_mode $::env(SDC_MODE)
 } else {
     set sdc_mode layout
 }
-if {$sdc_mode ni {func shift layout}} {
+if {$sdc_mode ni {func shift layout views}} {
     error "unknown SDC_MODE $sdc_mode"
 }
 
@@ -35,13 +36,15 @@ set_timing_derate -late -net_delay 1.05
 if {$sdc_mode eq "shift"} {
     # Shift mode: every flop takes its scan input and every clock gate is open.
     set_case_analysis 1 [get_ports scan_en]
-} elseif {$sdc_mode eq "func"} {
+} elseif {$sdc_mode ne "layout"} {
     # Functional mode: the scan path is closed.
     set_case_analysis 0 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+if {$sdc_mode ne "views"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
