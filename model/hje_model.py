@@ -413,6 +413,7 @@ def main():
     parser.add_argument("--buckets", type=int, default=512)
     parser.add_argument("--vectors", help="write test vectors to this file")
     parser.add_argument("--count", type=int, default=64)
+    parser.add_argument("--case", help="write the workload's figures to this file")
     args = parser.parse_args()
 
     self_check()
@@ -426,6 +427,14 @@ def main():
     check_matches(build, probe, matches, args.buckets)
     for name, value in figures.items():
         print("%-28s %s" % (name, value))
+    if args.case:
+        with open(args.case, "w") as out:
+            out.write("// python3 model/hje_model.py --case %s --seed %d --build %d --probe %d --distinct %d\n"
+                      % (args.case, args.seed, args.build, args.probe, args.distinct))
+            out.write("// seed builds probes distinct build_batches probe_batches kept_in_slots\n")
+            out.write("%d %d %d %d %d %d %d\n" % (
+                args.seed, args.build, args.probe, args.distinct, figures["phase0_batches"],
+                figures["phase1_batches"], figures["kept_in_slots"]))
     return 0
 
 
