@@ -74,6 +74,18 @@ proc load_constraints {} {
   set_dont_use $dont_use_cells
 }
 
+# Setup is repaired and reported with scan_en held low, as in the functional
+# mode, because shift runs at 10 ns and its setup paths never bind. Hold is
+# repaired with scan_en free, so that the shift paths get their hold cells.
+proc functional_mode {on} {
+  global scan_enable_port
+  if {$on} {
+    set_case_analysis 0 [get_ports $scan_enable_port]
+  } else {
+    unset_case_analysis [get_ports $scan_enable_port]
+  }
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
@@ -93,9 +105,13 @@ proc report_stage {name args} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
     incr cells
   }
+  functional_mode 1
+  set setup_wns [expr {[worst_slack -max -corner slow] / 1000.0}]
+  set setup_tns [expr {[total_negative_slack -max -corner slow] / 1000.0}]
+  functional_mode 0
   set out [open $build_dir/reports/$name.metrics w]
-  puts $out "setup_wns_ns [format %.4f [expr {[worst_slack -max -corner slow] / 1000.0}]]"
-  puts $out "setup_tns_ns [format %.4f [expr {[total_negative_slack -max -corner slow] / 1000.0}]]"
+  puts $out "setup_wns_ns [format %.4f $setup_wns]"
+  puts $out "setup_tns_ns [format %.4f $setup_tns]"
   puts $out "hold_wns_ns [format %.4f [expr {[worst_slack -min -corner fast] / 1000.0}]]"
   puts $out "cell_area_um2 [format %.1f $cell_area]"
   puts $out "cells $cells"

@@ -60,12 +60,16 @@ load_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -corner slow > $build_dir/reports/4_cts_skew.rpt
+functional_mode 1
 repair_timing -setup -setup_margin $setup_margin
+functional_mode 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
 save_stage 4_cts
+functional_mode 1
 report_checks -path_delay max -group_path_count 5 -corner slow > $build_dir/reports/4_cts_setup.rpt
+functional_mode 0
 report_checks -path_delay min -group_path_count 5 -corner fast > $build_dir/reports/4_cts_hold.rpt
 report_stage 4_cts

@@ -20,6 +20,8 @@ write_verilog -include_pwr_gnd $build_dir/final_pg.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+functional_mode 1
 report_checks -path_delay max -group_path_count 5 -corner slow > $build_dir/reports/6_final_setup.rpt
+functional_mode 0
 report_checks -path_delay min -group_path_count 5 -corner fast > $build_dir/reports/6_final_hold.rpt
 report_stage 6_final

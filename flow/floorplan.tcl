@@ -73,6 +73,45 @@ puts "SCAN: $swapped flops swapped for scan flops"
 # MACROS
 source flow/macros.tcl
 
+# MACRO TIES
+# Synthesis ties the constant inputs of all macros to one cell, which the
+# repair would split into a cell for every pin. Each macro gets a tie cell
+# of its own instead, kept by dont_touch, so that its tied pins share one
+# short net along its pin edge.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set ties [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName]]} {
+      dict lappend ties [[$driver getInst] getMaster] $iterm
+    }
+  }
+  dict for {master iterms} $ties {
+    set name [$inst getName]_[string tolower [string range [$master getName] 0 4]]
+    set tie [odb::dbInst_create $block $master $name]
+    set tie_net [odb::dbNet_create $block ${name}_net]
+    [$tie getFirstOutput] connect $tie_net
+    foreach iterm $iterms {
+      set old_net [$iterm getNet]
+      $iterm connect $tie_net
+      if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbInst_destroy [[lindex [$old_net getITerms] 0] getInst]
+        odb::dbNet_destroy $old_net
+      }
+    }
+    $tie setDoNotTouch 1
+    $tie_net setDoNotTouch 1
+    puts "TIES: [llength $iterms] pins of $name on one tie cell"
+  }
+}
+
 # ROWS AND TAPS
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width

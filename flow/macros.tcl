@@ -13,9 +13,7 @@ proc snap {value step direction} {
   return [expr {$units * $step}]
 }
 
-set placed {}
-foreach place $macro_places {
-  lassign $place pattern x_anchor y_anchor facing
+proc find_macro {block pattern} {
   set matches {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
@@ -25,11 +23,28 @@ foreach place $macro_places {
   if {[llength $matches] != 1} {
     error "macro pattern $pattern matches [llength $matches] macros"
   }
-  set inst [lindex $matches 0]
+  return [lindex $matches 0]
+}
+
+proc place_macro_at {inst x y facing} {
+  global dbu
+  set orient [dict get {west R0 east MY} $facing]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "MACRO: %s %s at %.3f %.3f %s, pins face %s" \
+    [$inst getName] [[$inst getMaster] getName] $x $y $orient $facing]
+}
+
+set placed {}
+
+# SINGLE MACROS
+foreach place $macro_places {
+  lassign $place pattern x_anchor y_anchor facing
+  set inst [find_macro $block $pattern]
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
-
   switch $x_anchor {
     west    { set x [snap $core_lx $macro_step_x up] }
     east    { set x [snap [expr {$core_ux - $width}] $macro_step_x down] }
@@ -40,13 +55,38 @@ foreach place $macro_places {
     north   { set y [snap [expr {$core_uy - $height}] $macro_step_y down] }
     default { set y [snap [expr {$core_ly + $y_anchor * ($core_uy - $core_ly) - $height / 2}] $macro_step_y down] }
   }
-  set orient [dict get {west R0 east MY} $facing]
-
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus FIRM
+  place_macro_at $inst $x $y $facing
   lappend placed $inst
-  puts [format "MACRO: %s %s at %.3f %.3f %s, pins face %s" [$inst getName] [$master getName] $x $y $orient $facing]
+}
+
+# MACRO ROWS
+# A row runs along the north or south core edge between two fractions of the
+# core width. Each macro keeps an equal gap on the side its pins face, which
+# is where its wires leave for the logic.
+foreach row $macro_rows {
+  lassign $row edge start end facing patterns
+  set insts {}
+  set widths 0.0
+  foreach pattern $patterns {
+    set inst [find_macro $block $pattern]
+    lappend insts $inst
+    set widths [expr {$widths + [[$inst getMaster] getWidth] / double($dbu)}]
+  }
+  set row_lx [expr {$core_lx + $start * ($core_ux - $core_lx)}]
+  set row_ux [expr {$core_lx + $end * ($core_ux - $core_lx)}]
+  set gap [expr {($row_ux - $row_lx - $widths) / [llength $insts]}]
+  if {$gap < 2 * $macro_halo} {
+    error "macro row on the $edge edge leaves gaps of [format %.2f $gap] um"
+  }
+  set x [expr {$facing eq "west" ? $row_lx + $gap : $row_lx}]
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set y [expr {$edge eq "south" ? [snap $core_ly $macro_step_y up] : [snap [expr {$core_uy - $height}] $macro_step_y down]}]
+    place_macro_at $inst [snap $x $macro_step_x down] $y $facing
+    lappend placed $inst
+    set x [expr {$x + [$master getWidth] / double($dbu) + $gap}]
+  }
 }
 
 # Every macro must have an entry, lie in the core and keep its halo clear of

@@ -1,5 +1,3 @@
-# Run by openroad, which draws what the router's database can't. Reads the
-# DEF named by LAYOUT_DEF and writes LAYOUT_PICTURE.
 source flow/platform.tcl
 set level $::env(LEVEL)
 source flow/settings/$level.tcl
@@ -16,4 +14,6 @@ foreach partition $partition_masters {
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -width $picture_width $::env(LAYOUT_PICTURE)
+# The supply straps would hide the cells, so the picture leaves them out.
+save_image -width $picture_width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(LAYOUT_PICTURE)

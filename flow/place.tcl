@@ -11,12 +11,16 @@ buffer_ports -buffer_cell $port_buffer_master
 estimate_parasitics -placement
 repair_design
 detailed_placement
+functional_mode 1
 repair_timing -setup -setup_margin $setup_margin
+functional_mode 0
 detailed_placement
 improve_placement
 check_placement -verbose
 
 save_stage 3_place
 write_def $build_dir/3_place.def
+functional_mode 1
 report_checks -path_delay max -group_path_count 5 -corner slow > $build_dir/reports/3_place_setup.rpt
+functional_mode 0
 report_stage 3_place

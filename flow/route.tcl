@@ -13,13 +13,17 @@ foreach {layer adjustment} $routing_adjustments {
 # An overflow stops the run here; no layout goes to detailed routing with one.
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/5_congestion.rpt
 estimate_parasitics -global_routing
+functional_mode 1
 repair_timing -setup -setup_margin $setup_margin
+functional_mode 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 save_stage 5_1_grt
+functional_mode 1
 report_checks -path_delay max -group_path_count 5 -corner slow > $build_dir/reports/5_1_grt_setup.rpt
+functional_mode 0
 report_stage 5_1_grt
 
 # DETAILED ROUTE

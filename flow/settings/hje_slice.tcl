@@ -17,6 +17,7 @@ set macro_places {
   {gen_bank*1*.u_bank.u_macro east south west}
   {u_stash.u_macro 0.5 south west}
 }
+set macro_rows {}
 set macro_step_x 0.054
 set macro_step_y 0.048
 set macro_halo 2.0
