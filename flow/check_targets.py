@@ -10,7 +10,7 @@ from pathlib import Path
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
 SCAN_CHAINS = 6
-CHAIN_LENGTH = 720
+CHAIN_LENGTH = 730
 BOTTOM_LAYER = "M2"
 TOP_LAYER = {"partition": "M5", "top": "M7"}
 PIN_FACING = {"N": "west", "FN": "east", "S": "east", "FS": "west"}

@@ -18,14 +18,15 @@ LAYOUT_MACROS_hje_shuffle := fakeregfile_64x64 fakeregfile_128x64
 LAYOUT_MACROS_hje_top :=
 LAYOUT_BLOCKS_hje_top := $(LAYOUT_PARTITIONS)
 
-# $(call layout_stage,SCRIPT,LOG,ENVIRONMENT): one stage of level $*, logged
+# $(call layout_stage,SCRIPT,LOG,ENVIRONMENT[,LEVEL]): one stage of a level, logged;
+# the level is the pattern stem unless given
 define layout_stage
-@mkdir -p build/$*/logs
-@echo "layout of $*: $(2)"
-@LEVEL=$* THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) PYTHON=$(LAYOUT_PYTHON) $(3) \
-	$(PNR) -exit flow/$(1).tcl > build/$*/logs/$(2).log 2>&1 \
-	|| { tail -n 30 build/$*/logs/$(2).log; exit 1; }
-@grep -h "^STAGE" build/$*/logs/$(2).log || true
+@mkdir -p build/$(or $(4),$*)/logs
+@echo "layout of $(or $(4),$*): $(2)"
+@LEVEL=$(or $(4),$*) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) PYTHON=$(LAYOUT_PYTHON) $(3) \
+	$(PNR) -exit flow/$(1).tcl > build/$(or $(4),$*)/logs/$(2).log 2>&1 \
+	|| { tail -n 30 build/$(or $(4),$*)/logs/$(2).log; exit 1; }
+@grep -h "^STAGE" build/$(or $(4),$*)/logs/$(2).log || true
 endef
 
 LAYOUT_COMMON := flow/common.tcl flow/platform.tcl
@@ -72,14 +73,19 @@ build/%/final.gds: build/%/final.def flow/gds.py
 # Each corner's timing view is written in a session that holds that corner
 # alone, so that no view takes another corner's delays.
 define layout_views
+build/$(1)/views/$(1)_early.lef: build/$(1)/3_place.odb flow/early_view.tcl
+	$$(call layout_stage,early_view,early_view,,$(1))
 build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib &: build/$(1)/6_final.odb build/$(1)/final.spef flow/views.tcl
-	$$(call layout_stage,views,views_slow,CORNERS=slow)
+	$$(call layout_stage,views,views_slow,CORNERS=slow,$(1))
 build/$(1)/views/$(1)_typical.lib: build/$(1)/6_final.odb build/$(1)/final.spef flow/views.tcl
-	$$(call layout_stage,views,views_typical,CORNERS=typical)
+	$$(call layout_stage,views,views_typical,CORNERS=typical,$(1))
 build/$(1)/views/$(1)_fast.lib: build/$(1)/6_final.odb build/$(1)/final.spef flow/views.tcl
-	$$(call layout_stage,views,views_fast,CORNERS=fast)
+	$$(call layout_stage,views,views_fast,CORNERS=fast,$(1))
 endef
 $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(level))))
+
+.PHONY: $(LAYOUT_PARTITIONS:%=%-early-view)
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(level)-early-view: build/$(level)/views/$(level)_early.lef))
 
 $(foreach block,$(LAYOUT_BLOCKS_hje_top), \
 	$(eval build/hje_top/2_floorplan.odb: build/$(block)/views/$(block).lef \

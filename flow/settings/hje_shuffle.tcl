@@ -84,7 +84,7 @@ set scan_enable_port scan_en
 set scan_chains 6
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_max_length 720
+set scan_max_length 730
 set sync_first_stages {*u_sync*stage1*}
 
 # CLOCK TREE
