@@ -148,6 +148,7 @@ model:
 # Each level runs alone, partitions first, because the top reads their views
 # and their sign-off reports.
 SIGNOFF_CHECKS += check-slvt
+include scripts/checks/checks.mk
 
 .PHONY: signoff checks check-slvt
 signoff:
