@@ -6,8 +6,8 @@ probe relation into the engine, the shuffle partition sends every tuple over the
 fabric to the node that owns its key, and the receiving node builds a hash table
 from the build tuples and emits one 96-bit match for each pair of build and
 probe tuples with equal keys. This document states what is seen at the ports and
-registers, fully enough to verify the engine from it. The plan
-(doc/plan.rst) gives the internal structure.
+registers, fully enough to verify the engine from it. The plan gives the
+internal structure.
 
 Clocks and resets
 -----------------
@@ -42,7 +42,51 @@ Clocks and resets
 
 Each reset is synchronized in its own domain. Both resets must be held low for
 at least 16 clk cycles and at least 4 reg_clk cycles, whichever is longer
-(about 20 ns), and clk and reg_clk must run during that time.
+(about 20 ns), and clk and reg_clk must run during that time and after it.
+The reset pins are sampled by two-flop synchronizers and act on synchronous
+resets behind them, so a shorter pulse can be missed. The longer of the two
+lengths covers both synchronizers and the registered core reset that the
+partitions take. Each reset is carried into the other half of the register
+port by a handshake that holds itself until the other half is seen in reset,
+so that crossing needs no longer pulse.
+
+.. list-table:: Reset of one domain
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What it leaves
+   * - rst_n alone
+     - Every register on clk: the sequencer (idle), NODE, COUNT and SELECT
+       (0), the counters, every hash table, the batch queues, the lane
+       buffers, every FIFO and the sticky link error. The link is reset as
+       described under Link reset. The register port's handshake also resets
+       the port itself, as for reg_rst_n.
+     - Nothing of the join in progress. Every batch, tuple and match inside
+       the engine is lost.
+   * - reg_rst_n alone
+     - The register port: both halves of its clock crossing, reg_ack and
+       reg_rdata (0).
+     - Every register of the map, the sequencer and the data path. Traffic
+       goes on unchanged.
+   * - Both
+     - As rst_n alone.
+     - As rst_n alone.
+
+No port accepts a transfer while the logic behind it is in reset. From the
+fifth rising edge of clk after rst_n falls, host_in_ready, fab_rx_ready,
+fab_tx_valid and res_out_valid are low, and they stay low until every partition
+is out of reset (STATE[4]). reg_ack is low from the third rising edge of
+reg_clk after reg_rst_n falls, and within four reg_clk cycles after rst_n
+falls. No request is taken until both halves of the register port and every
+partition are out of reset.
+
+A reset drops the acknowledge of a register access that is open when it
+asserts. After reg_rst_n alone the access has been performed at most once, and
+the host must start it again. After rst_n, a request that the host still holds
+high is performed once both halves are out of reset and is then acknowledged.
+An access that was performed before the reset is then performed twice, so the
+host should not hold a write to CTRL across a core reset.
 
 Host tuples
 -----------
@@ -137,8 +181,9 @@ Frames
 ~~~~~~
 
 Every frame starts with a header beat. A batch header is followed by
-ceil(n/2) data beats for its n tuples, two tuples a beat in the host's order; an
-odd count leaves the upper half of its last data beat zero. Credit and reset
+ceil(n/2) data beats for its n tuples, two tuples a beat in the host's order.
+An odd count leaves the upper half of its last data beat zero, and a received
+batch whose padding is not zero fails its CRC-32 check. Credit and reset
 headers are one beat long. A full batch of 32 tuples takes 17 beats.
 
 .. list-table:: Header beat
@@ -169,6 +214,12 @@ headers are one beat long. A full batch of 32 tuples takes 17 beats.
    * - [15:0]
      - CRC-16 of bits [127:16]
 
+Phase and join bit are those of the sending engine's phase. The join bit is
+CTRL[2] as the host wrote it with the build start, and the probe of that join
+carries the same bit. The engine keeps no count of joins of its own, so the
+host must give every node the same join bit for one join and change it for the
+next.
+
 The CRC-16 is CRC-16/CCITT-FALSE (polynomial 0x1021, not reflected, initial
 value 0xFFFF, no final XOR) over bits [127:16] taken as 14 bytes, most
 significant byte first. The CRC-32 is the IEEE CRC-32 (reflected polynomial
@@ -188,25 +239,43 @@ the number of lane-buffer slots freed since the last header that the engine
 sent, 0 to 8, and bits [15:4] are zero. Credits are carried in batch headers and
 in credit headers; a credit header has all fields but kind, source and credit
 zero. The engine sends a credit header when it has credits to return and no
-batch to send.
+batch header waiting, and once after its reset run (see Link reset).
 
 Link reset
 ~~~~~~~~~~
 
-A reset header has kind 15, the source node, zero in every other field but the
-credit field, and a valid CRC-16. After its core reset the engine sends 17
-reset headers in a row before anything else. A frame holds at most 16 data
-beats, so at least one of the 17 lands where the controller expects a header.
-Their credit field is 8, the number of free lane-buffer slots, and it sets the
-controller's credit count for this engine rather than adding to it.
+Every core reset of the engine is a link reset, and nothing else is. A reset
+header has kind 15, the source node, zero in every other field but the credit
+field, and a valid CRC-16.
+
+After its core reset the engine sends 17 reset headers in a row before
+anything else. A frame holds at most 16 data beats, so data beats cannot
+imitate the run, and at least one of the 17 lands where the controller expects
+a header. Their credit field is 8, the number of free lane-buffer slots, and it
+sets the controller's credit count for this engine rather than adding to it.
+The run ends at the first header of another kind, so the engine sends one
+credit header right after it (credit field 0 when no slot has been freed).
+Without that header a second core reset, sent before any other header, would
+continue the first run at the controller and get no reply. The source field of
+a reset header is the NODE register, which is 0 after a core reset unless the
+host has written it by then, so the controller must not rely on it.
 
 After its core reset the receive side discards every beat until it has seen 17
-reset headers in a row. The last of them sets each destination's transmit
+reset headers in a row. Any other beat, or a header that fails its CRC-16,
+starts the count again. The seventeenth sets each destination's transmit
 credits to its 2-bit count in that header's credit field, which the controller
 fills with K. In a reset header a count of 0 stands for four credits, so K = 4
-is sent as 0. No batch is sent before that. The controller drops every batch
-buffered for or from the engine when it sees the engine's reset, and sends its
-own 17 reset headers after that.
+is sent as 0. Framing starts again with the next beat, which is read as a
+header, and no batch is sent before that. A reset header that arrives after
+the link is up sets the credits again.
+
+When the controller sees the engine's reset it drops every batch buffered for
+or from the engine, and every such batch still in transit on the fabric, and
+only then sends its own 17 reset headers, which grant the credits. A reset of
+one node therefore loses batches that other nodes sent to it or that it sent
+to them, and with them the join in progress on every node. The host must reset
+every node before it starts a join on any of them again, and must not reset a
+node again until its link is up (shuffle status word 0, bit [3]).
 
 Link errors
 ~~~~~~~~~~~
@@ -365,6 +434,9 @@ Counters wrap. Words that the tables leave out read 0.
 Join sequence
 -------------
 
+After a reset, wait until the link is up on every node (shuffle status word 0,
+bit [3]) and STATE[4] reads 1.
+
 1. Write NODE and COUNT, then CTRL with [0] set and the join bit. The engine
    clears its hash tables, and takes ceil(COUNT/2) beats.
 2. STATE reads build done once this node's stream has been sent, eight
@@ -375,6 +447,67 @@ Join sequence
    res_out.
 4. Once every node reads probe done, the next join may start, with the other
    join bit.
+
+Rates
+-----
+
+With no stall from outside, the engine takes one host beat (two tuples) a
+cycle. The fabric link carries at most 32 tuples in 17 beats, 1.88 tuples a
+cycle, in each direction, and res_out gives one match a cycle. A node is
+required to sustain at least 1.75 host tuples a cycle over a build (the figure
+host_tuples_per_cycle of the workload run). Each slice's input buffer takes a
+tuple from both dispatch lanes in the same cycle, so two tuples for one slice
+in one cycle do not stall dispatch while that slice has two credits. A slice
+builds one tuple every two cycles and probes one a cycle.
+
+A probe's match reaches res_out_valid at most 16 cycles after the probe is
+read from the lane buffer, when nothing stalls.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Register port
+     - A second request
+     - Cannot meet the first, because a request may start only once reg_ack
+       is low.
+   * - CTRL
+     - [0] and [1] set in one write
+     - The start that the present state allows is taken and the other is
+       ignored.
+   * - COUNT, NODE, SELECT
+     - A write during a phase
+     - COUNT takes effect at the next start. NODE changes the source field of
+       headers formed after the write. SELECT changes the next status read.
+   * - MATCHES, TUPLES
+     - Clear at a start and a count in one cycle
+     - Cannot meet, because no match or host tuple is taken in the cycle of an
+       accepted start.
+   * - host_in
+     - A beat offered before the start is accepted
+     - Not taken. host_in_ready rises in a later cycle.
+   * - fab_tx
+     - Reset headers, batch headers, credit headers and data beats
+     - Reset headers first. A batch's data beats follow its header without
+       another beat between. A waiting batch header goes before a credit
+       header.
+   * - Transmit credits of one destination
+     - A credit returned and a batch sent in one cycle
+     - Both are counted.
+   * - Slice input
+     - Tuples from both lanes in one cycle
+     - Both are taken, lane 0 first. The order between lanes is free.
+   * - Bucket and stash entry
+     - Builds from either lane
+     - See the list below.
+   * - res_out
+     - Matches from the four slices
+     - Taken round robin. The order between slices is free.
 
 Outcomes left free
 ------------------
