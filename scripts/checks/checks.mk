@@ -14,7 +14,9 @@ latest-def = $(firstword $(wildcard $(foreach stage,$(2),build/$(1)/$(stage).def
 latest-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_global synth,build/$(1)/$(stage).v)) \
 	build/$(1)/synth.v)
 
-PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest
+include tools/checks.mk
+
+PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state
 PROJECT_CASES := $(PROJECT_CHECKS:%=%-case)
 
 .PHONY: project-checks project-cases $(PROJECT_CHECKS) $(PROJECT_CASES)
@@ -56,3 +58,46 @@ check-slvt-latest:
 check-slvt-latest-case:
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/slvt_case.log "SLVT share 50.0% is over 32%" \
 		python3 scripts/cells.py --slvt-limit 32 $(CHECK_CASES)/slvt_bad.v
+
+# FOUR-STATE RESET
+# The RTL and each level's latest netlist start from X, get both resets for
+# their minimum length and must leave no control output unknown.
+CELL_MODELS := $(CHECK_OUT)/cells/cells_L.v $(CHECK_OUT)/cells/cells_SL.v
+KIT_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) \
+	$(PLATFORM_DIR)/verilog/stdcell/empty.v
+MACRO_MODELS := $(wildcard model/macros/*.sv)
+FOUR_STATE_BENCH := scripts/checks/four_state/four_state_tb.sv
+
+# The kit models its RVT cells only, and the other flavors share their logic.
+$(CHECK_OUT)/cells/cells_%.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	@test -n "$(filter %_SEQ_RVT_TT_220101.v,$^)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+.PHONY: check-four-state-rtl check-four-state-netlist
+check-four-state:
+	@scripts/steps.sh "$(MAKE) --no-print-directory check-four-state-rtl" \
+		"$(MAKE) --no-print-directory check-four-state-netlist"
+
+check-four-state-rtl:
+	@mkdir -p $(CHECK_OUT)/four_state
+	$(call simulate,four_state_tb,$(MACRO_MODELS) $(SOURCES_hje_top) tb/cells/ICGx1_ASAP7_75t_L.sv \
+		$(FOUR_STATE_BENCH),,1,$(CHECK_OUT)/four_state/rtl.log)
+	@grep -h "^UNKNOWN\|control outputs watched\|^FOUR-STATE" $(CHECK_OUT)/four_state/rtl.log
+	@grep -q "^FOUR-STATE PASS" $(CHECK_OUT)/four_state/rtl.log
+
+FOUR_STATE_NETLISTS = $(foreach level,$(LEVELS),$(call latest-netlist,$(level)))
+
+check-four-state-netlist: $(CELL_MODELS)
+	@mkdir -p $(CHECK_OUT)/four_state
+	@for netlist in $(FOUR_STATE_NETLISTS); do \
+		test -f $$netlist || { echo "no netlist $$netlist"; exit 1; }; echo "netlist $$netlist"; done
+	$(call simulate_netlist,four_state_tb,$(CELL_MODELS) $(MACRO_MODELS) $(FOUR_STATE_NETLISTS) \
+		$(FOUR_STATE_BENCH),$(CHECK_OUT)/four_state/netlist.log)
+	@grep -h "^UNKNOWN\|control outputs watched\|^FOUR-STATE" $(CHECK_OUT)/four_state/netlist.log
+	@grep -q "^FOUR-STATE PASS" $(CHECK_OUT)/four_state/netlist.log
+
+check-four-state-case:
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/four_state_case.log "UNKNOWN reg_ack" \
+		$(MAKE) --no-print-directory check-four-state-rtl SOURCES_hje_top=$(CHECK_CASES)/four_state_bad.sv \
+		CHECK_OUT=$(CHECK_OUT)/four_state_case
