@@ -20,8 +20,13 @@ foreach vt $vt_tags {
 foreach master $macro_masters {
   read_lef $platform_dir/lef/$master.lef
 }
+# Partition views come from each partition's build unless the settings name
+# another folder for them.
+if {![info exists partition_views]} {
+  set partition_views build/%s/views
+}
 foreach partition $partition_masters {
-  read_lef build/$partition/views/$partition.lef
+  read_lef [format $partition_views $partition]/$partition.lef
 }
 
 # Setup is repaired at the slow corner and hold at the fast one. A view is
@@ -36,7 +41,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib_dir/$master.lib
   }
   foreach partition $partition_masters {
-    read_liberty -corner $corner build/$partition/views/${partition}_$corner.lib
+    read_liberty -corner $corner [format $partition_views $partition]/${partition}_$corner.lib
   }
 }
 

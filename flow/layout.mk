@@ -35,7 +35,13 @@ LAYOUT_COMMON := flow/common.tcl flow/platform.tcl
 build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/synth.v build/%/synth.sdc \
 		flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(wildcard flow/pdn_*.tcl) \
 		flow/settings/%.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,floorplan,2_floorplan)
+	$(call layout_stage,$(or $(LAYOUT_FLOORPLAN_$*),floorplan),2_floorplan)
+
+# The top's floorplan is built around the partitions' outlines by a script
+# of its own.
+LAYOUT_FLOORPLAN_hje_top := top_floorplan
+build/hje_top/2_floorplan.odb build/hje_top/2_floorplan.def: flow/top_floorplan.tcl flow/top_pdn.tcl \
+	flow/top_channels.py
 
 build/%/3_1_place_global.odb build/%/3_1_place_global.def build/%/3_1_place_global.v: \
 		build/%/2_floorplan.odb flow/global_place.tcl flow/spares.tcl flow/spares.py \

@@ -9,8 +9,11 @@ foreach vt $vt_tags {
 foreach master $macro_masters {
   read_lef $platform_dir/lef/$master.lef
 }
+if {![info exists partition_views]} {
+  set partition_views build/%s/views
+}
 foreach partition $partition_masters {
-  read_lef build/$partition/views/$partition.lef
+  read_lef [format $partition_views $partition]/$partition.lef
 }
 read_def $::env(LAYOUT_DEF)
 

@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--share", type=float, required=True)
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--cover", action="store_true",
+                        help="keep only the clusters that have a flop within reach")
     args = parser.parse_args()
 
     core = args.core
@@ -68,6 +70,8 @@ def main():
     pitch = reach * math.sqrt(2)
     while True:
         clusters = [free_point(p, core, blocked) for p in grid(core, pitch)]
+        if args.cover:
+            clusters = [c for c in clusters if any(math.dist(c, flop) <= reach for flop in flops)]
         if len(clusters) >= needed:
             break
         pitch *= 0.9

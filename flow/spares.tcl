@@ -55,7 +55,8 @@ puts [exec $python flow/spares.py \
          [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}] \
   --macros $work/macros.txt --flops $work/flops.txt --anchors $work/anchors.txt \
   --instances $logic_instances --cluster-size [llength $spare_cluster] \
-  --share $spare_share --reach $spare_flop_reach --output $work/clusters.txt]
+  --share $spare_share --reach $spare_flop_reach --output $work/clusters.txt \
+  {*}[expr {[info exists spare_options] ? $spare_options : {}}]]
 
 set clock [[$block findBTerm $spare_clock_port] getNet]
 set tie [$db findMaster $tie_low_master]
