@@ -1,0 +1,135 @@
+# FLOORPLAN
+# The die is built around the partitions' outlines, read from their LEF views,
+# so it follows them when they are resized. Sizes are in microns.
+set macro_masters {}
+set partition_masters {hje_slice hje_shuffle}
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set partition_views $::env(PARTITION_VIEWS)
+}
+set pdn_script top_pdn.tcl
+set utilization 0.53
+set core_margin_x 0.864
+set core_margin_y 1.08
+set width_step 0.864
+set height_step 2.16
+
+# Space from the die edge to the partitions. The south and west strips hold
+# the port buffers of the register, scan and host pins.
+set edge_west 4.32
+set edge_south 6.48
+set edge_east 4.32
+set edge_north 4.32
+
+# Plain channels between partitions, checked against the channel density of
+# their nets by top_channels.py. The vertical channel runs between the two
+# slice columns, the others between the slice rows and under the shuffle.
+set channel_columns 8.64
+set channel_rows 8.64
+set channel_shuffle 8.64
+set channel_max 12.0
+set channel_tracks_per_um {M4 20.8 M6 15.6}
+set channel_track_share 0.5
+
+# The notch is a quarter of the die width. Its vertical edge stands
+# notch_gap east of the shuffle, and its horizontal edge notch_gap below the
+# shuffle's south edge, so that both pin rows get a strip for their buffers.
+set notch_width_share 0.25
+set notch_gap 4.32
+
+set partition_places {
+  {u_slice2 hje_slice south_west}
+  {u_slice3 hje_slice south_east}
+  {u_slice0 hje_slice north_west}
+  {u_slice1 hje_slice north_east}
+  {u_shuffle hje_shuffle notch}
+}
+set macro_step_x 0.054
+set macro_step_y 0.048
+set macro_halo 2.0
+set row_min_width 14.0
+set tap_distance 25
+
+# POWER GRID
+# Rails on M1 and M2 and straps on M5 where the top has rows. M8 and M9 carry
+# the supply from the bumps, and every partition joins them from its M5 pins
+# through stacked vias, so that M6 and M7 keep their tracks for the buses.
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 10.8
+set strap_m5_offset 1.0
+set strap_upper_width 1.6
+set bump_pitch 40.0
+set bump_pad 16.0
+set cut_pitch_m8_m9 0.114
+
+# PINS
+# Host and results on the north part of the west edge, beside the top logic.
+# The fabric pins sit on the notch's two inner edges, and the register port,
+# clocks, resets and scan on the south edge. Fractions run along each edge
+# from south to north or from west to east.
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_min_distance 2
+set pin_groups {
+  {left 0.69 0.83 {host_in_valid host_in_ready host_in_data*}}
+  {left 0.84 0.98 {res_out_valid res_out_ready res_out_data*}}
+  {bottom 0.02 0.36 {reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}}
+  {bottom 0.38 0.44 {clk rst_n scan_en}}
+  {bottom 0.46 0.98 {scan_in* scan_out*}}
+}
+set notch_pin_groups {
+  {vertical 0.10 0.90 {fab_tx_valid fab_tx_ready fab_tx_data*}}
+  {horizontal 0.04 0.90 {fab_rx_valid fab_rx_ready fab_rx_data*}}
+}
+
+# PLACEMENT
+set place_density 0.60
+set port_buffer_master BUFx2_ASAP7_75t_L
+
+# SPARES
+# The top's flops gather in the top logic, so clusters go only where they
+# cover flops, and two sit beside the dispatch crossbar.
+set spare_cluster {
+  INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L
+  NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  XOR2x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L
+  AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+}
+set spare_share 0.021
+set spare_flop_reach 25.0
+set spare_clock_port clk
+set spare_anchors {u_dispatch.* 2}
+set spare_options {--cover}
+
+# SCAN
+# Chains 0 to 5 of the top's scan ports are the top's own; the others pass
+# to the partitions.
+set scan_enable_port scan_en
+set scan_chains 6
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_max_length 720
+set sync_first_stages {*u_sync*stage1*}
+
+# CLOCK TREE
+# The partitions' clock pins are sinks of the tree, balanced by the insertion
+# delays in their timing views, so none is moved onto a leaf net.
+set macro_clock_pins {}
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+
+# REPAIR
+set setup_margin 0
+set hold_margin 5
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set routing_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+
+# PICTURE
+set picture_width 800
