@@ -1,14 +1,589 @@
 Huangpu-HJE plan
 ================
 
+Huangpu-HJE is the shuffle hash-join engine of one node of an eight-node
+accelerator, built in ASAP7 for 1.06 GHz at SS, 0.63 V and 100 C. The host
+streams tuples into the engine. The shuffle partition hashes each key with
+CRC-32C and sends the tuple over the fabric to the node that owns the hash,
+and every node joins the tuples that it receives in four join slices. The
+interface specification gives what is seen at the ports and registers. This
+plan gives the structure, the clocking, the sizes and the floorplan.
+
+Design and data flow
+--------------------
+
+A join has two phases, build and probe. For each phase the host writes the
+node number and the tuple count through the register port, starts the phase
+and streams the tuples at two a cycle. The host keeps two barriers across the
+eight nodes: probes start only after every node reads build done, and the next
+join starts only after every node reads probe done.
+
+Shuffle partition
+~~~~~~~~~~~~~~~~~
+
+- Ingress takes a host beat of two tuples a cycle, computes the destination
+  of each from h[2:0] and writes both into eight destination queues. A queue
+  is two 1R1W 64x64 banks (fakeregfile_64x64), one for even and one for odd
+  tuples, and holds four 32-tuple batches of 16 rows in each bank. Any two
+  queues, or one queue twice, can be written in one cycle.
+- Each queue keeps a running IEEE CRC-32 of its open batch, so the header can
+  carry it without a second pass over the data.
+- The transmit arbiter sends full batches round robin to destinations that
+  hold a link credit. At the end of the stream each destination gets one
+  batch marked end of stream once it has no full batch left, in order 0 to 7.
+  Full batches of other destinations can go between them.
+- Transmit frames a batch as a header beat and up to 16 data beats. It sends
+  17 reset headers after every core reset, returns lane-buffer credits in its
+  headers, and drives fab_tx from a three-beat buffer.
+- Receive checks the CRC-16 of every header and the CRC-32 of every batch and
+  writes each batch into one of eight 16-row slots of two 1R1W 128x64 lane
+  buffers (fakeregfile_128x64), even tuples in lane 0 and odd in lane 1.
+- Lane output releases a batch only when this node can take it (a build batch
+  while this node builds the same join, a probe batch once its build is done),
+  oldest slot first. It recomputes slice, bucket and stash index from the key
+  and drives two lanes to the top.
+
+Join slice
+~~~~~~~~~~
+
+- BUCKETS is the sizing parameter, 512 as built and 256 to 512 accepted. Two
+  256x128 banks (fakeram_256x128) hold the buckets, chosen by the bucket's top
+  bit, two 64-bit slots a row. The macro has no write mask, so a build writes
+  the whole row.
+- Valid bits are 2 x BUCKETS flops in clock-gated groups of eight buckets, so
+  a new join clears them all in one cycle. The stash is one 128x64 macro
+  (fakeram7_128x64), direct mapped by the stash index, with 128 valid flops.
+- The pipeline has four stages. S holds the head of the input buffer and
+  selects its valid bits, R reads the bank row and the stash entry, W merges
+  a build into the first free slot or else a free stash entry and compares a
+  probe, and M sends the hits to the match FIFO. A build holds the bank port
+  for two cycles. W forwards its new valid bits to the next build in S when
+  the bucket or stash index is the same.
+- A build that finds both slots and its stash entry full is dropped. A0 keeps
+  no record of it.
+- A probe issues only while the match FIFO has three free entries for it and
+  for every probe still in flight. Hits leave in the order slot 0, slot 1,
+  stash.
+
+Top
+~~~
+
+- Ingress registers host_in at the west edge in a two-entry skid buffer and
+  carries the beats to the shuffle in one more stage under credits. It accepts
+  exactly ceil(COUNT/2) beats a phase.
+- Dispatch takes the two lanes to the four slices by the slice bits, under
+  credits to each slice's input buffer. The lanes are independent, because the
+  order of builds that meet in a slice is free.
+- Merge takes the four match streams round robin into a four-entry result
+  FIFO and the res_out register.
+- The sequencer runs idle, build, build done, probe and probe done from the
+  register commands and the done signals of the shuffle, the slices, dispatch
+  and merge. A phase is done once these have been quiet for eight cycles.
+- The register block holds the register map, the counters and the status
+  capture, and the register port carries requests from reg_clk into clk.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Memories
+   * - Top
+     - hje_top
+     - one
+     - none of its own
+   * - Shuffle partition
+     - hje_shuffle
+     - u_shuffle
+     - 16 fakeregfile_64x64, 2 fakeregfile_128x64
+   * - Join slice
+     - hje_slice
+     - u_slice0 to u_slice3
+     - 2 fakeram_256x128, 1 fakeram7_128x64 each
+
+Both partitions are hardened and the top is closed around them. There are 30
+SRAM macros in all. Every SRAM, clock gate and synchronizer sits behind a
+wrapper (hje_sram_*, hje_rf_*, hje_icg and hje_sync). The SDC clocks are clk
+and reg_clk, and the modes are func and shift.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Reaches
+   * - clk
+     - 0.943 ns
+     - 10 ns
+     - Every partition and the top
+   * - reg_clk
+     - 5.0 ns, asynchronous to clk
+     - 10 ns
+     - The reg_clk half of the register port only
+
+Resets
+~~~~~~
+
+rst_n and reg_rst_n are sampled by two-flop synchronizers in the top, each in
+its own clock. No ASAP7 scan flop has an asynchronous reset, so every other
+register has a synchronous one. The core synchronizer feeds two registers,
+part_rst for the partitions and top_rst for the top's own logic, so both leave
+reset on the same edge. The shuffle registers rst once more before it fans
+out. Each partition reports rst_done, and the top keeps host_in_ready low, the
+merge stopped and the register port closed until all five have done so. The minimum reset lengths and the effect of
+each reset alone are in the interface specification.
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register port is the only clock crossing. A four-phase request in reg_clk
+flips a request toggle, which a two-flop synchronizer carries into clk. The
+address, write flag and write data are held in reg_clk flops whose clock is
+gated off while an access is open, so clk takes them without synchronizers.
+The clk half performs the access, holds the read data and flips an acknowledge
+toggle, which is synchronized back. reg_ack rises once the toggles agree, and
+reg_rdata is loaded only then.
+
+The crossing resets as one unit:
+
+- Each reset is carried into the other half through a synchronizer, and a
+  hold register keeps it asserted until the other half is seen in reset. A
+  reset shorter than a cycle of the other clock therefore still resets both
+  halves.
+- The request toggle clears only once the clk half is seen in reset, and the
+  acknowledge toggle and the held read data clear only once the reg_clk half
+  is seen in reset. A toggle that the other side could still see never
+  changes alone, so no access is repeated and no stale acknowledge rises.
+- A request is taken only while both halves are out of reset and every
+  partition has left reset.
+
+The constraints bound every path between the clocks to one core period
+(943 ps) with a maximum delay and check no hold across them. The held data is
+stable for at least two core cycles before the synchronized toggle enables
+its capture, so one period of delay keeps it settled. The reset pins get the
+same bound to their first synchronizer stage.
+
+Test
+~~~~
+
+- Full scan. Every flop is a scan flop, and scan_en selects the scan path and
+  also opens every clock gate.
+- Clock gates are the kit's ICG cell behind hje_icg. They gate the data
+  registers of FIFOs, buffers, output stages and valid-bit groups.
+- Each level has six chains, stitched by location after a first global
+  placement, 36 in all at the top's ports (scan_in[35:0], scan_out[35:0]).
+  The RTL drives scan_out low. A chain holds about 700 flops, and no chain
+  ends on the first stage of a synchronizer.
+- Shift mode runs both clocks at 10 ns with scan_en high. scan_en gets a
+  buffer tree in every level.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+Two tuples a cycle is the beat rate of every stage in both directions. A full
+batch takes a header and 16 data beats, so the fabric link carries at most 32
+tuples in 17 beats, 1.88 tuples a cycle. The throughput goal is 1.75 host
+tuples a cycle over a build, which leaves about 7% of the link for credit
+headers, the end-of-stream flush and dispatch stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - Link ceiling
+     - 1.88 tuples a cycle
+     - 32 tuples in 17 beats
+   * - Throughput goal
+     - 1.75 host tuples a cycle
+     - 93% of the link ceiling
+   * - Build capacity
+     - 2.0 tuples a cycle
+     - four slices at one build every two cycles
+   * - Probe capacity
+     - 4.0 tuples a cycle
+     - four slices at one probe a cycle
+   * - Result port
+     - 1 match a cycle
+     - one 96-bit match a beat
+
+Build capacity is only 6% above the link ceiling, and it holds only while the
+hash spreads the tuples evenly over the slices. A skewed build stream is paced
+by its busiest slice, which the credits to its input buffer pass back to the
+lane buffers and the fabric.
+
+Port controller credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric port controller buffers K batches for each destination and grants
+K credits to each. We set K = 4 (FABRIC_CREDITS).
+
+- K must be at least two. Under the A1 grant rule a full batch needs two
+  credits and the last one is kept for the end-of-stream batch. With K = 1 no
+  full batch can go, every queue fills and end of stream never comes. The link
+  model shows this deadlock at K = 1 and none at K = 2.
+- K = 4 lets one destination stream alone under A1, with three batches in
+  flight, as long as a credit returns within 3 x 17 = 51 cycles.
+- A reset header carries each destination's credits in a 2-bit count in which
+  0 stands for four, so four is the largest K that the header can set.
+
+Buffer depths
+~~~~~~~~~~~~~
+
+A boundary link under credits has a round trip of about four cycles: the
+sender's output register, the receiver's input register, the credit pulse
+register and the sender's counter. Four credits therefore keep such a link at
+one entry a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Depth
+     - RTL name
+     - Reason
+   * - Host beats, top to shuffle
+     - 4 beats
+     - HOST_CREDITS
+     - Boundary round trip at one beat a cycle
+   * - Host skid buffer at host_in
+     - 2 beats
+     - top ingress
+     - host_in_ready is registered, so one beat can arrive after ready falls
+   * - Batch queue, each destination
+     - 4 batches (2 x 64 rows)
+     - fakeregfile_64x64
+     - A 64-row bank holds four batch halves of 16 rows. One batch fills
+       while three wait for credits or are sent
+   * - Transmit output buffer
+     - 3 beats
+     - BUFFER_DEPTH in hje_shuffle_tx
+     - A data beat is read in the cycle it is issued and enters a cycle later,
+       so three places carry one beat a cycle behind a registered ready
+   * - Lane buffers
+     - 8 slots of 16 rows in each lane
+     - LANE_SLOTS, fakeregfile_128x64
+     - A 128-row buffer holds eight batch halves of 16 rows, one slot a
+       credit
+   * - Lanes, shuffle to dispatch
+     - 4 entries each
+     - LANE_CREDITS
+     - Boundary round trip
+   * - Slice input buffer
+     - 8 entries (7 and the stage S register)
+     - SLICE_IN_CREDITS
+     - Both lanes can write in one cycle, so two entries a cycle over the
+       round trip
+   * - Match FIFO, each slice
+     - 16 matches
+     - MATCH_DEPTH in hje_slice
+     - Thirteen keep one-hit probes issuing every cycle under the three-entry
+       reservation, and three more let a three-hit probe issue while the FIFO
+       drains
+   * - Matches, slice to merge
+     - 4 entries each
+     - MATCH_CREDITS
+     - Boundary round trip
+   * - Result FIFO
+     - 4 entries and the res_out register
+     - RESULT_DEPTH in hje_top_merge
+     - Merge grants only against a free place, so res_out_ready can fall at
+       any cycle without loss
+
+Probe-to-result latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe's match must reach res_out_valid within 16 cycles of the lane
+buffer's read data, without contention. The budget is shared out as follows,
+and the last column counts the registers that the RTL puts on the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From
+     - To
+     - Budget
+     - As built
+   * - Shuffle
+     - Lane-buffer read data
+     - Lane pins
+     - 2
+     - 2 (lane head, lane output)
+   * - Top dispatch
+     - Lane pins
+     - Slice input pins
+     - 2
+     - 2 (lane FIFO, slice input register)
+   * - Slice
+     - Slice input pins
+     - Match pins
+     - 7
+     - 7 (lane register, S, R, W, M, match FIFO, match output)
+   * - Top merge
+     - Match pins
+     - res_out_valid
+     - 4
+     - 3 (match buffer, stage register, res_out register)
+   * - Total
+     -
+     -
+     - 15
+     - 14
+
+The as-built column is read from the RTL. The testbench's flush run measures
+the same path from the fab_rx beat that carries the probe (FIGURE
+probe_to_result_cycles), which adds the receive checks and the lane-buffer
+write. No passing run has given that figure yet.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition pin is a flop or feeds one, so the top's wire between two
+partition pins, or between a pin and a top flop, gets what is left of the
+period after both ends. The partition constraints give every pin an external
+delay of 0.70 x 943 = 660 ps.
+
+- Inside a partition each side keeps 943 - 660 - 28 = 255 ps for its flop
+  and its pin buffer (28 ps is the setup uncertainty).
+- The top's wire gets 943 - 28 - 30 - 255 - 25 = 605 ps, taking 30 ps of
+  skew between the levels and 25 ps for the top flop's setup.
+- The shuffle's fabric pins run straight to the top's fabric ports. They get
+  the top's 380 ps and 100 ps for the port buffer and the wire to the notch
+  edge, 480 ps in all.
+
+Power
+~~~~~
+
+.. list-table:: SRAM power for IR drop
+   :header-rows: 1
+
+   * - Macro
+     - Each
+     - Count
+     - Total
+   * - fakeram_256x128
+     - 4 mW
+     - 8
+     - 32 mW
+   * - fakeram7_128x64
+     - 2 mW
+     - 4
+     - 8 mW
+   * - fakeregfile_128x64
+     - 2 mW
+     - 2
+     - 4 mW
+   * - fakeregfile_64x64
+     - 1 mW
+     - 16
+     - 16 mW
+
+That is 10 mW in each slice, 20 mW in the shuffle and 60 mW in all, about
+95 mA at 0.63 V before the logic. The logic's share will come from the
+workload run's activity.
+
+Static IR drop is limited to 3% of 0.63 V, 18.9 mV, on each rail. The drops of
+the levels add along the path from a bump to a cell, so we share the limit
+out: 1% (6.3 mV) inside each partition from its M5 supply pins, and 2%
+(12.6 mV) in the top from the bumps to the partition pins and to its own
+cells.
+
+Cell counts
+~~~~~~~~~~~
+
+.. list-table:: Cells at first synthesis, commit 8bfa3d9
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Planned now
+   * - hje_slice, each
+     - 20,000
+     - 11,736
+     - 12,000
+   * - hje_shuffle
+     - 19,000
+     - 16,792
+     - 17,000
+   * - hje_top, its own
+     - 12,000
+     - 6,333
+     - 6,500
+   * - All
+     - 111,000
+     - about 70,000
+     - about 71,500
+
+The counts are synthesized cells before scan insertion, repair and spares.
+Placement adds tap and tie cells, at least 2% spares and repair buffers. The
+slice is built with BUCKETS = 512, the upper end of the accepted range, so
+BUCKETS cannot bring it nearer its estimate, and we correct the planned sizes
+to the synthesized counts. The sign-off cell ceilings stay at twice the old
+estimates and only guard against runaway synthesis.
+
+Floorplan
+---------
+
+The die is a rectangle with its northeast corner notched for the fabric port
+controller, the notch a quarter of the width and a third of the height.
+
+.. code-block:: text
+
+      y
+    331 +---------+----------------+.........+
+        | top     |   u_shuffle    |  notch  |  fab_tx on the notch's
+        | logic   |                |         |  vertical edge
+        |         |                |         |
+    219 +---------+----------------+---------+  fab_rx on its horizontal edge
+        |    u_slice0      |    u_slice1      |
+        |                  |                  |
+        +------------------+------------------+  plain channels, 12 um at most
+        |    u_slice2      |    u_slice3      |
+        |                  |                  |
+      0 +-------------------------------------+ x
+        0   register port, clocks, scan      236
+
+Outline
+~~~~~~~
+
+The first floorplans of the partitions at 53% utilization are 108.9 x 99.4 um
+for a slice and 137.4 x 103.7 um for the shuffle. From them:
+
+- Width. The slice band needs 2 x 108.9 + 8.6 (channel) + 2 x 4.3 (edge
+  strips) = 226 um. The north band needs the top logic, a channel, the
+  shuffle, a 4.3 um strip for the fabric pin buffers and the notch, a quarter
+  of the width. The top's 6,333 cells take about 1,230 um2, 2,330 um2 at 53%,
+  which is a 22 um column beside the shuffle. Then 0.75 x W = 4.3 + 22 + 8.6 +
+  137.4 + 4.3 gives W = 236 um.
+- Height. 6.5 (south strip) + 2 x 99.4 + 2 x 8.6 (channels) + 103.7 + 4.3 =
+  331 um.
+- Notch. 59 um wide, a quarter of 236, and 112 um high, the shuffle's height
+  and its two strips, a third of 331.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Die
+     - Notch
+   * - First cut, before synthesis
+     - 250 x 310 um
+     - 62 x 104 um
+   * - Derived from the partition floorplans
+     - 236 x 331 um
+     - 59 x 112 um
+   * - Measured by layout
+     - to be confirmed by layout
+     - to be confirmed by layout
+
+Partitions and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The shuffle sits against the notch's vertical edge, so its transmit flops
+  face fab_tx, and fab_rx enters near its southeast corner.
+- The top's own logic sits in the northwest between the host and result pins
+  and the shuffle's lane pins. It is not a channel.
+- The slices form a two by two array in the south band, and u_slice1 lies
+  under the notch.
+- Plain channels run between the slice columns, between the slice rows and
+  under the shuffle, each at most 12 um wide.
+
+The channel-density bound of "Reducing Channel Density by Routing Over The
+Cells" (Section 2) sizes the channels: a channel needs at least as many
+tracks as there are nets crossing its busiest column. The busiest column is in
+the channel under the shuffle, just east of the top logic. It is crossed by
+the shared slice-input bus (2 x 81 nets), the match buses of u_slice1 and
+u_slice3 (2 x 97) and their valids, credits, status, control and scan, about
+460 nets. A channel of 12 um has 250 M4 tracks and 187 M6 tracks, and at half of
+them for signals about 220 tracks. A plain channel would need about 25 um, so
+the buses must leave the channels.
+
+They are routed over the cells. The partitions route up to M5 and the top up
+to M7, so a bus climbs to M6 and M7 at its pin and crosses the partitions
+there, and only nets with two pins on the same channel keep a segment in it.
+Section 3 of the same paper shows that segments on one side can share one
+layer over the cells when their intervals do not partly overlap. The
+partition pins of each bus are therefore placed in the order of the pins at
+its far end, so that its nets nest or stand side by side and never cross on
+one layer.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Die edge
+   * - host_in, res_out
+     - West, north part beside the top logic
+   * - fab_tx
+     - Notch vertical edge
+   * - fab_rx
+     - Notch horizontal edge
+   * - Register port, clocks, resets, scan
+     - South
+
+- Partitions route signals on M2 to M5 and have their supply pins on M5.
+  Their signal pins are on M4 and M5.
+- The top routes signals up to M7, so its buses cross the partitions on M6
+  and M7.
+- No level routes signals on M1, so the respin can rewire spares on V1 and
+  above without touching M1.
+- Every SRAM macro faces its pins toward the logic that uses it. In the
+  shuffle the even banks form a row on the north edge and the odd banks one on
+  the south edge, each ending in a lane buffer at the east.
+- The top's grid runs on M8 and M9 to the bump sites, and every partition
+  joins it from its M5 pins through stacked vias, which leaves M6 and M7 to the
+  buses. The bump pitch is set from the top's IR run and is to be confirmed by
+  layout.
+
+Spares and the respin
+---------------------
+
+Every level carries spare inverters, NAND2, NOR2, XOR2, AOI, 2:1 muxes and
+scan flops, at least 2% of its instances. The kit has no 2:1 mux cell, so a
+spare mux is an AO22 with an inverter for its select. Spare flops hang on the
+ungated clock and are stitched into the chains, and no flop is farther than
+25 um from one. The transmit arbiter and the slice's stage W get spare
+clusters beside them.
+
+The A1 respin starts from the signed-off A0 databases and rewires spares on V1
+and above only:
+
+- In the shuffle, a full batch needs at least two credits and a batch marked
+  end of stream needs one. A0 computes each destination's credit test once
+  for the round robin and the flush alike, so the change is a few gates a
+  destination on the grant path.
+- In each slice, a spare flop becomes a sticky flag that a build sets when both
+  slots and the stash entry are full, and a new join clears. It reads in bit
+  [0] of slice status word 0, which reads 0 in A0.
+
+Each change is at most 30 gates and is proved equal to its patched RTL.
+
 Partition interfaces
 --------------------
 
 Every partition runs on clk alone and is reset by rst, a registered
 synchronous reset that the top drives from its synchronized core reset. The
 top's own logic is reset by a register fed from the same synchronizer stage,
-so both sides of every boundary leave reset in the same cycle. Every partition
-pin is driven by a flop or feeds one directly.
+so both sides of every boundary see rst end on the same edge. The shuffle
+registers rst once more inside, so it leaves reset a cycle later and says so
+with rst_done. Every partition pin is driven by a flop or feeds one directly.
 
 Data moves across a boundary under credits. The sender starts with as many
 credits as the receiver has buffer entries (HOST_CREDITS, LANE_CREDITS,
@@ -105,32 +680,5 @@ Join slice (hje_slice)
      - in, out
      - Status word selected by SELECT
 
-Probe to result
-~~~~~~~~~~~~~~~
-
-A probe's match must reach res_out_valid within 16 cycles of the lane buffer's
-read data, without contention. The stages are shared out as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - From
-     - To
-     - Cycles at most
-   * - Shuffle
-     - Lane-buffer read data
-     - Lane pins
-     - 2
-   * - Top dispatch
-     - Lane pins
-     - Slice input pins
-     - 2
-   * - Slice
-     - Slice input pins
-     - Match pins
-     - 7
-   * - Top merge
-     - Match pins
-     - res_out_valid
-     - 4
+Protocol models
+---------------
