@@ -16,7 +16,7 @@ latest-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_
 
 include tools/checks.mk
 
-PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state
+PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state check-scan-shift
 PROJECT_CASES := $(PROJECT_CHECKS:%=%-case)
 
 .PHONY: project-checks project-cases $(PROJECT_CHECKS) $(PROJECT_CASES)
@@ -101,3 +101,46 @@ check-four-state-case:
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/four_state_case.log "UNKNOWN reg_ack" \
 		$(MAKE) --no-print-directory check-four-state-rtl SOURCES_hje_top=$(CHECK_CASES)/four_state_bad.sv \
 		CHECK_OUT=$(CHECK_OUT)/four_state_case
+
+# SCAN SHIFT
+# A pattern goes through every chain of a stitched netlist in shift mode, and
+# each bit must reach scan_out after exactly the length that the flow's chain
+# report gives. The top carries the partitions' chains on scan bits 6 to 35.
+stitched-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_global,build/$(1)/$(stage).v)) \
+	build/$(1)/final.v)
+SCAN_CHAINS_hje_slice := build/hje_slice/scan/chains.txt:0
+SCAN_CHAINS_hje_shuffle := build/hje_shuffle/scan/chains.txt:0
+SCAN_CHAINS_hje_top := build/hje_top/scan/chains.txt:0 build/hje_shuffle/scan/chains.txt:6 \
+	$(foreach first,12 18 24 30,build/hje_slice/scan/chains.txt:$(first))
+SCAN_NETLISTS_hje_slice = $(call stitched-netlist,hje_slice)
+SCAN_NETLISTS_hje_shuffle = $(call stitched-netlist,hje_shuffle)
+SCAN_NETLISTS_hje_top = $(foreach level,hje_top $(PARTITIONS),$(call stitched-netlist,$(level)))
+
+# $(call scan_shift,MODULE,NETLISTS,CHAIN REPORTS,OUTPUT FOLDER): the module's
+# netlist comes first
+define scan_shift
+@mkdir -p $(4)
+@for file in $(2) $(foreach spec,$(3),$(firstword $(subst :, ,$(spec)))); do \
+	test -f $$file || { echo "$(1): no stitched netlist or chain report $$file"; exit 1; }; done
+python3 scripts/checks/scan_shift/harness.py --netlist $(firstword $(2)) --module $(1) \
+	--chains $(3) --output $(4)/$(1)_tb.sv
+$(call simulate_netlist,scan_shift_tb,$(CELL_MODELS) $(MACRO_MODELS) $(2) $(4)/$(1)_tb.sv,$(4)/$(1).log)
+@grep -h "^chain\|^SCAN-SHIFT" $(4)/$(1).log
+@grep -q "^SCAN-SHIFT PASS" $(4)/$(1).log
+endef
+
+.PHONY: $(LEVELS:%=check-scan-shift-%)
+check-scan-shift:
+	@scripts/steps.sh $(foreach level,$(LEVELS),"$(MAKE) --no-print-directory check-scan-shift-$(level)")
+
+$(LEVELS:%=check-scan-shift-%): check-scan-shift-%: $(CELL_MODELS)
+	$(call scan_shift,$*,$(SCAN_NETLISTS_$*),$(SCAN_CHAINS_$*),$(CHECK_OUT)/scan_shift)
+
+.PHONY: check-scan-shift-broken
+check-scan-shift-broken: $(CELL_MODELS)
+	$(call scan_shift,scan_bad,$(CHECK_CASES)/scan_shift_bad/broken.v, \
+		$(CHECK_CASES)/scan_shift_bad/chains.txt:0,$(CHECK_OUT)/scan_shift_case)
+
+check-scan-shift-case:
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/scan_shift_case.log "chain 1: length 3, FAIL" \
+		$(MAKE) --no-print-directory check-scan-shift-broken
