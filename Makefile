@@ -184,6 +184,16 @@ ci:
 		$(foreach level,$(filter-out $(CI_LEVEL),$(LEVELS)),"signoff run signoff/$(level).toml --early build/$(level)/synth.v --out $(CI_OUT)/$(level).early") \
 		$(foreach check,$(LAYOUT_CI_CHECKS),"$(MAKE) $(check)")
 
+# RUN RECORDS
+# Synthesis adds its own rows to runs/runs.csv, the layout stages theirs, and
+# runs/README.rst carries the table written from that file.
+.PHONY: runs-table $(LEVELS:%=record-synth-%)
+runs-table:
+	python3 scripts/runs_table.py runs/runs.csv runs/README.rst
+
+$(LEVELS:%=record-synth-%): record-synth-%: build/%/synth.v
+	python3 scripts/synth_row.py $* build/$*/synth_results.txt build/$*/synth_cells.txt runs/runs.csv
+
 # CLEAN
 .PHONY: clean
 clean:
