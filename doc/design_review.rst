@@ -1,0 +1,200 @@
+Huangpu-HJE design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults they could show. A second review of
+the plan then checked the link reset, the join bit and the dispatch lanes. The
+table keeps each finding with its failing case, the fix now in the plan or the
+interface specification, and the test or run that covers it.
+
+Bench runs are those of the top-level testbench (test=NAME). The link and
+build models run with make model. Where a covering test does not exist yet,
+the row says so.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - If a credit stood for one of the receiver's eight lane-buffer slots,
+       the A1 rule would pin one credit at each of eight destinations, no
+       batch could move, every queue would fill and end of stream would never
+       come.
+     - Serious
+     - Credits are link credits with the port controller, which buffers K
+       batches per destination. K = 4, and at least two is required.
+     - Link model at K = 1 and 2 under the A0 and A1 rules (A1 at K = 1 must
+       deadlock). An A1 workload run at K = 4 does not exist yet, because A1
+       is not built.
+   * - 2
+     - A core reset after a header and six data beats leaves the far end
+       counting ten more data beats, so headers are read as data. Old credits
+       survive on one side while fresh ones are announced on the other.
+     - Serious
+     - A core reset is a link reset. Reset headers go first, half-sent frames
+       are dropped both ways, and credits are set, not added.
+     - test=core_reset (mid-batch, both directions), link model.
+   * - 3
+     - After a finished register access both toggles are 1. Resetting one
+       domain alone makes them differ, so the other side runs a phantom access
+       and the next request is acknowledged at once with stale data.
+     - Serious
+     - The crossing resets as one unit. Each reset reaches the other half
+       through a synchronizer, a toggle clears only once the other half is
+       seen in reset, and a request is taken only while both are out of reset.
+     - test=reg_reset (each reset in each cycle of a transfer, with an access
+       in the first cycle after), test=min_reset.
+   * - 4
+     - Node 0 finishes its probe and starts the next join, and its build
+       batches reach node 3 while node 3 still probes. They are built into the
+       old table, wiped by the next clear, or block node 3's lane buffers. An
+       early empty end-of-stream batch is lost if the count clears on a start.
+     - Serious
+     - A second host barrier, the phase and join bit in every header, lane
+       output holding a batch until this node can take it, and end-of-stream
+       counts kept per phase and join bit, cleared when that phase's done
+       state is left.
+     - test=early (a next-phase batch and early end-of-stream headers
+       injected by the fabric model).
+   * - 5
+     - A header had no check, so a count of 32 flipped to 0 closes an empty
+       batch and the data beats are parsed as headers, inflating credits and
+       overrunning slots.
+     - Serious
+     - A CRC-16 in every header. A header error stops the receive side with a
+       sticky error until a core reset. A data error drops only its batch.
+     - test=link_errors (a header flip and a data flip).
+   * - 6
+     - With the flush in destination order, four full batches for destination
+       5 waited behind destination 0's three, each a credit round trip, while
+       destination 0's credit was in flight.
+     - Serious
+     - Full batches stay round robin through the flush. Only the end-of-stream
+       batches go in order 0 to 7.
+     - test=flush (skewed destinations with a slow destination 0, FIGURE
+       flush_cycles), link model (end-of-stream order).
+   * - 7
+     - Two builds to a bucket with one free slot and a full stash entry come
+       through independent lanes in either order, so which one is dropped and
+       which slot each takes depend on timing.
+     - Serious
+     - No change to the design. The interface specification leaves those
+       outcomes free, and the testbench compares matches as a multiset and
+       accepts any allowed drop.
+     - test=overflow, build model (forward and stash at two buckets).
+   * - 8
+     - With res_out stalled and three free match entries, probes in three
+       successive cycles each saw room for three, and nine matches arrived.
+     - Serious
+     - A probe issues only while the match FIFO has three entries for it and
+       for every probe in flight.
+     - test=stall (keys built three times, res_out_ready held low).
+   * - 9
+     - The partitions leave reset a cycle or two after the top, so
+       host_in_ready could rise while the shuffle is still in reset.
+     - Serious
+     - Partitions report rst_done, and the top keeps the ports closed until
+       all have done so.
+     - The testbench's port checks in every run (no port ready or valid in
+       reset, beats offered in every cycle), test=core_reset and test=reg_reset
+       (an access in the first cycle after each reset).
+   * - 10
+     - The cell limits are twice the planned sizes, so a slice of 60,000
+       cells would pass the size check and outgrow its place.
+     - Serious
+     - No change to the limits. They are a ceiling against runaway synthesis.
+       The size is held by the die outline, which joins the targets at RTL
+       freeze.
+     - First synthesis at commit 8bfa3d9 (plan, Cell counts). The outline
+       target does not exist yet.
+   * - 11
+     - Signals routed on M1 would make the respin change M1.
+     - Lesser
+     - No level routes signals on M1.
+     - The layout target check in CI (lowest signal layer M2). The A0 and A1
+       layer comparison does not exist yet.
+   * - 12
+     - A sticky-flag flop behind a clock gate would never capture, and the
+       clock tree is frozen in A1.
+     - Lesser
+     - Spare flops hang on the ungated clock.
+     - Spare-cell report, not written yet.
+   * - 13
+     - The kit has no 2:1 mux cell for the spare set.
+     - Lesser
+     - A spare mux is an AO22 with an inverter.
+     - Spare clusters in the layout settings. Spare-cell report, not written
+       yet.
+   * - 14
+     - The arbiter change for A1 can reach 16 to 32 gates.
+     - Lesser
+     - A0 computes one credit test per destination for the round robin and
+       the flush alike.
+     - Count of rewired spares in the A1 netlist, which does not exist yet.
+   * - 15
+     - The throughput goal had no stated basis.
+     - Lesser
+     - The plan derives 1.75 from the link ceiling of 1.88.
+     - test=workload (FIGURE host_tuples_per_cycle, at least 1.75 at sign-off).
+   * - 16
+     - A reset run shorter than a frame can land inside a frame that the far
+       end is still counting, and data beats can look like reset headers, so
+       framing may never realign after a core reset.
+     - Serious
+     - The engine sends 17 reset headers in a row, which the 16 data beats of
+       a frame cannot imitate, and discards received beats until it has seen
+       17 in a row. Framing and credits then start again.
+     - test=core_reset (reset run broken by the fabric model), link model
+       (reset run of one more than a frame's data beats).
+   * - 17
+     - Batches buffered in the port controller or in transit before a link
+       reset reach a node that has restarted, and credits granted before they
+       are dropped count slots that old batches then fill.
+     - Serious
+     - A link reset drops every buffered or in-transit batch from or to that
+       node and grants credits only afterwards. The host resets every node
+       before it restarts any of them.
+     - Link model (controller drop on reset). The host rule across nodes has
+       no test, because the testbench and the model have one node on a
+       loopback fabric.
+   * - 18
+     - With a join bit from a local count of joins, a node that was reset or
+       missed a start labels its batches with the wrong join, and its peers
+       hold them for good or build them into the wrong table.
+     - Serious
+     - The join bit comes from CTRL[2], written by the host with each build
+       start, and the probe carries the bit of its build.
+     - test=early and test=reg_reset (join bit written with every build
+       start).
+   * - 19
+     - If a slice input took one lane a cycle, two heads for one slice (one
+       cycle in four) would stall a lane and cap dispatch at 1.75 tuples a
+       cycle, with no margin over the goal.
+     - Lesser
+     - Each slice's input buffer takes both lanes in one cycle, and the
+       dispatch credits allow it.
+     - test=workload (FIGURE host_tuples_per_cycle).
+
+Open points
+-----------
+
+- The link model needs one credit header right after the engine's reset run
+  (without it a second core reset gets no reply and the link deadlocks), and
+  the interface specification requires it. The RTL does not send it yet. The
+  testbench's fabric model resets on rst_n itself, so no bench run can see
+  this case.
+- A reset header that arrives after the link is up sets the transmit credits
+  again. That is right for the end of the controller's run, but a batch sent
+  between the seventeenth header seen and a later one would be forgotten in
+  the count. This can only happen when data beats imitate reset headers.
+- No bench run passed in the last sign-off bench check, so no row above is
+  yet shown to hold by a passing run.
