@@ -1,0 +1,202 @@
+Huangpu-HJE integration notes
+=============================
+
+Huangpu-HJE is handed to chip integration as one hard block, hje_top, with the
+shuffle partition and four join slices hardened inside it. The block is a
+rectangle with its northeast corner notched, and the chip places the fabric
+port controller in the notch. The plan derives an outline of about 236 x 331 um
+with a notch of 59 x 112 um, which is to be confirmed by layout. The
+interface specification gives the behaviour at every port and register, and
+these notes give what the chip needs around it.
+
+Hand-off views
+--------------
+
+make views builds every view from the checkout and copies it into
+build/handoff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - hje_top.gds
+     - Layout, partitions merged in
+   * - hje_top.lef
+     - Abstract with pins and obstructions
+   * - hje_top_slow.lib, hje_top_typical.lib, hje_top_fast.lib
+     - Timing models from the routed block with its parasitics, one for each
+       of the kit's SS, TT and FF libraries
+   * - hje_top.v
+     - Routed netlist
+   * - hje_top.spef
+     - Parasitics of the top's own nets
+   * - hje_top.sdc
+     - Constraints, read with SDC_MODE set to func or shift
+
+The SRAM macros have a typical timing view only, and the constraints derate
+their delays by 10% where other cells get 5%. Every timing figure through
+them, in the block's own sign-off and in the slow and fast Liberty views, is
+therefore an estimate.
+SDC_MODE=views gives the func constraints without the port drivers, which is
+how the Liberty views are made.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - func
+     - shift
+     - Notes
+   * - clk
+     - 0.943 ns (1.06 GHz)
+     - 10 ns
+     - Core clock, every port but the register port
+   * - reg_clk
+     - 5.0 ns
+     - 10 ns
+     - Register port clock, asynchronous to clk
+   * - rst_n
+     - At least 16 clk and 4 reg_clk cycles
+     -
+     - Core reset, active low, asynchronous
+   * - reg_rst_n
+     - At least 16 clk and 4 reg_clk cycles
+     -
+     - Register port reset, active low, asynchronous
+
+Both clocks must run during a reset and after it. The longer of the two reset
+lengths applies, about 20 ns. Both reset pins enter two-flop synchronizers
+inside the block, and the wire from each pin to its first stage is bounded to
+943 ps. The interface specification says what each reset alone does.
+
+Port timing
+-----------
+
+Every port is driven by a flop or captured by one. The budgets below are the
+external delays in the block's constraints, as maximum input and output delay
+against the port's clock, with a minimum of 0. A BUFx2_ASAP7_75t_L driver and a
+4 fF load are assumed at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget
+     - Die edge
+   * - Fabric transmit
+     - fab_tx_valid, fab_tx_ready, fab_tx_data[127:0]
+     - clk
+     - 380 ps
+     - Notch, vertical edge
+   * - Fabric receive
+     - fab_rx_valid, fab_rx_ready, fab_rx_data[127:0]
+     - clk
+     - 380 ps
+     - Notch, horizontal edge
+   * - Host tuples
+     - host_in_valid, host_in_ready, host_in_data[127:0]
+     - clk
+     - 470 ps
+     - West, north part
+   * - Results
+     - res_out_valid, res_out_ready, res_out_data[127:0]
+     - clk
+     - 470 ps
+     - West, north part
+   * - Register port
+     - reg_req, reg_ack, reg_write, reg_addr[7:0], reg_wdata[31:0],
+       reg_rdata[31:0]
+     - reg_clk
+     - 2.25 ns
+     - South
+   * - Scan
+     - scan_en, scan_in[35:0], scan_out[35:0]
+     - clk
+     - Half the period
+     - South
+   * - Clocks and resets
+     - clk, rst_n, reg_clk, reg_rst_n
+     -
+     -
+     - South
+
+The fabric budget is the tightest because the port controller sits in the
+notch, against the pins. The controller's own paths to and from these pins
+must fit in 380 ps at the SS corner.
+
+Fabric port controller
+----------------------
+
+The controller must do the following for the link to work:
+
+- Buffer K = 4 batches for each destination node and grant the engine four
+  credits for each destination. In its reset headers a 2-bit count of 0
+  stands for four.
+- Send a batch to the engine only against a lane-buffer credit. The engine
+  grants eight credits in its reset headers and returns the others in the
+  credit field of its headers.
+- Treat the engine's reset headers as a link reset. On them the controller
+  drops every batch buffered for or from the engine and every such batch in
+  transit, and only then sends its own 17 reset headers. A run of reset
+  headers ends at the first header of another kind.
+- Not rely on the source field of the engine's reset headers, which is 0
+  after a core reset.
+
+A header error stops the engine's receive side until the next core reset. The
+fabric between port controllers, and its freedom from deadlock across nodes,
+belong to the fabric.
+
+Host sequence
+-------------
+
+1. Reset every node and wait until every node's link is up (shuffle status
+   word 0, bit [3]) and STATE[4] reads 1.
+2. For a join, write NODE and COUNT on each node, then CTRL with [0] set and
+   the join bit in [2]. Every node gets the same join bit for one join and the
+   other bit for the next. Stream ceil(COUNT/2) beats.
+3. Wait until every node reads build done. Then write COUNT and CTRL with [1]
+   set, and stream the probe.
+4. Wait until every node reads probe done before the next join starts on any
+   node.
+
+After a reset of any node the join in progress is lost on every node, so the
+host must reset every node before it starts a join again. It must not reset a
+node again before that node's link is up, and should not hold a CTRL write
+open across a core reset, because the write is performed again after the
+reset.
+
+Scan
+----
+
+Each level has six chains, 36 in all, on scan_in[35:0] and scan_out[35:0]. A
+chain holds about 700 flops, spares included. In shift mode both clocks run at
+10 ns and scan_en is held high, which selects the scan path of every flop and
+opens every clock gate. scan_en must be low in functional operation. Only the
+func and shift modes are constrained, so capture is timed by the func
+constraints.
+
+Power
+-----
+
+The block runs at 0.63 V at the SS corner. Its 30 SRAM macros draw 60 mW for
+IR analysis (4 mW per fakeram_256x128, 2 mW per 128x64 macro, 1 mW per
+fakeregfile_64x64), about 95 mA. The logic's power will come from the workload
+run's activity and is not yet known.
+
+Static IR drop is held to 3% of the supply on each rail, 1% inside each
+partition and 2% in the top from the bumps. The top's grid runs on M8 and M9
+to the bump sites, and the chip's supply reaches the block there. Signals use
+M2 to M7, and no signal is routed on M1.
+
+Status
+------
+
+The block is not signed off yet. This section will give the sign-off result at
+each level and every item that stays in signoff/pending, with its figure and
+reason.
