@@ -138,8 +138,9 @@ register has a synchronous one. The core synchronizer feeds two registers,
 part_rst for the partitions and top_rst for the top's own logic, so both leave
 reset on the same edge. The shuffle registers rst once more before it fans
 out. Each partition reports rst_done, and the top keeps host_in_ready low, the
-merge stopped and the register port closed until all five have done so. The minimum reset lengths and the effect of
-each reset alone are in the interface specification.
+merge stopped and the register port closed until all five have done so. The
+minimum reset lengths and the effect of each reset alone are in the interface
+specification.
 
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
