@@ -461,15 +461,18 @@ controller, the notch a quarter of the width and a third of the height.
 Outline
 ~~~~~~~
 
-The first floorplans of the partitions at 53% utilization are 108.9 x 99.4 um
-for a slice and 137.4 x 103.7 um for the shuffle. From them:
+The partition floorplans that the layout flow gives at 53% utilization are
+108.9 x 99.4 um for a slice and 137.4 x 103.7 um for the shuffle. They come
+from the flow's floorplan stage on this machine and are not yet in a run
+record. We take edge strips of 4.3 um (6.5 um on the south edge, which holds
+more port buffers) and channels of 8.6 um, and derive:
 
-- Width. The slice band needs 2 x 108.9 + 8.6 (channel) + 2 x 4.3 (edge
-  strips) = 226 um. The north band needs the top logic, a channel, the
-  shuffle, a 4.3 um strip for the fabric pin buffers and the notch, a quarter
-  of the width. The top's 6,333 cells take about 1,230 um2, 2,330 um2 at 53%,
-  which is a 22 um column beside the shuffle. Then 0.75 x W = 4.3 + 22 + 8.6 +
-  137.4 + 4.3 gives W = 236 um.
+- Width. The slice band needs 4.3 + 2 x 108.9 + 8.6 + 4.3 = 226 um. The top's
+  6,333 cells take about 1,230 um2, or 2,330 um2 at 53%, which is a 22 um
+  column beside the shuffle. The north band then needs the west strip, the top
+  logic, a channel, the shuffle, a 4.3 um strip for the fabric pin buffers and
+  the notch, a quarter of the width. 0.75 x W = 4.3 + 22 + 8.6 + 137.4 + 4.3
+  gives W = 236 um, which also holds the slice band.
 - Height. 6.5 (south strip) + 2 x 99.4 + 2 x 8.6 (channels) + 103.7 + 4.3 =
   331 um.
 - Notch. 59 um wide, a quarter of 236, and 112 um high, the shuffle's height
@@ -509,8 +512,8 @@ tracks as there are nets crossing its busiest column. The busiest column is in
 the channel under the shuffle, just east of the top logic. It is crossed by
 the shared slice-input bus (2 x 81 nets), the match buses of u_slice1 and
 u_slice3 (2 x 97) and their valids, credits, status, control and scan, about
-460 nets. A channel of 12 um has 250 M4 tracks and 187 M6 tracks, and at half of
-them for signals about 220 tracks. A plain channel would need about 25 um, so
+460 nets. A channel of 12 um has 250 M4 tracks (48 nm pitch) and 187 M6
+tracks (64 nm pitch), and at half of them for signals about 220 tracks. A plain channel would need about 25 um, so
 the buses must leave the channels.
 
 They are routed over the cells. The partitions route up to M5 and the top up
