@@ -405,7 +405,7 @@ cells.
 Cell counts
 ~~~~~~~~~~~
 
-.. list-table:: Cells at first synthesis, commit 8bfa3d9
+.. list-table:: Cells at first synthesis, commit 8bfa3d9 (run record synth_first)
    :header-rows: 1
 
    * - Level
@@ -429,8 +429,11 @@ Cell counts
      - about 70,000
      - about 71,500
 
-The counts are synthesized cells before scan insertion, repair and spares.
-Placement adds tap and tie cells, at least 2% spares and repair buffers. The
+The counts are synthesized cells before scan insertion, repair and spares,
+without the SRAM macros. The engine's total is 70,069 cells, of which 24,149
+are registers. Placement adds tap and tie cells, at least 2% spares and repair
+buffers. Registers are the bulk of a slice (4,174 of 11,736, of which the
+match FIFO holds 1,668 and the bucket valid bits 1,024). The
 slice is built with BUCKETS = 512, the upper end of the accepted range, so
 BUCKETS cannot bring it nearer its estimate, and we correct the planned sizes
 to the synthesized counts. The sign-off cell ceilings stay at twice the old
