@@ -16,7 +16,7 @@ latest-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_
 
 include tools/checks.mk
 
-PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state check-scan-shift
+PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state check-scan-shift check-flat-timing
 PROJECT_CASES := $(PROJECT_CHECKS:%=%-case)
 
 .PHONY: project-checks project-cases $(PROJECT_CHECKS) $(PROJECT_CASES)
@@ -144,3 +144,43 @@ check-scan-shift-broken: $(CELL_MODELS)
 check-scan-shift-case:
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/scan_shift_case.log "chain 1: length 3, FAIL" \
 		$(MAKE) --no-print-directory check-scan-shift-broken
+
+# FLAT TIMING
+# Every level's final netlist, with each partition instance's parasitics read
+# under its path, at the slow and fast corners in both modes, one corner and
+# mode a session.
+FLAT_INSTANCES := u_shuffle:hje_shuffle u_slice0:hje_slice u_slice1:hje_slice u_slice2:hje_slice \
+	u_slice3:hje_slice
+FLAT_SPEFS := - build/hje_top/final.spef $(foreach pair,$(FLAT_INSTANCES), \
+	$(word 1,$(subst :, ,$(pair))) build/$(word 2,$(subst :, ,$(pair)))/final.spef)
+FLAT_MACROS := $(sort $(foreach level,$(LEVELS),$(MACROS_$(level))))
+
+# $(call flat_timing,TOP,NETLISTS,PATHS AND SPEFS,SDC,MACROS,OUTPUT FOLDER)
+define flat_timing
+@rm -rf $(strip $(6))
+@mkdir -p $(strip $(6))
+@for file in $(strip $(2)); do test -f $$file || { echo "flat timing: no final netlist $$file"; exit 1; }; done
+@for file in $(filter %.spef,$(strip $(3))); do test -f $$file || { echo "flat timing: no parasitics $$file"; exit 1; }; done
+@for corner in slow fast; do for mode in func shift; do \
+	echo "flat timing of $(strip $(1)): $$corner $$mode"; \
+	FLAT_TOP=$(strip $(1)) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(strip $(6)) THREADS=$(THREADS) \
+	FLAT_MACROS="$(strip $(5))" FLAT_NETLISTS="$(strip $(2))" FLAT_SPEFS="$(strip $(3))" FLAT_SDC=$(strip $(4)) \
+	$(PNR) -exit scripts/checks/flat_timing.tcl > $(strip $(6))/$${corner}_$${mode}.log 2>&1 \
+		|| tail -n 20 $(strip $(6))/$${corner}_$${mode}.log; \
+	done; done
+python3 scripts/checks/flat_timing.py --folder $(strip $(6))
+endef
+
+.PHONY: check-flat-timing-tiny
+check-flat-timing:
+	$(call flat_timing,hje_top,$(LEVELS:%=build/%/final.v),$(FLAT_SPEFS),constraints/hje_top.sdc, \
+		$(FLAT_MACROS),$(CHECK_OUT)/flat_timing)
+
+check-flat-timing-tiny:
+	$(call flat_timing,tiny_top,$(addprefix $(CHECK_CASES)/flat_timing_bad/,tiny_top.v tiny_part.v), \
+		u_part $(CHECK_CASES)/flat_timing_bad/tiny_part.spef,$(CHECK_CASES)/flat_timing_bad/tiny.sdc,, \
+		$(CHECK_OUT)/flat_timing_case)
+
+check-flat-timing-case:
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/flat_timing_case.log "FAIL slow func: setup WNS" \
+		$(MAKE) --no-print-directory check-flat-timing-tiny
