@@ -16,7 +16,7 @@ latest-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_
 
 include tools/checks.mk
 
-PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state check-scan-shift check-flat-timing
+PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state check-scan-shift check-flat-timing check-latency
 PROJECT_CASES := $(PROJECT_CHECKS:%=%-case)
 
 .PHONY: project-checks project-cases $(PROJECT_CHECKS) $(PROJECT_CASES)
@@ -184,3 +184,16 @@ check-flat-timing-tiny:
 check-flat-timing-case:
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/flat_timing_case.log "FAIL slow func: setup WNS" \
 		$(MAKE) --no-print-directory check-flat-timing-tiny
+
+# PROBE TO RESULT
+# The testbench prints the latency of one tracked probe. Its logs come from a
+# sign-off run, from CI or from make sim.
+LATENCY_LOGS = $(wildcard build/signoff/hje_top/bench/run.*.log build/ci/hje_top.function/bench/run.*.log \
+	build/sim/run*.log)
+
+check-latency:
+	python3 scripts/checks/latency.py --limit 16 $(LATENCY_LOGS)
+
+check-latency-case:
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/latency_case.log "takes 19 cycles, over 16" \
+		python3 scripts/checks/latency.py --limit 16 $(CHECK_CASES)/latency_bad.log
