@@ -29,9 +29,11 @@ project-cases:
 	@scripts/steps.sh $(foreach check,$(PROJECT_CASES),"$(MAKE) --no-print-directory $(check)")
 
 # SPARES
+# The report is kept in build/checks/spares.txt for the hand-off.
 check-spares:
-	python3 scripts/checks/spares.py --lef $(CHECK_LEFS) -- \
-		$(foreach level,$(LEVELS),$(call latest-def,$(level),final 3_place))
+	@mkdir -p $(CHECK_OUT)
+	set -o pipefail; python3 scripts/checks/spares.py --lef $(CHECK_LEFS) -- \
+		$(foreach level,$(LEVELS),$(call latest-def,$(level),final 3_place)) | tee $(CHECK_OUT)/spares.txt
 
 check-spares-case:
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/spares_case.log "spare flop spare_1_6 is gated" \
