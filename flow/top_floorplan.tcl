@@ -143,9 +143,12 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 source flow/$pdn_script
 
 # DIE EDGE PINS
+# A group keeps its ports together in bus order, unless it is marked free:
+# then each port goes to the place on its stretch of edge nearest to what it
+# serves.
 set grouped {}
 foreach group $pin_groups {
-  lassign $group edge start end patterns
+  lassign $group edge start end patterns order
   set length [expr {$edge in {top bottom} ? $die_width : $die_height}]
   set names {}
   foreach pattern $patterns {
@@ -168,7 +171,11 @@ foreach group $pin_groups {
   }
   lappend grouped {*}$names
   set region [format "%s:%.3f-%.3f" $edge [expr {$start * $length}] [expr {$end * $length}]]
-  set_io_pin_constraint -pin_names $names -region $region -group -order
+  if {$order eq "free"} {
+    set_io_pin_constraint -pin_names $names -region $region
+  } else {
+    set_io_pin_constraint -pin_names $names -region $region -group -order
+  }
   puts "PINS: [llength $names] on $region"
 }
 

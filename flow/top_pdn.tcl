@@ -16,8 +16,8 @@ set core_box [$block getCoreArea]
 set core_lx [expr {[$core_box xMin] / double($dbu)}]
 set core_ly [expr {[$core_box yMin] / double($dbu)}]
 set upper_spacing [expr {$bump_pitch / 2 - $strap_upper_width}]
-set upper_offset [expr {$bump_pitch / 4 - $strap_upper_width / 2}]
-define_pdn_grid -name core -voltage_domains CORE
+set upper_offset [expr {$bump_pitch / 4}]
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
@@ -26,9 +26,28 @@ add_pdn_stripe -grid core -layer M8 -width $strap_upper_width -spacing $upper_sp
   -pitch $bump_pitch -offset $upper_offset
 add_pdn_stripe -grid core -layer M9 -width $strap_upper_width -spacing $upper_spacing \
   -pitch $bump_pitch -offset $upper_offset
+
+# CHANNEL STRAPS
+# The rows in the channels and in the south strip lie between the M8 straps,
+# which run over the partitions. A pair of M6 straps along each of them, and
+# a pair of M5 straps down the channel between the slice columns, carries
+# their rails to the M9 straps that cross them.
+set channel_pair [expr {2 * $strap_channel_width + $strap_channel_spacing}]
+set strip_middle [expr {($core_ly + $row_south - $macro_halo) / 2}]
+foreach middle [list $strip_middle [expr {$row_south + $slice_height + $channel_rows / 2}] \
+    [expr {$row_north + $slice_height + $channel_shuffle / 2}]] {
+  add_pdn_stripe -grid core -layer M6 -width $strap_channel_width -spacing $strap_channel_spacing \
+    -pitch $die_height -offset [expr {$middle - $channel_pair / 2 - $core_ly}] -number_of_straps 1
+}
+set column_middle [expr {$column_west + $slice_width + $channel_columns / 2}]
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
+  -pitch $die_width -offset [expr {$column_middle - $core_lx}] -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_upper
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # PARTITION GRID
@@ -41,20 +60,34 @@ pdngen
 
 # BUMPS
 # A bump sits on every crossing of an M9 and an M8 strap of one net outside
-# the notch. The list gives each bump's centre for the drop analysis.
+# the notch, and is the net's pin there: a piece of the M9 strap as long as
+# the bump's pad. The drop analysis feeds each net at these pins alone.
+set m9 [[$db getTech] findLayer M9]
+set half_width [expr {$strap_upper_width / 2}]
+set half_pad [expr {$bump_pad / 2}]
 set bumps [open $build_dir/reports/bumps.txt w]
-set count 0
-foreach net {VDD VSS} shift {0.0 0.5} {
+foreach net_name {VDD VSS} shift {0.0 0.5} kind {POWER GROUND} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType $kind
+  set count 0
   for {set x [expr {$core_lx + $bump_pitch / 4 + $shift * $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
     for {set y [expr {$core_ly + $bump_pitch / 4 + $shift * $bump_pitch}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-      set clear [expr {$bump_pad / 2}]
-      if {$x > $die_width - $clear || $y > $die_height - $clear || ($x > $notch_x - $clear && $y > $notch_y - $clear)} {
+      if {$x > $die_width - $half_pad || $y > $die_height - $half_pad || ($x > $notch_x - $half_pad && $y > $notch_y - $half_pad)} {
         continue
       }
-      puts $bumps [format "%s M9 %.3f %.3f" $net $x $y]
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $m9 [expr {round(($x - $half_width) * $dbu)}] [expr {round(($y - $half_pad) * $dbu)}] \
+        [expr {round(($x + $half_width) * $dbu)}] [expr {round(($y + $half_pad) * $dbu)}]
+      $pin setPlacementStatus FIRM
+      puts $bumps [format "%s M9 %.3f %.3f" $net_name $x $y]
       incr count
     }
   }
+  puts "POWER: $count bumps of $net_name at a pitch of $bump_pitch um"
 }
 close $bumps
-puts "POWER: $count bumps at a pitch of $bump_pitch um for each net"

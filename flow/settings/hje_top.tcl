@@ -60,22 +60,28 @@ set strap_m5_offset 1.0
 set strap_upper_width 1.6
 set bump_pitch 40.0
 set bump_pad 16.0
+set strap_channel_width 0.544
+set strap_channel_spacing 0.544
+set cut_pitch_upper {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 
 # PINS
 # Host and results on the north part of the west edge, beside the top logic.
 # The fabric pins sit on the notch's two inner edges, and the register port,
 # clocks, resets and scan on the south edge. Fractions run along each edge
-# from south to north or from west to east.
+# from south to north or from west to east. The scan ports are free to take
+# the place nearest to the chain they serve, because in the functional mode
+# they keep only half a period to the tester, and the shuffle's chains end
+# 300 um away at the far side of the die.
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_min_distance 2
 set pin_groups {
   {left 0.69 0.83 {host_in_valid host_in_ready host_in_data*}}
   {left 0.84 0.98 {res_out_valid res_out_ready res_out_data*}}
-  {bottom 0.02 0.36 {reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}}
-  {bottom 0.38 0.44 {clk rst_n scan_en}}
-  {bottom 0.46 0.98 {scan_in* scan_out*}}
+  {bottom 0.02 0.44 {scan_in* scan_out*} free}
+  {bottom 0.46 0.54 {clk rst_n scan_en}}
+  {bottom 0.56 0.98 {reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}}
 }
 set notch_pin_groups {
   {vertical 0.10 0.90 {fab_tx_valid fab_tx_ready fab_tx_data*}}
