@@ -49,12 +49,11 @@ if {$sdc_mode ne "views"} {
 set_load 4 [all_outputs]
 
 # PIN BUDGETS
-# Every pin is a flop or feeds one. Each side keeps 943 - 660 - 28 = 255 ps for
-# its flop and pin buffer, and the top's wire gets 943 - 28 - 30 - 255 - 25 =
-# 605 ps between a partition pin and a top flop (30 ps skew, 25 ps setup).
+# Every pin is a flop or feeds one, and the outside gets 70% of the period. The
+# budget is left unrounded, since a delay below 70% fails the port limit.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set pin_delay [expr {round(0.70 * $period)}]
+set pin_delay [expr {0.70 * $period}]
 
 set control_in [get_ports {rst join_clear status_sel*}]
 set control_out [get_ports {rst_done idle status_word*}]
