@@ -18,6 +18,14 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# Legal cells touch their rails, so the grid is checked here, every cell
+# and macro pin included.
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "the $net grid is not connected"
+  }
+}
+
 save_stage 3_place
 write_def $build_dir/3_place.def
 functional_mode 1

@@ -17,12 +17,20 @@ def read_metrics(path):
 
 def main():
     level, reports, table = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
-    reached = [stage for stage in STAGES if (reports / f"{stage}.metrics").exists()]
+    # A stage counts only if it ran after the stage before it, so that
+    # figures left over from an older run are not taken.
+    reached = []
+    for stage in STAGES:
+        path = reports / f"{stage}.metrics"
+        if not path.exists() or (reached and path.stat().st_mtime < (reports / f"{reached[-1]}.metrics").stat().st_mtime):
+            break
+        reached.append(stage)
     if not reached:
         sys.exit(f"no stage of {level} has run")
     stage = reached[-1]
     metrics = read_metrics(reports / f"{stage}.metrics")
-    overflow = "0" if "5_1_grt" in reached else ""
+    routed = read_metrics(reports / "5_1_grt.metrics") if "5_1_grt" in reached else {}
+    overflow = routed.get("overflow", "")
     drc = read_metrics(reports / "5_route.metrics").get("drc_violations", "") if "5_route" in reached else ""
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     row = [level, stage, metrics["setup_wns_ns"], metrics["setup_tns_ns"], metrics["hold_wns_ns"],

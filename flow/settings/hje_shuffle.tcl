@@ -3,7 +3,9 @@ set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
 set partition_masters {}
 set pdn_script pdn_partition.tcl
 set utilization 0.53
-set aspect_ratio 0.75
+# The band between the macro rows carries every bus across the partition on
+# M2 and M4 alone, so the core is nearly square to make that band taller.
+set aspect_ratio 0.9
 set core_margin_x 0.864
 set core_margin_y 1.08
 set width_step 0.864
@@ -35,6 +37,7 @@ set macro_rows {
 set macro_step_x 0.054
 set macro_step_y 0.048
 set macro_halo 2.0
+set macro_orients {R0 MY}
 set row_min_width 14.0
 set tap_distance 25
 
@@ -61,7 +64,8 @@ set pin_groups {
 }
 
 # PLACEMENT
-set place_density 0.65
+# Repair and the hold buffers add about 14% to the cells of the band.
+set place_density 0.58
 set port_buffer_master BUFx2_ASAP7_75t_L
 
 # SPARES

@@ -21,6 +21,7 @@ set macro_rows {}
 set macro_step_x 0.054
 set macro_step_y 0.048
 set macro_halo 2.0
+set macro_orients {R0 MY}
 set row_min_width 14.0
 set tap_distance 25
 
@@ -42,7 +43,9 @@ set pin_groups {
 }
 
 # PLACEMENT
-set place_density 0.65
+# The logic has room to spread between the banks, which keeps the strap
+# columns of the grid from crowding.
+set place_density 0.50
 set port_buffer_master BUFx2_ASAP7_75t_L
 
 # SPARES
@@ -84,7 +87,7 @@ set hold_margin 5
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M5
-set routing_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.2}
+set routing_adjustments {M2 0.2 M3 0.1 M4 0.1 M5 0.1}
 
 # PICTURE
 set picture_width 800
