@@ -126,12 +126,16 @@ foreach inst [$block getInsts] {
 }
 
 # NOTCH
-# The fabric port controller owns the notch, so every layer is kept clear of
-# it, the supply grid included.
+# The fabric port controller owns the notch. The supply grid is kept out of
+# it by obstructions on every layer, which go again once the grid is built:
+# the router treats the notch as an obstruction of its own, and an
+# obstruction that touches the notch pins would short them.
+set notch_obstructions {}
 foreach layer [[$db getTech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
-      [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+    lappend notch_obstructions [odb::dbObstruction_create $block $layer \
+      [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+      [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
   }
 }
 
@@ -141,6 +145,9 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 
 # POWER GRID
 source flow/$pdn_script
+foreach obstruction $notch_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # DIE EDGE PINS
 # A group keeps its ports together in bus order, unless it is marked free:
@@ -238,7 +245,10 @@ foreach group $notch_pin_groups {
       lappend positions [expr {$low + $index * $step}]
     }
   }
-  # Each pin is snapped to a track of its layer and lies just inside the die.
+  # Each pin is snapped to a track of its layer. The router takes the notch
+  # for a wide obstruction, so a pin stops two pitches short of the notch's
+  # edge, beyond the layer's 72 nm spacing to wide metal.
+  set setback [expr {2 * $pitch}]
   set tech_layer [[$db getTech] findLayer $layer]
   set grid [$block findTrackGrid $tech_layer]
   set pattern [expr {$edge eq "vertical" ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}]
@@ -249,10 +259,10 @@ foreach group $notch_pin_groups {
     set name [lindex $port 0]
     set position [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
     if {$edge eq "vertical"} {
-      place_pin -pin_name $name -layer $layer -location [list [expr {$notch_x - $pin_length / 2}] $position] \
+      place_pin -pin_name $name -layer $layer -location [list [expr {$notch_x - $setback - $pin_length / 2}] $position] \
         -pin_size [list $pin_length $pin_width]
     } else {
-      place_pin -pin_name $name -layer $layer -location [list $position [expr {$notch_y - $pin_length / 2}]] \
+      place_pin -pin_name $name -layer $layer -location [list $position [expr {$notch_y - $setback - $pin_length / 2}]] \
         -pin_size [list $pin_width $pin_length]
     }
   }
