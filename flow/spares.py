@@ -41,6 +41,36 @@ def grid(core, pitch):
     ]
 
 
+# Fewest clusters that put a spare flop within reach of every flop: flops
+# are counted in small bins, and the bin whose place covers most of the
+# uncovered ones is taken first. A bin counts as covered only if all of it
+# is within reach.
+def cover_flops(flops, core, blocked, reach, taken, size=4.0):
+    bins = {}
+    for x, y in flops:
+        key = (int(x // size), int(y // size))
+        bins[key] = bins.get(key, 0) + 1
+    centres = {key: ((key[0] + 0.5) * size, (key[1] + 0.5) * size) for key in bins}
+    within = reach - size / math.sqrt(2)
+    candidates = [free_point(centre, core, blocked) for centre in centres.values()]
+
+    def covered_by(point, keys):
+        return {key for key in keys if math.dist(point, centres[key]) <= within}
+
+    uncovered = set(bins)
+    for point in taken:
+        uncovered -= covered_by(point, uncovered)
+    clusters = []
+    while uncovered:
+        best = max(candidates, key=lambda point: sum(bins[key] for key in covered_by(point, uncovered)))
+        covered = covered_by(best, uncovered)
+        if not covered:
+            break
+        clusters.append(best)
+        uncovered -= covered
+    return clusters
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--core", type=float, nargs=4, required=True)
@@ -53,7 +83,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--cover", action="store_true",
-                        help="keep only the clusters that have a flop within reach")
+                        help="place the fewest clusters that cover every flop")
     args = parser.parse_args()
 
     core = args.core
@@ -68,10 +98,18 @@ def main():
     # Legalization moves a cell a few microns, so the cover keeps 3 um in hand.
     reach = args.reach - 3.0
     pitch = reach * math.sqrt(2)
-    while True:
+    anchored = [(x, y) for x, y, count in anchors if count > 0]
+    if args.cover:
+        clusters = cover_flops(flops, core, blocked, reach, anchored)
+        while len(clusters) < needed:
+            extra = [p for p in grid(core, pitch) if all(math.dist(p, c) > reach for c in clusters)]
+            extra = [free_point(p, core, blocked) for p in extra
+                     if any(math.dist(p, flop) <= reach for flop in flops)]
+            clusters.extend(extra[:needed - len(clusters)])
+            if not extra:
+                pitch *= 0.9
+    while not args.cover:
         clusters = [free_point(p, core, blocked) for p in grid(core, pitch)]
-        if args.cover:
-            clusters = [c for c in clusters if any(math.dist(c, flop) <= reach for flop in flops)]
         if len(clusters) >= needed:
             break
         pitch *= 0.9
