@@ -4,8 +4,8 @@ Huangpu-HJE integration notes
 Huangpu-HJE is handed to chip integration as one hard block, hje_top, with the
 shuffle partition and four join slices hardened inside it. The block is a
 rectangle with its northeast corner notched, and the chip places the fabric
-port controller in the notch. The plan derives an outline of about 236 x 331 um
-with a notch of 59 x 112 um, which is to be confirmed by layout. The
+port controller in the notch. The plan derives an outline of about 235 x 341 um
+with a notch of 59 x 123 um, which is to be confirmed by layout. The
 interface specification gives the behaviour at every port and register, and
 these notes give what the chip needs around it.
 

@@ -448,38 +448,39 @@ controller, the notch a quarter of the width and a third of the height.
 .. code-block:: text
 
       y
-    331 +---------+----------------+.........+
+    341 +---------+----------------+.........+
         | top     |   u_shuffle    |  notch  |  fab_tx on the notch's
         | logic   |                |         |  vertical edge
         |         |                |         |
-    219 +---------+----------------+---------+  fab_rx on its horizontal edge
+    218 +---------+----------------+---------+  fab_rx on its horizontal edge
         |    u_slice0      |    u_slice1      |
         |                  |                  |
         +------------------+------------------+  plain channels, 12 um at most
         |    u_slice2      |    u_slice3      |
         |                  |                  |
       0 +-------------------------------------+ x
-        0   register port, clocks, scan      236
+        0   register port, clocks, scan      235
 
 Outline
 ~~~~~~~
 
-The partition floorplans that the layout flow gives at 53% utilization are
-108.9 x 99.4 um for a slice and 137.4 x 103.7 um for the shuffle. They come
-from the flow's floorplan stage on this machine and are not yet in a run
-record. We take edge strips of 4.3 um (6.5 um on the south edge, which holds
-more port buffers) and channels of 8.6 um, and derive:
+The partition outlines at 53% utilization are 108.9 x 99.4 um for a slice and
+125.3 x 114.5 um for the shuffle (layout settings at commit c3d4177, where the
+shuffle was made squarer to relieve its routing). We take edge strips of
+4.3 um (6.5 um on the south edge, which holds more port buffers) and channels
+of 8.6 um, and derive:
 
-- Width. The slice band needs 4.3 + 2 x 108.9 + 8.6 + 4.3 = 226 um. The top's
-  6,333 cells take about 1,230 um2, or 2,330 um2 at 53%, which is a 22 um
-  column beside the shuffle. The north band then needs the west strip, the top
-  logic, a channel, the shuffle, a 4.3 um strip for the fabric pin buffers and
-  the notch, a quarter of the width. 0.75 x W = 4.3 + 22 + 8.6 + 137.4 + 4.3
-  gives W = 236 um, which also holds the slice band.
-- Height. 6.5 (south strip) + 2 x 99.4 + 2 x 8.6 (channels) + 103.7 + 4.3 =
-  331 um.
-- Notch. 59 um wide, a quarter of 236, and 112 um high, the shuffle's height
-  and its two strips, a third of 331.
+- Width. The slice band needs 4.3 + 2 x 108.9 + 8.6 + 4.3 = 235 um. The
+  north band holds the west strip, the top logic, a channel, the shuffle, a
+  4.3 um strip for the fabric pin buffers and the notch, which is a quarter of
+  the width. At W = 235 um that leaves 0.75 x 235 - 4.3 - 8.6 - 125.3 - 4.3 =
+  34 um for the top logic. The top's 6,333 cells take about 1,230 um2, or
+  2,330 um2 at 53%, a column of about 20 um beside the shuffle, so the slice band
+  sets the width.
+- Height. 6.5 (south strip) + 2 x 99.4 + 2 x 8.6 (channels) + 114.5 + 4.3 =
+  341 um.
+- Notch. 59 um wide, a quarter of 235, and 123 um high, the shuffle's height
+  and its two strips, which is 36% of the height.
 
 .. list-table::
    :header-rows: 1
@@ -490,9 +491,9 @@ more port buffers) and channels of 8.6 um, and derive:
    * - First cut, before synthesis
      - 250 x 310 um
      - 62 x 104 um
-   * - Derived from the partition floorplans
-     - 236 x 331 um
-     - 59 x 112 um
+   * - Derived from the partition outlines
+     - 235 x 341 um
+     - 59 x 123 um
    * - Measured by layout
      - to be confirmed by layout
      - to be confirmed by layout
@@ -500,12 +501,13 @@ more port buffers) and channels of 8.6 um, and derive:
 Partitions and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The shuffle sits against the notch's vertical edge, so its transmit flops
-  face fab_tx, and fab_rx enters near its southeast corner.
+- The shuffle sits against the notch's vertical edge, with its fabric pins on
+  its east edge, fab_tx above fab_rx. Its host, lane and control pins face
+  the top logic on its west edge.
 - The top's own logic sits in the northwest between the host and result pins
   and the shuffle's lane pins. It is not a channel.
 - The slices form a two by two array in the south band, and u_slice1 lies
-  under the notch.
+  under the notch. Every slice has its signal pins on its north edge.
 - Plain channels run between the slice columns, between the slice rows and
   under the shuffle, each at most 12 um wide.
 
@@ -546,7 +548,7 @@ Pins and layers
      - South
 
 - Partitions route signals on M2 to M5 and have their supply pins on M5.
-  Their signal pins are on M4 and M5.
+  Signal pins are on M5 in the slices and on M4 in the shuffle.
 - The top routes signals up to M7, so its buses cross the partitions on M6
   and M7.
 - No level routes signals on M1, so the respin can rewire spares on V1 and
