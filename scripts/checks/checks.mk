@@ -71,10 +71,15 @@ MACRO_MODELS := $(wildcard model/macros/*.sv)
 FOUR_STATE_BENCH := scripts/checks/four_state/four_state_tb.sv
 
 # The kit models its RVT cells only, and the other flavors share their logic.
-$(CHECK_OUT)/cells/cells_%.v: $(KIT_CELL_MODELS)
+# Every flop and latch output gets 10 ps of delay. Without it, a flop whose
+# clock passes a deeper tree in zero-delay simulation takes its neighbour's
+# new value in the same step, and a scan chain loses a stage.
+$(CHECK_OUT)/cells/cells_%.v: $(KIT_CELL_MODELS) scripts/checks/checks.mk
 	@mkdir -p $(@D)
 	@test -n "$(filter %_SEQ_RVT_TT_220101.v,$^)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e 's/^\(\s*\)buf (\(QN\?\),/\1buf #0.01 (\2,/' \
+		$(filter %.v,$^) > $@
+	@test "$$(grep -c 'buf #0.01 (QN\?,' $@)" -gt 20 || { echo "no flop outputs delayed in $@"; exit 1; }
 
 .PHONY: check-four-state-rtl check-four-state-netlist
 check-four-state:
