@@ -12,9 +12,22 @@ foreach {layer adjustment} $routing_adjustments {
 # GLOBAL ROUTE
 # An overflow stops the run here; no layout goes to detailed routing with one.
 # Edges that only exceed the adjusted capacity are counted for the records.
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
-set crowded_edges [regexp -all {violation type} [read [set handle [open $build_dir/reports/5_congestion.rpt]]]]
-close $handle
+# The router leaves an old report in place when it finds none, so it goes
+# first.
+proc crowded_edges {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set count [regexp -all {violation type} [read $handle]]
+  close $handle
+  return $count
+}
+set congestion_report $build_dir/reports/5_congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+set first_crowded [crowded_edges $congestion_report]
+file delete $congestion_report
 estimate_parasitics -global_routing
 functional_mode 1
 repair_timing -setup -setup_margin $setup_margin
@@ -23,17 +36,23 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
+set crowded [crowded_edges $congestion_report]
+
+# ANTENNAS
+repair_antennas
+check_placement -verbose
+
 save_stage 5_1_grt
 functional_mode 1
 report_checks -path_delay max -group_path_count 5 -corner slow > $build_dir/reports/5_1_grt_setup.rpt
 functional_mode 0
-report_stage 5_1_grt overflow 0 crowded_edges $crowded_edges
+report_stage 5_1_grt overflow 0 first_crowded_edges $first_crowded crowded_edges $crowded
 
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $build_dir/reports/5_route_drc.rpt
 set violations [detailed_route_num_drvs]
-check_antennas -report_file $build_dir/reports/5_route_antenna.rpt
+set antennas [check_antennas -report_file $build_dir/reports/5_route_antenna.rpt]
 
 save_stage 5_route
-report_stage 5_route overflow 0 crowded_edges $crowded_edges drc_violations $violations
+report_stage 5_route overflow 0 crowded_edges $crowded drc_violations $violations antenna_violations $antennas
