@@ -1,31 +1,38 @@
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/model
-THREADS ?= 4
+THREADS ?= 2
+LIMIT ?= 300
 
 RUMUR ?= rumur
 CC ?= cc
 CFLAGS := -O2 -mcx16
 RUMURFLAGS := --threads $(THREADS) --deadlock-detection stuck
 
-# Configurations of the link model, as edits of its constants
+# LINK CONFIGURATIONS
+# Each one is a set of edits to the constants of link.m.
 link_a0_k1 := -e 's/^  K: 2;/  K: 1;/'
 link_a0_k2 :=
+link_a0_k1_resets2 := -e 's/^  K: 2;/  K: 1;/' -e 's/^  RESETS: 1;/  RESETS: 2;/'
 link_a1_k2 := -e 's/^  RULE_A1: 0;/  RULE_A1: 1;/'
 link_a1_k1 := -e 's/^  K: 2;/  K: 1;/' -e 's/^  RULE_A1: 0;/  RULE_A1: 1;/'
 link_no_marker := -e 's/^  MARKER: 1;/  MARKER: 0;/'
-link_no_wait := -e 's/^  HOST_WAITS: 1;/  HOST_WAITS: 0;/'
+link_no_wait := -e 's/^  HOST_WAITS: 2;/  HOST_WAITS: 0;/'
+link_wait_link_up := -e 's/^  HOST_WAITS: 2;/  HOST_WAITS: 1;/'
 
-PASS := link_a0_k1 link_a0_k2 link_a1_k2 build
-FAIL := link_a1_k1 link_no_marker link_no_wait
+PASS := link_a0_k1 link_a0_k1_resets2 link_a0_k2 link_a1_k2 build
+FAIL := link_a1_k1 link_no_marker link_no_wait link_wait_link_up
 
-# Each expected failure and the message that must end it
+# EXPECTED COUNTEREXAMPLES
+# The search is breadth first on two threads, so a configuration with two
+# short traces of equal length may end on either of them.
 expect_link_a1_k1 := deadlock
 expect_link_no_marker := deadlock
-expect_link_no_wait := deadlock
+expect_link_no_wait := deadlock|reset header while the link is up
+expect_link_wait_link_up := deadlock
 
 .PHONY: all pass fail mutants clean
 
-all: pass fail
+all: pass fail mutants
 
 pass: $(PASS:%=$(BUILD)/%.pass)
 
@@ -33,6 +40,7 @@ fail: $(FAIL:%=$(BUILD)/%.fail)
 
 $(BUILD)/link_%.m: link.m | $(BUILD)
 	$(if $(link_$*),sed $(link_$*) $<,cat $<) > $@
+	$(if $(link_$*),! cmp -s $< $@ || { echo "$*: edit matched nothing"; exit 1; })
 
 $(BUILD)/build.m: build.m | $(BUILD)
 	cp $< $@
@@ -41,17 +49,21 @@ $(BUILD)/%: $(BUILD)/%.m
 	$(RUMUR) $(RUMURFLAGS) --output $@.c $<
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
+# A run that crashes, runs out of time or ends without a verdict fails.
 $(BUILD)/%.pass: $(BUILD)/%
-	$< > $(BUILD)/$*.log 2>&1 || { tail -40 $(BUILD)/$*.log; echo "$*: error found"; exit 1; }
+	timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1 || { tail -40 $(BUILD)/$*.log; echo "$*: error found or no verdict"; exit 1; }
 	grep -q 'No error found' $(BUILD)/$*.log
 	grep -E 'states,' $(BUILD)/$*.log | sed 's/^\s*/$*: /' | tee $@
 
 $(BUILD)/%.fail: $(BUILD)/%
-	if $< > $(BUILD)/$*.log 2>&1; then echo "$*: expected a failure, found none"; exit 1; fi
-	grep -q -F '$(expect_$*)' $(BUILD)/$*.log || { echo "$*: failed without '$(expect_$*)'"; exit 1; }
-	echo "$*: failed as expected ($(expect_$*))" | tee $@
+	timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; test $$? -eq 1 || { echo "$*: expected a counterexample, found none"; exit 1; }
+	grep -q 'The following is the error trace' $(BUILD)/$*.log || { echo "$*: no error trace"; exit 1; }
+	grep -q -E '$(expect_$*)' $(BUILD)/$*.log || { echo "$*: failed without '$(expect_$*)'"; exit 1; }
+	echo "$*: counterexample as expected, $$(grep -m1 -o -E '$(expect_$*)' $(BUILD)/$*.log)" | tee $@
 
-# Each line of mutants.txt seeds one fault that the checks must catch.
+# MUTANTS
+# Each line of mutants.txt seeds one fault, and every one must end in an
+# error trace within the time limit.
 mutants: | $(BUILD)
 	@failed=0; \
 	while read -r model name edit; do \
@@ -59,11 +71,12 @@ mutants: | $(BUILD)
 	  sed -e "$$edit" $$model.m > $$out.m; \
 	  if cmp -s $$model.m $$out.m; then echo "$$name: edit matched nothing"; failed=1; continue; fi; \
 	  $(RUMUR) $(RUMURFLAGS) --output $$out.c $$out.m > /dev/null && \
-	  $(CC) $(CFLAGS) -o $$out $$out.c -lpthread || { failed=1; continue; }; \
-	  if $$out > $$out.log 2>&1; then \
-	    echo "$$name: not caught"; failed=1; \
+	  $(CC) $(CFLAGS) -o $$out $$out.c -lpthread || { echo "$$name: does not build"; failed=1; continue; }; \
+	  timeout $(LIMIT) $$out > $$out.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q 'The following is the error trace' $$out.log; then \
+	    echo "$$name: caught, $$(grep -m1 -A2 'The following is the error trace' $$out.log | tail -1 | sed 's/^[[:space:]]*//')"; \
 	  else \
-	    echo "$$name: caught, $$(grep -m1 -E 'Assertion failed|invariant .* failed|deadlock|liveness|undefined value|out of range' $$out.log | sed 's/^[[:space:]]*//')"; \
+	    echo "$$name: not caught (exit $$status)"; failed=1; \
 	  fi; \
 	done < mutants.txt; \
 	exit $$failed

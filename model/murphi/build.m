@@ -1,5 +1,3 @@
--- Build and probe pipeline of one join slice, one rule firing per clock cycle.
-
 const
   BUCKETS: 2;            -- one row in each bank
   BUILDS: 6;             -- builds in one join
@@ -134,10 +132,10 @@ begin
 
   -- STAGE R
   if r.full then
-    assert !(w_build & (w.place = SLOT0 | w.place = SLOT1) & w.key = r.key)
-      "bank read and write in one cycle";
-    assert !(w_build & w.place = STASH & r.probe)
-      "stash read and write in one cycle";
+    -- Both banks share one address and write enable, and the stash has one
+    -- port, so any operation in R collides with a write from W.
+    assert !(w_build & w.place != DROP)
+      "SRAM read and write in one cycle";
     next_w.full := true;
     next_w.probe := r.probe;
     next_w.key := r.key;

@@ -1,16 +1,14 @@
--- Fabric link between the shuffle partition and the port controller, on the loopback fabric.
-
 const
   DESTS: 2;
   K: 2;                  -- port controller buffer per destination
   RULE_A1: 0;            -- 1 when a full batch needs two credits
-  HOST_WAITS: 1;         -- 1 when the host resets again only after link up
+  HOST_WAITS: 2;         -- core reset again: 0 at once, 1 after link up, 2 also after our run
   MARKER: 1;             -- 1 when a credit header follows the reset run
   QUEUE: 1;              -- full batches one destination queue holds
   STREAM: 2;             -- full batches per destination in a phase
   FULL_BEATS: 2;         -- data beats of a full batch
   PART_BEATS: 1;         -- data beats of the largest partial batch
-  RESET_RUN: 3;          -- FULL_BEATS + 1
+  RESET_RUN: 3;          -- one more than the data beats of a frame
   SLOTS: 2;              -- lane-buffer slots
   LOOP: 2;               -- batches in the fabric between buffer and receive port
   CHANNEL: 3;            -- beats in flight each way
@@ -93,7 +91,6 @@ var
   -- PORT CONTROLLER
   in_left: Beats;
   in_batch: Batch;
-  in_bad: boolean;
   in_run: boolean;
   buffer: array [Dest] of Buffer;
   owed: array [Dest] of 0..K;
@@ -158,23 +155,29 @@ begin
   return 1;
 end;
 
+function full_ready(d: Dest): boolean;
+begin
+  return queued[d] > 0 & credit[d] >= need(false);
+end;
+
+function any_full_ready(): boolean;
+begin
+  return exists d: Dest do full_ready(d) end;
+end;
+
+-- A full batch of any destination goes ahead of the end-of-stream batch.
 function candidate(d: Dest): boolean;
 begin
   if queued[d] > 0 then
-    return credit[d] >= need(false);
+    return full_ready(d);
   end;
   return stream_end & !eos_sent[d] & (d = 0 | eos_sent[d = 0 ? 0 : d - 1])
-         & credit[d] >= need(true);
+         & credit[d] >= need(true) & !any_full_ready();
 end;
 
 function any_candidate(): boolean;
 begin
-  for d: Dest do
-    if candidate(d) then
-      return true;
-    end;
-  end;
-  return false;
+  return exists d: Dest do candidate(d) end;
 end;
 
 function transmit_free(): boolean;
@@ -257,7 +260,6 @@ begin
   resets_left := RESETS;
   in_left := 0;
   undefine in_batch;
-  in_bad := false;
   in_run := false;
   for d: Dest do
     buffer[d].count := 0;
@@ -311,7 +313,8 @@ end;
 
 rule "core reset"
   resets_left > 0
-  & (HOST_WAITS = 0 | (link_up & run_left = 0 & !marker_due))
+  & (HOST_WAITS = 0 | link_up)
+  & (HOST_WAITS < 2 | (run_left = 0 & !marker_due))
 ==>
 begin
   resets_left := resets_left - 1;
@@ -451,17 +454,13 @@ begin
   beat := up.beat[0];
   pop_up();
 
+  -- Reset headers cut into a frame pass as its data beats, because the port
+  -- does not look at data. The next reset header drops the batch again.
   if in_left > 0 then
     assert beat.kind = DATA | beat.kind = RESET "port finds a header inside a frame";
-    if beat.kind = RESET then
-      in_bad := true;
-    end;
     in_left := in_left - 1;
     if in_left = 0 then
-      if !in_bad then
-        port_accept(in_batch);
-      end;
-      in_bad := false;
+      port_accept(in_batch);
       undefine in_batch;
     end;
 
@@ -564,7 +563,7 @@ end;
 
 function quiet(): boolean;
 begin
-  return link_up & run_left = 0 & reply_left = 0 & !in_bad
+  return link_up & run_left = 0 & reply_left = 0
          & !exists i: 0..CHANNEL-1 do
               (i < up.count & up.beat[i].kind = RESET)
             | (i < down.count & down.beat[i].kind = RESET)
