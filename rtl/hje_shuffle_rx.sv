@@ -203,7 +203,6 @@ module hje_shuffle_rx
   logic       take_reset;
   logic       take_credit;
   logic       take_batch;
-  logic       take_empty;
   logic       take_fill;
   logic       take_data;
 
@@ -222,7 +221,6 @@ module hje_shuffle_rx
   assign take_reset = take_header & kind_reset;
   assign take_credit = take_header & (kind_credit | kind_batch);
   assign take_batch = take_header & kind_batch;
-  assign take_empty = take_batch & (header_count == 6'd0);
   assign take_fill = take_batch & (header_count != 6'd0);
   assign take_data = pop & at_data;
 
@@ -568,7 +566,7 @@ module hje_shuffle_rx
   logic [1:0] owed_out;
 
   always_comb begin
-    free_events = {2'd0, take_empty} + {2'd0, batch_drop};
+    free_events = {2'd0, batch_drop};
     for (int s = 0; s < 8; s++) begin
       free_events = free_events + {2'd0, slot_free[s]};
     end
