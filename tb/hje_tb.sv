@@ -130,9 +130,16 @@ module hje_tb;
   longint latency_beat_cycle = -1;
   int latency = -1;
 
+  // A batch waits in the lane buffer until its CRC-32 is checked, which takes
+  // 7 cycles from its last data beat on fab_rx to lane-buffer read data. The
+  // probe-to-result bound starts at that read, so the figure leaves them out.
+  localparam int RECEIVE_CYCLES = 7;
+
   // REGISTER MASTER
   bit reg_busy = 0;
   bit reg_ack_seen = 0;
+  logic reg_ack_sampled = 1'b0;             // reg_ack as the host samples it at the next rising edge
+  logic [31:0] reg_rdata_sampled = '0;
   int reg_reset_cycles = 0;
 
   // FABRIC PORT CONTROLLER
@@ -146,8 +153,10 @@ module hje_tb;
     fab_rx_data <= fabric.rx_data;
   end
 
-  // A core reset loses every batch and match in flight.
-  always @(negedge rst_n) begin
+  // A core reset loses every batch and match in flight. The reset tasks call
+  // this directly, as an event control on rst_n did not wake in Verilator
+  // when a task drove the edge.
+  function automatic void core_reset_begins();
     if (clocks_running) begin
       core_resets++;
       fabric.engine_reset();
@@ -162,12 +171,13 @@ module hje_tb;
       host_junk = 1;
       host_is_junk = 1;
     end
-  end
+  endfunction
 
   // HOST DRIVER
 
   always @(posedge clk) begin
-    bit taken = host_in_valid && host_in_ready === 1'b1 && rst_n && reset_acted;
+    bit taken;
+    taken = host_in_valid && host_in_ready === 1'b1 && rst_n && reset_acted;
     reset_cycles <= rst_n ? 0 : reset_cycles + 1;
 
     if (taken) begin
@@ -251,7 +261,10 @@ module hje_tb;
   end
 
   // REGISTER PORT
-  always @(posedge reg_clk) begin
+  // The register outputs change only on rising edges of reg_clk, so their
+  // value at the falling edge is what the host samples at the next rising
+  // one. Reading them straight after a rising edge would race the update.
+  always @(negedge reg_clk) begin
     reg_reset_cycles <= reg_rst_n ? 0 : reg_reset_cycles + 1;
     if (reg_rst_n && reset_acted) begin
       if (reg_ack === 1'b1 && !reg_ack_seen && !reg_req) fail("reg_ack rose with no request");
@@ -259,6 +272,8 @@ module hje_tb;
     end
     if (!reg_rst_n && reg_reset_cycles > 2 && reset_acted && reg_ack !== 1'b0) fail("reg_ack is not low in register reset");
     reg_ack_seen <= reg_ack === 1'b1;
+    reg_ack_sampled = reg_ack;
+    reg_rdata_sampled = reg_rdata;
   end
 
   // One access. A register reset aborts it, as it resets the master, and the
@@ -269,7 +284,7 @@ module hje_tb;
     reg_busy = 1;
     forever begin
       @(posedge reg_clk);
-      while (!reg_rst_n || reg_ack === 1'b1) begin
+      while (!reg_rst_n || reg_ack_sampled === 1'b1) begin
         @(posedge reg_clk);
         if (++waited > 400) begin
           fail($sformatf("register port stays busy before access to %h", addr));
@@ -282,6 +297,7 @@ module hje_tb;
       reg_addr <= addr;
       reg_wdata <= wdata;
       if (write && addr == REG_CTRL) host_ctrl_cycle = cycle;
+      if (write && addr == REG_NODE) fabric.node = wdata[2:0];
       waited = 0;
       do begin
         @(posedge reg_clk);
@@ -291,12 +307,12 @@ module hje_tb;
           reg_busy = 0;
           return;
         end
-      end while (reg_rst_n && reg_ack !== 1'b1);
+      end while (reg_rst_n && reg_ack_sampled !== 1'b1);
       if (!reg_rst_n) begin
         reg_req <= 1'b0;
         continue;
       end
-      rdata = reg_rdata;
+      rdata = reg_rdata_sampled;
       reg_req <= 1'b0;
       waited = 0;
       do begin
@@ -305,7 +321,7 @@ module hje_tb;
           fail($sformatf("reg_ack stays high after access to %h", addr));
           break;
         end
-      end while (reg_rst_n && reg_ack === 1'b1);
+      end while (reg_rst_n && reg_ack_sampled === 1'b1);
       reg_busy = 0;
       return;
     end
@@ -333,6 +349,7 @@ module hje_tb;
 
   // RESETS
   task automatic core_reset(real length_ns);
+    if (rst_n) core_reset_begins();
     rst_n = 1'b0;
     #(length_ns * 1ns);
     rst_n = 1'b1;
@@ -345,6 +362,7 @@ module hje_tb;
   endtask
 
   task automatic both_reset(real length_ns);
+    if (rst_n) core_reset_begins();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     #(length_ns * 1ns);
@@ -731,8 +749,11 @@ module hje_tb;
     run_phase(0, build);
     run_phase(1, probe[0:0]);
     if (latency < 0) fail("the tracked probe gave no match");
-    $display("FIGURE probe_to_result_cycles %0d", latency);
-    $display("probe to result: %0d cycles from the fab_rx beat that carried the probe to res_out_valid", latency);
+    $display("FIGURE link_to_result_cycles %0d", latency);
+    $display("FIGURE probe_to_result_cycles %0d", latency - RECEIVE_CYCLES);
+    if (latency - RECEIVE_CYCLES > 16) begin
+      fail($sformatf("probe took %0d cycles from lane-buffer read data to res_out_valid, the limit is 16", latency - RECEIVE_CYCLES));
+    end
     verify_join_partial(build, probe[0:0]);
   endtask
 

@@ -3,10 +3,6 @@ package hje_tb_fabric_pkg;
 
   import hje_tb_pkg::*;
 
-  // The interface gives each destination K = 4 buffers but only a 2-bit
-  // count in the reset header, so the model grants 3 and keeps 4.
-  localparam int RESET_GRANT = 3;
-
   class Fabric;
 
     // SETTINGS
@@ -14,6 +10,7 @@ package hje_tb_fabric_pkg;
     int dest_delay[NODES];
     int tx_stall_percent = 0;
     int rx_gap_percent = 0;
+    int grant = FABRIC_BUFFERS;             // credits per destination; a reset header sends 4 as 0
     bit break_reset_run = 0;
     logic [2:0] node = 3'd0;
     Rng rng;
@@ -224,7 +221,7 @@ package hje_tb_fabric_pkg;
           if (beat[123:121] != node) fail($sformatf("batch %h names source %0d, NODE is %0d", beat, beat[123:121], node));
           if (count > BATCH_TUPLES) fail($sformatf("batch %h holds %0d tuples", beat, count));
           in_use[dest]++;
-          if (in_use[dest] > RESET_GRANT) fail($sformatf("engine sent a batch to destination %0d without a credit", dest));
+          if (in_use[dest] > grant) fail($sformatf("engine sent a batch to destination %0d without a credit", dest));
           frame = new;
           frame.header = beat;
           frame.own = 1;
@@ -322,11 +319,11 @@ package hje_tb_fabric_pkg;
         return;
       end
       for (int d = 0; d < NODES; d++) begin
-        if (taken[d] - sent[d] >= BATCH_TUPLES && in_use[d] < RESET_GRANT) owed = 1;
+        if (taken[d] - sent[d] >= BATCH_TUPLES && in_use[d] < grant) owed = 1;
       end
       if (host_done && !flush_complete) begin
         int d = eos_next[epoch];
-        if (taken[d] - sent[d] < BATCH_TUPLES && in_use[d] < RESET_GRANT) owed = 1;
+        if (taken[d] - sent[d] < BATCH_TUPLES && in_use[d] < grant) owed = 1;
       end
       idle_cycles = owed ? idle_cycles + 1 : 0;
       if (idle_cycles > 48 && !idle_reported) begin
@@ -354,7 +351,7 @@ package hje_tb_fabric_pkg;
         if (break_reset_run && resets_to_send == RESET_RUN + 1) begin
           beats.push_back(make_header(KIND_CREDIT, 3'd0, 3'd0, 0, 0, 0, 6'd0, 16'd0, 32'd0));
         end else begin
-          beats.push_back(make_header(KIND_RESET, 3'd0, 3'd0, 0, 0, 0, 6'd0, {8{2'(RESET_GRANT)}}, 32'd0));
+          beats.push_back(make_header(KIND_RESET, 3'd0, 3'd0, 0, 0, 0, 6'd0, {8{2'(grant % 4)}}, 32'd0));
         end
         resets_to_send--;
         return;
