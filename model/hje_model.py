@@ -96,6 +96,21 @@ def parse_header(word):
     return fields, good
 
 
+def controller_reset(grants=FABRIC_CREDITS):
+    """Reset header of the port controller, granting each destination the same credits."""
+    field = 0
+    for dest in range(NODES):
+        field |= (grants % 4) << (2 * dest)
+    return header(KIND_RESET, credit=field)
+
+
+def reset_grants(word):
+    """Credits that a controller reset header sets; a count of 0 stands for four."""
+    fields, _ = parse_header(word)
+    counts = [(fields["credit"] >> (2 * dest)) & 3 for dest in range(NODES)]
+    return [count or 4 for count in counts]
+
+
 def batch_frame(batch, credit=0):
     beats = [header(KIND_BATCH, batch.source, batch.dest, batch.phase, batch.join,
                     batch.eos, len(batch.tuples), credit, batch_crc(batch.tuples))]
@@ -113,10 +128,10 @@ Batch = collections.namedtuple("Batch", "source dest phase join eos tuples")
 class Link:
     """Beat-level loopback of one engine through the port controller."""
 
-    def __init__(self, node, delay=8, credits_in_reset=3):
+    def __init__(self, node, delay=8, grants=FABRIC_CREDITS):
         self.node = node
         self.delay = delay
-        self.tx_credits = [credits_in_reset] * NODES
+        self.tx_credits = reset_grants(controller_reset(grants))
         self.rx_credits = LANE_SLOTS
         self.buffered = collections.deque()
 
@@ -370,6 +385,9 @@ def self_check():
     assert good and fields["kind"] == KIND_RESET and fields["credit"] == LANE_SLOTS
     fields, good = parse_header(header(KIND_RESET, 5, credit=LANE_SLOTS) ^ (1 << 100))
     assert not good
+    assert reset_grants(controller_reset(FABRIC_CREDITS)) == [4] * NODES
+    assert (controller_reset(FABRIC_CREDITS) >> 93) & 0xFFFF == 0
+    assert reset_grants(controller_reset(2)) == [2] * NODES
     build = [tuple_word(7, 1), tuple_word(7, 2), tuple_word(7, 3), tuple_word(7, 4)]
     probe = [tuple_word(7, 0x80000000)]
     table = Table()
