@@ -1,6 +1,4 @@
 #!/bin/bash
-# Runs a check on its bad case and passes only when the check fails there and
-# prints the fault that the case was made for.
 log=$1
 pattern=$2
 shift 2

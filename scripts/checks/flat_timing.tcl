@@ -1,6 +1,3 @@
-# Flat timing of the engine at one corner and mode: every level's final
-# netlist, the top's parasitics and each partition instance's own, read under
-# its instance path. The make recipe checks that every file is there.
 source flow/platform.tcl
 
 set top $::env(FLAT_TOP)
