@@ -691,3 +691,316 @@ Join slice (hje_slice)
 
 Protocol models
 ---------------
+
+Two Murphi models check the fabric link protocol and the slice's build
+pipeline. They sit in model/murphi and run with ``make model``, outside CI,
+under rumur on two threads. Every configuration is a separate run, bounded to
+five minutes, so a run that does not finish in time fails. The link
+configurations are edits of the link model's constants.
+
+Link model
+~~~~~~~~~~
+
+The link model holds one engine, its port controller and one beat channel
+each way. The engine is also every destination, as on the testbench's
+loopback fabric. It covers:
+
+- the transmit side: a queue per destination, the A0 or A1 grant rule, full
+  batches to any destination that meets the rule, and one end-of-stream batch
+  per destination in order 0, 1 once that destination has no full batch
+  left. A ready full batch of any destination goes ahead of the end-of-stream
+  batch, as in the arbiter.
+- link credits both ways: K batches of buffer per destination in the
+  controller, credits returned in the headers it sends, and our lane-buffer
+  slots granted to it in the headers we send
+- link reset: the engine's reset run, the controller's drop of every batch
+  buffered for or from the engine and its own reset run, and the receive side
+  discarding beats until a full run in a row, whose last header sets the
+  credits
+- repeated phases and one core reset after power-on, at any point
+
+Every beat is checked against what its receiver expects in its state. A data
+beat where a header belongs, a header inside a frame and a reset header while
+the link is up are errors. We check that every batch arrives exactly once, in
+order for its destination and from the current reset, with nothing after the
+end-of-stream batch. Credits may never exceed the controller's buffer or our
+slots, and while no reset is under way every credit of either kind is held in
+one place only. From every reachable state every phase must be able to
+finish, and no state may be stuck.
+
+.. list-table:: Link model sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - Destinations
+     - 2
+     - 8
+   * - Controller buffer per destination (K)
+     - 1 or 2
+     - 4
+   * - Data beats of a full batch
+     - 2
+     - 16
+   * - Data beats of an end-of-stream batch
+     - 0 or 1
+     - 0 to 16
+   * - Reset headers in a run
+     - 3
+     - 17
+   * - Lane-buffer slots
+     - 2
+     - 8
+   * - Full batches a destination queue holds
+     - 1
+     - 4
+   * - Full batches per destination in a phase
+     - 2
+     - any
+   * - Batches between controller and receive port
+     - 2
+     - the fabric's
+   * - Beats in flight each way
+     - 3
+     - the fabric's
+   * - Core resets after power-on
+     - 1, or 2 at K = 1
+     - any
+
+The reset run is kept one beat longer than the longest frame, as in the
+design, because that is what places at least one reset header where the
+controller expects a header.
+
+The model leaves out:
+
+- other nodes, so the controller's handling of their batches to us at our
+  reset is unchecked
+- phase and join bits, because the next phase starts only once every
+  end-of-stream batch has arrived. Early batches of the next phase are left
+  to the reference model and the testbench.
+- CRC errors, the link-error stop, the controller's own reset and the tuple
+  contents
+- round robin fairness and cycle timing. Any ready destination can win a
+  grant, and the beats move one at a time in any interleaving.
+
+Build pipeline model
+~~~~~~~~~~~~~~~~~~~~
+
+One rule firing of the build model is one clock cycle of a slice with its
+stages S, R and W:
+
+- S reads the valid bits of its bucket and the stash valid bit, with the
+  forward of the bits that the build in W sets in the same cycle.
+- R reads the bucket row, and for a probe the stash entry.
+- W places a build in the first free slot, else in the stash entry if it is
+  free, else drops it. It writes the row back with the other slot taken from
+  R's read data, or writes the stash entry, and sets the valid bit. A probe in
+  W compares both slots and the stash entry.
+
+The only stall is the one in the RTL: S holds while R holds a build, because
+that build writes through the same SRAM port in the next cycle. In each cycle
+S takes a build, a probe or nothing, which covers an empty input buffer and
+the probe's stall on match FIFO room. The model has two buckets with one row
+in each bank, one stash entry shared by both, six builds a join (one more than
+the five places) and one probe a bucket once every build has entered. Two
+joins alternate the join bit, and a new join clears the valid bits.
+
+We check that no build is lost unless both slots and the stash entry were
+full, that no slot or stash entry is written twice, that no SRAM port takes a
+read and a write in one cycle, that every valid word holds a tuple of the
+current join and every kept build sits in exactly one of them, and that a
+probe finds exactly the kept builds of its bucket. The overflow flag of the
+A1 respin must be set exactly when a build was dropped.
+
+The model leaves out the match FIFO and the results path, the counters, and
+key comparison (builds are told apart by number). A new join starts only with
+the pipeline empty, as the sequencer starts a build only in idle or probe
+done, so the one-cycle register on the clear is unchecked. A single stash
+entry means that every build shares it, which covers a shared stash index
+but not two indexes.
+
+Results
+~~~~~~~
+
+The figures below come from one run of ``make model`` on the models of commit
+18ea134, with its logs in build/model.
+The whole target took 6 min 21 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule
+     - K
+     - Outcome
+     - States
+     - Time
+   * - link_a0_k1
+     - A0
+     - 1
+     - no error
+     - 2,539,952
+     - 28 s
+   * - link_a0_k1_resets2
+     - A0
+     - 1
+     - no error, two core resets
+     - 4,916,552
+     - 55 s
+   * - link_a0_k2
+     - A0
+     - 2
+     - no error
+     - 6,827,724
+     - 91 s
+   * - link_a1_k2
+     - A1
+     - 2
+     - no error
+     - 6,564,694
+     - 92 s
+   * - link_a1_k1
+     - A1
+     - 1
+     - deadlock, as expected
+     -
+     - under 1 s
+   * - link_no_marker
+     - A0
+     - 2
+     - deadlock without the credit header after the reset run, as expected
+     -
+     - under 1 s
+   * - link_no_wait
+     - A0
+     - 2
+     - deadlock, or a reset header while the link is up, when the host may
+       reset at any time, as expected
+     -
+     - under 1 s
+   * - link_wait_link_up
+     - A0
+     - 2
+     - deadlock when the host waits for the receive side's link up alone, as
+       expected
+     -
+     - under 1 s
+   * - build
+     -
+     -
+     - no error
+     - 38,019
+     - under 1 s
+
+The target fails unless each of the last four link runs ends in the error
+shown. A run that ends in an error stops at the first trace, so its state
+count says nothing and is left out.
+
+Findings
+~~~~~~~~
+
+- Under A1 at K = 1 a destination's only credit is kept for its end-of-stream
+  batch, so its full batch never goes, its queue stays full and the phase
+  never ends. K must be at least two, as the port controller credits section
+  sets.
+- Two reset runs can reach the controller back to back when a core reset
+  follows link up before the engine has sent anything else. The controller
+  takes them as one run, answers only the first, and the link stays down
+  (run link_no_marker). We therefore have the engine send a credit header
+  right after its reset run.
+- A second core reset while the controller's run is arriving splits that run
+  across the reset. The engine counts only the part after its reset, and the
+  link stays down (run link_no_wait). The same happens when the host waits
+  only for the receive side's link up, because the engine's own run can still
+  be in progress then (run link_wait_link_up). The host must therefore wait
+  until link up is reported, and link up must be reported only once the
+  engine has received a full run and has sent its own run and the credit
+  header that follows it.
+- The build pipeline model found no fault. Its mutants show that the forward
+  from W is needed for probes as well as builds, and that the stash bit is
+  forwarded on the stash index alone, whatever the bucket.
+
+The RTL does not yet send the credit header after the reset run, and its link
+up status does not yet wait for our own run. Until it does, the RTL has the
+two reset faults above, and the top testbench has no case for them.
+
+Decisions
+~~~~~~~~~
+
+Writing the link model needed these rules, which belong with the link reset
+rules of the interface specification:
+
+- The controller acts on the first reset header that it finds where a header
+  belongs after any other header. It drops every batch buffered for or from
+  the engine, sets its slot credits from that header's credit field, ignores
+  the rest of that run, and then sends exactly one run of its own, with
+  nothing before it.
+- Reset headers that fall where the controller expects data are taken as data.
+  The cut frame is completed and then dropped by the next reset header.
+- The engine sends one credit header after its reset run, with the slots
+  freed since its reset (usually none), and sends no batch before it.
+- The host starts another core reset only once link up is reported, as above.
+- A reset header that arrives while the link is up is an unexpected message
+  in the model. Under the rules above none is ever sent, and one that came
+  after batches had been sent would grant credits twice.
+- A1 needs K of at least two.
+
+Mutants
+~~~~~~~
+
+``make model`` also builds each seeded fault of model/murphi/mutants.txt
+and fails unless every one ends in an error trace. In the run above all 15
+were caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - Caught by
+   * - set_adds
+     - Controller adds our reset slot grant to its old count
+     - Slot credit count out of range
+   * - no_drop
+     - Controller keeps buffered batches at our reset
+     - Transmit credit ownership
+   * - keep_in_transit
+     - Controller keeps batches in flight to us at our reset
+     - Batch from before the core reset accepted
+   * - short_run
+     - Reset run as long as a frame
+     - Deadlock
+   * - eos_any_order
+     - End-of-stream batches in any destination order
+     - End-of-stream order
+   * - duplicate
+     - Controller delivers a batch twice
+     - Batch after end of stream
+   * - reply_every_header
+     - Controller answers every reset header of a run
+     - Reset header while the link is up
+   * - lost_slot_credit
+     - A freed lane-buffer slot is never returned
+     - Slot credit ownership
+   * - no_forward
+     - No forward from W to S
+     - Slot written twice
+   * - no_probe_forward
+     - Forward for builds only
+     - Probe misses a kept build
+   * - stash_forward_by_bucket
+     - Stash bit forwarded only within one bucket
+     - Stash entry written twice
+   * - no_row_merge
+     - Row written without the other slot's read data
+     - Valid word without a tuple of this join
+   * - build_every_cycle
+     - No stall behind a build in R
+     - SRAM read and write in one cycle
+   * - drop_with_stash_free
+     - A build with a free stash entry dropped
+     - Drop with room left
+   * - clear_keeps_stash
+     - A new join keeps the stash valid bit
+     - Valid word without a tuple of this join
