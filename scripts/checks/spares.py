@@ -54,18 +54,21 @@ def clock_root(design, masters, by_pin, flop):
     if net is None:
         return None, "CLK unconnected"
     first = net
+    inversions = 0
     for _ in range(64):
         source = driver(design, masters, net)
         if source is None:
             return first, f"net {net} has no driver"
         instance, pin = source
         if instance == "PIN":
-            return first, f"port {pin}"
+            return first, f"port {pin}" if inversions % 2 == 0 else f"inverted port {pin}"
         master = design["components"][instance][0]
         if CLOCK_GATE.match(master):
             return first, f"gated by {instance}"
         if not CLOCK_PASS.match(master):
             return first, f"driven by {master} {instance}"
+        if "INV" in master:
+            inversions += 1
         inputs = [name for name, direction in masters[master]["pins"].items() if direction == "INPUT"]
         if len(inputs) != 1:
             return first, f"driven by {master} {instance}"
