@@ -195,7 +195,7 @@ check-flat-timing-case:
 # PROBE TO RESULT
 # The testbench prints the latency of one tracked probe. Its logs come from a
 # sign-off run, from CI or from make sim.
-LATENCY_LOGS = $(wildcard build/signoff/hje_top/bench/run.*.log build/ci/hje_top.function/bench/run.*.log \
+LATENCY_LOGS = $(wildcard build/signoff/*/bench/run.*.log build/ci/*.function/bench/run.*.log \
 	build/sim/run*.log)
 
 check-latency:
