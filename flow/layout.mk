@@ -133,4 +133,4 @@ LAYOUT_CI_CHECKS := check-layout-hje_slice check-layout-case
 # RUN RECORDS
 .PHONY: $(LAYOUT_LEVELS:%=record-%)
 $(LAYOUT_LEVELS:%=record-%): record-%:
-	$(LAYOUT_PYTHON) flow/run_record.py $* build/$*/reports runs/runs.csv
+	$(LAYOUT_PYTHON) flow/run_record.py $* build/$*/reports runs/runs.csv $(RECORD_STAGE)

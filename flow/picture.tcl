@@ -17,6 +17,12 @@ foreach partition $partition_masters {
 }
 read_def $::env(LAYOUT_DEF)
 
-# The supply straps would hide the cells, so the picture leaves them out.
-save_image -width $picture_width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(LAYOUT_PICTURE)
+# The supply straps would hide the cells, so the picture leaves them out. A
+# small picture shows the placement as a density map instead of cells.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(LAYOUT_PICTURE_WIDTH)]} {
+  set picture_width $::env(LAYOUT_PICTURE_WIDTH)
+  lappend options -display_option {Nets/Signal false} \
+    -display_option {{Heat Maps/Placement Density} true}
+}
+save_image -width $picture_width {*}$options $::env(LAYOUT_PICTURE)

@@ -17,10 +17,13 @@ def read_metrics(path):
 
 def main():
     level, reports, table = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
+    last = sys.argv[4] if len(sys.argv) > 4 else STAGES[-1]
+    if last not in STAGES:
+        sys.exit(f"no stage {last}; the stages are {' '.join(STAGES)}")
     # A stage counts only if it ran after the stage before it, so that
     # figures left over from an older run are not taken.
     reached = []
-    for stage in STAGES:
+    for stage in STAGES[:STAGES.index(last) + 1]:
         path = reports / f"{stage}.metrics"
         if not path.exists() or (reached and path.stat().st_mtime < (reports / f"{reached[-1]}.metrics").stat().st_mtime):
             break
