@@ -193,10 +193,9 @@ check-flat-timing-case:
 		$(MAKE) --no-print-directory check-flat-timing-tiny
 
 # PROBE TO RESULT
-# The testbench prints the latency of one tracked probe. Its logs come from a
-# sign-off run, from CI or from make sim.
-LATENCY_LOGS = $(wildcard build/signoff/*/bench/run.*.log build/ci/*.function/bench/run.*.log \
-	build/sim/run*.log)
+# The testbench prints the latency of one tracked probe. Its logs come from
+# sign-off runs, wherever their output folder lies, and from make sim.
+LATENCY_LOGS = $(wildcard build/*/*/bench/run.*.log build/sim/run*.log)
 
 check-latency:
 	python3 scripts/checks/latency.py --limit 16 $(LATENCY_LOGS)
