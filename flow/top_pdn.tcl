@@ -12,30 +12,70 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # CORE GRID
 # Each rail's straps on M8 and M9 run bump_pitch apart, VSS half a pitch from
 # VDD, so that every bump lands on the crossing of two straps of its net.
+# The rows in the channels and in the south strip lie between the M8 straps.
+# A pair of M6 straps along each of them carries their rails to the M9
+# straps that cross them.
+#
+# The M8 straps are then set where they keep clear of two things: the M6
+# pairs, whose stacked vias to M9 find no room under an M8 strap, and the
+# pin edges of the slices, where the stacked vias from the slices' M5
+# straps to M8 would block the top's wires to the pins.
 set core_box [$block getCoreArea]
 set core_lx [expr {[$core_box xMin] / double($dbu)}]
 set core_ly [expr {[$core_box yMin] / double($dbu)}]
-set upper_spacing [expr {$bump_pitch / 2 - $strap_upper_width}]
-set upper_offset [expr {$bump_pitch / 4}]
+set core_uy [expr {[$core_box yMax] / double($dbu)}]
+set strip_middle [expr {($core_ly + $row_south - $macro_halo) / 2}]
+set channel_middles [list $strip_middle [expr {$row_south + $slice_height + $channel_rows / 2}] \
+  [expr {$row_north + $slice_height + $channel_shuffle / 2}]]
+set half_pitch [expr {$bump_pitch / 2}]
+set half_upper [expr {$strap_upper_width / 2}]
+set pair_half [expr {$strap_channel_width + $strap_channel_spacing / 2}]
+set kept_clear {}
+foreach middle $channel_middles {
+  lappend kept_clear [list [expr {$middle - $pair_half - $half_upper - $strap_clearance}] \
+    [expr {$middle + $pair_half + $half_upper + $strap_clearance}]]
+}
+foreach edge [list [expr {$row_south + $slice_height}] [expr {$row_north + $slice_height}]] {
+  lappend kept_clear [list [expr {$edge - $pin_access_depth - $half_upper}] [expr {$edge + $half_upper}]]
+}
+set best_clearance -1e9
+for {set step 0} {$step < 400} {incr step} {
+  set offset [expr {$step * $half_pitch / 400}]
+  set clearance 1e9
+  for {set y [expr {$core_ly + $offset}]} {$y < $core_uy} {set y [expr {$y + $half_pitch}]} {
+    foreach band $kept_clear {
+      lassign $band low high
+      set clearance [expr {min($clearance, max($low - $y, $y - $high))}]
+    }
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set offset_y [snap $offset 0.048]
+  }
+}
+if {$best_clearance < 0} {
+  error "no place for the M8 straps keeps clear of the channel straps and the slices' pin edges"
+}
+set offset_x [expr {$bump_pitch / 4}]
+puts [format "POWER: M8 straps from %.3f um above the core, %.2f um clear of channel straps and pin edges" \
+  $offset_y $best_clearance]
+
+set upper_spacing [expr {$half_pitch - $strap_upper_width}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
   -pitch $strap_m5_pitch -offset $strap_m5_offset
 add_pdn_stripe -grid core -layer M8 -width $strap_upper_width -spacing $upper_spacing \
-  -pitch $bump_pitch -offset $upper_offset
+  -pitch $bump_pitch -offset $offset_y
 add_pdn_stripe -grid core -layer M9 -width $strap_upper_width -spacing $upper_spacing \
-  -pitch $bump_pitch -offset $upper_offset
+  -pitch $bump_pitch -offset $offset_x
 
 # CHANNEL STRAPS
-# The rows in the channels and in the south strip lie between the M8 straps,
-# which run over the partitions. A pair of M6 straps along each of them, and
-# a pair of M5 straps down the channel between the slice columns, carries
-# their rails to the M9 straps that cross them.
-set channel_pair [expr {2 * $strap_channel_width + $strap_channel_spacing}]
-set strip_middle [expr {($core_ly + $row_south - $macro_halo) / 2}]
-foreach middle [list $strip_middle [expr {$row_south + $slice_height + $channel_rows / 2}] \
-    [expr {$row_north + $slice_height + $channel_shuffle / 2}]] {
+# The channel between the slice columns gets a pair of M5 straps, which
+# meet the M8 straps that cross it.
+set channel_pair [expr {$strap_channel_width + $strap_channel_spacing}]
+foreach middle $channel_middles {
   add_pdn_stripe -grid core -layer M6 -width $strap_channel_width -spacing $strap_channel_spacing \
     -pitch $die_height -offset [expr {$middle - $channel_pair / 2 - $core_ly}] -number_of_straps 1
 }
@@ -59,15 +99,24 @@ add_pdn_connect -grid partitions -layers {M5 M8}
 pdngen
 
 # BUMPS
-# A bump sits on every crossing of an M9 and an M8 strap of one net outside
-# the notch, and is the net's pin there: a piece of the M9 strap as long as
-# the bump's pad. The drop analysis feeds each net at these pins alone.
+# A bump sits on every crossing of an M9 and an M8 strap of one net where
+# the M9 strap runs the whole length of its pad, and is the net's pin there:
+# a piece of the M9 strap as long as the pad. The drop analysis feeds each
+# net at these pins alone.
 set m9 [[$db getTech] findLayer M9]
 set half_width [expr {$strap_upper_width / 2}]
 set half_pad [expr {$bump_pad / 2}]
 set bumps [open $build_dir/reports/bumps.txt w]
 foreach net_name {VDD VSS} shift {0.0 0.5} kind {POWER GROUND} {
   set net [$block findNet $net_name]
+  set straps {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $net_name]
@@ -75,14 +124,22 @@ foreach net_name {VDD VSS} shift {0.0 0.5} kind {POWER GROUND} {
   $bterm setIoType INOUT
   $bterm setSigType $kind
   set count 0
-  for {set x [expr {$core_lx + $bump_pitch / 4 + $shift * $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y [expr {$core_ly + $bump_pitch / 4 + $shift * $bump_pitch}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-      if {$x > $die_width - $half_pad || $y > $die_height - $half_pad || ($x > $notch_x - $half_pad && $y > $notch_y - $half_pad)} {
+  for {set x [expr {$core_lx + $offset_x + $shift * $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [expr {$core_ly + $offset_y + $shift * $bump_pitch}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+      set pad [list [expr {round(($x - $half_width) * $dbu)}] [expr {round(($y - $half_pad) * $dbu)}] \
+        [expr {round(($x + $half_width) * $dbu)}] [expr {round(($y + $half_pad) * $dbu)}]]
+      set covered 0
+      foreach strap $straps {
+        if {[lindex $strap 0] <= [lindex $pad 0] && [lindex $strap 1] <= [lindex $pad 1] &&
+            [lindex $strap 2] >= [lindex $pad 2] && [lindex $strap 3] >= [lindex $pad 3]} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
         continue
       }
       set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $m9 [expr {round(($x - $half_width) * $dbu)}] [expr {round(($y - $half_pad) * $dbu)}] \
-        [expr {round(($x + $half_width) * $dbu)}] [expr {round(($y + $half_pad) * $dbu)}]
+      odb::dbBox_create $pin $m9 {*}$pad
       $pin setPlacementStatus FIRM
       puts $bumps [format "%s M9 %.3f %.3f" $net_name $x $y]
       incr count

@@ -53,17 +53,26 @@ set tap_distance 25
 # Rails on M1 and M2 and straps on M5 where the top has rows. M8 and M9 carry
 # the supply from the bumps, and every partition joins them from its M5 pins
 # through stacked vias, so that M6 and M7 keep their tracks for the buses.
-set strap_m5_width 0.12
-set strap_m5_spacing 0.072
-set strap_m5_pitch 10.8
+set strap_m5_width 0.504
+set strap_m5_spacing 0.096
+set strap_m5_pitch 5.4
 set strap_m5_offset 1.0
 set strap_upper_width 1.6
 set bump_pitch 40.0
 set bump_pad 16.0
 set strap_channel_width 0.544
 set strap_channel_spacing 0.544
+set strap_clearance 0.4
+set pin_access_depth 1.5
 set cut_pitch_upper {0.34 0.08}
 set cut_pitch_m8_m9 0.114
+
+# Partition power for the top's own drop estimate, in mW at the typical
+# corner: each partition's logic at default activity plus its memories at
+# the specification's figures (4, 2 and 1 mW for the 256x128, 128x64 and
+# 64x64 memories).
+set ir_partition_mw {hje_slice 24.0 hje_shuffle 66.0}
+set ir_supply_volts 0.7
 
 # PINS
 # Host and results on the north part of the west edge, beside the top logic.
@@ -129,8 +138,10 @@ set clock_cluster_size 24
 set clock_cluster_diameter 30
 
 # REPAIR
+# Hold came out 5 ps worse after extraction than the repair saw, so the top
+# repairs to a wider margin than the partitions.
 set setup_margin 0
-set hold_margin 5
+set hold_margin 10
 
 # ROUTING
 set min_routing_layer M2
