@@ -230,16 +230,26 @@ first. An empty batch carries the CRC-32 of no bytes, 0.
 Credits
 ~~~~~~~
 
-The port controller keeps a buffer of K = 4 batches for each destination node.
-Each batch the engine sends, with or without tuples, uses one credit of its
-destination. In headers that the controller sends, the credit field holds eight
-2-bit counts, bits [2d+1:2d] of the field for destination d, each a number of
-credits returned. In headers that the engine sends, bits [3:0] of the field hold
-the number of lane-buffer slots freed since the last header that the engine
-sent, 0 to 8, and bits [15:4] are zero. Credits are carried in batch headers and
-in credit headers; a credit header has all fields but kind, source and credit
-zero. The engine sends a credit header when it has credits to return and no
-batch header waiting, and once after its reset run (see Link reset).
+The port controller keeps a buffer of K = 4 batches for each destination node
+and grants the engine K credits for each. Each batch the engine sends, with or
+without tuples, uses one credit of its destination. K must be at least two,
+because under the A1 grant rule a full batch needs two credits and the last
+credit of each destination is kept for its end-of-stream batch.
+
+In the other direction each credit stands for one of the engine's eight
+lane-buffer slots. The controller sends a batch with tuples only against such
+a credit. A batch with no tuples takes no slot, so the controller sends it
+without a credit and the engine returns none for it.
+
+In headers that the controller sends, the credit field holds eight 2-bit
+counts, bits [2d+1:2d] of the field for destination d, each a number of
+credits returned. In headers that the engine sends, bits [3:0] of the field
+hold the number of lane-buffer slots freed since the last header that the
+engine sent, 0 to 8, and bits [15:4] are zero. Credits are carried in batch
+headers and in credit headers. A credit header has all fields but kind, source
+and credit zero. The engine sends a credit header when it has credits to
+return and no batch header waiting, and once after its reset run (see Link
+reset).
 
 Link reset
 ~~~~~~~~~~
@@ -249,9 +259,9 @@ header has kind 15, the source node, zero in every other field but the credit
 field, and a valid CRC-16.
 
 After its core reset the engine sends 17 reset headers in a row before
-anything else. A frame holds at most 16 data beats, so data beats cannot
-imitate the run, and at least one of the 17 lands where the controller expects
-a header. Their credit field is 8, the number of free lane-buffer slots, and it
+anything else, even when the reset cut a frame short. A frame holds at most 16
+data beats, so data beats cannot imitate the run, and at least one of the 17
+lands where the controller expects a header. Their credit field is 8, the number of free lane-buffer slots, and it
 sets the controller's credit count for this engine rather than adding to it.
 The run ends at the first header of another kind, so the engine sends one
 credit header right after it (credit field 0 when no slot has been freed).
@@ -266,22 +276,34 @@ starts the count again. The seventeenth sets each destination's transmit
 credits to its 2-bit count in that header's credit field, which the controller
 fills with K. In a reset header a count of 0 stands for four credits, so K = 4
 is sent as 0. Framing starts again with the next beat, which is read as a
-header, and no batch is sent before that. A reset header that arrives after
-the link is up sets the credits again.
+header.
 
-When the controller sees the engine's reset it drops every batch buffered for
-or from the engine, and every such batch still in transit on the fabric, and
-only then sends its own 17 reset headers, which grant the credits. A reset of
-one node therefore loses batches that other nodes sent to it or that it sent
-to them, and with them the join in progress on every node. The host must reset
-every node before it starts a join on any of them again, and must not reset a
-node again until its link is up (shuffle status word 0, bit [3]).
+The link is up once the receive side has seen its 17 reset headers and the
+engine's own 17 reset headers and the credit header after them have left
+fab_tx. No batch is sent before that, and shuffle status word 0, bit [3],
+reads 1 from then on. A reset header where a header belongs while the link is
+up is a header error (see Link errors). Under these rules it never arrives.
+
+The controller acts on the first reset header that it finds where a header
+belongs, after a header of another kind or after its own reset. It then drops
+every batch buffered for or from the engine, and every such batch still in
+transit on the fabric, sets its slot credits for the engine from that header's
+credit field, ignores the rest of that run, and sends exactly one run of 17
+reset headers with nothing before it. A reset header that lands where the
+controller expects a data beat is taken as data, so the cut frame completes
+at the controller and is dropped by the reset header that follows it.
+
+A reset of one node therefore loses batches that other nodes sent to it or
+that it sent to them, and with them the join in progress on every node. The
+host must reset every node before it starts a join on any of them again, and
+must not reset a node again until its link is up. A core reset while the
+controller's run is only partly received can leave the link down for good.
 
 Link errors
 ~~~~~~~~~~~
 
-A header that fails its CRC-16, has an unknown kind or a count over 32 stops the
-receive side: the sticky link error in STATE is set, and every beat is taken
+A header that fails its CRC-16, has an unknown kind or a count over 32, and a
+reset header while the link is up, stop the receive side: the sticky link error in STATE is set, and every beat is taken
 and discarded until the next core reset. A batch whose data fails its CRC-32 is
 dropped, counted in the shuffle status, and its slot and credit are returned.
 
@@ -419,7 +441,8 @@ every slice's hash table in one cycle.
      - Content
    * - 0
      - [0] link error, [1] transmit idle, [2] receive phase done, [3] link up
-       (17 reset headers received)
+       (17 reset headers received, and the engine's own run and the credit
+       header after it sent)
    * - 1
      - Batches sent
    * - 2
