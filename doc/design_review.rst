@@ -187,14 +187,29 @@ Findings
 Open points
 -----------
 
-- The link model needs one credit header right after the engine's reset run
-  (without it a second core reset gets no reply and the link deadlocks), and
-  the interface specification requires it. The RTL does not send it yet. The
-  testbench's fabric model resets on rst_n itself, so no bench run can see
-  this case.
-- A reset header that arrives after the link is up sets the transmit credits
-  again. That is right for the end of the controller's run, but a batch sent
-  between the seventeenth header seen and a later one would be forgotten in
-  the count. This can only happen when data beats imitate reset headers.
-- No bench run passed in the last sign-off bench check, so no row above is
-  yet shown to hold by a passing run.
+The link model fixed four rules that the interface specification now states
+and the RTL does not yet follow:
+
+- The engine sends one credit header right after its reset run. Without it a
+  second core reset gets no reply from the controller and the link deadlocks.
+- The link counts as up, for the arbiter and for shuffle status word 0 bit
+  [3], only once the engine's own run and that credit header have left
+  fab_tx. Today it is up as soon as the receive side has seen 17 reset
+  headers, so a host that resets again on that bit can leave the link down.
+- A reset header where a header belongs while the link is up is a header
+  error. Today it sets the transmit credits again, which would over-grant if a
+  batch had been sent in between.
+- The controller acts on the first reset header of a run and answers with
+  exactly one run of 17. The testbench's fabric model resets on rst_n itself
+  instead, so no bench run can see these cases. Testbench cases taken from
+  the model's counterexamples do not exist yet.
+
+The link model also spends a slot credit on an empty batch and returns one,
+where the RTL and the bench's fabric use no credit for it. Each convention is
+consistent on its own, but the model no longer matches the RTL there.
+
+The host rule that every node is reset before any restarts a join has no test,
+because the testbench and the models have one node on a loopback fabric.
+
+The ten bench runs pass since commits c95e2f9 and 04702c8. The rows above
+that name a bench run rest on those passing runs.
