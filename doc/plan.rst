@@ -220,6 +220,12 @@ headers, the end-of-stream flush and dispatch stalls.
      - 1 match a cycle
      - one 96-bit match a beat
 
+The workload run (test=workload, bench at commit 04702c8) measures 1.988 host
+tuples a cycle over a build of 2,048 tuples. The batch queues hold up to 1,024
+tuples, so half of that stream never waits for the link, and the figure shows
+the ingress rate more than the sustained one, which the link holds to 1.88. A
+build that is long against the queue space is needed to measure the goal.
+
 Build capacity is only 6% above the link ceiling, and it holds only while the
 hash spreads the tuples evenly over the slices. A skewed build stream is paced
 by its busiest slice, which the credits to its input buffer pass back to the
@@ -344,10 +350,11 @@ and the last column counts the registers that the RTL puts on the path.
      - 15
      - 14
 
-The as-built column is read from the RTL. The testbench's flush run measures
-the same path from the fab_rx beat that carries the probe (FIGURE
-probe_to_result_cycles), which adds the receive checks and the lane-buffer
-write. No passing run has given that figure yet.
+The as-built column is read from the RTL. The flush run (test=flush, bench at
+commit 04702c8) measures 21 cycles from the fab_rx beat that carries the probe
+(FIGURE link_to_result_cycles). Less the seven cycles of the receive checks
+and the lane-buffer write, that is 14 cycles (FIGURE probe_to_result_cycles),
+as counted above.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
