@@ -136,15 +136,16 @@ Fabric port controller
 The controller must do the following for the link to work:
 
 - Buffer K = 4 batches for each destination node and grant the engine four
-  credits for each destination. In its reset headers a 2-bit count of 0
-  stands for four.
-- Send a batch to the engine only against a lane-buffer credit. The engine
-  grants eight credits in its reset headers and returns the others in the
-  credit field of its headers.
-- Treat the engine's reset headers as a link reset. On them the controller
-  drops every batch buffered for or from the engine and every such batch in
-  transit, and only then sends its own 17 reset headers. A run of reset
-  headers ends at the first header of another kind.
+  credits for each. K must be at least two for the A1 grant rule. In its reset
+  headers a 2-bit count of 0 stands for four.
+- Send a batch with tuples to the engine only against a lane-buffer credit,
+  and an empty batch without one. The engine grants eight credits in its reset
+  headers and returns the others in the credit field of its headers.
+- Act on the first reset header from the engine that arrives where a header
+  belongs. Drop every batch buffered for or from the engine and every such
+  batch in transit, ignore the rest of that run, and then send exactly one
+  run of 17 reset headers with nothing before it. A reset header where a data
+  beat belongs is data.
 - Not rely on the source field of the engine's reset headers, which is 0
   after a core reset.
 
