@@ -142,7 +142,8 @@ The controller must do the following for the link to work:
   and an empty batch without one. The engine grants eight credits in its reset
   headers and returns the others in the credit field of its headers.
 - Act on the first reset header from the engine that arrives where a header
-  belongs. Drop every batch buffered for or from the engine and every such
+  belongs, after a header of another kind or after the controller's own
+  reset. Drop every batch buffered for or from the engine and every such
   batch in transit, ignore the rest of that run, and then send exactly one
   run of 17 reset headers with nothing before it. A reset header where a data
   beat belongs is data.
