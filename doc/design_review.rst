@@ -114,7 +114,8 @@ Findings
      - No change to the limits. They are a ceiling against runaway synthesis.
        The size is held by the die outline, which joins the targets at RTL
        freeze.
-     - First synthesis at commit 8bfa3d9 (plan, Cell counts). The outline
+     - First synthesis at commit 8bfa3d9 (run record synth_first), and
+       check-floorplan for 53% utilization in each partition. The outline
        target does not exist yet.
    * - 11
      - Signals routed on M1 would make the respin change M1.
@@ -127,13 +128,13 @@ Findings
        clock tree is frozen in A1.
      - Lesser
      - Spare flops hang on the ungated clock.
-     - Spare-cell report, not written yet.
+     - check-spares (every spare flop clocked from port clk through buffers
+       alone).
    * - 13
      - The kit has no 2:1 mux cell for the spare set.
      - Lesser
      - A spare mux is an AO22 with an inverter.
-     - Spare clusters in the layout settings. Spare-cell report, not written
-       yet.
+     - check-spares (every cluster holds an inverter for each AO22).
    * - 14
      - The arbiter change for A1 can reach 16 to 32 gates.
      - Lesser
