@@ -34,8 +34,10 @@ repair_timing -setup -setup_margin $setup_margin
 functional_mode 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -start_incremental
-global_route -end_incremental
+
+# The repairs moved and added cells, so every net is routed again. An
+# incremental route gives up on crowded edges after a few passes.
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
 set crowded [crowded_edges $congestion_report]
 
 # ANTENNAS

@@ -43,7 +43,9 @@ set tap_distance 25
 
 # POWER GRID
 set strap_width 0.12
-set strap_spacing 0.072
+# VDD and VSS straps alternate at half the pitch. Paired, their via stacks
+# down to the rails took a third of the M4 tracks in one gcell column.
+set strap_spacing 2.58
 set strap_pitch 5.4
 set strap_offset 1.0
 
@@ -64,8 +66,9 @@ set pin_groups {
 }
 
 # PLACEMENT
-# Repair and the hold buffers add about 14% to the cells of the band.
-set place_density 0.58
+# Repair and the hold buffers add about 14% to the cells of the band, whose
+# edges also take the wires that leave the macro channels.
+set place_density 0.55
 set port_buffer_master BUFx2_ASAP7_75t_L
 
 # SPARES
