@@ -180,6 +180,7 @@ module hje_shuffle_tx
   logic       data_final;
   logic       data_end;
   logic [3:0] credits_owed;
+  logic       marker_due;
   logic       rd_valid;
   logic [1:0] rd_kind;
   logic       rd_mask;
@@ -192,8 +193,11 @@ module hje_shuffle_tx
 
   assign issue_reset = space && !resets_sent;
   assign issue_data = space && resets_sent && data_active;
-  assign issue_header = space && resets_sent && !data_active && header_valid && !header_issued;
-  assign issue_credit = space && resets_sent && !data_active && !(header_valid && !header_issued) && credits_owed != 4'd0 && !(rd_valid && rd_kind != BEAT_DATA);
+  // The reset run ends at the controller only with a header of another kind,
+  // so one credit header follows the run even with nothing to return. A second
+  // core reset would otherwise extend the first run and get no answer.
+  assign issue_header = space && resets_sent && !marker_due && !data_active && header_valid && !header_issued;
+  assign issue_credit = space && resets_sent && !data_active && !(header_valid && !header_issued && !marker_due) && (credits_owed != 4'd0 || marker_due) && !(rd_valid && rd_kind != BEAT_DATA);
   assign issue = issue_reset || issue_data || issue_header || issue_credit;
 
   assign bank_read = issue_data ? (8'd1 << data_queue) : 8'd0;
@@ -201,12 +205,16 @@ module hje_shuffle_tx
   always_ff @(posedge clk) begin
     if (rst) begin
       resets_left <= 5'(RESET_RUN);
+      marker_due <= 1'b1;
       data_active <= 1'b0;
       header_issued <= 1'b0;
       retire <= 8'd0;
     end else begin
       if (issue_reset) begin
         resets_left <= resets_left - 5'd1;
+      end
+      if (issue_credit) begin
+        marker_due <= 1'b0;
       end
       if (issue_header) begin
         data_active <= header_rows != 5'd0;
@@ -470,7 +478,7 @@ module hje_shuffle_tx
         phase_open <= 1'b0;
         tx_done <= 1'b1;
       end
-      tx_idle <= !phase_open && resets_sent && !grant_valid && !prep_valid && !header_valid && !data_active && !rd_valid && buffer_count == 2'd0 && !fab_tx_valid;
+      tx_idle <= !phase_open && resets_sent && !marker_due && !grant_valid && !prep_valid && !header_valid && !data_active && !rd_valid && buffer_count == 2'd0 && !fab_tx_valid;
       sent_batch <= accept && out_batch;
       if (sent_batch) begin
         batches_sent <= batches_sent + 32'd1;
