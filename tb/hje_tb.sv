@@ -377,7 +377,7 @@ module hje_tb;
   // Link up: the engine sent its reset run and took ours.
   task automatic wait_link(string where);
     int waited = 0;
-    while (!(fabric.link_up && fabric.reset_run >= RESET_RUN && !fabric.after_reset)) begin
+    while (!fabric.link_ready()) begin
       @(posedge clk);
       if (++waited > 2000) begin
         fail($sformatf("link does not come up %s", where));
@@ -549,7 +549,7 @@ module hje_tb;
     int fd;
     int unsigned case_seed;
     int builds, probes, distinct, model_build_batches, model_probe_batches, model_slots;
-    real build_rate, probe_rate;
+    real build_rate, probe_rate, receive_rate;
     longint start;
 
     // sizes and the model's figures come from the case file
@@ -614,6 +614,29 @@ module hje_tb;
     random_join(300, 400, 200, build, probe);
     res_ready_percent = 80;
     run_join(build, probe);
+
+    // Probe batches of other nodes at the link's full rate, with random
+    // slice bits. Two lanes that meet on one slice must both go in a cycle,
+    // or the receive rate falls to about 1.6 tuples a cycle.
+    build.delete();
+    probe.delete();
+    res_ready_percent = 100;
+    run_phase(0, build);
+    fabric.inject_first_cycle = -1;
+    fabric.inject_last_cycle = -1;
+    fabric.inject_tuples = 0;
+    for (int b = 0; b < 96; b++) begin
+      logic [63:0] batch[$];
+      for (int i = 0; i < BATCH_TUPLES; i++) batch.push_back(probe_tuple(rng.next()));
+      fabric.inject_batch(3'(b % NODES), 1'b1, 1'(join_bit), 1'b0, batch);
+    end
+    while (fabric.inject.size() != 0 || fabric.delivering != null) @(posedge clk);
+    receive_rate = real'(fabric.inject_tuples) / real'(fabric.inject_last_cycle - fabric.inject_first_cycle + 1);
+    $display("FIGURE receive_tuples_per_cycle %0.3f", receive_rate);
+    if (receive_rate < 1.75) fail($sformatf("probe batches were taken at %0.3f tuples a cycle, below 1.75", receive_rate));
+    run_phase(1, probe);
+    verify_join();
+    join_bit ^= 1;
   endtask
 
   // Keys built three times fill both slots and the stash entry, so every
@@ -811,27 +834,41 @@ module hje_tb;
     run_join(build, probe);
   endtask
 
-  // Core reset alone with a batch half sent, then half received.
+  // Core reset alone in mid-frame: on the transmit side, on the receive side
+  // with a broken reset run from the controller, then on both at once.
+  task automatic wait_mid_frame(int direction);
+    int waited = 0;
+    forever begin
+      bit sending = fabric.data_left > 0 && (fabric.frame_count + 1) / 2 - fabric.data_left >= 6;
+      bit receiving = fabric.delivering != null && fabric.delivering.tuples.size() == BATCH_TUPLES
+                      && fabric.beats.size() >= 4 && fabric.beats.size() <= 12;
+      if (direction == 0 && sending) return;
+      if (direction == 1 && receiving) return;
+      if (direction == 2 && sending && receiving) return;
+      @(posedge clk);
+      if (++waited > 20000) begin
+        fail($sformatf("no frame in flight for a reset in direction %0d", direction));
+        return;
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [63:0] build[$];
     logic [63:0] probe[$];
-    logic [31:0] data;
+    logic [63:0] old[$];
+    logic [63:0] none[$];
 
-    for (int direction = 0; direction < 2; direction++) begin
+    for (int direction = 0; direction < 3; direction++) begin
       build.delete();
       probe.delete();
       random_join(1500, 10, 1200, build, probe);
       node = 3 + direction;
       reg_wr(REG_NODE, node);
       run_phase(0, build, 0);
-      if (direction == 0) begin
-        while (!(fabric.data_left > 0 && (fabric.frame_count + 1) / 2 - fabric.data_left == 6)) @(posedge clk);
-      end else begin
-        while (!(fabric.delivering != null && fabric.delivering.tuples.size() == BATCH_TUPLES
-                 && fabric.beats.size() == 10)) @(posedge clk);
-      end
+      wait_mid_frame(direction);
       #(rng.below(900) * 1ps);
-      fabric.break_reset_run = direction == 1;
+      fabric.break_reset_run = direction != 0;
       fork
         core_reset(min_reset_ns() + rng.below(10));
         begin
@@ -842,19 +879,46 @@ module hje_tb;
         end
       join
       expect_reg(REG_STATE, 32'h0F, 32'h0, "STATE after a core reset");
-      wait_link("after a core reset in mid-batch");
+      wait_link("after a core reset in mid-frame");
       fabric.break_reset_run = 0;
       join_bit = 0;
     end
+
+    // A second core reset as soon as the link is up. Only the credit header
+    // after the first reset run lets the controller see a new run.
+    core_reset(min_reset_ns());
+    wait_link("after a second core reset with no traffic between");
+
+    // Batches of the next join wait in a lane-buffer slot and in the
+    // controller, with seven of its end-of-stream headers counted, when the
+    // core resets. The join after the reset, with join bit 1, must see none.
+    node = 2;
+    build.delete();
+    probe.delete();
+    random_join(400, 400, 300, build, probe);
+    reg_wr(REG_NODE, node);
+    run_phase(0, build);
+    run_phase(1, probe, 0);
+    while (host_taken <= 100) @(posedge clk);
+    for (int i = 0; i < 20; i++) old.push_back(build_tuple(rng.next()));
+    fabric.inject_batch(3'd6, 1'b0, 1'b1, 1'b0, old[0:9]);
+    for (int source = 1; source < 8; source++) fabric.inject_batch(3'(source), 1'b0, 1'b1, 1'b1, none);
+    finish_phase(1, probe);
+    verify_join();
+    fabric.hold_batch(3'd5, 1'b0, 1'b1, 1'b0, old[10:19], 100000);
+    core_reset(min_reset_ns());
+    wait_link("after a core reset with batches of the next join held");
+    join_bit = 1;
+    build.delete();
+    probe.delete();
+    random_join(300, 300, 200, build, probe);
+    foreach (old[i]) probe.push_back(probe_tuple(old[i][63:32]));
+    run_join(build, probe);
 
     // a whole join with the counts that the resets left
     build.delete();
     probe.delete();
     random_join(900, 900, 700, build, probe);
-    run_join(build, probe);
-    build.delete();
-    probe.delete();
-    random_join(200, 300, 150, build, probe);
     run_join(build, probe);
   endtask
 
@@ -1024,11 +1088,18 @@ module hje_tb;
   endtask
 
   // Several small joins with every port stalling at random.
+  // The controller grants K = 4, then 1 and 2 from a core reset between rounds.
   task automatic test_random();
     for (int round = 0; round < 4; round++) begin
       logic [63:0] build[$];
       logic [63:0] probe[$];
       int builds = round == 1 ? 0 : 1 + rng.below(400);
+      if (round == 1 || round == 3) begin
+        fabric.grant = round == 1 ? 1 : 2;
+        core_reset(min_reset_ns() + rng.below(20));
+        wait_link($sformatf("with K = %0d", fabric.grant));
+        join_bit = 0;
+      end
       host_gap_percent = rng.below(40);
       fabric.tx_stall_percent = rng.below(40);
       fabric.rx_gap_percent = rng.below(40);

@@ -23,10 +23,14 @@ package hje_tb_fabric_pkg;
     longint cycle = 0;
 
     // TRANSMIT PARSING
-    bit after_reset = 1;                    // engine reset, waiting for its first reset header
-    int reset_run = RESET_RUN;              // reset headers seen in the engine's run
+    // Framing follows the beats alone, as in the port controller. A reset
+    // header in a header position starts a new link unless a run is passing,
+    // and the first header of another kind ends the run.
+    bit in_run = 0;
     int data_left = 0;
     FabricBatch frame;
+    bit frame_cut = 0;                      // the engine's reset cut this frame
+    int run_check = -1;                     // reset headers in a row since the engine's reset; -2 once checked
     int frame_count = 0;
     int in_use[NODES];                      // batches sent to a destination and not yet returned
     int pending_return[NODES];
@@ -40,12 +44,13 @@ package hje_tb_fabric_pkg;
     logic [127:0] beats[$];
     FabricBatch delivering;
     bit delivering_header_bad = 0;
-    bit delivering_lost = 0;                // taken while the engine was in reset
+    bit delivering_lost = 0;                // delivered while the engine discards beats
     int header_returns[NODES];
     bit header_pending = 0;
     int resets_to_send = 0;
     int reset_row = 0;                      // reset headers taken by the engine in a row
-    bit link_up = 0;
+    bit link_up = 0;                        // our reset run has been taken
+    bit listening = 0;                      // the engine took 17 reset headers in a row since its reset
     longint link_up_cycle = 0;
 
     // INJECTED FAULTS AND EARLY END OF STREAM
@@ -68,6 +73,9 @@ package hje_tb_fabric_pkg;
     int batches_sent = 0;
     int batches_received = 0;
     longint last_eos_cycle = 0;
+    longint inject_first_cycle = -1;        // first and last beats of injected batches
+    longint inject_last_cycle = -1;
+    int inject_tuples = 0;
     longint rx_last_beat_cycle = 0;
 
     // HOST SIDE OF THE CURRENT PHASE, FOR THE ARBITER CHECK
@@ -98,11 +106,14 @@ package hje_tb_fabric_pkg;
     endfunction
 
     // BENCH HOOKS
+    // Bookkeeping only: the controller itself learns of the reset from the
+    // engine's reset headers.
     function void engine_reset();
-      after_reset = 1;
-      reset_run = 0;
-      data_left = 0;
-      link_up = 0;
+      run_check = -1;
+      if (data_left > 0) frame_cut = 1;
+      listening = 0;
+      reset_row = 0;
+      delivering_lost = 1;
       batches_sent = 0;
       batches_received = 0;
       data_flips = 0;
@@ -135,8 +146,8 @@ package hje_tb_fabric_pkg;
       taken[node_of(tuple[63:32])]++;
     endfunction
 
-    function void inject_batch(logic [2:0] source, logic phase, logic join_bit, logic eos,
-                               logic [63:0] tuples[$]);
+    function FabricBatch other_batch(logic [2:0] source, logic phase, logic join_bit, logic eos,
+                                     logic [63:0] tuples[$]);
       FabricBatch batch = new;
       batch.tuples = tuples;
       batch.header = make_header(KIND_BATCH, source, node, phase, join_bit, eos, 6'(tuples.size()),
@@ -144,7 +155,20 @@ package hje_tb_fabric_pkg;
       batch.own = 0;
       batch.corrupt = 0;
       batch.ready_cycle = cycle;
-      inject.push_back(batch);
+      return batch;
+    endfunction
+
+    function void inject_batch(logic [2:0] source, logic phase, logic join_bit, logic eos,
+                               logic [63:0] tuples[$]);
+      inject.push_back(other_batch(source, phase, join_bit, eos, tuples));
+    endfunction
+
+    // A batch of another node that waits in the controller's buffer.
+    function void hold_batch(logic [2:0] source, logic phase, logic join_bit, logic eos,
+                             logic [63:0] tuples[$], int wait_cycles);
+      FabricBatch batch = other_batch(source, phase, join_bit, eos, tuples);
+      batch.ready_cycle = cycle + wait_cycles;
+      buffer.push_back(batch);
     endfunction
 
     // ONE CLOCK EDGE
@@ -152,7 +176,7 @@ package hje_tb_fabric_pkg;
     // were before the edge; the fields above then hold the next inputs.
     function void clock_edge(logic tx_valid, logic [127:0] tx_data, logic rx_ready, bit in_reset);
       cycle++;
-      if (tx_valid === 1'b1 && tx_ready && !in_reset) take_tx(tx_data);
+      if (tx_valid === 1'b1 && tx_ready) take_tx(tx_data, in_reset);
       if (rx_valid && rx_ready === 1'b1) begin
         if (in_reset) delivering_lost = 1;
         rx_taken(in_reset);
@@ -164,28 +188,41 @@ package hje_tb_fabric_pkg;
     endfunction
 
     // TRANSMIT SIDE
-    function void take_tx(logic [127:0] beat);
+    // Every beat from the end of the engine's reset on: exactly 17 reset
+    // headers, then a credit header.
+    function void check_run(logic [127:0] beat);
+      bit reset_header = beat[127:124] == KIND_RESET && crc16_of(beat) == beat[15:0];
+      if (run_check == -1) run_check = 0;
+      if (reset_header) begin
+        run_check++;
+        return;
+      end
+      if (run_check != RESET_RUN) fail($sformatf("engine sent %0d reset headers in a row after its reset, not %0d", run_check, RESET_RUN));
+      if (beat[127:124] != KIND_CREDIT || crc16_of(beat) != beat[15:0]) begin
+        fail($sformatf("engine sent %h after its reset run, not a credit header", beat));
+      end
+      run_check = -2;
+    endfunction
+
+    function bit link_ready();
+      return listening && link_up && !in_run && run_check == -2;
+    endfunction
+
+    function void take_tx(logic [127:0] beat, bit in_reset);
       logic [3:0] kind = beat[127:124];
       logic [2:0] dest = beat[120:118];
       int count = int'(beat[114:109]);
       int returned = int'(beat[96:93]);
 
+      if (!in_reset && run_check != -2) check_run(beat);
+
       if (data_left > 0) begin
         frame.tuples.push_back(beat[63:0]);
         if (frame.tuples.size() < frame_count) frame.tuples.push_back(beat[127:64]);
-        else if (beat[127:64] != 0) fail($sformatf("upper half of the last beat of an odd batch is %h", beat[127:64]));
+        else if (beat[127:64] != 0 && !frame_cut) fail($sformatf("upper half of the last beat of an odd batch is %h", beat[127:64]));
         data_left--;
         if (data_left == 0) finish_frame();
         return;
-      end
-
-      // Beats that the engine sent in the cycles before its reset took hold
-      // belong to a frame that the reset cut, and are dropped.
-      if (after_reset) begin
-        if (kind != KIND_RESET) return;
-        after_reset = 0;
-        reset_run = 0;
-        restart_link();
       end
 
       if (crc16_of(beat) != beat[15:0]) begin
@@ -196,19 +233,18 @@ package hje_tb_fabric_pkg;
         fail($sformatf("engine header %h has bits set outside its fields", beat));
       end
 
-      if (reset_run < RESET_RUN) begin
-        if (kind != KIND_RESET) begin
-          fail($sformatf("engine sent %0d reset headers before %h, not %0d", reset_run, beat, RESET_RUN));
-          reset_run = RESET_RUN;
-        end else begin
-          if (beat[120:109] != 0 || beat[92:61] != 0 || returned != LANE_SLOTS) begin
-            fail($sformatf("engine reset header %h is malformed", beat));
-          end
-          slots = returned;
-          reset_run++;
-          return;
+      if (kind == KIND_RESET) begin
+        if (beat[120:109] != 0 || beat[92:61] != 0 || returned != LANE_SLOTS) begin
+          fail($sformatf("engine reset header %h is malformed", beat));
         end
+        slots = returned;
+        if (!in_run) begin
+          in_run = 1;
+          restart_link();
+        end
+        return;
       end
+      in_run = 0;
 
       case (kind)
         KIND_CREDIT: begin
@@ -217,12 +253,13 @@ package hje_tb_fabric_pkg;
         end
         KIND_BATCH: begin
           add_slots(returned);
-          if (!link_up) fail($sformatf("engine sent batch %h before it had received %0d reset headers", beat, RESET_RUN));
+          if (!listening && !in_reset) fail($sformatf("engine sent batch %h before it had received %0d reset headers", beat, RESET_RUN));
           if (beat[123:121] != node) fail($sformatf("batch %h names source %0d, NODE is %0d", beat, beat[123:121], node));
           if (count > BATCH_TUPLES) fail($sformatf("batch %h holds %0d tuples", beat, count));
           in_use[dest]++;
           if (in_use[dest] > grant) fail($sformatf("engine sent a batch to destination %0d without a credit", dest));
           frame = new;
+          frame_cut = in_reset;
           frame.header = beat;
           frame.own = 1;
           frame.corrupt = 0;
@@ -230,7 +267,6 @@ package hje_tb_fabric_pkg;
           data_left = (count + 1) / 2;
           if (data_left == 0) finish_frame();
         end
-        KIND_RESET: fail($sformatf("engine sent reset header %h outside its reset run", beat));
         default: fail($sformatf("engine header %h has kind %0d", beat, kind));
       endcase
     endfunction
@@ -249,6 +285,11 @@ package hje_tb_fabric_pkg;
       int e = 2 * int'(head[117]) + int'(head[116]);
       bit eos = head[115];
 
+      // The controller drops a cut frame when the reset run reaches it.
+      if (frame_cut) begin
+        frame_cut = 0;
+        return;
+      end
       batches_sent++;
       tx_batches[e]++;
       if (batch_crc(frame.tuples) != head[92:61]) fail($sformatf("batch %h carries CRC-32 %h, its tuples give %h",
@@ -305,7 +346,6 @@ package hje_tb_fabric_pkg;
         pending_return[d] = 0;
       end
       resets_to_send = break_reset_run ? 2 * RESET_RUN : RESET_RUN;
-      reset_row = 0;
       link_up = 0;
     endfunction
 
@@ -314,7 +354,7 @@ package hje_tb_fabric_pkg;
     // and a credit, or owes its end-of-stream batch and holds a credit.
     function void check_arbiter(bit tx_valid);
       bit owed = 0;
-      if (tx_valid || !tx_ready || !link_up || link_broken || after_reset || reset_run < RESET_RUN) begin
+      if (tx_valid || !tx_ready || !link_ready() || link_broken) begin
         idle_cycles = 0;
         return;
       end
@@ -400,7 +440,7 @@ package hje_tb_fabric_pkg;
         head = make_header(KIND_BATCH, head[123:121], node, head[117], head[116], head[115],
                            head[114:109], credit, head[92:61]);
         delivering_header_bad = 0;
-        delivering_lost = 0;
+        delivering_lost = !listening;
         if (flip_header) begin
           flip_header = 0;
           header_flips++;
@@ -440,13 +480,19 @@ package hje_tb_fabric_pkg;
       end
       if (rx_data[127:124] == KIND_RESET && crc16_of(rx_data) == rx_data[15:0] && beats.size() == 0 && delivering == null) begin
         reset_row = in_reset ? 0 : reset_row + 1;
-        if (reset_row == RESET_RUN) begin
+        if (reset_row == RESET_RUN) listening = 1;
+        if (resets_to_send == 0 && !link_up) begin
           link_up = 1;
           link_up_cycle = cycle;
         end
         return;
       end
-      if (!link_up) reset_row = 0;
+      if (!listening) reset_row = 0;
+      if (delivering != null && !delivering.own) begin
+        if (inject_first_cycle < 0) inject_first_cycle = cycle;
+        inject_last_cycle = cycle;
+        if (beats.size() == 0) inject_tuples += delivering.tuples.size();
+      end
       if (beats.size() == 0 && delivering != null) begin
         int e = 2 * int'(delivering.header[117]) + int'(delivering.header[116]);
         if (!delivering.corrupt && !delivering_header_bad && !delivering_lost) begin
