@@ -14,12 +14,14 @@ link_a0_k1 := -e 's/^  K: 2;/  K: 1;/'
 link_a0_k2 :=
 link_a0_k1_resets2 := -e 's/^  K: 2;/  K: 1;/' -e 's/^  RESETS: 1;/  RESETS: 2;/'
 link_a1_k2 := -e 's/^  RULE_A1: 0;/  RULE_A1: 1;/'
+link_a0_k2_resets2 := -e 's/^  RESETS: 1;/  RESETS: 2;/'
+link_a1_k2_resets2 := -e 's/^  RULE_A1: 0;/  RULE_A1: 1;/' -e 's/^  RESETS: 1;/  RESETS: 2;/'
 link_a1_k1 := -e 's/^  K: 2;/  K: 1;/' -e 's/^  RULE_A1: 0;/  RULE_A1: 1;/'
 link_no_marker := -e 's/^  MARKER: 1;/  MARKER: 0;/'
 link_no_wait := -e 's/^  HOST_WAITS: 2;/  HOST_WAITS: 0;/'
 link_wait_link_up := -e 's/^  HOST_WAITS: 2;/  HOST_WAITS: 1;/'
 
-PASS := link_a0_k1 link_a0_k1_resets2 link_a0_k2 link_a1_k2 build
+PASS := link_a0_k1 link_a0_k1_resets2 link_a0_k2 link_a1_k2 link_a0_k2_resets2 link_a1_k2_resets2 build
 FAIL := link_a1_k1 link_no_marker link_no_wait link_wait_link_up
 
 # EXPECTED COUNTEREXAMPLES
@@ -30,7 +32,7 @@ expect_link_no_marker := deadlock
 expect_link_no_wait := deadlock|reset header while the link is up
 expect_link_wait_link_up := deadlock
 
-.PHONY: all pass fail mutants clean
+.PHONY: all pass fail mutants checker clean
 
 all: pass fail mutants
 
@@ -45,7 +47,7 @@ $(BUILD)/link_%.m: link.m | $(BUILD)
 $(BUILD)/build.m: build.m | $(BUILD)
 	cp $< $@
 
-$(BUILD)/%: $(BUILD)/%.m
+$(BUILD)/%: $(BUILD)/%.m | checker
 	$(RUMUR) $(RUMURFLAGS) --output $@.c $<
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
@@ -64,7 +66,7 @@ $(BUILD)/%.fail: $(BUILD)/%
 # MUTANTS
 # Each line of mutants.txt seeds one fault, and every one must end in an
 # error trace within the time limit.
-mutants: | $(BUILD)
+mutants: | checker $(BUILD)
 	@failed=0; \
 	while read -r model name edit; do \
 	  out=$(BUILD)/mutant_$$name; \
@@ -80,6 +82,9 @@ mutants: | $(BUILD)
 	  fi; \
 	done < mutants.txt; \
 	exit $$failed
+
+checker:
+	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found, install the Debian package rumur"; exit 1; }
 
 $(BUILD):
 	mkdir -p $@
