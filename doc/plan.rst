@@ -724,7 +724,7 @@ loopback fabric. It covers:
   buffered for or from the engine and its own reset run, and the receive side
   discarding beats until a full run in a row, whose last header sets the
   credits
-- repeated phases and one core reset after power-on, at any point
+- repeated phases and one or two core resets after power-on, at any point
 
 Every beat is checked against what its receiver expects in its state. A data
 beat where a header belongs, a header inside a frame and a reset header while
@@ -772,7 +772,7 @@ finish, and no state may be stuck.
      - 3
      - the fabric's
    * - Core resets after power-on
-     - 1, or 2 at K = 1
+     - 1 or 2
      - any
 
 The reset run is kept one beat longer than the longest frame, as in the
@@ -831,8 +831,7 @@ Results
 ~~~~~~~
 
 The figures below come from one run of ``make model`` on the models of commit
-18ea134, with its logs in build/model.
-The whole target took 6 min 21 s.
+e3440ee, with its logs in build/model. The whole target took 11 min 47 s.
 
 .. list-table::
    :header-rows: 1
@@ -848,25 +847,37 @@ The whole target took 6 min 21 s.
      - 1
      - no error
      - 2,539,952
-     - 28 s
+     - 25 s
    * - link_a0_k1_resets2
      - A0
      - 1
      - no error, two core resets
      - 4,916,552
-     - 55 s
+     - 59 s
    * - link_a0_k2
      - A0
      - 2
      - no error
      - 6,827,724
-     - 91 s
+     - 89 s
    * - link_a1_k2
      - A1
      - 2
      - no error
      - 6,564,694
-     - 92 s
+     - 82 s
+   * - link_a0_k2_resets2
+     - A0
+     - 2
+     - no error, two core resets
+     - 13,255,706
+     - 180 s
+   * - link_a1_k2_resets2
+     - A1
+     - 2
+     - no error, two core resets
+     - 12,743,029
+     - 159 s
    * - link_a1_k1
      - A1
      - 1
@@ -898,11 +909,13 @@ The whole target took 6 min 21 s.
      -
      - no error
      - 38,019
-     - under 1 s
+     - 1 s
 
 The target fails unless each of the last four link runs ends in the error
 shown. A run that ends in an error stops at the first trace, so its state
-count says nothing and is left out.
+count says nothing and is left out. The two runs with two core resets at K = 2
+take the most time, and on a machine about 1.6 times slower they would reach
+the five-minute bound and fail.
 
 Findings
 ~~~~~~~~
@@ -917,8 +930,10 @@ Findings
   (run link_no_marker). We therefore have the engine send a credit header
   right after its reset run.
 - A second core reset while the controller's run is arriving splits that run
-  across the reset. The engine counts only the part after its reset, and the
-  link stays down (run link_no_wait). The same happens when the host waits
+  across the reset. The engine counts only the part after its reset and the
+  link stays down, or the controller's next run follows the rest of the first
+  and the engine takes reset headers after its link is up (run
+  link_no_wait). The same happens when the host waits
   only for the receive side's link up, because the engine's own run can still
   be in progress then (run link_wait_link_up). The host must therefore wait
   until link up is reported, and link up must be reported only once the
