@@ -154,8 +154,9 @@ Findings
      - The engine sends 17 reset headers in a row, which the 16 data beats of
        a frame cannot imitate, and discards received beats until it has seen
        17 in a row. Framing and credits then start again.
-     - test=core_reset (reset run broken by the fabric model), link model
-       (reset run of one more than a frame's data beats).
+     - test=core_reset (frames cut in both directions, a second reset as
+       soon as the link is up), link model (reset run of one more than a
+       frame's data beats).
    * - 17
      - Batches buffered in the port controller or in transit before a link
        reset reach a node that has restarted, and credits granted before they
@@ -183,31 +184,33 @@ Findings
      - Lesser
      - Each slice's input buffer takes both lanes in one cycle, and the
        dispatch credits allow it.
-     - test=workload (FIGURE host_tuples_per_cycle).
+     - test=workload (probe batches at the link's full rate, FIGURE
+       receive_tuples_per_cycle, fails below 1.75).
 
 Open points
 -----------
 
-The link model fixed four rules that the interface specification now states
-and the RTL does not yet follow:
+The link model fixed four rules that the interface specification now states:
 
 - The engine sends one credit header right after its reset run. Without it a
   second core reset gets no reply from the controller and the link deadlocks.
-- The link counts as up, for the arbiter and for shuffle status word 0 bit
-  [3], only once the engine's own run and that credit header have left
-  fab_tx. Today it is up as soon as the receive side has seen 17 reset
-  headers, so a host that resets again on that bit can leave the link down.
-- A reset header where a header belongs while the link is up is a header
-  error. Today it sets the transmit credits again, which would over-grant if a
-  batch had been sent in between.
+  Built in commit 9437ca6, and test=core_reset resets a second time as soon
+  as the link is up.
 - The controller acts on the first reset header of a run and answers with
-  exactly one run of 17. The testbench's fabric model resets on rst_n itself
-  instead, so no bench run can see these cases. Testbench cases taken from
-  the model's counterexamples do not exist yet.
+  exactly one run of 17. The testbench's fabric model frames resets this way
+  since commit c779d76.
+- The link counts as up, for the arbiter and for shuffle status word 0 bit
+  [3], only once the engine's own run and its credit header have left fab_tx.
+  The RTL does not do this yet. It takes the link as up once the receive side
+  has seen 17 reset headers, so a host that resets again on that bit can leave
+  the link down.
+- A reset header where a header belongs while the link is up is a header
+  error. The RTL does not do this yet. It sets the transmit credits again,
+  which would over-grant if a batch had been sent in between.
 
 The link model also spends a slot credit on an empty batch and returns one,
 where the RTL and the bench's fabric use no credit for it. Each convention is
-consistent on its own, but the model no longer matches the RTL there.
+consistent on its own, but the model does not match the RTL there.
 
 The host rule that every node is reset before any restarts a join has no test,
 because the testbench and the models have one node on a loopback fabric.
