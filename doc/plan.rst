@@ -224,7 +224,11 @@ The workload run (test=workload, bench at commit 04702c8) measures 1.988 host
 tuples a cycle over a build of 2,048 tuples. The batch queues hold up to 1,024
 tuples, so half of that stream never waits for the link, and the figure shows
 the ingress rate more than the sustained one, which the link holds to 1.88. A
-build that is long against the queue space is needed to measure the goal.
+build that is long against the queue space is needed to measure the goal. The
+same run also offers 96 probe batches at the link's full rate and fails when
+the engine takes them at less than 1.75 tuples a cycle (FIGURE
+receive_tuples_per_cycle), which holds the receive side, dispatch and the
+slices to the goal.
 
 Build capacity is only 6% above the link ceiling, and it holds only while the
 hash spreads the tuples evenly over the slices. A skewed build stream is paced
