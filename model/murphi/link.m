@@ -349,8 +349,8 @@ begin
   frame_left := frame_left - 1;
 end;
 
--- The arbiter may pick any destination that meets its credit rule, which
--- covers round robin with or without full batches ahead of the flush.
+-- Any destination that meets the credit rule may win, which covers every
+-- order that round robin can give.
 ruleset d: Dest; beats: 0..PART_BEATS do
   rule "send batch"
     transmit_free() & up.count < CHANNEL & candidate(d)
