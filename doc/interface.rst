@@ -123,7 +123,7 @@ beat carries two tuples: tuple 2k in bits [63:0] and tuple 2k+1 in [127:64].
 
 The host writes the tuple count of a phase before it starts the phase, and then
 sends exactly ceil(count/2) beats. An odd count leaves bits [127:64] of the last
-beat unused; they are ignored. Beats sent outside a phase, or beyond the count,
+beat unused and are ignored. Beats sent outside a phase, or beyond the count,
 are not accepted (host_in_ready stays low).
 
 .. list-table:: Match format on res_out_data
@@ -415,7 +415,7 @@ once reg_ack is low. An access takes about 6 reg_clk cycles.
 
 Reads of other addresses return 0, and writes to them and to read-only
 registers are ignored. A start build is taken only in idle and probe done, and
-a start probe only in build done; others are ignored. A start build clears
+a start probe only in build done. Others are ignored. A start build clears
 every slice's hash table in one cycle.
 
 .. list-table:: Slice status words

@@ -630,7 +630,7 @@ Shuffle partition (hje_shuffle)
        traffic
    * - scan_en, scan_in[5:0], scan_out[5:0]
      - in, in, out
-     - Scan; scan_out is driven low in the RTL
+     - Scan. scan_out is driven low in the RTL
    * - cfg_node[2:0]
      - in
      - NODE register
@@ -680,7 +680,7 @@ Join slice (hje_slice)
      - As for the shuffle partition
    * - scan_en, scan_in[5:0], scan_out[5:0]
      - in, in, out
-     - Scan; scan_out is driven low in the RTL
+     - Scan. scan_out is driven low in the RTL
    * - join_clear
      - in
      - One-cycle pulse at a build start: clears every valid bit and the counters
