@@ -206,6 +206,20 @@ def check_macros(design, settings, sizes, block_masters, findings):
         if actual:
             findings.check(flush[actual] > float(settings["macro_halo"]),
                            f"macros: the pins of {name} face {flush[actual]:.1f} um of core")
+    for entry in tcl_list(settings.get("macro_rows", "")):
+        edge, _, _, facing, patterns = tcl_list(entry)
+        for pattern in tcl_list(patterns):
+            found = [name for name in macros if fnmatch.fnmatchcase(name.replace("\\", ""), pattern.replace("\\", ""))]
+            if len(found) != 1:
+                findings.check(False, f"macros: {pattern} matches {len(found)} macros")
+                continue
+            name = found[0]
+            box = component_box(macros[name], sizes, scale)
+            orient = macros[name][3]
+            flush = box[1] - ly if edge == "south" else uy - box[3]
+            findings.check(PIN_FACING.get(orient) == facing and 0 <= flush <= step + 1e-6,
+                           f"macros: {name} in {orient} faces {PIN_FACING.get(orient)} (target {facing}), "
+                           f"{flush:.3f} um from the core's {edge} edge")
 
 
 def check_keepouts(design, settings, sizes, block_masters, findings):
@@ -258,6 +272,7 @@ def check_chains(design, settings, findings):
     scan_in = settings["scan_in_port"]
     scan_out = settings["scan_out_port"]
     barred = tcl_list(settings["sync_first_stages"])
+    wanted = tcl_list(settings.get("scan_last_stages", ""))
 
     # From a net, through buffers and inverters, to the next scan input or
     # scan output port.
@@ -307,6 +322,9 @@ def check_chains(design, settings, findings):
             plain = last.replace("\\", "")
             findings.check(not any(fnmatch.fnmatchcase(plain, p.replace("\\", "")) for p in barred),
                            f"chains: chain {index} ends on {last}")
+            if wanted:
+                findings.check(any(fnmatch.fnmatchcase(plain, p) for p in wanted),
+                               f"chains: chain {index} ends on a flop that reset sets")
     scan_flops = {name for name, comp in comps.items() if comp[0].startswith("SDF")}
     findings.check(len(lengths) == SCAN_CHAINS, f"chains: {len(lengths)} chains (target {SCAN_CHAINS})")
     findings.check(max(lengths) <= CHAIN_LENGTH,

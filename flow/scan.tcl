@@ -8,13 +8,18 @@ set flops [open $work/flops.txt w]
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    puts $flops [format "%s %.3f %.3f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts $flops [format "%s %.3f %.3f %s" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 close $flops
 
+if {![info exists scan_last_stages]} {
+  set scan_last_stages {}
+}
 puts [exec $python flow/scan_chains.py $work/flops.txt $scan_chains $scan_max_length \
-  $work/chains.txt --not-last {*}$sync_first_stages]
+  $work/chains.txt --not-last {*}$sync_first_stages --last {*}$scan_last_stages \
+  --free-clock [[[$block findBTerm $spare_clock_port] getNet] getName]]
 
 proc scan_port {block name} {
   set bterm [$block findBTerm $name]

@@ -8,14 +8,14 @@ def read_flops(path):
     flops = []
     with open(path) as handle:
         for line in handle:
-            name, x, y = line.split()
-            flops.append((name, float(x), float(y)))
+            name, x, y, clock = line.split()
+            flops.append((name, float(x), float(y), clock))
     return flops
 
 
 # Bands run from north to south, turning at the end of each one.
 def order_stripe(flops, band):
-    top = max(y for _, _, y in flops)
+    top = max(flop[2] for flop in flops)
     rows = {}
     for flop in flops:
         rows.setdefault(int((top - flop[2]) // band), []).append(flop)
@@ -26,18 +26,29 @@ def order_stripe(flops, band):
     return order
 
 
-def keep_off_last(chain, patterns):
-    """Moves a synchronizer's first stage away from the end of a chain."""
-    def barred(flop):
+def choose_last(chains, barred, wanted, free_clock):
+    """Ends every chain on a flop that reset sets through an ungated clock,
+    and never on a synchronizer's first stage, so that the scan output is
+    known once reset is over. A chain without such a flop trades its last
+    stage for the nearest one of another chain."""
+    def matches(flop, patterns):
         return any(fnmatch.fnmatchcase(flop[0], pattern) for pattern in patterns)
 
-    if not chain or not barred(chain[-1]):
-        return chain
-    for index in range(len(chain) - 2, -1, -1):
-        if not barred(chain[index]):
-            chain[index], chain[-1] = chain[-1], chain[index]
-            return chain
-    raise ValueError("every flop of a chain is a synchronizer's first stage")
+    def fits(flop):
+        return not matches(flop, barred) and (not wanted or matches(flop, wanted) and flop[3] == free_clock)
+
+    for chain in chains:
+        if fits(chain[-1]):
+            continue
+        last = chain[-1]
+        places = [(math.dist(last[1:3], flop[1:3]), number, index)
+                  for number, other in enumerate(chains)
+                  for index, flop in enumerate(other[:-1]) if fits(flop)]
+        if not places:
+            raise ValueError("no flop of any chain may end one")
+        _, number, index = min(places)
+        chain[-1], chains[number][index] = chains[number][index], last
+    return chains
 
 
 def main():
@@ -48,6 +59,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--band", type=float, default=5.0)
     parser.add_argument("--not-last", nargs="*", default=[])
+    parser.add_argument("--last", nargs="*", default=[])
+    parser.add_argument("--free-clock", default="")
     args = parser.parse_args()
 
     flops = sorted(read_flops(args.flops), key=lambda flop: (flop[1], flop[2]))
@@ -60,7 +73,8 @@ def main():
         stripe = flops[index * length:(index + 1) * length]
         if not stripe:
             sys.exit(f"chain {index} would be empty")
-        chains.append(keep_off_last(order_stripe(stripe, args.band), args.not_last))
+        chains.append(order_stripe(stripe, args.band))
+    chains = choose_last(chains, args.not_last, args.last, args.free_clock)
 
     with open(args.output, "w") as handle:
         for chain in chains:

@@ -27,7 +27,9 @@ set tap_distance 25
 
 # POWER GRID
 set strap_width 0.12
-set strap_spacing 0.072
+# VDD and VSS straps alternate at half the pitch, so that their via stacks
+# down to the rails do not share a gcell column.
+set strap_spacing 2.58
 set strap_pitch 5.4
 set strap_offset 1.0
 
@@ -70,6 +72,9 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_max_length 720
 set sync_first_stages {*u_sync*stage1*}
+# Each chain ends on a flop with a synchronous reset, so that its scan output
+# is known after reset.
+set scan_last_stages {*$_SDFF_* *$_SDFFE_*}
 
 # CLOCK TREE
 set macro_clock_pins {clk}

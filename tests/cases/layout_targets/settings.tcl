@@ -19,3 +19,7 @@ set scan_out_port scan_out
 set sync_first_stages {u_sync*stage1*}
 set min_routing_layer M2
 set max_routing_layer M6
+set macro_rows {
+  {north 0.0 1.0 west {u_stash}}
+}
+set scan_last_stages {*$_SDFF_*}
