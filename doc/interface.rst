@@ -124,8 +124,7 @@ beat carries two tuples: tuple 2k in bits [63:0] and tuple 2k+1 in [127:64].
 The host writes the tuple count of a phase before it starts the phase, and then
 sends exactly ceil(count/2) beats. An odd count leaves bits [127:64] of the last
 beat unused, and the engine ignores them. Beats sent outside a phase, or beyond
-the count,
-are not accepted (host_in_ready stays low).
+the count, are not accepted (host_in_ready stays low).
 
 .. list-table:: Match format on res_out_data
    :header-rows: 1
