@@ -108,7 +108,8 @@ set clock_cluster_diameter 30
 
 # REPAIR
 set setup_margin 0
-set hold_margin 5
+# Hold inside a partition reads a few ps worse in flat timing at the top.
+set hold_margin 10
 
 # ROUTING
 set min_routing_layer M2

@@ -58,7 +58,9 @@ set spare_cluster {
   XOR2x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L
   AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
 }
-set spare_share 0.025
+# Hold and clock buffers dilute the spares after placement, so the plan
+# starts at 3% to end above 2% of the final instances.
+set spare_share 0.03
 set spare_flop_reach 25.0
 set spare_clock_port clk
 set spare_anchors {w_* 2}
@@ -87,7 +89,8 @@ set clock_cluster_diameter 30
 
 # REPAIR
 set setup_margin 0
-set hold_margin 5
+# Hold inside a partition reads a few ps worse in flat timing at the top.
+set hold_margin 10
 
 # ROUTING
 set min_routing_layer M2
