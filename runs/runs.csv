@@ -3,3 +3,8 @@ hje_top,synth,-0.0282,-0.0471,,,,1233.6,8bfa3d9
 hje_shuffle,synth,-0.0393,-0.0953,,,,2672.7,8bfa3d9
 hje_slice,synth,0.0071,0.0000,,,,1998.4,8bfa3d9
 hje_top,3_place,-0.0261,-0.0261,-0.0004,,,1853.1,f132d09
+hje_slice,3_place,0.0755,0.0000,-0.0046,,,2472.2,d27255b
+hje_slice,6_final,0.0182,0.0000,0.0055,0,0,2756.2,d27255b
+hje_shuffle,3_place,0.0717,0.0000,-0.0002,,,3220.6,d27255b
+hje_shuffle,6_final,0.0398,0.0000,0.0055,0,0,3523.2,d27255b
+hje_shuffle,5_route,-0.0230,-0.0230,0.0065,0,0,3505.1,8bfa3d9
