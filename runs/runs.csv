@@ -8,3 +8,5 @@ hje_slice,6_final,0.0182,0.0000,0.0055,0,0,2756.2,d27255b
 hje_shuffle,3_place,0.0717,0.0000,-0.0002,,,3220.6,d27255b
 hje_shuffle,6_final,0.0398,0.0000,0.0055,0,0,3523.2,d27255b
 hje_shuffle,5_route,-0.0230,-0.0230,0.0065,0,0,3505.1,8bfa3d9
+hje_top,3_place,0.0205,0.0000,-0.0002,,,1926.3,478fc42
+hje_top,6_final,0.0345,0.0000,0.0030,0,0,2230.1,478fc42
