@@ -63,7 +63,16 @@ build/signoff-top-slack``):
    hold_slack_ns=0.00235 timed_endpoints=15402
 
 Sign-off counts the die by its bounding box, so its area includes the
-notch.
+notch. The project's own checks on the same files also pass:
+
+- ``make check-spares``: 450 spare cells are 3.38% of the top's 13,295
+  instances, and no flop is farther than 18.6 um from a spare flop.
+- ``make check-floorplan``: all six channels between partitions are
+  8.64 um wide.
+- ``make check-flat-timing`` (both partitions' netlists and parasitics in
+  the top): setup +39.8 ps and hold +16.7 ps at the slow corner, hold
+  +3.0 ps at the fast one, with 3,684 nets at the partitions' outputs
+  left without parasitics.
 
 .. list-table::
    :header-rows: 1
