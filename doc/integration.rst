@@ -4,8 +4,8 @@ Huangpu-HJE integration notes
 Huangpu-HJE is handed to chip integration as one hard block, hje_top, with the
 shuffle partition and four join slices hardened inside it. The block is a
 rectangle with its northeast corner notched, and the chip places the fabric
-port controller in the notch. The plan derives an outline of about 235 x 341 um
-with a notch of 59 x 123 um, which is to be confirmed by layout. The
+port controller in the notch. The die is 235.008 x 341.280 um with a notch of
+58.752 x 123.120 um (run record hje_top_route, commit 478fc42). The
 interface specification gives the behaviour at every port and register, and
 these notes give what the chip needs around it.
 
@@ -193,8 +193,10 @@ run's activity and is not yet known.
 
 Static IR drop is held to 3% of the supply on each rail, 1% inside each
 partition and 2% in the top from the bumps. The top's grid runs on M8 and M9
-to the bump sites, and the chip's supply reaches the block there. Signals use
-M2 to M7, and no signal is routed on M1.
+to 86 bump pins on M9 (44 VDD, 42 VSS, 40 um apart on each net), and the
+chip's supply reaches the block there. That pitch is not yet backed by a
+sign-off IR figure. Signals use M2 to M7, and no signal is routed on M1, M8
+or M9.
 
 Status
 ------

@@ -475,23 +475,21 @@ controller, the notch a quarter of the width and a third of the height.
 Outline
 ~~~~~~~
 
-The partition outlines at 53% utilization are 108.9 x 99.4 um for a slice and
-125.3 x 114.5 um for the shuffle (layout settings at commit c3d4177, where the
-shuffle was made squarer to relieve its routing). We take edge strips of
-4.3 um (6.5 um on the south edge, which holds more port buffers) and channels
-of 8.6 um, and derive:
+The die is built around the partitions' outlines at 53% utilization,
+108.9 x 99.4 um for a slice and 125.3 x 114.5 um for the shuffle (squarer
+since commit c3d4177 to relieve its routing). The slices stand in a two by
+two array from an edge strip of 4.3 um on the west and 6.5 um on the south,
+which holds more port buffers, with channels of 8.6 um. From these:
 
-- Width. The slice band needs 4.3 + 2 x 108.9 + 8.6 + 4.3 = 235 um. The
-  north band holds the west strip, the top logic, a channel, the shuffle, a
-  4.3 um strip for the fabric pin buffers and the notch, which is a quarter of
-  the width. At W = 235 um that leaves 0.75 x 235 - 4.3 - 8.6 - 125.3 - 4.3 =
-  34 um for the top logic. The top's 6,333 cells take about 1,230 um2, or
-  2,330 um2 at 53%, a column of about 20 um beside the shuffle, so the slice band
-  sets the width.
-- Height. 6.5 (south strip) + 2 x 99.4 + 2 x 8.6 (channels) + 114.5 + 4.3 =
+- Width. The slice band needs 4.3 + 2 x 108.9 + 8.6 + 4.3 = 235 um, and that
+  sets the width. The north band holds the west strip, the top logic, the
+  shuffle, a 4.3 um strip for the fabric pin buffers and the notch, a quarter
+  of the width. That leaves 0.75 x 235 - 4.3 - 125.3 - 4.3 = 42 um for the top
+  logic, which needs about 20 um (6,333 cells, 1,230 um2, 2,330 um2 at 53%).
+- Height. 6.5 + 2 x 99.4 + 2 x 8.6 (channels) + 114.5 + 4.3 (north strip) =
   341 um.
 - Notch. 59 um wide, a quarter of 235, and 123 um high, the shuffle's height
-  and its two strips, which is 36% of the height.
+  and two strips, which is 36% of the height.
 
 .. list-table::
    :header-rows: 1
@@ -502,44 +500,44 @@ of 8.6 um, and derive:
    * - First cut, before synthesis
      - 250 x 310 um
      - 62 x 104 um
-   * - Derived from the partition outlines
+   * - Derived above
      - 235 x 341 um
      - 59 x 123 um
-   * - Measured by layout
-     - to be confirmed by layout
-     - to be confirmed by layout
+   * - Laid out (run record hje_top_route, commit 478fc42)
+     - 235.008 x 341.280 um
+     - 58.752 x 123.120 um
 
 Partitions and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The shuffle sits against the notch's vertical edge, with its fabric pins on
-  its east edge, fab_tx above fab_rx. Its host, lane and control pins face
-  the top logic on its west edge.
-- The top's own logic sits in the northwest between the host and result pins
-  and the shuffle's lane pins. It is not a channel.
+- The shuffle stands 4.3 um west of the notch's vertical edge, with its
+  fabric pins on its east edge, fab_tx above fab_rx. Its host, lane and
+  control pins face the top logic on its west edge.
+- The top's own logic fills the northwest, between the host and result pins
+  and the shuffle's west edge. It is not a channel.
 - The slices form a two by two array in the south band, and u_slice1 lies
   under the notch. Every slice has its signal pins on its north edge.
-- Plain channels run between the slice columns, between the slice rows and
-  under the shuffle, each at most 12 um wide.
+- Plain channels of 8.6 um run between the slice columns, between the slice
+  rows and under the shuffle.
 
 The channel-density bound of "Reducing Channel Density by Routing Over The
 Cells" (Section 2) sizes the channels: a channel needs at least as many
-tracks as there are nets crossing its busiest column. The busiest column is in
-the channel under the shuffle, just east of the top logic. It is crossed by
-the shared slice-input bus (2 x 81 nets), the match buses of u_slice1 and
-u_slice3 (2 x 97) and their valids, credits, status, control and scan, about
-460 nets. A channel of 12 um has 250 M4 tracks (48 nm pitch) and 187 M6
-tracks (64 nm pitch), and at half of them for signals about 220 tracks. A plain channel would need about 25 um, so
-the buses must leave the channels.
+tracks as there are net segments crossing its busiest column. We take half
+of the M4 and M6 tracks (48 nm and 64 nm pitch) as usable, 18.2 tracks a
+micron. Each slice has 464 nets on the channel at its north edge, so plain
+channel routing would need 29.1 um under the shuffle and 18.2 um between the
+slice rows (run record hje_top_place), both over the specification's 12 um.
 
-They are routed over the cells. The partitions route up to M5 and the top up
-to M7, so a bus climbs to M6 and M7 at its pin and crosses the partitions
-there, and only nets with two pins on the same channel keep a segment in it.
-Section 3 of the same paper shows that segments on one side can share one
-layer over the cells when their intervals do not partly overlap. The
-partition pins of each bus are therefore placed in the order of the pins at
-its far end, so that its nets nest or stand side by side and never cross on
-one layer.
+The buses are therefore routed over the cells. The partitions route up to M5
+and the top up to M7, so a bus climbs to M6 and M7 at its pin and crosses the
+partitions there. Only segments between pins on both sides of a channel would
+stay in it, and none of our channels has pins on both sides, so the bound
+falls to 4.05 um with two 2 um halos. We keep 8.6 um for a band of rows for
+repeaters. Section 3 of the same paper shows that segments on one side can
+share one layer over the cells when their intervals do not partly overlap.
+The partition pins of each bus are therefore placed in the order of the pins
+at its far end, so that its nets nest or stand side by side and never cross
+on one layer.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -550,27 +548,35 @@ Pins and layers
    * - Pins
      - Die edge
    * - host_in, res_out
-     - West, north part beside the top logic
+     - West, beside the top logic
    * - fab_tx
-     - Notch vertical edge
+     - Notch vertical edge, level with the shuffle's transmit pins
    * - fab_rx
-     - Notch horizontal edge
-   * - Register port, clocks, resets, scan
-     - South
+     - Notch horizontal edge, from the corner eastwards
+   * - Scan, clocks, resets, scan_en, register port
+     - South, the scan ports nearest their chains
 
 - Partitions route signals on M2 to M5 and have their supply pins on M5.
   Signal pins are on M5 in the slices and on M4 in the shuffle.
-- The top routes signals up to M7, so its buses cross the partitions on M6
-  and M7.
+- The top routes signals on M2 to M7, so its buses cross the partitions on
+  M6 and M7.
 - No level routes signals on M1, so the respin can rewire spares on V1 and
   above without touching M1.
 - Every SRAM macro faces its pins toward the logic that uses it. In the
   shuffle the even banks form a row on the north edge and the odd banks one on
   the south edge, each ending in a lane buffer at the east.
-- The top's grid runs on M8 and M9 to the bump sites, and every partition
-  joins it from its M5 pins through stacked vias, which leaves M6 and M7 to the
-  buses. The bump pitch is set from the top's IR run and is to be confirmed by
-  layout.
+
+Power grid
+~~~~~~~~~~
+
+- Rails on M1 and M2 in every level, and M5 straps at 5.4 um in the
+  partitions and in the top's rows. M6 strap pairs run along the channels.
+- M8 and M9 straps of 1.6 um carry the supply from the bumps, each net's
+  straps 40 um apart. Bumps are 1.6 x 16 um M9 pins at each crossing of the
+  same net, 44 VDD and 42 VSS (run record hje_top_route).
+- Every partition joins M8 from its M5 straps through stacked vias, which
+  leaves M6 and M7 to the buses.
+- The 40 um pitch is not yet backed by a sign-off IR figure.
 
 Spares and the respin
 ---------------------
