@@ -65,19 +65,28 @@ module hje_top_merge
   logic       any_grant;
   logic [1:0] winner;
 
+  // The requests are rotated so that bit k is buffer last + 1 + k, and the
+  // first of them wins. With no request winner stays at last.
+  logic [3:0] request;
+  logic [3:0] rotated;
+  logic [1:0] offset;
+  logic [3:0] pick;
+
+  assign request = ~empty;
+
   always_comb begin
-    grant = '0;
-    winner = last;
-    for (int step = 1; step <= 4; step++) begin
-      if (grant == '0 && !empty[2'(int'(last) + step)]) begin
-        grant[2'(int'(last) + step)] = 1'b1;
-        winner = 2'(int'(last) + step);
-      end
-    end
-    if (free == '0 || !parts_ready) begin
-      grant = '0;
-    end
+    case (last)
+      2'd0: rotated = {request[0], request[3], request[2], request[1]};
+      2'd1: rotated = {request[1], request[0], request[3], request[2]};
+      2'd2: rotated = {request[2], request[1], request[0], request[3]};
+      default: rotated = request;
+    endcase
   end
+
+  assign offset = rotated[0] ? 2'd0 : (rotated[1] ? 2'd1 : (rotated[2] ? 2'd2 : 2'd3));
+  assign winner = last + 2'd1 + offset;
+  assign pick = (request == 4'b0000) ? 4'b0000 : (4'b0001 << winner);
+  assign grant = (free == '0 || !parts_ready) ? 4'b0000 : pick;
 
   assign any_grant = (grant != '0);
 
