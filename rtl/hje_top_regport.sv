@@ -70,7 +70,9 @@ module hje_top_regport (
     reg_half_reset <= reg_hold_next || core_hold_in_reg;
   end
 
-  assign port_rst = reg_half_reset || core_half_in_reg;
+  // The synchronized reg_rst_n acts on the port directly as well, so that
+  // reg_ack is low from the third reg_clk edge of a register reset.
+  assign port_rst = reg_reset || reg_half_reset || core_half_in_reg;
 
   // PORT CAPTURE
   logic        request;
