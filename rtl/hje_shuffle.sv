@@ -227,6 +227,7 @@ module hje_shuffle
   logic            credit_return;
   logic [15:0]     credit_value;
   logic            resets_sent;
+  logic            run_sent;
   logic            grant_take;
   logic            grant_valid;
   logic [2:0]      grant_dest;
@@ -296,6 +297,7 @@ module hje_shuffle
     .fab_tx_ready (fab_tx_ready),
     .fab_tx_data  (fab_tx_data),
     .resets_sent  (resets_sent),
+    .run_sent     (run_sent),
     .tx_done      (tx_done),
     .tx_idle      (tx_idle),
     .batches_sent (batches_sent)
@@ -349,7 +351,7 @@ module hje_shuffle
       status_word <= 32'd0;
     end else begin
       case (select_late)
-        3'd0: status_word <= {28'd0, rx_status_word[3:2], tx_idle, rx_status_word[0]};
+        3'd0: status_word <= {28'd0, rx_status_word[3] && run_sent, rx_status_word[2], tx_idle, rx_status_word[0]};
         3'd1: status_word <= batches_sent;
         3'd2: status_word <= rx_status_word;
         3'd3: status_word <= rx_status_word;

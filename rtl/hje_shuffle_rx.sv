@@ -187,7 +187,9 @@ module hje_shuffle_rx
   assign kind_batch = header_kind == KIND_BATCH;
   assign kind_credit = header_kind == KIND_CREDIT;
   assign kind_reset = header_kind == KIND_RESET;
-  assign header_good = crc16_ok & (kind_batch | kind_credit | kind_reset) & (header_count <= 6'd32);
+  // A reset header is good only in the run before link up. Once the link is
+  // up it is a header error like an unknown kind.
+  assign header_good = crc16_ok & (kind_batch | kind_credit) & (header_count <= 6'd32);
 
   // FRAME PARSER
   logic       in_batch;
@@ -200,7 +202,6 @@ module hje_shuffle_rx
   logic       link_start;
   logic       take_header;
   logic       header_error;
-  logic       take_reset;
   logic       take_credit;
   logic       take_batch;
   logic       take_fill;
@@ -218,7 +219,6 @@ module hje_shuffle_rx
   assign link_start = reset_seen & (reset_run == 5'(RESET_RUN - 1));
   assign take_header = pop & at_header & header_good;
   assign header_error = pop & at_header & ~header_good;
-  assign take_reset = take_header & kind_reset;
   assign take_credit = take_header & (kind_credit | kind_batch);
   assign take_batch = take_header & kind_batch;
   assign take_fill = take_batch & (header_count != 6'd0);
@@ -242,9 +242,9 @@ module hje_shuffle_rx
       if (header_error) begin
         link_error <= 1'b1;
       end
-      credit_set <= link_start | take_reset;
+      credit_set <= link_start;
       credit_return <= take_credit;
-      if (link_start | take_reset | take_credit) begin
+      if (link_start | take_credit) begin
         credit_value <= header_credit;
       end
     end

@@ -30,6 +30,7 @@ module hje_shuffle_tx
   input  logic              fab_tx_ready,
   output logic [127:0]      fab_tx_data,
   output logic              resets_sent,
+  output logic              run_sent,       // reset run and the credit header after it accepted
   output logic              tx_done,
   output logic              tx_idle,
   output logic [31:0]       batches_sent
@@ -448,6 +449,16 @@ module hje_shuffle_tx
   end
 
   assign accept = fab_tx_valid && fab_tx_ready;
+
+  // Only reset headers leave before the credit header that ends the run, so
+  // the first other beat accepted is that header.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_sent <= 1'b0;
+    end else if (accept && fab_tx_data[HDR_KIND_LSB +: 4] != KIND_RESET) begin
+      run_sent <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
