@@ -141,6 +141,7 @@ module hje_tb;
   logic reg_ack_sampled = 1'b0;             // reg_ack as the host samples it at the next rising edge
   logic [31:0] reg_rdata_sampled = '0;
   int reg_reset_cycles = 0;
+  int core_reset_reg_cycles = 0;            // reg_clk cycles of the current core reset
 
   // FABRIC PORT CONTROLLER
   Fabric fabric = new(1);
@@ -264,13 +265,18 @@ module hje_tb;
   // The register outputs change only on rising edges of reg_clk, so their
   // value at the falling edge is what the host samples at the next rising
   // one. Reading them straight after a rising edge would race the update.
-  always @(negedge reg_clk) begin
+  always @(posedge reg_clk) begin
     reg_reset_cycles <= reg_rst_n ? 0 : reg_reset_cycles + 1;
+    core_reset_reg_cycles <= rst_n ? 0 : core_reset_reg_cycles + 1;
+  end
+
+  always @(negedge reg_clk) begin
     if (reg_rst_n && reset_acted) begin
       if (reg_ack === 1'b1 && !reg_ack_seen && !reg_req) fail("reg_ack rose with no request");
       if ($isunknown(reg_ack)) fail("reg_ack is unknown after reset");
     end
-    if (!reg_rst_n && reg_reset_cycles > 2 && reset_acted && reg_ack !== 1'b0) fail("reg_ack is not low in register reset");
+    if (!reg_rst_n && reg_reset_cycles >= 3 && reset_acted && reg_ack !== 1'b0) fail("reg_ack is not low from the third reg_clk edge of a register reset");
+    if (!rst_n && core_reset_reg_cycles >= 4 && reset_acted && reg_ack !== 1'b0) fail("reg_ack is not low four reg_clk cycles into a core reset");
     reg_ack_seen <= reg_ack === 1'b1;
     reg_ack_sampled = reg_ack;
     reg_rdata_sampled = reg_rdata;
@@ -377,11 +383,23 @@ module hje_tb;
   // Link up: the engine sent its reset run and took ours.
   task automatic wait_link(string where);
     int waited = 0;
+    logic [31:0] data;
     while (!fabric.link_ready()) begin
       @(posedge clk);
       if (++waited > 2000) begin
         fail($sformatf("link does not come up %s", where));
         return;
+      end
+    end
+
+    // the engine's own view, shuffle status word 0 bit 3
+    waited = 0;
+    forever begin
+      read_status(1, 0, 0, data);
+      if (data[3] === 1'b1) break;
+      if (++waited > 8) begin
+        fail($sformatf("shuffle status reads %h, not link up, %s", data, where));
+        break;
       end
     end
   endtask
@@ -398,6 +416,7 @@ module hje_tb;
   int node = 0;
   int join_bit = 0;
   int phase_timeout = 0;
+  bit both_starts = 0;                      // CTRL writes set [0] and [1] together
 
   function automatic void queue_beats(logic [63:0] tuples[$]);
     for (int i = 0; i < tuples.size(); i += 2) begin
@@ -435,7 +454,7 @@ module hje_tb;
     reg_wr(REG_COUNT, tuples.size());
     queue_beats(tuples);
     host_junk = 1;
-    reg_wr(REG_CTRL, probe ? 32'h2 : (32'h1 | (join_bit << 2)));
+    reg_wr(REG_CTRL, (probe ? 32'h2 : (32'h1 | (join_bit << 2))) | (both_starts ? 32'h3 : 32'h0));
     if (tuples.size() == 0) fabric.host_done = 1;
     if (wait_done) finish_phase(probe, tuples);
   endtask
@@ -832,6 +851,19 @@ module hje_tb;
     probe.delete();
     random_join(300, 300, 250, build, probe);
     run_join(build, probe);
+
+    // a reset header where a header belongs, with the link up
+    fabric.stray_reset = 1;
+    wait_cycles(100);
+    expect_reg(REG_STATE, 32'h8, 32'h8, "STATE after a reset header with the link up");
+    core_reset(min_reset_ns());
+    wait_link("after the reset header with the link up");
+    expect_reg(REG_STATE, 32'h1F, 32'h10, "STATE after the core reset");
+    join_bit = 0;
+    build.delete();
+    probe.delete();
+    random_join(200, 200, 150, build, probe);
+    run_join(build, probe);
   endtask
 
   // Core reset alone in mid-frame: on the transmit side, on the receive side
@@ -1106,6 +1138,7 @@ module hje_tb;
       fabric.delay = 1 + rng.below(40);
       for (int d = 0; d < NODES; d++) fabric.dest_delay[d] = rng.below(30);
       res_ready_percent = 40 + rng.below(60);
+      both_starts = round >= 2;
       node = rng.below(8);
       if (builds > 0) random_join(builds, builds + rng.below(100), 1 + rng.below(builds), build, probe);
       else for (int i = 0; i < 3; i++) probe.push_back(probe_tuple(rng.next()));

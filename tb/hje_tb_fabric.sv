@@ -55,6 +55,7 @@ package hje_tb_fabric_pkg;
 
     // INJECTED FAULTS AND EARLY END OF STREAM
     bit flip_header = 0;
+    bit stray_reset = 0;                    // a reset header where a header belongs, link up
     bit flip_data = 0;
     bit link_broken = 0;                    // a header error stopped the engine's receive side
     int header_flips = 0;
@@ -397,6 +398,14 @@ package hje_tb_fabric_pkg;
         return;
       end
       if (!link_up) return;
+
+      if (stray_reset) begin
+        stray_reset = 0;
+        link_broken = 1;
+        beats.push_back(make_header(KIND_RESET, 3'd0, 3'd0, 0, 0, 0, 6'd0, 16'd0, 32'd0));
+        delivering = null;
+        return;
+      end
 
       // injected batches first, then the oldest batch due of each destination
       if (inject.size() > 0 && (inject[0].tuples.size() == 0 || slots > 0)) begin
