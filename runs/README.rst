@@ -51,6 +51,78 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - n/a
      - 1998.4
      - 8bfa3d9
+   * - hje_top
+     - 3_place
+     - -0.0261
+     - -0.0261
+     - -0.0004
+     - n/a
+     - n/a
+     - 1853.1
+     - f132d09
+   * - hje_slice
+     - 3_place
+     - 0.0755
+     - 0.0000
+     - -0.0046
+     - n/a
+     - n/a
+     - 2472.2
+     - d27255b
+   * - hje_slice
+     - 6_final
+     - 0.0182
+     - 0.0000
+     - 0.0055
+     - 0
+     - 0
+     - 2756.2
+     - d27255b
+   * - hje_shuffle
+     - 3_place
+     - 0.0717
+     - 0.0000
+     - -0.0002
+     - n/a
+     - n/a
+     - 3220.6
+     - d27255b
+   * - hje_shuffle
+     - 6_final
+     - 0.0398
+     - 0.0000
+     - 0.0055
+     - 0
+     - 0
+     - 3523.2
+     - d27255b
+   * - hje_shuffle
+     - 5_route
+     - -0.0230
+     - -0.0230
+     - 0.0065
+     - 0
+     - 0
+     - 3505.1
+     - 8bfa3d9
+   * - hje_top
+     - 3_place
+     - 0.0205
+     - 0.0000
+     - -0.0002
+     - n/a
+     - n/a
+     - 1926.3
+     - 478fc42
+   * - hje_top
+     - 6_final
+     - 0.0345
+     - 0.0000
+     - 0.0030
+     - 0
+     - 0
+     - 2230.1
+     - 478fc42
 
 .. end of the table of runs
 
@@ -68,3 +140,9 @@ Records
 
 - ``synth_first.rst``: first synthesis of every level, cell counts against
   the plan's estimates.
+- ``hje_partitions_place.rst``: partition floorplans and placement.
+- ``hje_shuffle_congestion.rst``: the shuffle's routing congestion, its cause
+  and fix.
+- ``hje_top_place.rst``: top floorplan and placement on the partitions'
+  early views.
+- ``hje_top_route.rst``: top layout to GDS on the partitions' views.
