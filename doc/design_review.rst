@@ -187,33 +187,37 @@ Findings
      - test=workload (probe batches at the link's full rate, FIGURE
        receive_tuples_per_cycle, fails below 1.75).
 
-Open points
------------
+Later findings
+--------------
 
-The link model fixed four rules that the interface specification now states:
+The link model fixed four rules that the interface specification now states,
+and the RTL follows them:
 
 - The engine sends one credit header right after its reset run. Without it a
   second core reset gets no reply from the controller and the link deadlocks.
-  Built in commit 9437ca6, and test=core_reset resets a second time as soon
-  as the link is up.
+  Built in commit 9437ca6. test=core_reset resets a second time as soon as
+  the link is up.
 - The controller acts on the first reset header of a run and answers with
   exactly one run of 17. The testbench's fabric model frames resets this way
   since commit c779d76.
-- The link counts as up, for the arbiter and for shuffle status word 0 bit
-  [3], only once the engine's own run and its credit header have left fab_tx.
-  The RTL does not do this yet. It takes the link as up once the receive side
-  has seen 17 reset headers, so a host that resets again on that bit can leave
-  the link down.
+- The link counts as up, for shuffle status word 0 bit [3], only once the
+  engine's own run and its credit header have been taken at fab_tx, and no
+  batch header goes before that credit header. Built in commit ac60c5c. Every
+  bench run waits for that bit after a reset.
 - A reset header where a header belongs while the link is up is a header
-  error. The RTL does not do this yet. It sets the transmit credits again,
-  which would over-grant if a batch had been sent in between.
+  error. It used to set the transmit credits again, which would over-grant if
+  a batch had been sent in between. Built in commit ac60c5c and checked in
+  test=link_errors.
 
-The link model also spends a slot credit on an empty batch and returns one,
-where the RTL and the bench's fabric use no credit for it. Each convention is
-consistent on its own, but the model does not match the RTL there.
+Open points
+-----------
 
-The host rule that every node is reset before any restarts a join has no test,
-because the testbench and the models have one node on a loopback fabric.
-
-The ten bench runs pass since commits c95e2f9 and 04702c8. The rows above
-that name a bench run rest on those passing runs.
+- The link model spends a slot credit on an empty batch and returns one,
+  where the RTL and the bench's fabric use no credit for it. Each convention
+  is consistent on its own, but the model does not match the RTL there.
+- The host rule that every node is reset before any restarts a join has no
+  test, because the testbench and the models have one node on a loopback
+  fabric.
+- The bench runs passed at commits c95e2f9 and 04702c8. The rows above that
+  name a bench run rest on those runs, and the runs added since then have not
+  yet been through a committed sign-off run.
