@@ -954,9 +954,12 @@ Findings
   from W is needed for probes as well as builds, and that the stash bit is
   forwarded on the stash index alone, whatever the bucket.
 
-The RTL does not yet send the credit header after the reset run, and its link
-up status does not yet wait for our own run. Until it does, the RTL has the
-two reset faults above, and the top testbench has no case for them.
+The RTL sends the credit header after the reset run from commit 9437ca6 on,
+and its link up status waits for our own run from commit ac60c5c on. The top
+testbench's core reset test has a case for each: a second core reset as soon
+as the link is up, and a reset run held back by fab_tx_ready. The A1 deadlock
+at K = 1 has no testbench case, because A1 is not built yet. The testbench's
+K = 1 case runs under A0 and must send every batch.
 
 Decisions
 ~~~~~~~~~
