@@ -93,9 +93,14 @@ set_output_delay {*}$core -max $scan_delay $scan_out
 set_output_delay {*}$core -min 0 $scan_out
 
 # RESETS
-# rst_n and reg_rst_n are asynchronous and enter two-flop synchronizers. The
-# wire from the pin to the first stage is bounded to one core period, and hold
-# is not checked because the pins have no clock.
+# rst_n and reg_rst_n are asynchronous and enter two-flop synchronizers. Each
+# gets a zero input delay on its own clock only so that the layout's check
+# finds the first stages constrained. The bound below is what times them.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$register 0 [get_ports reg_rst_n]
+
+# The wire from each reset pin to its first stage is bounded to one core
+# period, and hold is not checked because the pins have no real clock.
 set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n reg_rst_n}]
 # Asynchronous reset pins, as above: no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
