@@ -38,6 +38,7 @@ The SRAM macros have a typical timing view only, and the constraints derate
 their delays by 10% where other cells get 5%. Every timing figure through
 them, in the block's own sign-off and in the slow and fast Liberty views, is
 therefore an estimate.
+
 SDC_MODE=views gives the func constraints without the port drivers, which is
 how the Liberty views are made.
 
@@ -47,31 +48,36 @@ Clocks and resets
 .. list-table::
    :header-rows: 1
 
-   * - Port
+   * - Clock
      - func
      - shift
-     - Notes
+     - Times
    * - clk
      - 0.943 ns (1.06 GHz)
      - 10 ns
-     - Core clock, every port but the register port
+     - Every port but the register port
    * - reg_clk
-     - 5.0 ns
+     - 5.0 ns, asynchronous to clk
      - 10 ns
-     - Register port clock, asynchronous to clk
-   * - rst_n
-     - At least 16 clk and 4 reg_clk cycles
-     -
-     - Core reset, active low, asynchronous
-   * - reg_rst_n
-     - At least 16 clk and 4 reg_clk cycles
-     -
-     - Register port reset, active low, asynchronous
+     - The register port
 
-Both clocks must run during a reset and after it. The longer of the two reset
-lengths applies, about 20 ns. Both reset pins enter two-flop synchronizers
-inside the block, and the wire from each pin to its first stage is bounded to
-943 ps. The interface specification says what each reset alone does.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Kind
+     - Minimum length
+   * - rst_n
+     - Core reset, active low, asynchronous
+     - 16 clk and 4 reg_clk cycles, whichever is longer (about 20 ns)
+   * - reg_rst_n
+     - Register port reset, active low, asynchronous
+     - The same
+
+Both clocks must run during a reset and after it. Both reset pins enter
+two-flop synchronizers inside the block, and the wire from each pin to its
+first stage is bounded to 943 ps. The interface specification says what each
+reset alone does.
 
 Port timing
 -----------
