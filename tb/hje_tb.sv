@@ -146,6 +146,7 @@ module hje_tb;
   // FABRIC PORT CONTROLLER
   Fabric fabric = new(1);
   int core_resets = 0;
+  bit link_pending = 0;                     // a core reset since status last read link up
 
   always @(posedge clk) begin
     fabric.clock_edge(fab_tx_valid, fab_tx_data, fab_rx_ready, !rst_n);
@@ -159,6 +160,9 @@ module hje_tb;
   // when a task drove the edge.
   function automatic void core_reset_begins();
     if (clocks_running) begin
+      // host rule: no second core reset before the link reads up
+      if (link_pending) fail("core reset issued before shuffle status read link up after the previous one");
+      link_pending = 1;
       core_resets++;
       fabric.engine_reset();
       for (int e = 0; e < 4; e++) begin
@@ -396,7 +400,10 @@ module hje_tb;
     waited = 0;
     forever begin
       read_status(1, 0, 0, data);
-      if (data[3] === 1'b1) break;
+      if (data[3] === 1'b1) begin
+        link_pending = 0;
+        break;
+      end
       if (++waited > 8) begin
         fail($sformatf("shuffle status reads %h, not link up, %s", data, where));
         break;
@@ -410,6 +417,31 @@ module hje_tb;
     wait_link("after the first reset");
     expect_reg(REG_ID, '1, ENGINE_ID, "ID");
     expect_reg(REG_STATE, 32'h1F, 32'h10, "STATE after reset");
+    check_register_map();
+  endtask
+
+  // Read back what was written, read-only and unused addresses, and the
+  // reset values.
+  task automatic check_register_map();
+    logic [31:0] value = rng.next();
+    expect_reg(REG_NODE, '1, 32'd0, "NODE after reset");
+    expect_reg(REG_COUNT, '1, 32'd0, "COUNT after reset");
+    expect_reg(REG_SELECT, '1, 32'd0, "SELECT after reset");
+    reg_wr(REG_COUNT, value);
+    reg_wr(REG_NODE, value);
+    reg_wr(REG_ID, ~ENGINE_ID);
+    reg_wr(REG_STATE, '1);
+    reg_wr(8'h0A + 8'(rng.below(246)), '1);
+    expect_reg(REG_COUNT, '1, value, "COUNT read back");
+    expect_reg(REG_NODE, '1, {29'd0, value[2:0]}, "NODE read back");
+    expect_reg(REG_CTRL, '1, 32'd0, "CTRL");
+    expect_reg(REG_ID, '1, ENGINE_ID, "ID after a write to it");
+    expect_reg(REG_STATE, 32'h1F, 32'h10, "STATE after a write to it");
+    expect_reg(8'h0A + 8'(rng.below(246)), '1, 32'd0, "an unused address");
+    expect_reg(REG_MATCHES, '1, 32'd0, "MATCHES after reset");
+    expect_reg(REG_TUPLES, '1, 32'd0, "TUPLES after reset");
+    reg_wr(REG_COUNT, 32'd0);
+    reg_wr(REG_NODE, 32'd0);
   endtask
 
   // PHASES
@@ -517,14 +549,16 @@ module hje_tb;
   // STIMULUS
   int payload_base = 0;
 
+  // Payloads are unique in their low 20 bits, and bits [30:20] are random
+  // so that every payload bit toggles. Bit 31 tells probes from builds.
   function automatic logic [63:0] build_tuple(logic [31:0] key);
     payload_base++;
-    return {key, 32'(payload_base)};
+    return {key, 1'b0, rng.next()[10:0], 20'(payload_base)};
   endfunction
 
   function automatic logic [63:0] probe_tuple(logic [31:0] key);
     payload_base++;
-    return {key, 32'h80000000 | 32'(payload_base)};
+    return {key, 1'b1, rng.next()[10:0], 20'(payload_base)};
   endfunction
 
   function automatic void shuffle(ref logic [63:0] tuples[$]);
@@ -554,6 +588,12 @@ module hje_tb;
     shuffle(probe);
   endfunction
 
+  // Key for this node with the given slice, bucket and stash index.
+  function automatic logic [31:0] key_here(int slice, int bucket, int stash_index);
+    logic [31:0] want = (stash_index << 14) | (bucket << 5) | (slice << 3) | node;
+    return key_with_hash(want, 32'h001FFFFF, rng.next());
+  endfunction
+
   // Key with the given slice, bucket and stash index.
   function automatic logic [31:0] key_at(int slice, int bucket, int stash_index, bit fix_stash);
     logic [31:0] want = (stash_index << 14) | (bucket << 5) | (slice << 3);
@@ -581,7 +621,7 @@ module hje_tb;
       string line;
       int fields = 0;
       while (!$feof(fd) && fields != 7) begin
-        void'($fgets(line, fd));
+        if ($fgets(line, fd) == 0) break;
         if (line.len() > 1 && line.substr(0, 1) != "//") begin
           fields = $sscanf(line, "%d %d %d %d %d %d %d", case_seed, builds, probes, distinct,
                            model_build_batches, model_probe_batches, model_slots);
@@ -626,11 +666,16 @@ module hje_tb;
     join_bit ^= 1;
     $display("FIGURE cycles %0d", cycle - start);
 
-    // a second join must not see the first one's table
-    build.delete();
-    probe.delete();
-    payload_base = 32'h00100000;
-    random_join(300, 400, 200, build, probe);
+    // A second join must not see the first one's table, so it also probes
+    // keys that only the first join built.
+    begin
+      logic [63:0] old_keys[$] = build;
+      build.delete();
+      probe.delete();
+      payload_base = 32'h00100000;
+      random_join(300, 400, 200, build, probe);
+      for (int i = 0; i < old_keys.size(); i += 8) probe.push_back(probe_tuple(old_keys[i][63:32]));
+    end
     res_ready_percent = 80;
     run_join(build, probe);
 
@@ -700,6 +745,44 @@ module hje_tb;
     logic [63:0] probe[$];
     logic [31:0] keys[$];
     logic [31:0] key;
+
+    // Builds that meet in one slice's pipeline, all in one batch in host
+    // order, so lane 0 carries the even tuples. Two builds to one bucket
+    // back to back both keep a slot. With buckets A and B full, a build to A
+    // and one to B with the same stash index arrive in one beat, lane 0
+    // first: the stash keeps A's and B's is dropped.
+    node = 6;
+    reg_wr(REG_NODE, node);
+    begin
+      logic [31:0] data;
+      logic [63:0] stash_kept;
+      logic [63:0] stash_dropped;
+      build.push_back(build_tuple(key_here(0, 10, 1)));
+      build.push_back(build_tuple(key_here(0, 10, 2)));
+      build.push_back(build_tuple(key_here(1, 20, 5)));
+      build.push_back(build_tuple(key_here(1, 20, 6)));
+      build.push_back(build_tuple(key_here(1, 30, 7)));
+      build.push_back(build_tuple(key_here(1, 30, 8)));
+      stash_kept = build_tuple(key_here(1, 20, 40));
+      stash_dropped = build_tuple(key_here(1, 30, 40));
+      build.push_back(stash_kept);
+      build.push_back(stash_dropped);
+      foreach (build[i]) probe.push_back(probe_tuple(build[i][63:32]));
+      reg_wr(REG_NODE, node);
+      run_phase(0, build);
+      run_phase(1, probe);
+      read_status(0, 1, 4, data);
+      if (data !== 1) fail($sformatf("slice 1 counts %0d builds in the stash, expected 1", data));
+      foreach (match_log[i]) begin
+        if (match_log[i][63:32] == stash_dropped[31:0]) fail("the build that met a full stash entry in the pipeline was kept");
+        if (match_log[i][63:32] == stash_kept[31:0] && !match_log[i][98]) fail("the first build to the stash entry is not in the stash");
+      end
+      if (match_log.size() != 7) fail($sformatf("%0d matches from the pipeline cases, expected 7", match_log.size()));
+      verify_join();
+      join_bit ^= 1;
+      build.delete();
+      probe.delete();
+    end
 
     // two full buckets that share one stash entry
     for (int i = 0; i < 3; i++) keys.push_back(key_at(1, 100, 20, 1));
@@ -890,6 +973,43 @@ module hje_tb;
     logic [63:0] probe[$];
     logic [63:0] old[$];
     logic [63:0] none[$];
+    logic [31:0] data;
+    int waited;
+
+    // The controller holds fab_tx_ready low from the engine's first reset
+    // header and answers at once. The link must not read up before the
+    // engine's own run and its credit header have left.
+    fabric.hold_tx_on_reset = 1;
+    core_reset(min_reset_ns());
+    waited = 0;
+    while (!fabric.listening && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(40);
+    read_status(1, 0, 0, data);
+    if (!fabric.tx_held || data[3] !== 1'b0) fail($sformatf("shuffle status reads %h with the engine's reset run held", data));
+    fabric.hold_tx_on_reset = 0;
+    fabric.tx_held = 0;
+    wait_link("after the held reset run");
+    core_reset(min_reset_ns());
+    wait_link("after a core reset that followed a held reset run");
+
+    // K = 1: a build of 64 tuples, all to destination 0, sends both full
+    // batches and then the eight end-of-stream batches in order.
+    fabric.grant = 1;
+    core_reset(min_reset_ns());
+    wait_link("with K = 1");
+    node = 0;
+    join_bit = 0;
+    for (int i = 0; i < 64; i++) build.push_back(build_tuple(key_with_hash(32'd0, 32'h7, rng.next())));
+    foreach (build[i]) probe.push_back(probe_tuple(build[i][63:32]));
+    run_join(build, probe);
+    if (fabric.tx_batches[0] != 10) fail($sformatf("K = 1 build sent %0d batches, expected 10", fabric.tx_batches[0]));
+    fabric.grant = FABRIC_BUFFERS;
+    core_reset(min_reset_ns());
+    wait_link("with K = 4 again");
+    join_bit = 0;
 
     for (int direction = 0; direction < 3; direction++) begin
       build.delete();
@@ -1160,7 +1280,7 @@ module hje_tb;
       logic [63:0] word;
       logic [127:0] head;
       logic [63:0] pair[$];
-      void'($fgets(line, fd));
+      if ($fgets(line, fd) == 0) break;
       if (line.len() < 8 || line.substr(0, 1) == "//") continue;
       if ($sscanf(line, "%h %h %h %h %h", key, hash, word, crc, head) != 5) continue;
       pair.push_back(word);

@@ -12,6 +12,8 @@ package hje_tb_fabric_pkg;
     int rx_gap_percent = 0;
     int grant = FABRIC_BUFFERS;             // credits per destination; a reset header sends 4 as 0
     bit break_reset_run = 0;
+    bit hold_tx_on_reset = 0;               // hold tx_ready low from the engine's first reset header
+    bit tx_held = 0;
     logic [2:0] node = 3'd0;
     Rng rng;
 
@@ -47,6 +49,7 @@ package hje_tb_fabric_pkg;
     bit delivering_lost = 0;                // delivered while the engine discards beats
     int header_returns[NODES];
     bit header_pending = 0;
+    bit withdraw = 0;                       // drop the beat on offer, so the reset run goes first
     int resets_to_send = 0;
     int reset_row = 0;                      // reset headers taken by the engine in a row
     bit link_up = 0;                        // our reset run has been taken
@@ -183,8 +186,12 @@ package hje_tb_fabric_pkg;
         rx_taken(in_reset);
         rx_valid = 0;
       end
+      if (withdraw) begin
+        rx_valid = 0;
+        withdraw = 0;
+      end
       check_arbiter(tx_valid === 1'b1 && !in_reset);
-      tx_ready = !rng.percent(tx_stall_percent);
+      tx_ready = !tx_held && !rng.percent(tx_stall_percent);
       if (!rx_valid) next_rx_beat();
     endfunction
 
@@ -348,6 +355,8 @@ package hje_tb_fabric_pkg;
       end
       resets_to_send = break_reset_run ? 2 * RESET_RUN : RESET_RUN;
       link_up = 0;
+      withdraw = 1;
+      if (hold_tx_on_reset) tx_held = 1;
     endfunction
 
     // ARBITER CHECK
