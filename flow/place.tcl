@@ -9,7 +9,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # that they are joined.
 buffer_ports -buffer_cell $port_buffer_master
 estimate_parasitics -placement
-repair_design
+repair_design {*}[expr {[info exists repair_design_options] ? $repair_design_options : {}}]
 detailed_placement
 functional_mode 1
 repair_timing -setup -setup_margin $setup_margin
