@@ -56,7 +56,10 @@ for {set step 0} {$step < 400} {incr step} {
 if {$best_clearance < 0} {
   error "no place for the M8 straps keeps clear of the channel straps and the slices' pin edges"
 }
-set offset_x [expr {$bump_pitch / 4}]
+# The M9 straps are centred across the core, so that both nets have a strap
+# near the east and west edges.
+set core_width [expr {([$core_box xMax] - [$core_box xMin]) / double($dbu)}]
+set offset_x [snap [expr {($core_width - floor($core_width / $half_pitch) * $half_pitch) / 2}] 0.048]
 puts [format "POWER: M8 straps from %.3f um above the core, %.2f um clear of channel straps and pin edges" \
   $offset_y $best_clearance]
 

@@ -58,7 +58,7 @@ set strap_m5_spacing 0.096
 set strap_m5_pitch 5.4
 set strap_m5_offset 1.0
 set strap_upper_width 1.6
-set bump_pitch 40.0
+set bump_pitch 30.0
 set bump_pad 16.0
 set strap_channel_width 0.544
 set strap_channel_spacing 0.544
@@ -141,10 +141,15 @@ set clock_cluster_size 24
 set clock_cluster_diameter 30
 
 # REPAIR
-# Hold came out 5 ps worse after extraction than the repair saw, so the top
-# repairs to a wider margin than the partitions.
+# A net that crosses a partition has no buffer site for 100 um and more, and
+# its routed slew came out 9% over the estimate, so the repair keeps a
+# fifth of each slew and load limit in hand.
+set repair_design_options {-slew_margin 20 -cap_margin 20}
+# Thousands of scan paths between neighbouring flops hold by about 5 ps, and
+# a margin of 5 ps spends the repair's whole buffer allowance on them before
+# it reaches the register port's inputs, so the top repairs to 2 ps.
 set setup_margin 0
-set hold_margin 10
+set hold_margin 2
 
 # ROUTING
 set min_routing_layer M2
