@@ -925,8 +925,10 @@ e3440ee, with its logs in build/model. The whole target took 11 min 47 s.
 The target fails unless each of the last four link runs ends in the error
 shown. A run that ends in an error stops at the first trace, so its state
 count says nothing and is left out. The two runs with two core resets at K = 2
-take the most time, and on a machine about 1.6 times slower they would reach
-the five-minute bound and fail.
+take the most time. A second run of the target at commit 4ad365d, beside other
+jobs on the same machine, gave the same state counts in 216 s and 190 s, so a
+machine about 1.4 times slower again would reach the five-minute bound and
+fail.
 
 Findings
 ~~~~~~~~
