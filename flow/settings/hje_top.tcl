@@ -145,10 +145,14 @@ set clock_cluster_diameter 30
 # its routed slew came out 9% over the estimate, so the repair keeps a
 # fifth of each slew and load limit in hand.
 set repair_design_options {-slew_margin 20 -cap_margin 20}
+
+# Setup is repaired to 15 ps, which sign-off's extraction took from the
+# 330 um paths between the scan ports and the shuffle.
+set setup_margin 15
+
 # Thousands of scan paths between neighbouring flops hold by about 5 ps, and
 # a margin of 5 ps spends the repair's whole buffer allowance on them before
 # it reaches the register port's inputs, so the top repairs to 2 ps.
-set setup_margin 0
 set hold_margin 2
 
 # ROUTING
