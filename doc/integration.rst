@@ -194,15 +194,17 @@ Power
 
 The block runs at 0.63 V at the SS corner. Its 30 SRAM macros draw 60 mW for
 IR analysis (4 mW per fakeram_256x128, 2 mW per 128x64 macro, 1 mW per
-fakeregfile_64x64), about 95 mA. The logic's power will come from the workload
-run's activity and is not yet known.
+fakeregfile_64x64), about 95 mA. With the logic at the router's default
+activity the block draws an estimated 172 mW (run record hje_top_route). The
+workload's activity has not been used yet.
 
 Static IR drop is held to 3% of the supply on each rail, 1% inside each
 partition and 2% in the top from the bumps. The top's grid runs on M8 and M9
-to 86 bump pins on M9 (44 VDD, 42 VSS, 40 um apart on each net), and the
-chip's supply reaches the block there. That pitch is not yet backed by a
-sign-off IR figure. Signals use M2 to M7, and no signal is routed on M1, M8
-or M9.
+to 158 bump pins on M9 (78 VDD, 80 VSS, 30 um apart on each net), and the
+chip's supply reaches the block there. The layout's estimate of the M8 and M9
+mesh gives 2.94% on VDD at the east edge, over the top's 2% share, and
+sign-off's IR check has not run yet. Signals use M2 to M7, and no signal is
+routed on M1, M8 or M9.
 
 Status
 ------

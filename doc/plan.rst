@@ -221,15 +221,15 @@ headers, the end-of-stream flush and dispatch stalls.
      - 1 match a cycle
      - one 96-bit match a beat
 
-The workload run (test=workload, bench at commit 04702c8) measures 1.988 host
-tuples a cycle over a build of 2,048 tuples. The batch queues hold up to 1,024
-tuples, so half of that stream never waits for the link, and the figure shows
-the ingress rate more than the sustained one, which the link holds to 1.88. A
-build that is long against the queue space is needed to measure the goal. The
-same run also offers 96 probe batches at the link's full rate and fails when
-the engine takes them at less than 1.75 tuples a cycle (FIGURE
-receive_tuples_per_cycle), which holds the receive side, dispatch and the
-slices to the goal.
+The workload run (test=workload) builds 16,384 tuples, several times the
+1,024 that the batch queues hold, so its host rate is the sustained one. A
+run of the bench at commit 695e548 gave 1.845 host tuples a cycle (FIGURE
+host_tuples_per_cycle), and the reference model gives 1.855 over the whole
+phase. The same run offers 96 probe batches at the link's full rate and fails
+when the engine takes them at less than 1.75 tuples a cycle. It reads 1.882
+(FIGURE receive_tuples_per_cycle), and 1.662 in a trial with the two lanes
+serialized where they meet on one slice, which is why each slice input takes
+both lanes in one cycle.
 
 Build capacity is only 6% above the link ceiling, and it holds only while the
 hash spreads the tuples evenly over the slices. A skewed build stream is paced
@@ -405,8 +405,10 @@ Power
      - 16 mW
 
 That is 10 mW in each slice, 20 mW in the shuffle and 60 mW in all, about
-95 mA at 0.63 V before the logic. The logic's share will come from the
-workload run's activity.
+95 mA at 0.63 V before the logic. With the logic at the router's default
+activity the top's grid estimate takes 24 mW for each slice, 66 mW for the
+shuffle and 10 mW for the top's own cells, 172 mW in all (run record
+hje_top_route). The workload's activity has not been used yet.
 
 Static IR drop is limited to 3% of 0.63 V, 18.9 mV, on each rail. The drops of
 the levels add along the path from a bump to a cell, so we share the limit
@@ -572,12 +574,17 @@ Power grid
 
 - Rails on M1 and M2 in every level, and M5 straps at 5.4 um in the
   partitions and in the top's rows. M6 strap pairs run along the channels.
-- M8 and M9 straps of 1.6 um carry the supply from the bumps, each net's
-  straps 40 um apart. Bumps are 1.6 x 16 um M9 pins at each crossing of the
-  same net, 44 VDD and 42 VSS (run record hje_top_route).
+- M8 and M9 straps of 1.6 um carry the supply from the bumps. Bumps are
+  1.6 x 16 um M9 pins at crossings of the same net, 30 um apart on each net,
+  78 VDD and 80 VSS (run record hje_top_route).
 - Every partition joins M8 from its M5 straps through stacked vias, which
   leaves M6 and M7 to the buses.
-- The 40 um pitch is not yet backed by a sign-off IR figure.
+- At 40 um the estimate of the M8 and M9 mesh gave 6.2% on VDD at the east
+  edge, so the pitch was brought to 30 um. The estimate then gives 20.6 mV
+  (2.94%) on VDD at the east edge, where an M8 strap runs past the last VDD
+  strap of M9, and 4.9 mV on VSS. That is over the top's 2% share. The
+  estimate leaves out the vias and everything below M8, and sign-off's IR
+  check has not run on it.
 
 Spares and the respin
 ---------------------
