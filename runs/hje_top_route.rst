@@ -4,8 +4,8 @@ Top layout to GDS on the partitions' views
 We took the top from its netlist of 05:51 UTC (synthesized against the
 partitions' slow views, 6,333 cells of its own) through floorplan,
 placement, clock tree, routing and the GDS merge, with the flow and
-settings of commit 478fc42 and the partitions' views and GDS of 06:02
-(shuffle) and 06:05 (slice). The stages ran one by one in laypnr's
+settings of commit c365eb4 and the partitions' views and GDS of 06:21
+(shuffle) and 06:05 (slice). The stages ran one by one in the router's
 sessions, as make runs them, because make would have rebuilt the
 partitions from new constraints first. Two things in the run are not yet
 in the repository: the layout's scan scripts were the partition layout
@@ -35,44 +35,42 @@ Results
    * - Channels
      - 8.64 um each, 4.05 um needed with over-the-cell routing
    * - Top cells
-     - 14,714 after routing, 2,230 um2, 28% of the top's rows
+     - 13,958 after routing, 2,137 um2, 27% of the top's 7,871 um2 of rows;
+       75.5% of the core with the partitions (sign-off's figure)
    * - Spares
-     - 450 cells in 30 clusters
+     - 450 cells in 30 clusters, 3.59% of the top's instances, no flop
+       farther than 20.1 um from a spare flop (``make check-spares``)
    * - Bumps
-     - 44 VDD and 42 VSS, 40 um apart on each net
+     - 78 VDD and 80 VSS, 30 um apart on each net
    * - Clock tree
-     - 252.9 to 517.4 ps to the top's registers and the partitions' clock
-       pins, 104 ps between registers by the timer
+     - 259.3 to 517.0 ps to the top's registers and the partitions' clock
+       pins, 103 ps between registers by the timer with derates; sign-off
+       reads 33 ps of skew and 18 ps at the port registers
    * - Global route
-     - no overflow, 10 edges over the adjusted capacity, 273,844 um
+     - no overflow, 18 edges over the adjusted capacity, 275,373 um
    * - Detailed route
      - no violation, no signal wire on M1, M8 or M9
 
-Sign-off's slack, electrical, placement, macros, grid, routing, clocks
-and constrained groups all pass (``signoff run signoff/hje_top.toml --only
+The partitions' clock pins are sinks of the tree with the insertion delay
+of their views (233 ps in the slice's slow view, 240 ps in the shuffle's),
+so the tree reaches them that much earlier than the top's own registers.
+
+Sign-off's slack, electrical, placement, macros, grid, routing, clocks and
+constrained groups all pass (``signoff run signoff/hje_top.toml --only
 slack,electrical,placement,macros,grid,routing,clocks,constrained --out
 build/signoff-top-slack``):
 
 .. code-block:: text
 
-   PASS  routing      5 of 5 items passed, 97 s
-   PASS  clocks       16 of 16 items passed, 173 s
-   PASS  constrained  19 of 19 items passed, 173 s
-   figures: die_area_um2=80204 core_area_um2=79110 cell_area_um2=2188.6
-   wire_length_um=2.438e+05 period_ns=0.943 setup_slack_ns=0.02675
-   hold_slack_ns=0.00235 timed_endpoints=15402
+   PASS  slack        36 of 36 items passed, 48 s
+   PASS  routing      5 of 5 items passed, 59 s
+   PASS  clocks       16 of 16 items passed, 131 s
+   figures: die_area_um2=80204 core_area_um2=79110 cell_area_um2=2095.1 wire_length_um=2.4423e+05
+   period_ns=0.943 setup_slack_ns=0.028497 hold_slack_ns=0.003792 timed_endpoints=15402
+   SIGNOFF PARTIAL hje_top (not signed off): 8 passed; not run: lock, design, bench, ...
 
 Sign-off counts the die by its bounding box, so its area includes the
-notch. The project's own checks on the same files also pass:
-
-- ``make check-spares``: 450 spare cells are 3.38% of the top's 13,295
-  instances, and no flop is farther than 18.6 um from a spare flop.
-- ``make check-floorplan``: all six channels between partitions are
-  8.64 um wide.
-- ``make check-flat-timing`` (both partitions' netlists and parasitics in
-  the top): setup +39.8 ps and hold +16.7 ps at the slow corner, hold
-  +3.0 ps at the fast one, with 3,684 nets at the partitions' outputs
-  left without parasitics.
+notch.
 
 .. list-table::
    :header-rows: 1
@@ -82,33 +80,43 @@ notch. The project's own checks on the same files also pass:
      - TNS (ns)
      - Hold (ns)
    * - Placement
-     - +0.0205
-     - 0
+     - -0.0512
+     - -0.0589
      - -0.0002
    * - Clock tree
-     - -0.0480
-     - -0.3769
-     - +0.0010
+     - -0.0128
+     - -0.0128
+     - +0.0025
    * - Global route
-     - +0.0292
-     - 0
-     - +0.0019
+     - -0.0052
+     - -0.0052
+     - -0.0017
    * - Final, extracted
-     - +0.0345
+     - +0.0252
      - 0
-     - +0.0030
+     - +0.0026
    * - Sign-off, SS func
-     - +0.0268
+     - +0.0285
      - 0
-     - +0.0164
+     - +0.0197
    * - Sign-off, FF func
-     - +0.1731
+     - +0.1750
      - 0
-     - +0.0024
+     - +0.0038
+   * - Flat, SS func
+     - +0.0517
+     - 0
+     - +0.0086
+   * - Flat, FF func
+     - +0.1954
+     - 0
+     - +0.0026
 
 The flow's figures are the layout's own timing at the slow corner in the
-functional mode, and hold at the fast corner. The partitions are timed by
-their views, not flat.
+functional mode, and hold at the fast corner. Sign-off times the partitions
+by their views. The flat rows come from ``make check-flat-timing``, with
+both partitions' netlists and parasitics in the top, and 3,684 nets at the
+partitions' outputs left without parasitics.
 
 What failed on the way
 ----------------------
@@ -121,19 +129,59 @@ What failed on the way
   straps are now placed clear of the pin edges and of the channel straps.
 - A sign-off run at 06:03 read a shuffle view that was rebuilt after our
   route, 112.32 um high instead of 114.48, and found 656 opens and 598
-  shorts. The top was routed again on the new views for the results above.
+  shorts. The top is routed again whenever a partition's views change.
+- One net from the shuffle channel to u_slice3 crossed u_slice1 with no
+  buffer site and reached 0.348 ns of slew against 0.32. The repair now
+  keeps 20% of the slew and load limits in hand.
+- With that margin, scan_in[11] to u_shuffle/scan_in[5] missed setup by
+  9 ps at sign-off while the router's own timing gave +0.7 ps. The path
+  runs 330 um from the south edge to the shuffle's scan pins. Repairing
+  setup to a 15 ps margin cleared it (+28.5 ps at sign-off).
+- With a hold margin of 10 ps, and then 5 ps, hold repair stopped at its
+  buffer limit on thousands of scan paths that hold by about 5 ps, and the
+  register port's request flop kept -10 ps. A 2 ps margin reaches it.
+
+Bump pitch
+----------
+
+The bumps are the supply's only feed. At 40 um on each net the mesh
+estimate below gave 6.2% on VDD at the east edge, where a VDD strap ended
+27 um from the die's edge. At 30 um, with the M9 straps centred across the
+core, it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - VDD worst
+     - VSS worst
+     - Mean
+   * - Mesh of M8 and M9, 172 mW
+     - 20.6 mV (2.94%)
+     - 4.9 mV (0.71%)
+     - 1.3 and 0.9 mV
+   * - Top's own cells, 9.7 mW
+     - 7.6 mV (1.08%)
+     - 7.6 mV (1.09%)
+     - 0.8 and 1.2 mV
+
+The mesh figure is ``flow/top_bump_drop.py`` on the final DEF, with the
+partitions drawing 24 and 66 mW (their logic at default activity and the
+specification's memory figures) and the top 10 mW, spread over the M8
+straps above each, and 0.4 ohm a square on M8 and M9. It leaves out the
+stacked vias and everything below M8. The worst point is where an M8 strap
+runs 19 um past the last VDD strap of M9 at the east edge. The second row
+is the router's own analysis (``flow/top_ir.tcl`` with the partitions at
+zero) of the rails, M5 straps and via stacks under the top's cells. Neither
+is sign-off's figure.
 
 Not run
 -------
 
 - The GDS was merged but not checked by the kit's DRC deck or by LVS.
-- IR drop was not run by sign-off, which needs the workload's power. Our
-  own estimate (``flow/top_ir.tcl``, top cells alone at default activity,
-  the partitions lumped at one node each) gave 9.9 mV on VDD and 10.1 mV
-  on VSS for the top's cells on an earlier run with the same grid, against
-  a 2% limit of 14 mV at 0.7 V. With the partitions drawing 24 and 66 mW,
-  the top's cells saw 12.7 mV on VDD and 33.0 mV on VSS, but that run
-  feeds each partition's current into one node, so it overstates the drop
-  near the partitions. The 40 um bump pitch is therefore not yet proven.
+- Sign-off's power and ir checks could not run, because the testbench did
+  not build at the time (an unsupported increment in the working copy of
+  the testbench). The 2% limit is therefore unproven, and the VDD estimate
+  above exceeds it at the east edge.
 - The equivalence of the final netlist was not proved, and the top's whole
   sign-off was not run by us.

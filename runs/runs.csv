@@ -10,3 +10,5 @@ hje_shuffle,6_final,0.0398,0.0000,0.0055,0,0,3523.2,d27255b
 hje_shuffle,5_route,-0.0230,-0.0230,0.0065,0,0,3505.1,8bfa3d9
 hje_top,3_place,0.0205,0.0000,-0.0002,,,1926.3,478fc42
 hje_top,6_final,0.0345,0.0000,0.0030,0,0,2230.1,478fc42
+hje_top,3_place,-0.0512,-0.0589,-0.0002,,,1760.2,c365eb4
+hje_top,6_final,0.0252,0.0000,0.0026,0,0,2136.6,c365eb4
