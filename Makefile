@@ -175,14 +175,15 @@ CI_OUT := build/ci
 ci:
 	@mkdir -p $(CI_OUT)
 	@scripts/steps.sh \
-		$(foreach level,$(LEVELS),"signoff run signoff/$(level).toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/$(level).function") \
+		$(foreach level,$(LEVELS),"signoff run signoff/$(level).toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/$(level).function") \
 		"$(MAKE) synth" \
 		"python3 scripts/cells.py --slvt-limit 32 $(LEVELS:%=build/%/synth.v)" \
 		"$(MAKE) $(CI_LEVEL)-place" \
 		"$(MAKE) $(CI_LEVEL)-equiv" \
 		"signoff run signoff/$(CI_LEVEL).toml --early build/$(CI_LEVEL)/3_place.def --out $(CI_OUT)/$(CI_LEVEL).early" \
 		$(foreach level,$(filter-out $(CI_LEVEL),$(LEVELS)),"signoff run signoff/$(level).toml --early build/$(level)/synth.v --out $(CI_OUT)/$(level).early") \
-		$(foreach check,$(LAYOUT_CI_CHECKS),"$(MAKE) $(check)")
+		$(foreach check,$(LAYOUT_CI_CHECKS),"$(MAKE) $(check)") \
+		"$(MAKE) --no-print-directory project-cases"
 
 # RUN RECORDS
 # Synthesis adds its own rows to runs/runs.csv, the layout stages theirs, and
