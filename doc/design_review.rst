@@ -33,8 +33,8 @@ Findings
      - Credits are link credits with the port controller, which buffers K
        batches per destination. K = 4, and at least two is required.
      - Link model at K = 1 and 2 under the A0 and A1 rules (A1 at K = 1 must
-       deadlock). An A1 workload run at K = 4 does not exist yet, because A1
-       is not built.
+       deadlock). test=core_reset sends every batch at K = 1 under A0. The A1
+       cases do not exist yet, because A1 is not built.
    * - 2
      - A core reset after a header and six data beats leaves the far end
        counting ten more data beats, so headers are read as data. Old credits
@@ -90,7 +90,9 @@ Findings
      - No change to the design. The interface specification leaves those
        outcomes free, and the testbench compares matches as a multiset and
        accepts any allowed drop.
-     - test=overflow, build model (forward and stash at two buckets).
+     - test=overflow (with the build model's cases of a second build in S
+       while the first is in W), build model (forward and stash at two
+       buckets).
    * - 8
      - With res_out stalled and three free match entries, probes in three
        successive cycles each saw room for three, and nine matches arrived.
@@ -145,7 +147,8 @@ Findings
      - The throughput goal had no stated basis.
      - Lesser
      - The plan derives 1.75 from the link ceiling of 1.88.
-     - test=workload (FIGURE host_tuples_per_cycle, at least 1.75 at sign-off).
+     - test=workload on a build of 16,384 tuples (FIGURE
+       host_tuples_per_cycle, at least 1.75 at sign-off).
    * - 16
      - A reset run shorter than a frame can land inside a frame that the far
        end is still counting, and data beats can look like reset headers, so
@@ -185,7 +188,8 @@ Findings
      - Each slice's input buffer takes both lanes in one cycle, and the
        dispatch credits allow it.
      - test=workload (probe batches at the link's full rate, FIGURE
-       receive_tuples_per_cycle, fails below 1.75).
+       receive_tuples_per_cycle, fails below 1.75). A trial with the lanes
+       serialized read 1.662.
 
 Later findings
 --------------
@@ -218,6 +222,6 @@ Open points
 - The host rule that every node is reset before any restarts a join has no
   test, because the testbench and the models have one node on a loopback
   fabric.
-- The bench runs passed at commits c95e2f9 and 04702c8. The rows above that
-  name a bench run rest on those runs, and the runs added since then have not
-  yet been through a committed sign-off run.
+- The rows above that name a bench run rest on the testbench of commit
+  71c3d8f. A sign-off run of a committed state with that testbench is still
+  to come.
