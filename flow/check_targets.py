@@ -14,6 +14,9 @@ CHAIN_LENGTH = 730
 BOTTOM_LAYER = "M2"
 TOP_LAYER = {"partition": "M5", "top": "M7"}
 PIN_FACING = {"N": "west", "FN": "east", "S": "east", "FS": "west"}
+NOTCH_WIDTH = 1 / 4
+NOTCH_HEIGHT = 1 / 3
+NOTCH_TOLERANCE = 0.05
 
 
 class Findings:
@@ -117,7 +120,7 @@ def parse_statement(design, section, text):
         name = text.split()[1]
         layer = re.search(r"\+ LAYER (\S+)", text)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
-        special = "+ SPECIAL" in text
+        special = "+ SPECIAL" in text or re.search(r"\+ USE (POWER|GROUND)", text) is not None
         if place and not special:
             design["pins"][name] = (layer.group(1) if layer else None, float(place.group(1)), float(place.group(2)))
     elif section == "NETS":
@@ -134,8 +137,9 @@ def parse_statement(design, section, text):
 
 # CHECKS
 def check_settings(settings, kind, findings):
-    findings.check(abs(float(settings["utilization"]) - UTILIZATION) < 1e-9,
-                   f"settings: utilization {settings['utilization']} (target {UTILIZATION})")
+    if kind == "partition":
+        findings.check(abs(float(settings["utilization"]) - UTILIZATION) < 1e-9,
+                       f"settings: utilization {settings['utilization']} (target {UTILIZATION})")
     findings.check(settings["min_routing_layer"] == BOTTOM_LAYER,
                    f"settings: lowest signal layer {settings['min_routing_layer']} (target {BOTTOM_LAYER})")
     findings.check(settings["max_routing_layer"] == TOP_LAYER[kind],
@@ -186,7 +190,7 @@ def check_macros(design, settings, sizes, block_masters, findings):
     macros = macro_instances(design, sizes, block_masters)
     lx, ly, ux, uy = core_box(design, settings)
     step = max(float(settings["macro_step_x"]), float(settings["macro_step_y"]))
-    for entry in tcl_list(settings["macro_places"]):
+    for entry in tcl_list(settings.get("macro_places", "")):
         pattern, x_anchor, y_anchor, facing = tcl_list(entry)
         found = [name for name in macros if fnmatch.fnmatchcase(name.replace("\\", ""), pattern.replace("\\", ""))]
         if len(found) != 1:
@@ -245,6 +249,8 @@ def check_pins(design, settings, findings):
     width, height = max(die[0::2]) - die[0], max(die[1::2]) - die[1]
     scale = design["units"]
     groups = [tcl_list(entry) for entry in tcl_list(settings["pin_groups"])]
+    groups += [tcl_list(entry) for entry in tcl_list(settings.get("notch_pin_groups", ""))]
+    notch = notch_box(design)
     wrong = []
     for name, (layer, x, y) in design["pins"].items():
         x, y = x / scale, y / scale
@@ -254,12 +260,96 @@ def check_pins(design, settings, findings):
             wrong.append(f"{name} (no group)")
             continue
         edge, start, end = group[0], float(group[1]), float(group[2])
-        distance = {"top": height - y, "bottom": y, "left": x, "right": width - x}[edge]
-        along = x / width if edge in ("top", "bottom") else y / height
+        if edge in ("vertical", "horizontal") and notch is None:
+            wrong.append(f"{name} (no notch)")
+            continue
+        if edge == "vertical":
+            distance = abs(x - notch[0])
+            along = (y - notch[1]) / (notch[3] - notch[1])
+        elif edge == "horizontal":
+            distance = abs(y - notch[1])
+            along = (x - notch[0]) / (notch[2] - notch[0])
+        else:
+            distance = {"top": height - y, "bottom": y, "left": x, "right": width - x}[edge]
+            along = x / width if edge in ("top", "bottom") else y / height
         if distance > 1.0 or not start - 0.01 <= along <= end + 0.01:
             wrong.append(f"{name} at {x:.2f} {y:.2f}")
     findings.check(not wrong, f"pins: {len(design['pins']) - len(wrong)} of {len(design['pins'])} "
                    "on their edge and stretch " + " ".join(wrong[:5]))
+
+
+# The notch is the die outline's cut at the north-east corner: its box runs
+# from the inner corner to the die's own corner.
+def notch_box(design):
+    points = list(zip(design["die"][0::2], design["die"][1::2]))
+    if len(points) != 6:
+        return None
+    right = max(x for x, _ in points)
+    top = max(y for _, y in points)
+    inner = [(x, y) for x, y in points if x < right and y < top and x > 0 and y > 0]
+    if len(inner) != 1:
+        return None
+    return inner[0][0], inner[0][1], right, top
+
+
+def check_notch(design, settings, findings):
+    notch = notch_box(design)
+    findings.check(notch is not None, "notch: the die outline has a notch at its north-east corner")
+    if notch is None:
+        return
+    width = max(design["die"][0::2])
+    height = max(design["die"][1::2])
+    width_share = (notch[2] - notch[0]) / width
+    height_share = (notch[3] - notch[1]) / height
+    findings.check(abs(width_share - NOTCH_WIDTH) <= NOTCH_TOLERANCE and abs(height_share - NOTCH_HEIGHT) <= NOTCH_TOLERANCE,
+                   f"notch: {notch[2] - notch[0]:.1f} x {notch[3] - notch[1]:.1f} um, {100 * width_share:.0f}% of the width "
+                   f"and {100 * height_share:.0f}% of the height (targets {100 * NOTCH_WIDTH:.0f}% and {100 * NOTCH_HEIGHT:.0f}%)")
+
+
+def check_partitions(design, settings, sizes, findings):
+    scale = design["units"]
+    boxes = {}
+    for entry in tcl_list(settings["partition_places"]):
+        name, master = tcl_list(entry)[:2]
+        component = design["components"].get(name)
+        findings.check(component is not None and component[0] == master, f"partitions: {name} is a {master}")
+        if component is not None and component[0] == master:
+            boxes[name] = component_box(component, sizes, scale)
+    notch = notch_box(design)
+    width = max(design["die"][0::2])
+    height = max(design["die"][1::2])
+    for name, box in boxes.items():
+        inside = box[0] >= 0 and box[1] >= 0 and box[2] <= width and box[3] <= height
+        if notch:
+            inside = inside and not (box[2] > notch[0] and box[3] > notch[1])
+        findings.check(inside, f"partitions: {name} lies inside the die and out of the notch")
+
+    # A channel is the gap between two partitions that face each other.
+    channel_max = float(settings["channel_max"])
+    widest = 0.0
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            overlap_x = min(a[2], b[2]) - max(a[0], b[0])
+            overlap_y = min(a[3], b[3]) - max(a[1], b[1])
+            findings.check(overlap_x <= 0 or overlap_y <= 0, f"partitions: {first} and {second} do not overlap")
+            if overlap_y > 0 and overlap_x <= 0:
+                gap = -overlap_x
+            elif overlap_x > 0 and overlap_y <= 0:
+                gap = -overlap_y
+            else:
+                continue
+            others = [box for other, box in boxes.items() if other not in (first, second)]
+            between = any(
+                (overlap_y > 0 and min(a[2], b[2]) <= box[0] and box[2] <= max(a[0], b[0]) and box[1] < min(a[3], b[3]) and max(a[1], b[1]) < box[3]) or
+                (overlap_x > 0 and min(a[3], b[3]) <= box[1] and box[3] <= max(a[1], b[1]) and box[0] < min(a[2], b[2]) and max(a[0], b[0]) < box[2])
+                for box in others)
+            if not between:
+                widest = max(widest, gap)
+                findings.check(gap <= channel_max + 1e-6,
+                               f"channels: {first} to {second} is {gap:.2f} um (at most {channel_max})")
+    print(f"channels: widest {widest:.2f} um")
 
 
 def check_chains(design, settings, findings):
@@ -324,7 +414,7 @@ def check_chains(design, settings, findings):
                            f"chains: chain {index} ends on {last}")
             if wanted:
                 findings.check(any(fnmatch.fnmatchcase(plain, p) for p in wanted),
-                               f"chains: chain {index} ends on a flop that reset sets")
+                               f"chains: chain {index} ends on a flop of scan_last_stages")
     scan_flops = {name for name, comp in comps.items() if comp[0].startswith("SDF")}
     findings.check(len(lengths) == SCAN_CHAINS, f"chains: {len(lengths)} chains (target {SCAN_CHAINS})")
     findings.check(max(lengths) <= CHAIN_LENGTH,
@@ -359,8 +449,12 @@ def main():
     block_masters = set(tcl_list(settings["macro_masters"])) | set(tcl_list(settings["partition_masters"]))
 
     check_settings(settings, kind, findings)
-    check_utilization(read_def(args.floorplan), settings, sizes, findings)
     placed = read_def(args.placed)
+    if kind == "partition":
+        check_utilization(read_def(args.floorplan), settings, sizes, findings)
+    else:
+        check_notch(placed, settings, findings)
+        check_partitions(placed, settings, sizes, findings)
     check_macros(placed, settings, sizes, block_masters, findings)
     check_keepouts(placed, settings, sizes, block_masters, findings)
     check_pins(placed, settings, findings)

@@ -105,7 +105,7 @@ build/%/layout.png: build/%/final.def flow/picture.tcl
 
 # CHECKS
 # The placed design against the floorplan and scan targets, and once against
-# a small case that breaks them, which must fail.
+# a small partition and a small top that break them, both of which must fail.
 .PHONY: $(LAYOUT_LEVELS:%=check-layout-%) check-layout-case
 $(LAYOUT_LEVELS:%=check-layout-%): check-layout-%: build/%/2_floorplan.def build/%/3_place.def
 	$(LAYOUT_PYTHON) flow/check_targets.py --settings flow/settings/$*.tcl \
@@ -127,6 +127,18 @@ check-layout-case:
 		echo "the layout check did not find the faults of its case"; exit 1; \
 	fi; \
 	tail -n 1 build/check-layout-case.log | sed 's/^/layout check case: /'
+	@$(LAYOUT_PYTHON) flow/check_targets.py --settings tests/cases/layout_targets/top_settings.tcl \
+		--floorplan tests/cases/layout_targets/top_placed.def \
+		--placed tests/cases/layout_targets/top_placed.def \
+		--lef tests/cases/layout_targets/top_block.lef \
+		> build/check-layout-top-case.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL notch" build/check-layout-top-case.log \
+			|| ! grep -q "^FAIL channels" build/check-layout-top-case.log; then \
+		cat build/check-layout-top-case.log; \
+		echo "the layout check did not find the notch and channel faults of its top case"; exit 1; \
+	fi; \
+	tail -n 1 build/check-layout-top-case.log | sed 's/^/layout check top case: /'
 
 LAYOUT_CI_CHECKS := check-layout-hje_slice check-layout-case
 

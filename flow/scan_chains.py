@@ -27,10 +27,10 @@ def order_stripe(flops, band):
 
 
 def choose_last(chains, barred, wanted, free_clock):
-    """Ends every chain on a flop that reset sets through an ungated clock,
-    and never on a synchronizer's first stage, so that the scan output is
-    known once reset is over. A chain without such a flop trades its last
-    stage for the nearest one of another chain."""
+    """Ends every chain on one of the wanted flops on the ungated clock, and
+    never on a synchronizer's first stage, so that the scan output is known
+    after reset. A chain without such a flop trades its last stage for the
+    nearest one of another chain."""
     def matches(flop, patterns):
         return any(fnmatch.fnmatchcase(flop[0], pattern) for pattern in patterns)
 

@@ -50,17 +50,19 @@ set strap_pitch 5.4
 set strap_offset 1.0
 
 # PINS
-# Host, lanes and control face the top logic to the west. The transmit pins
-# face the notch on the east edge, with the receive pins below them towards
-# the south-east corner. Both stay between the macro rows.
+# Host, lanes and control face the top logic to the west. Scan takes the south
+# end of that edge, nearest the top's scan ports on the die's south edge. The
+# transmit pins face the notch on the east edge, with the receive pins below
+# them towards the south-east corner. Both stay between the macro rows.
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_min_distance 2
 set pin_groups {
-  {left 0.02 0.34 {host_valid host_credit host_data*}}
-  {left 0.36 0.74 {lane_valid* lane_credit* lane0_data* lane1_data*}}
-  {left 0.76 0.98 {clk rst rst_done cfg_node* cmd_* seq_* tx_done rx_done link_error
-    status_sel* status_word* scan_en scan_in* scan_out*}}
+  {left 0.02 0.10 {scan_en scan_in* scan_out*}}
+  {left 0.12 0.40 {host_valid host_credit host_data*}}
+  {left 0.42 0.78 {lane_valid* lane_credit* lane0_data* lane1_data*}}
+  {left 0.80 0.98 {clk rst rst_done cfg_node* cmd_* seq_* tx_done rx_done link_error
+    status_sel* status_word*}}
   {right 0.48 0.66 {fab_tx_valid fab_tx_ready fab_tx_data*}}
   {right 0.32 0.47 {fab_rx_valid fab_rx_ready fab_rx_data*}}
 }
@@ -93,9 +95,9 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_max_length 730
 set sync_first_stages {*u_sync*stage1*}
-# Each chain ends on a flop with a synchronous reset, so that its scan output
-# is known after reset.
-set scan_last_stages {*$_SDFF_* *$_SDFFE_*}
+# Each chain ends on a spare flop, whose D is tied low, so that its scan
+# output is known from the first clock of reset on, whatever the logic holds.
+set scan_last_stages {spare_*}
 
 # CLOCK TREE
 set macro_clock_pins {clk}

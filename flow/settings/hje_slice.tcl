@@ -74,9 +74,9 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_max_length 720
 set sync_first_stages {*u_sync*stage1*}
-# Each chain ends on a flop with a synchronous reset, so that its scan output
-# is known after reset.
-set scan_last_stages {*$_SDFF_* *$_SDFFE_*}
+# Each chain ends on a spare flop, whose D is tied low, so that its scan
+# output is known from the first clock of reset on, whatever the logic holds.
+set scan_last_stages {spare_*}
 
 # CLOCK TREE
 set macro_clock_pins {clk}
