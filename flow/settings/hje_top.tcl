@@ -125,9 +125,9 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_max_length 720
 set sync_first_stages {*u_sync*stage1*}
-# A chain ends on a flop that reset clears, so that no scan output is
-# unknown after reset.
-set scan_last_stages {*$_SDFF_* *$_SDFFE_*}
+# A chain ends on a spare flop, whose D is tied low, so that no scan output
+# is unknown after reset.
+set scan_last_stages {spare_*}
 
 # CLOCK TREE
 # The partitions' clock pins are sinks of the tree, balanced by the insertion
