@@ -182,8 +182,9 @@ Test
 - Each level has six chains, stitched by location after a first global
   placement, 36 in all at the top's ports (scan_in[35:0], scan_out[35:0]).
   The RTL drives scan_out low. A chain holds about 700 flops. Every chain
-  ends on an ungated flop with a synchronous reset, so that every scan_out is
-  known after reset, and never on the first stage of a synchronizer.
+  ends on a spare flop on the ungated clock whose D is tied low, so that
+  every scan_out is known one clock into reset, and never on the first stage
+  of a synchronizer.
 - Shift mode runs both clocks at 10 ns with scan_en high. scan_en gets a
   buffer tree in every level.
 
