@@ -15,7 +15,7 @@ The top's constraints stop the global-place check on the two reset
 synchronizers, whose first stages count as unconstrained because rst_n and
 reg_rst_n have a maximum delay but no input delay. Both runs below had
 ``set_input_delay 0`` on each reset pin appended to the build copy of the
-constraints. The constraints themselves still lack these lines.
+constraints, which had no such lines at the time.
 
 Floorplan
 ---------
