@@ -995,17 +995,21 @@ module hje_tb;
     core_reset(min_reset_ns());
     wait_link("after a core reset that followed a held reset run");
 
-    // K = 1: a build of 64 tuples, all to destination 0, sends both full
-    // batches and then the eight end-of-stream batches in order.
+    // K = 1: a build of 64 tuples to each destination sends two full
+    // batches to each and then the eight end-of-stream batches in order.
+    // The controller holds each batch a while, so a second batch to one
+    // destination must wait for the credit of the first.
     fabric.grant = 1;
     core_reset(min_reset_ns());
     wait_link("with K = 1");
     node = 0;
     join_bit = 0;
-    for (int i = 0; i < 64; i++) build.push_back(build_tuple(key_with_hash(32'd0, 32'h7, rng.next())));
+    for (int i = 0; i < 64 * NODES; i++) build.push_back(build_tuple(key_with_hash(32'(i % NODES), 32'h7, rng.next())));
     foreach (build[i]) probe.push_back(probe_tuple(build[i][63:32]));
+    for (int d = 0; d < NODES; d++) fabric.dest_delay[d] = 300;
     run_join(build, probe);
-    if (fabric.tx_batches[0] != 10) fail($sformatf("K = 1 build sent %0d batches, expected 10", fabric.tx_batches[0]));
+    for (int d = 0; d < NODES; d++) fabric.dest_delay[d] = 0;
+    if (fabric.tx_batches[0] != 3 * NODES) fail($sformatf("K = 1 build sent %0d batches, expected %0d", fabric.tx_batches[0], 3 * NODES));
     fabric.grant = FABRIC_BUFFERS;
     core_reset(min_reset_ns());
     wait_link("with K = 4 again");
