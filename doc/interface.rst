@@ -516,9 +516,9 @@ Requests that meet
      - Not taken. host_in_ready rises in a later cycle.
    * - fab_tx
      - Reset headers, batch headers, credit headers and data beats
-     - Reset headers first. A batch's data beats follow its header without
-       another beat between. A waiting batch header goes before a credit
-       header.
+     - The reset run and its credit header first. A batch's data beats
+       follow its header without another beat between. A waiting batch
+       header goes before a credit header.
    * - Transmit credits of one destination
      - A credit returned and a batch sent in one cycle
      - Both are counted.
