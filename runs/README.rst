@@ -146,3 +146,5 @@ Records
 - ``hje_top_place.rst``: top floorplan and placement on the partitions'
   early views.
 - ``hje_top_route.rst``: top layout to GDS on the partitions' views.
+- ``ci_mutants.rst``: CI in a fresh clone before and after mutants joined it,
+  with its run time.
