@@ -123,6 +123,60 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - 0
      - 2230.1
      - 478fc42
+   * - hje_top
+     - 3_place
+     - -0.0512
+     - -0.0589
+     - -0.0002
+     - n/a
+     - n/a
+     - 1760.2
+     - c365eb4
+   * - hje_top
+     - 6_final
+     - 0.0252
+     - 0.0000
+     - 0.0026
+     - 0
+     - 0
+     - 2136.6
+     - c365eb4
+   * - hje_slice
+     - 3_place
+     - 0.0794
+     - 0.0000
+     - -0.0046
+     - n/a
+     - n/a
+     - 2481.4
+     - 0c762d9
+   * - hje_slice
+     - 6_final
+     - 0.0450
+     - 0.0000
+     - 0.0083
+     - 0
+     - 0
+     - 2823.9
+     - 0c762d9
+   * - hje_shuffle
+     - 3_place
+     - 0.0540
+     - 0.0000
+     - -0.0007
+     - n/a
+     - n/a
+     - 3210.6
+     - 0c762d9
+   * - hje_shuffle
+     - 6_final
+     - 0.0152
+     - 0.0000
+     - 0.0093
+     - 0
+     - 0
+     - 3564.1
+     - 0c762d9
 
 .. end of the table of runs
 
