@@ -520,6 +520,8 @@ module hje_tb;
     for (int s = 0; s < SLICES; s++) begin
       read_status(0, s, 0, data);
       if (data[1:0] !== 2'b10) fail($sformatf("slice %0d status word 0 reads %h, expected idle and no overflow flag", s, data));
+      read_status(0, s, 1, data);
+      if (data !== board.slice_builds[s]) fail($sformatf("slice %0d counts %0d builds, it received %0d", s, data, board.slice_builds[s]));
       read_status(0, s, 2, data);
       if (data !== board.slice_probes[s]) fail($sformatf("slice %0d counts %0d probes, it received %0d", s, data, board.slice_probes[s]));
       read_status(0, s, 3, data);
@@ -721,8 +723,11 @@ module hje_tb;
     reg_wr(REG_NODE, node);
     run_phase(0, build);
 
-    // probe with res_out held low, then let it drain in bursts
+    // Probe with res_out held low, then let it drain in bursts. Once every
+    // lane-buffer slot is taken the controller sends one batch too many,
+    // which the engine must hold until a slot frees.
     res_hold_low = 1;
+    fabric.oversend = 1;
     run_phase(1, probe, 0);
     wait_cycles(3000);
     for (int i = 0; i < 12; i++) begin
@@ -734,6 +739,7 @@ module hje_tb;
     res_hold_low = 0;
     res_ready_percent = 70;
     finish_phase(1, probe);
+    if (fabric.oversent != 1) fail("the controller never found the lane-buffer slots all taken");
     if (match_log.size() < 3 * 400) fail($sformatf("only %0d match_log from keys built three times", match_log.size()));
     verify_join();
     join_bit ^= 1;

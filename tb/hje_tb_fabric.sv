@@ -59,6 +59,8 @@ package hje_tb_fabric_pkg;
     // INJECTED FAULTS AND EARLY END OF STREAM
     bit flip_header = 0;
     bit stray_reset = 0;                    // a reset header where a header belongs, link up
+    bit oversend = 0;                       // send one batch with no free slot left
+    int oversent = 0;
     bit flip_data = 0;
     bit link_broken = 0;                    // a header error stopped the engine's receive side
     int header_flips = 0;
@@ -424,7 +426,7 @@ package hje_tb_fabric_pkg;
         foreach (buffer[i]) begin
           int dest = int'(buffer[i].header[120:118]);
           if (blocked[dest]) continue;
-          if (buffer[i].ready_cycle <= cycle && (buffer[i].tuples.size() == 0 || slots > 0)) begin
+          if (buffer[i].ready_cycle <= cycle && (buffer[i].tuples.size() == 0 || slots > 0 || oversend)) begin
             batch = buffer[i];
             buffer.delete(i);
             break;
@@ -433,6 +435,10 @@ package hje_tb_fabric_pkg;
         end
       end
 
+      if (batch != null && batch.tuples.size() > 0 && slots == 0) begin
+        oversend = 0;
+        oversent++;
+      end
       if (batch != null && batch.own) pending_return[int'(batch.header[120:118])]++;
       if (batch == null) begin
         bit any = 0;
