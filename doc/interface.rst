@@ -239,10 +239,10 @@ credit of each destination is kept for its end-of-stream batch.
 In the other direction each credit stands for one of the engine's eight
 lane-buffer slots. The controller sends a batch with tuples only against such
 a credit. A batch with no tuples takes no slot, so the controller sends it
-without a credit and the engine returns none for it. Should the controller
-send a batch with tuples while every slot is taken, the engine holds its
-header, with fab_rx_ready low once its input buffer is full, until a slot is
-freed, and no beat is lost.
+without a credit and the engine returns none for it. If the controller sends
+a batch with tuples while every slot is taken, the engine holds its header
+until a slot is freed, with fab_rx_ready low once its input buffer is full.
+No beat is lost.
 
 In headers that the controller sends, the credit field holds eight 2-bit
 counts, bits [2d+1:2d] of the field for destination d, each a number of
