@@ -1,0 +1,20 @@
+name,figure,value
+hje_slice,bench_cycles,18839
+hje_slice,bench_flush_cycles,240
+hje_slice,bench_host_tuples_per_cycle,1.845
+hje_slice,bench_link_to_result_cycles,21
+hje_slice,bench_probe_to_result_cycles,14
+hje_slice,bench_probe_tuples_per_cycle,0.917
+hje_slice,bench_receive_tuples_per_cycle,1.882
+hje_slice,cell_area_um2,2788.47
+hje_slice,core_area_um2,10413.6
+hje_slice,die_area_um2,10816.7
+hje_slice,excepted_endpoints,0
+hje_slice,exceptions,2
+hje_slice,hold_slack_ns,0.008169
+hje_slice,period_ns,0.943
+hje_slice,power_mw,22.3049
+hje_slice,setup_slack_ns,0.050658
+hje_slice,synth_cells,11737
+hje_slice,timed_endpoints,17918
+hje_slice,wire_length_um,122652
