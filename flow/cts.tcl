@@ -63,7 +63,7 @@ report_clock_skew -corner slow > $build_dir/reports/4_cts_skew.rpt
 functional_mode 1
 repair_timing -setup -setup_margin $setup_margin
 functional_mode 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists hold_repair_options] ? $hold_repair_options : {}}]
 detailed_placement
 check_placement -verbose
 

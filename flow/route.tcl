@@ -29,10 +29,15 @@ global_route -congestion_iterations 100 -congestion_report_file $congestion_repo
 set first_crowded [crowded_edges $congestion_report]
 file delete $congestion_report
 estimate_parasitics -global_routing
+# A level that sets repair_design_options also repairs slew and load on the
+# routed estimates.
+if {[info exists repair_design_options]} {
+  repair_design {*}$repair_design_options
+}
 functional_mode 1
 repair_timing -setup -setup_margin $setup_margin
 functional_mode 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists hold_repair_options] ? $hold_repair_options : {}}]
 detailed_placement
 
 # The repairs moved and added cells, so every net is routed again. An
