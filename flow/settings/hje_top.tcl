@@ -143,17 +143,22 @@ set clock_cluster_diameter 30
 # REPAIR
 # A net that crosses a partition has no buffer site for 100 um and more, and
 # its routed slew came out 9% over the estimate, so the repair keeps a
-# fifth of each slew and load limit in hand.
+# fifth of each slew and load limit in hand, after placement and again on
+# the global route.
 set repair_design_options {-slew_margin 20 -cap_margin 20}
 
 # Setup is repaired to 15 ps, which sign-off's extraction took from the
 # 330 um paths between the scan ports and the shuffle.
 set setup_margin 15
 
-# Thousands of scan paths between neighbouring flops hold by about 5 ps, and
-# a margin of 5 ps spends the repair's whole buffer allowance on them before
-# it reaches the register port's inputs, so the top repairs to 2 ps.
-set hold_margin 2
+# Thousands of scan paths between neighbouring flops on different clock
+# branches hold by a few ps, and sign-off reads hold up to 5 ps worse than
+# the layout's own timer. The top repairs to 5 ps and lets hold repair add
+# up to half as many buffers as there are cells, where the default fifth ran
+# out before the register port's inputs. Hold buffers on the host inputs
+# took 70 ps of setup, so hold repair keeps 20 ps of setup in hand.
+set hold_margin 5
+set hold_repair_options {-max_buffer_percent 50 -setup_margin 20}
 
 # ROUTING
 set min_routing_layer M2
