@@ -166,4 +166,4 @@ set max_routing_layer M7
 set routing_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 
 # PICTURE
-set picture_width 800
+set picture_width 560
