@@ -1,17 +1,14 @@
 Top layout to GDS on the partitions' views
 ==========================================
 
-We took the top from its netlist of 05:51 UTC (synthesized against the
-partitions' slow views, 6,333 cells of its own) through floorplan,
-placement, clock tree, routing and the GDS merge, with the flow and
-settings of commit c365eb4 and the partitions' views and GDS of 06:21
-(shuffle) and 06:05 (slice). The stages ran one by one in the router's
-sessions, as make runs them, because make would have rebuilt the
-partitions from new constraints first. Two things in the run are not yet
-in the repository: the layout's scan scripts were the partition layout
-engineer's working copies, which end every chain on a flop that reset
-clears, and the build copy of the constraints had an input delay on rst_n
-and reg_rst_n (see the placement record).
+We took the top from its netlist of 07:05 UTC (synthesized from the
+current RTL against the partitions' slow views, 7,459 cells of its own)
+through floorplan, placement, clock tree, routing and the GDS merge, with
+the flow and settings of commit 3684538 and the partitions' views and GDS
+that the partition layout noted as stable at 07:00 UTC (slice 06:43,
+shuffle 06:58). The stages ran one by one in the router's sessions, as
+make runs them, because make would have rebuilt the partitions from newer
+RTL first.
 
 .. figure:: hje_top-final.png
 
@@ -35,25 +32,25 @@ Results
    * - Channels
      - 8.64 um each, 4.05 um needed with over-the-cell routing
    * - Top cells
-     - 13,958 after routing, 2,137 um2, 27% of the top's 7,871 um2 of rows;
-       75.5% of the core with the partitions (sign-off's figure)
+     - 20,098 after routing, 2,977 um2, 37% of the top's 7,966 um2 of rows;
+       76.6% of the core with the partitions (sign-off's figure)
    * - Spares
-     - 450 cells in 30 clusters, 3.59% of the top's instances, no flop
-       farther than 20.1 um from a spare flop (``make check-spares``)
+     - 525 cells in 35 clusters, 2.81% of the top's instances, no flop
+       farther than 19.2 um from a spare flop (``make check-spares``)
    * - Bumps
      - 78 VDD and 80 VSS, 30 um apart on each net
    * - Clock tree
-     - 259.3 to 517.0 ps to the top's registers and the partitions' clock
-       pins, 103 ps between registers by the timer with derates; sign-off
-       reads 33 ps of skew and 18 ps at the port registers
+     - 288.7 to 540.2 ps to the top's registers and the partitions' clock
+       pins, 101 ps between registers by the timer with derates; sign-off
+       reads 57 ps of skew and 17 ps at the port registers
    * - Global route
-     - no overflow, 18 edges over the adjusted capacity, 275,373 um
+     - no overflow, 32 edges over the adjusted capacity, 376,080 um
    * - Detailed route
      - no violation, no signal wire on M1, M8 or M9
 
 The partitions' clock pins are sinks of the tree with the insertion delay
-of their views (233 ps in the slice's slow view, 240 ps in the shuffle's),
-so the tree reaches them that much earlier than the top's own registers.
+of their views, so the tree reaches them that much earlier than the top's
+own registers.
 
 Sign-off's slack, electrical, placement, macros, grid, routing, clocks and
 constrained groups all pass (``signoff run signoff/hje_top.toml --only
@@ -62,15 +59,17 @@ build/signoff-top-slack``):
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 48 s
-   PASS  routing      5 of 5 items passed, 59 s
-   PASS  clocks       16 of 16 items passed, 131 s
-   figures: die_area_um2=80204 core_area_um2=79110 cell_area_um2=2095.1 wire_length_um=2.4423e+05
-   period_ns=0.943 setup_slack_ns=0.028497 hold_slack_ns=0.003792 timed_endpoints=15402
+   PASS  electrical   13 of 13 items passed, 62 s
+   PASS  slack        36 of 36 items passed, 62 s
+   PASS  routing      5 of 5 items passed, 68 s
+   PASS  clocks       16 of 16 items passed, 165 s
+   figures: die_area_um2=80204 core_area_um2=79110 cell_area_um2=2935.6 wire_length_um=3.2566e+05
+   period_ns=0.943 setup_slack_ns=0.017497 hold_slack_ns=0.002848 timed_endpoints=18570
    SIGNOFF PARTIAL hje_top (not signed off): 8 passed; not run: lock, design, bench, ...
 
 Sign-off counts the die by its bounding box, so its area includes the
-notch.
+notch. ``make check-layout-hje_top``'s script finds no fault on the same
+DEFs.
 
 .. list-table::
    :header-rows: 1
@@ -80,42 +79,42 @@ notch.
      - TNS (ns)
      - Hold (ns)
    * - Placement
-     - -0.0512
-     - -0.0589
-     - -0.0002
+     - +0.0421
+     - 0
+     - -0.0003
    * - Clock tree
-     - -0.0128
-     - -0.0128
-     - +0.0025
+     - -0.0682
+     - -0.2459
+     - +0.0052
    * - Global route
-     - -0.0052
-     - -0.0052
-     - -0.0017
+     - -0.0029
+     - -0.0029
+     - -0.0023
    * - Final, extracted
-     - +0.0252
+     - +0.0120
      - 0
-     - +0.0026
+     - +0.0036
    * - Sign-off, SS func
-     - +0.0285
+     - +0.0175
      - 0
-     - +0.0197
+     - +0.0115
    * - Sign-off, FF func
-     - +0.1750
+     - +0.1901
      - 0
-     - +0.0038
+     - +0.0028
    * - Flat, SS func
-     - +0.0517
+     - +0.0120
      - 0
-     - +0.0086
+     - +0.0126
    * - Flat, FF func
-     - +0.1954
+     - +0.2033
      - 0
-     - +0.0026
+     - +0.0036
 
 The flow's figures are the layout's own timing at the slow corner in the
 functional mode, and hold at the fast corner. Sign-off times the partitions
 by their views. The flat rows come from ``make check-flat-timing``, with
-both partitions' netlists and parasitics in the top, and 3,684 nets at the
+both partitions' netlists and parasitics in the top, and 3,757 nets at the
 partitions' outputs left without parasitics.
 
 What failed on the way
@@ -139,7 +138,16 @@ What failed on the way
   setup to a 15 ps margin cleared it (+28.5 ps at sign-off).
 - With a hold margin of 10 ps, and then 5 ps, hold repair stopped at its
   buffer limit on thousands of scan paths that hold by about 5 ps, and the
-  register port's request flop kept -10 ps. A 2 ps margin reaches it.
+  register port's request flop kept -10 ps. A 2 ps margin reached it, but
+  on the next partitions sign-off found scan paths in the merge FIFO 3.8 ps
+  short of hold. A 6 ps margin with half the cells' count allowed as hold
+  buffers put 11 hold buffers on host_in_valid's path and missed setup by
+  72 ps. Hold is now repaired to 5 ps with that allowance, while keeping
+  20 ps of setup in hand.
+- In a run with the clock tree's clusters at 20 um instead of 30, routed
+  slew rose to 0.53 ns on buffers that setup repair had added on the global
+  route, where no slew repair followed. Slew and load are now repaired on
+  the global route too, with the same margins.
 
 Bump pitch
 ----------
