@@ -177,6 +177,24 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - 0
      - 3564.1
      - 0c762d9
+   * - hje_top
+     - 3_place
+     - 0.0421
+     - 0.0000
+     - -0.0003
+     - n/a
+     - n/a
+     - 2414.7
+     - 3684538
+   * - hje_top
+     - 6_final
+     - 0.0120
+     - 0.0000
+     - 0.0036
+     - 0
+     - 0
+     - 2977.1
+     - 3684538
 
 .. end of the table of runs
 
