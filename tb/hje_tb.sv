@@ -148,11 +148,18 @@ module hje_tb;
   int core_resets = 0;
   bit link_pending = 0;                     // a core reset since status last read link up
 
+  // The controller starts with the first reset released, as the outputs of
+  // an engine that starts from a random state mean nothing before that.
   always @(posedge clk) begin
-    fabric.clock_edge(fab_tx_valid, fab_tx_data, fab_rx_ready, !rst_n);
-    fab_tx_ready <= fabric.tx_ready;
-    fab_rx_valid <= fabric.rx_valid;
-    fab_rx_data <= fabric.rx_data;
+    if (reset_acted) begin
+      fabric.clock_edge(fab_tx_valid, fab_tx_data, fab_rx_ready, !rst_n);
+      fab_tx_ready <= fabric.tx_ready;
+      fab_rx_valid <= fabric.rx_valid;
+      fab_rx_data <= fabric.rx_data;
+    end else begin
+      fab_tx_ready <= 1'b0;
+      fab_rx_valid <= 1'b0;
+    end
   end
 
   // A core reset loses every batch and match in flight. The reset tasks call
