@@ -584,8 +584,13 @@ Power grid
   edge, so the pitch was brought to 30 um. The estimate then gives 20.6 mV
   (2.94%) on VDD at the east edge, where an M8 strap runs past the last VDD
   strap of M9, and 4.9 mV on VSS. That is over the top's 2% share. The
-  estimate leaves out the vias and everything below M8, and sign-off's IR
-  check has not run on it.
+  estimate leaves out the vias and everything below M8.
+- Sign-off's IR check on the routed top passes at 0.54% on VDD and 0.41% on
+  VSS, but counts only the top's own 4.8 mW, because the partitions' views
+  carry no power. Given 24 and 66 mW for the partitions it reads 7.05% and
+  15.3% at the shuffle's centre, where it puts each partition's whole current
+  on one node. Neither run is in a run record yet, and the top's 2% share is
+  not yet shown.
 
 Spares and the respin
 ---------------------
