@@ -152,44 +152,67 @@ What failed on the way
 Bump pitch
 ----------
 
-The bumps are the supply's only feed. At 40 um on each net the mesh
-estimate below gave 6.2% on VDD at the east edge, where a VDD strap ended
-27 um from the die's edge. At 30 um, with the M9 straps centred across the
-core, it gives:
+The bumps are the supply's only feed. Sign-off's ir check passes on this
+run (``--only power,ir --out build/signoff-top-ir``), but it counts the
+top's own 4.8 mW alone, because the partitions' views carry no power:
+
+.. code-block:: text
+
+   ir drop/VDD pass 0.54286 % (at most 2), 3.8 mV at clkbuf_3_0_0_clk (43.902, 236.79)
+   ir drop/VSS pass 0.40643 % (at most 2), 2.84 mV at clkbuf_leaf_52_clk (43.821, 251.64)
+
+With the partitions at 24 and 66 mW (their logic at default activity at
+TT and their memories at the specification's figures), given as
+``macro_mw`` in a scratch configuration under build/, the same check reads
+7.05% on VDD and 15.3% on VSS, both at the shuffle's centre, where it puts
+the shuffle's whole current on one node. The shuffle draws it through its
+M5 straps every 5.4 um, so that figure is the model's. Our own estimates
+spread each partition's current over the M8 straps above it:
 
 .. list-table::
    :header-rows: 1
 
    * - Estimate
+     - Bump pitch
      - VDD worst
      - VSS worst
-     - Mean
    * - Mesh of M8 and M9, 172 mW
+     - 40 um
+     - 43.2 mV (6.17%)
+     - 19.6 mV (2.79%)
+   * - Mesh of M8 and M9, 172 mW
+     - 30 um
      - 20.6 mV (2.94%)
      - 4.9 mV (0.71%)
-     - 1.3 and 0.9 mV
+   * - Mesh of M8 and M9, 172 mW
+     - 24 um
+     - 8.2 mV (1.17%)
+     - 7.2 mV (1.02%)
    * - Top's own cells, 9.7 mW
+     - 30 um
      - 7.6 mV (1.08%)
      - 7.6 mV (1.09%)
-     - 0.8 and 1.2 mV
 
-The mesh figure is ``flow/top_bump_drop.py`` on the final DEF, with the
-partitions drawing 24 and 66 mW (their logic at default activity and the
-specification's memory figures) and the top 10 mW, spread over the M8
-straps above each, and 0.4 ohm a square on M8 and M9. It leaves out the
-stacked vias and everything below M8. The worst point is where an M8 strap
-runs 19 um past the last VDD strap of M9 at the east edge. The second row
-is the router's own analysis (``flow/top_ir.tcl`` with the partitions at
-zero) of the rails, M5 straps and via stacks under the top's cells. Neither
-is sign-off's figure.
+The mesh figures are ``flow/top_bump_drop.py`` on the DEF, at 0.4 ohm a
+square on M8 and M9, leaving out the stacked vias and everything below
+M8. At 30 um the worst point is where an M8 strap runs 19 um past the last
+VDD strap of M9 at the east edge. The last row is the router's own
+analysis (``flow/top_ir.tcl`` with the partitions at zero) of the rails,
+M5 straps and via stacks under the top's cells.
 
-Not run
--------
+We kept 30 um. At 24 um the estimate meets 2% on both nets, but the denser
+M8 grid puts twice as many stacked vias over the partitions, and the one
+run we made at that pitch missed setup by 135 ps at the router's own
+final timing (u_merge.stage_data[77]). A VDD strap at the east edge, which
+would end the stub, was not drawn by the grid generator at the spacing
+that M9 needs, and was left out.
+
+Open points
+-----------
 
 - The GDS was merged but not checked by the kit's DRC deck or by LVS.
-- Sign-off's power and ir checks could not run, because the testbench did
-  not build at the time (an unsupported increment in the working copy of
-  the testbench). The 2% limit is therefore unproven, and the VDD estimate
-  above exceeds it at the east edge.
+- Sign-off's ir check counts no partition power, so the 2% limit is met
+  only for the top's own current. With the partitions' current spread over
+  the grid, our estimate exceeds it at the east edge (2.94% on VDD).
 - The equivalence of the final netlist was not proved, and the top's whole
   sign-off was not run by us.
