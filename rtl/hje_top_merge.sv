@@ -66,9 +66,10 @@ module hje_top_merge
   logic [1:0] winner;
 
   // The requests are rotated so that bit k is buffer last + 1 + k, and the
-  // first of them wins. With no request winner stays at last.
+  // first of them wins. With none of the first three the offset is 3, which
+  // is the fourth buffer or, with no request at all, last itself.
   logic [3:0] request;
-  logic [3:0] rotated;
+  logic [2:0] rotated;
   logic [1:0] offset;
   logic [3:0] pick;
 
@@ -76,10 +77,10 @@ module hje_top_merge
 
   always_comb begin
     case (last)
-      2'd0: rotated = {request[0], request[3], request[2], request[1]};
-      2'd1: rotated = {request[1], request[0], request[3], request[2]};
-      2'd2: rotated = {request[2], request[1], request[0], request[3]};
-      default: rotated = request;
+      2'd0: rotated = {request[3], request[2], request[1]};
+      2'd1: rotated = {request[0], request[3], request[2]};
+      2'd2: rotated = {request[1], request[0], request[3]};
+      default: rotated = request[2:0];
     endcase
   end
 
