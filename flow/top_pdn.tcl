@@ -102,10 +102,11 @@ add_pdn_connect -grid partitions -layers {M5 M8}
 pdngen
 
 # BUMPS
-# A bump sits on every crossing of an M9 and an M8 strap of one net where
-# the M9 strap runs the whole length of its pad, and is the net's pin there:
-# a piece of the M9 strap as long as the pad. The drop analysis feeds each
-# net at these pins alone.
+# A bump sits on every crossing of an M9 and an M8 strap of one net, and is
+# the net's pin there: a piece of the M9 strap as long as the bump's pad. The
+# pad is centred on the crossing, or ends at it where the M9 strap ends
+# there, at the die's north edge and below the notch. The drop analysis
+# feeds each net at these pins alone.
 set m9 [[$db getTech] findLayer M9]
 set half_width [expr {$strap_upper_width / 2}]
 set half_pad [expr {$bump_pad / 2}]
@@ -129,22 +130,25 @@ foreach net_name {VDD VSS} shift {0.0 0.5} kind {POWER GROUND} {
   set count 0
   for {set x [expr {$core_lx + $offset_x + $shift * $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
     for {set y [expr {$core_ly + $offset_y + $shift * $bump_pitch}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-      set pad [list [expr {round(($x - $half_width) * $dbu)}] [expr {round(($y - $half_pad) * $dbu)}] \
-        [expr {round(($x + $half_width) * $dbu)}] [expr {round(($y + $half_pad) * $dbu)}]]
-      set covered 0
-      foreach strap $straps {
-        if {[lindex $strap 0] <= [lindex $pad 0] && [lindex $strap 1] <= [lindex $pad 1] &&
-            [lindex $strap 2] >= [lindex $pad 2] && [lindex $strap 3] >= [lindex $pad 3]} {
-          set covered 1
+      set pad {}
+      foreach centre [list $y [expr {$y - $half_pad}] [expr {$y + $half_pad}]] {
+        set box [list [expr {round(($x - $half_width) * $dbu)}] [expr {round(($centre - $half_pad) * $dbu)}] \
+          [expr {round(($x + $half_width) * $dbu)}] [expr {round(($centre + $half_pad) * $dbu)}]]
+        foreach strap $straps {
+          if {$pad eq "" && [lindex $strap 0] <= [lindex $box 0] && [lindex $strap 1] <= [lindex $box 1] &&
+              [lindex $strap 2] >= [lindex $box 2] && [lindex $strap 3] >= [lindex $box 3]} {
+            set pad $box
+            set pad_y $centre
+          }
         }
       }
-      if {!$covered} {
+      if {$pad eq ""} {
         continue
       }
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $m9 {*}$pad
       $pin setPlacementStatus FIRM
-      puts $bumps [format "%s M9 %.3f %.3f" $net_name $x $y]
+      puts $bumps [format "%s M9 %.3f %.3f" $net_name $x $pad_y]
       incr count
     }
   }
