@@ -3,7 +3,7 @@ Partition floorplans and placement
 
 We floorplanned and placed hje_slice and hje_shuffle from their synthesized
 netlists with ``make hje_slice-place hje_shuffle-place``, four threads each,
-side by side. The figures below are from the flow of commit d27255b. The
+side by side. The figures below are from the flow of commit 0c762d9. The
 slice netlist is that of commit 8bfa3d9 with the pin budgets of 9188197, and
 the shuffle netlist was synthesized again after each change to its RTL, so
 its cell count moved by a few dozen cells between runs.
@@ -24,42 +24,45 @@ area of their scan twins) and macros over the core.
      - 52.55%
      - 52.53%
    * - Scan flops, chains, longest chain
-     - 4,196, 6, 700
+     - 4,201, 6, 701
      - 4,324, 6, 721
-   * - Spare clusters (15 cells each), share of instances
-     - 22, 2.7%
-     - 32, 2.8%
+   * - Spare clusters (15 cells each)
+     - 27
+     - 32
+   * - Spares in the final instances, farthest flop from a spare flop
+     - 2.45%, 13.9 um
+     - 2.21%, 15.0 um
    * - Cells after placement
-     - 14,025
+     - 14,113
      - 19,404
    * - Placed WNS at SS, func
-     - +75.5 ps
-     - +71.7 ps
+     - +79.4 ps
+     - +54.0 ps
 
 The placed WNS is taken in the functional mode (scan_en held low) with the
 scan flops and clock gates in place, 5% derates on cells and nets, 10% on
-the memories, 28 ps of setup uncertainty and ideal clocks. On both
-partitions the worst placed paths are output pins, whose budget is 70% of
-the period (lines from ``3_place_setup.rpt`` of the slice)::
+the memories, 28 ps of setup uncertainty and ideal clocks. The slice's worst
+placed path comes in at the rst pin, whose budget is 70% of the period. The
+shuffle's is inside the receive side (lines from ``3_place_setup.rpt``)::
 
-    Startpoint: u_match.match_data[22]$_DFF_P_
-    Endpoint: match_data[22] (output port clocked by clk)
-    -660.10  254.90   output external delay
-              75.48   slack (MET)
+    Startpoint: u_rx.head_data[79]$_DFFE_PP_
+    Endpoint: u_rx.eos_count[2][2]$_SDFFE_PP0P_
+              53.98   slack (MET)
 
-No internal path is within 75 ps of failing, so no pipelining was asked of
-the RTL.
+Both are well inside the target of -47 ps, so no pipelining was needed. The
+shuffle's path has the least margin after routing, and a register stage for
+it was suggested to the RTL's owners as an option, not a need.
 
 Floorplans
 ----------
 
 .. figure:: hje_slice-place.png
 
-   Placement density of hje_slice at 3_place.
+   Placement density of hje_slice at 3_place (commit 0c762d9).
 
 .. figure:: hje_shuffle-place.png
 
-   Placement density of hje_shuffle at 3_place.
+   Placement density of hje_shuffle at 3_place (commit 0c762d9).
 
 The slice's bucket banks stand on its west and east edges with their pins
 facing the logic, and the stash sits in the middle of the south edge. Every

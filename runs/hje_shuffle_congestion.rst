@@ -79,6 +79,10 @@ Results
      - 4 / 4
      - 0 violations
      - +34.2 ps
+   * - commit 0c762d9, 10 ps hold margin, scan pins moved
+     - 7 / 6
+     - 0 violations
+     - +9.3 ps
 
 No run overflowed the raw capacity of any edge (the router stops the stage
 if one does). The shuffle netlist was synthesized again three times in this
@@ -88,7 +92,7 @@ by a few edges from run to run for that reason alone.
 Open
 ----
 
-The shuffle still ends global routing with 2 to 4 gcell edges one track over
+The shuffle still ends global routing with 2 to 6 gcell edges one track over
 the adjusted capacity, all in M2 at the band's strap columns, so the target
 of no overflow before detailed routing is not fully met. Detailed routing
 finishes them with no violation. The slice ends with none. A wider strap
