@@ -4,7 +4,7 @@ Top layout to GDS on the partitions' views
 We took the top from its netlist of 07:05 UTC (synthesized from the
 current RTL against the partitions' slow views, 7,459 cells of its own)
 through floorplan, placement, clock tree, routing and the GDS merge, with
-the flow and settings of commit 3684538 and the partitions' views and GDS
+the flow and settings of commit 252573f and the partitions' views and GDS
 that the partition layout noted as stable at 07:00 UTC (slice 06:43,
 shuffle 06:58). The stages ran one by one in the router's sessions, as
 make runs them, because make would have rebuilt the partitions from newer
@@ -38,7 +38,7 @@ Results
      - 525 cells in 35 clusters, 2.81% of the top's instances, no flop
        farther than 19.2 um from a spare flop (``make check-spares``)
    * - Bumps
-     - 78 VDD and 80 VSS, 30 um apart on each net
+     - 80 VDD and 80 VSS, 30 um apart on each net
    * - Clock tree
      - 288.7 to 540.2 ps to the top's registers and the partitions' clock
        pins, 101 ps between registers by the timer with derates; sign-off
@@ -52,20 +52,23 @@ The partitions' clock pins are sinks of the tree with the insertion delay
 of their views, so the tree reaches them that much earlier than the top's
 own registers.
 
-Sign-off's slack, electrical, placement, macros, grid, routing, clocks and
-constrained groups all pass (``signoff run signoff/hje_top.toml --only
-slack,electrical,placement,macros,grid,routing,clocks,constrained --out
-build/signoff-top-slack``):
+Sign-off's slack, electrical, placement, macros, grid, routing, clocks,
+constrained, power and ir groups all pass (``signoff run
+signoff/hje_top.toml --only
+slack,electrical,placement,macros,grid,routing,clocks,constrained,power,ir
+--out build/signoff-top-slack``):
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 62 s
-   PASS  slack        36 of 36 items passed, 62 s
-   PASS  routing      5 of 5 items passed, 68 s
-   PASS  clocks       16 of 16 items passed, 165 s
+   PASS  electrical   13 of 13 items passed, 60 s
+   PASS  slack        36 of 36 items passed, 60 s
+   PASS  routing      5 of 5 items passed, 78 s
+   PASS  clocks       16 of 16 items passed, 144 s
+   PASS  power        4 of 4 items passed, 188 s
+   PASS  ir           2 of 2 items passed, 220 s
    figures: die_area_um2=80204 core_area_um2=79110 cell_area_um2=2935.6 wire_length_um=3.2566e+05
-   period_ns=0.943 setup_slack_ns=0.017497 hold_slack_ns=0.002848 timed_endpoints=18570
-   SIGNOFF PARTIAL hje_top (not signed off): 8 passed; not run: lock, design, bench, ...
+   power_mw=4.7959 period_ns=0.943 setup_slack_ns=0.017497 hold_slack_ns=0.002848 timed_endpoints=18570
+   SIGNOFF PARTIAL hje_top (not signed off): 10 passed; not run: lock, design, bench, ...
 
 Sign-off counts the die by its bounding box, so its area includes the
 notch. ``make check-layout-hje_top``'s script finds no fault on the same
@@ -153,8 +156,8 @@ Bump pitch
 ----------
 
 The bumps are the supply's only feed. Sign-off's ir check passes on this
-run (``--only power,ir --out build/signoff-top-ir``), but it counts the
-top's own 4.8 mW alone, because the partitions' views carry no power:
+run, but it counts the top's own 4.8 mW alone, because the partitions'
+views carry no power:
 
 .. code-block:: text
 
@@ -180,9 +183,13 @@ spread each partition's current over the M8 straps above it:
      - 40 um
      - 43.2 mV (6.17%)
      - 19.6 mV (2.79%)
-   * - Mesh of M8 and M9, 172 mW
+   * - Mesh of M8 and M9, 172 mW, pads centred
      - 30 um
      - 20.6 mV (2.94%)
+     - 4.9 mV (0.71%)
+   * - Mesh of M8 and M9, 172 mW, pads kept on the strap
+     - 30 um
+     - 9.7 mV (1.38%)
      - 4.9 mV (0.71%)
    * - Mesh of M8 and M9, 172 mW
      - 24 um
@@ -195,24 +202,27 @@ spread each partition's current over the M8 straps above it:
 
 The mesh figures are ``flow/top_bump_drop.py`` on the DEF, at 0.4 ohm a
 square on M8 and M9, leaving out the stacked vias and everything below
-M8. At 30 um the worst point is where an M8 strap runs 19 um past the last
-VDD strap of M9 at the east edge. The last row is the router's own
+M8. With every pad centred on its crossing, the bumps where an M9 strap
+ends (below the notch and along the north edge) found no room and were
+left out, and the worst point lay below the notch at the east edge. A pad
+there now ends at its crossing instead, which added two VDD bumps and
+brought VDD to 1.38%. The last row is the router's own
 analysis (``flow/top_ir.tcl`` with the partitions at zero) of the rails,
 M5 straps and via stacks under the top's cells.
 
-We kept 30 um. At 24 um the estimate meets 2% on both nets, but the denser
-M8 grid puts twice as many stacked vias over the partitions, and the one
-run we made at that pitch missed setup by 135 ps at the router's own
-final timing (u_merge.stage_data[77]). A VDD strap at the east edge, which
-would end the stub, was not drawn by the grid generator at the spacing
+We kept 30 um. At 24 um the denser M8 grid puts more stacked vias over the
+partitions, and the one run we made at that pitch missed setup by 135 ps
+at the router's own final timing (u_merge.stage_data[77]). An extra VDD
+strap at the east edge was not drawn by the grid generator at the spacing
 that M9 needs, and was left out.
 
 Open points
 -----------
 
 - The GDS was merged but not checked by the kit's DRC deck or by LVS.
-- Sign-off's ir check counts no partition power, so the 2% limit is met
-  only for the top's own current. With the partitions' current spread over
-  the grid, our estimate exceeds it at the east edge (2.94% on VDD).
+- Sign-off's ir check counts no partition power, so its 2% figure holds
+  for the top's own current. With the partitions' current spread over the
+  grid, our estimate reads 1.38% on VDD, and the stacked vias and the
+  partitions' own grids come on top of it.
 - The equivalence of the final netlist was not proved, and the top's whole
   sign-off was not run by us.
