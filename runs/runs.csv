@@ -18,3 +18,4 @@ hje_shuffle,3_place,0.0540,0.0000,-0.0007,,,3210.6,0c762d9
 hje_shuffle,6_final,0.0152,0.0000,0.0093,0,0,3564.1,0c762d9
 hje_top,3_place,0.0421,0.0000,-0.0003,,,2414.7,3684538
 hje_top,6_final,0.0120,0.0000,0.0036,0,0,2977.1,3684538
+hje_top,6_final,0.0120,0.0000,0.0036,0,0,2977.1,252573f
