@@ -200,12 +200,12 @@ workload's activity has not been used yet.
 
 Static IR drop is held to 3% of the supply on each rail, 1% inside each
 partition and 2% in the top from the bumps. The top's grid runs on M8 and M9
-to 158 bump pins on M9 (78 VDD, 80 VSS, 30 um apart on each net), and the
+to 160 bump pins on M9 (80 VDD, 80 VSS, 30 um apart on each net), and the
 chip's supply reaches the block there. The layout's estimate of the M8 and M9
-mesh gives 2.94% on VDD at the east edge, over the top's 2% share, and
-sign-off's IR check has not yet been run with the partitions' power spread as
-it is drawn, so the top's share is not yet shown (see the plan, Power grid).
-Signals use M2 to M7, and no signal is routed on M1, M8 or M9.
+mesh gives 1.38% on VDD and 0.71% on VSS with the partitions' current.
+Sign-off's IR check has not yet been run with that current spread as it is
+drawn (see the plan, Power grid). Signals use M2 to M7, and no signal is
+routed on M1, M8 or M9.
 
 Status
 ------

@@ -577,20 +577,41 @@ Power grid
   partitions and in the top's rows. M6 strap pairs run along the channels.
 - M8 and M9 straps of 1.6 um carry the supply from the bumps. Bumps are
   1.6 x 16 um M9 pins at crossings of the same net, 30 um apart on each net,
-  78 VDD and 80 VSS (run record hje_top_route).
+  80 VDD and 80 VSS. Where an M9 strap ends at its crossing, below the notch
+  and along the north edge, the pad ends at the crossing.
 - Every partition joins M8 from its M5 straps through stacked vias, which
   leaves M6 and M7 to the buses.
-- At 40 um the estimate of the M8 and M9 mesh gave 6.2% on VDD at the east
-  edge, so the pitch was brought to 30 um. The estimate then gives 20.6 mV
-  (2.94%) on VDD at the east edge, where an M8 strap runs past the last VDD
-  strap of M9, and 4.9 mV on VSS. That is over the top's 2% share. The
-  estimate leaves out the vias and everything below M8.
-- Sign-off's IR check on the routed top passes at 0.54% on VDD and 0.41% on
-  VSS, but counts only the top's own 4.8 mW, because the partitions' views
-  carry no power. Given 24 and 66 mW for the partitions it reads 7.05% and
-  15.3% at the shuffle's centre, where it puts each partition's whole current
-  on one node. Neither run is in a run record yet, and the top's 2% share is
-  not yet shown.
+
+The layout's estimate of the M8 and M9 mesh spreads each partition's current
+over the M8 straps above it, 172 mW in all (run record hje_top_route). It
+leaves out the stacked vias and everything below M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump pitch
+     - VDD worst
+     - VSS worst
+   * - 40 um
+     - 6.17%
+     - 2.79%
+   * - 30 um, pads centred on their crossings
+     - 2.94%
+     - 0.71%
+   * - 30 um, pads kept on the strap (as built)
+     - 1.38%
+     - 0.71%
+   * - 24 um
+     - 1.17%
+     - 1.02%
+
+We keep 30 um. At 24 um the denser M8 grid put more stacked vias over the
+partitions, and that run missed setup by 135 ps. Sign-off's IR check on the
+routed top passes at 0.54% on VDD and 0.41% on VSS, but it counts only the
+top's own 4.8 mW, because the partitions' views carry no power. Given 24 and
+66 mW for the partitions it reads 7.05% and 15.3% at the shuffle's centre,
+where it puts each partition's whole current on one node. The top's 2% share
+is therefore shown only by the layout's estimate so far.
 
 Spares and the respin
 ---------------------
