@@ -195,6 +195,15 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - 0
      - 2977.1
      - 3684538
+   * - hje_top
+     - 6_final
+     - 0.0120
+     - 0.0000
+     - 0.0036
+     - 0
+     - 0
+     - 2977.1
+     - 252573f
 
 .. end of the table of runs
 
@@ -213,6 +222,7 @@ Records
 - ``synth_first.rst``: first synthesis of every level, cell counts against
   the plan's estimates.
 - ``hje_partitions_place.rst``: partition floorplans and placement.
+- ``hje_partitions_signoff.rst``: whole sign-off runs of both partitions.
 - ``hje_shuffle_congestion.rst``: the shuffle's routing congestion, its cause
   and fix.
 - ``hje_top_place.rst``: top floorplan and placement on the partitions'
@@ -220,3 +230,5 @@ Records
 - ``hje_top_route.rst``: top layout to GDS on the partitions' views.
 - ``ci_mutants.rst``: CI in a fresh clone before and after mutants joined it,
   with its run time.
+- ``bench_top.rst``: the top testbench from its first pass to mutants and
+  coverage.
