@@ -33,8 +33,9 @@ Shuffle partition
   batch marked end of stream once it has no full batch left, in order 0 to 7.
   Full batches of other destinations can go between them.
 - Transmit frames a batch as a header beat and up to 16 data beats. It sends
-  17 reset headers after every core reset, returns lane-buffer credits in its
-  headers, and drives fab_tx from a three-beat buffer.
+  17 reset headers and a credit header after every core reset, returns
+  lane-buffer credits in its headers, and drives fab_tx from a three-beat
+  buffer.
 - Receive checks the CRC-16 of every header and the CRC-32 of every batch and
   writes each batch into one of eight 16-row slots of two 1R1W 128x64 lane
   buffers (fakeregfile_128x64), even tuples in lane 0 and odd in lane 1.
