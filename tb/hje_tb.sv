@@ -736,6 +736,14 @@ module hje_tb;
     res_hold_low = 1;
     fabric.oversend = 1;
     run_phase(1, probe, 0);
+
+    // Ten batches of 31 probes from other nodes fill every slot, the last
+    // one too, with batches whose lane 1 ends a row before lane 0.
+    for (int b = 0; b < 10; b++) begin
+      logic [63:0] batch[$];
+      for (int i = 0; i < 31; i++) batch.push_back(probe_tuple(keys[rng.below(24)]));
+      fabric.inject_batch(3'(b % NODES), 1'b1, 1'(join_bit), 1'b0, batch);
+    end
     wait_cycles(3000);
     for (int i = 0; i < 12; i++) begin
       res_hold_low = 0;

@@ -366,7 +366,9 @@ package hje_tb_fabric_pkg;
     // and a credit, or owes its end-of-stream batch and holds a credit.
     function void check_arbiter(bit tx_valid);
       bit owed = 0;
-      if (tx_valid || !tx_ready || !link_ready() || link_broken) begin
+      // A batch sent with no free slot holds its header, and the credits in
+      // it, at the engine's receive side until a slot frees.
+      if (tx_valid || !tx_ready || !link_ready() || link_broken || slots < 0) begin
         idle_cycles = 0;
         return;
       end
