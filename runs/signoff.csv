@@ -1,4 +1,19 @@
 name,figure,value
+hje_shuffle,bench_flush_cycles,183
+hje_shuffle,bench_link_to_result_cycles,21
+hje_shuffle,bench_probe_to_result_cycles,14
+hje_shuffle,cell_area_um2,3541.44
+hje_shuffle,core_area_um2,6404.94
+hje_shuffle,die_area_um2,14342.1
+hje_shuffle,excepted_endpoints,0
+hje_shuffle,exceptions,2
+hje_shuffle,hold_slack_ns,0.008611
+hje_shuffle,period_ns,0.943
+hje_shuffle,power_mw,133.785
+hje_shuffle,setup_slack_ns,0.029416
+hje_shuffle,synth_cells,16777
+hje_shuffle,timed_endpoints,20828
+hje_shuffle,wire_length_um,258406
 hje_slice,bench_cycles,18839
 hje_slice,bench_flush_cycles,240
 hje_slice,bench_host_tuples_per_cycle,1.845
