@@ -412,11 +412,19 @@ activity the top's grid estimate takes 24 mW for each slice, 66 mW for the
 shuffle and 10 mW for the top's own cells, 172 mW in all (run record
 hje_top_route). The workload's activity has not been used yet.
 
+Sign-off's own power check adds these memory figures to the power that the
+memories' Liberty files state, which for the shuffle's eighteen is 125 mW. On
+the workload at TT the shuffle then draws 133.8 mW and a slice 22.3 mW (run
+record hje_partitions_signoff). The top's grid estimate above takes 66 mW for
+the shuffle, so it is low by that difference if the Liberty figure holds.
+
 Static IR drop is limited to 3% of 0.63 V, 18.9 mV, on each rail. The drops of
 the levels add along the path from a bump to a cell, so we share the limit
 out: 1% (6.3 mV) inside each partition from its M5 supply pins, and 2%
 (12.6 mV) in the top from the bumps to the partition pins and to its own
-cells.
+cells. In their whole sign-off runs a slice reads 0.30% and the shuffle 0.96%
+on VDD, 0.04 points inside its share, with the worst point on a queue bank
+(run record hje_partitions_signoff).
 
 Cell counts
 ~~~~~~~~~~~
