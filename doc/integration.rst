@@ -195,8 +195,11 @@ Power
 The block runs at 0.63 V at the SS corner. Its 30 SRAM macros draw 60 mW for
 IR analysis (4 mW per fakeram_256x128, 2 mW per 128x64 macro, 1 mW per
 fakeregfile_64x64), about 95 mA. With the logic at the router's default
-activity the block draws an estimated 172 mW (run record hje_top_route). The
-workload's activity has not been used yet.
+activity the block draws an estimated 172 mW (run record hje_top_route).
+Sign-off's power check also counts the power that the memories' Liberty files
+state, and on the workload at TT it reads 133.8 mW for the shuffle and
+22.3 mW for each slice (run record hje_partitions_signoff). Every power figure
+rests on the memories' stated power and is an estimate.
 
 Static IR drop is held to 3% of the supply on each rail, 1% inside each
 partition and 2% in the top from the bumps. The top's grid runs on M8 and M9
