@@ -170,7 +170,7 @@ a working tree that was being rebuilt, reported 35 ``M4 may not bend``
 and 2 M4 spacing markers on the shuffle at about (80.25, 83.30) um. The
 layout of 0c762d9 passed DRC in four runs with different window seeds
 (the default and ``--seed`` 1 to 3, 36 of 156 windows each), which did not
-show them again. A run of the kit's deck over the whole shuffle was tried
+show them again. Whether those windows covered the two places is not known. A run of the kit's deck over the whole shuffle was tried
 and stopped: its device rules had not finished after an hour.
 
 Sign-off reads the shuffle's core from its rows, which exist only in the
