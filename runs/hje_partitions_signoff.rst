@@ -182,6 +182,13 @@ Open checks
 -----------
 
 The DRC deck runs on 36 windows of 10 um in a run, of 110 on the slice and
-156 on the shuffle.
+156 on the shuffle. The slice was also run with ``--seed 1`` (pass). Its run
+with seed 2 was stopped unfinished, to keep the machine free for the release
+run, and seed 3 was not run.
+
+The release run, from a clean clone of commit 6fe560c, rebuilt both
+partitions with the same stage figures as above to the last digit (its log
+shows, for the shuffle, ``STAGE 6_final: setup_wns_ns 0.0152 ... cells
+23235``).
 Power and IR drop rest on the memories' stated power, so they are estimates,
 as is every path through a memory, whose timing views are typical only.
