@@ -1322,7 +1322,7 @@ module hje_tb;
 
   // MAIN SEQUENCE
   initial begin
-    longint watchdog_cycles = 400000;
+    automatic longint watchdog_cycles = 400000;
     wait (clocks_running);
     fabric = new(seed);
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
