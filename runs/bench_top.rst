@@ -78,11 +78,22 @@ states; the synchronized reg_rst_n now clears the port directly (8070955).
      - 99.8%
      - 30 of 30
      - 20 of 20
+   * - b262703
+     - 10 of 10
+     - 100%
+     - 99.8%
+     - 30 of 30
+     - 20 of 20
 
 The last row is build/bench/top (``signoff run signoff/hje_top.toml --only
 lock,design,bench,coverage,mutants``). Its figures: host_tuples_per_cycle
 1.845 over a build of 16,384 tuples, receive_tuples_per_cycle 1.882,
-probe_to_result_cycles 14, link_to_result_cycles 21, flush_cycles 240.
+probe_to_result_cycles 14, link_to_result_cycles 21, flush_cycles 183.
+
+At the partitions (``--only bench,mutants``), the slice keeps one survivor
+at b262703 (build/bench/slice) and the shuffle two at b09c24b
+(build/bench/shuffle), each level above its bars. The shuffle's bench passes
+13 of 13 at b262703.
 
 The survivors at 02500ea each got a test: a credit count set above the
 granted K (a K = 1 build to every destination while the controller holds
@@ -95,12 +106,21 @@ What was not covered or not run:
 
 - The branch of the receive side's credit return that owes two or more
   slots at once (hje_shuffle_rx.sv, owed_out) was never taken.
-- The slice level (build/bench/slice, before b09c24b) kept three survivors.
-  Two, a drop that was not counted as a build, are caught since b09c24b by
-  reading each slice's build count. The third, bit 26 of the probe counter,
-  needs 2^26 probes and stays.
+- The slice level kept three survivors before b09c24b. Two, a drop that was
+  not counted as a build, are caught since then by reading each slice's
+  build count. The third, bit 26 of the probe counter, needs 2^26 probes and
+  stays.
+- The shuffle keeps two. One holds lane 1's done flag of slot 7 for one
+  cycle only, which shows only when lane 1 finishes that slot before lane 0;
+  the stall run fills slot 7 with odd-count batches, but no run was seen to
+  order the lanes that way. The other inverts one slot's age, and batch
+  order between slots is free at the ports.
 - probe_to_result_cycles is the port-to-port latency less 7 cycles of the
   receive stage, a constant of the bench that the plan does not yet state.
+- All ten runs also pass in the simulator with a 1 ns/1 ps timescale, and
+  test=min_reset, core_reset and reg_reset pass there from three random
+  two-state starts of hje_top (local runs at 9d1bac7). The three starts gave
+  the same figures, so we could not confirm that the start state was drawn.
 - The gate-level runs of the top and the shuffle were not run: their
   netlists predate the RTL changes of this record. The slice's pass 20 of 20
   (build/bench/slice_gatesim) since the fabric model waits for the first
