@@ -91,7 +91,7 @@ lock,design,bench,coverage,mutants``). Its figures: host_tuples_per_cycle
 probe_to_result_cycles 14, link_to_result_cycles 21, flush_cycles 183.
 
 At the partitions (``--only bench,mutants``), the slice keeps one survivor
-at b262703 (build/bench/slice) and the shuffle two at b09c24b
+at b262703 (build/bench/slice) and the shuffle two at f9f1563
 (build/bench/shuffle), each level above its bars. The shuffle's bench passes
 13 of 13 at b262703.
 
