@@ -14,8 +14,8 @@ hje_shuffle,setup_slack_ns,0.029416
 hje_shuffle,synth_cells,16777
 hje_shuffle,timed_endpoints,20828
 hje_shuffle,wire_length_um,258406
-hje_slice,bench_cycles,18839
-hje_slice,bench_flush_cycles,240
+hje_slice,bench_cycles,19178
+hje_slice,bench_flush_cycles,183
 hje_slice,bench_host_tuples_per_cycle,1.845
 hje_slice,bench_link_to_result_cycles,21
 hje_slice,bench_probe_to_result_cycles,14
@@ -28,7 +28,7 @@ hje_slice,excepted_endpoints,0
 hje_slice,exceptions,2
 hje_slice,hold_slack_ns,0.008169
 hje_slice,period_ns,0.943
-hje_slice,power_mw,22.3049
+hje_slice,power_mw,22.2588
 hje_slice,setup_slack_ns,0.050658
 hje_slice,synth_cells,11737
 hje_slice,timed_endpoints,17918
