@@ -224,8 +224,8 @@ headers, the end-of-stream flush and dispatch stalls.
      - one 96-bit match a beat
 
 The workload run (test=workload) builds 16,384 tuples, several times the
-1,024 that the batch queues hold, so its host rate is the sustained one. A
-run of the bench at commit 695e548 gave 1.845 host tuples a cycle (FIGURE
+1,024 that the batch queues hold, so its host rate is the sustained one.
+Sign-off's bench run at commit b262703 gave 1.845 host tuples a cycle (FIGURE
 host_tuples_per_cycle), and the reference model gives 1.855 over the whole
 phase. The same run offers 96 probe batches at the link's full rate and fails
 when the engine takes them at less than 1.75 tuples a cycle. It reads 1.882
@@ -357,11 +357,11 @@ and the last column counts the registers that the RTL puts on the path.
      - 15
      - 14
 
-The as-built column is read from the RTL. The flush run (test=flush, bench at
-commit 04702c8) measures 21 cycles from the fab_rx beat that carries the probe
-(FIGURE link_to_result_cycles). Less the seven cycles of the receive checks
-and the lane-buffer write, that is 14 cycles (FIGURE probe_to_result_cycles),
-as counted above.
+The as-built column is read from the RTL. The flush run (test=flush, sign-off
+bench run at commit b262703) measures 21 cycles from the fab_rx beat that
+carries the probe (FIGURE link_to_result_cycles). Less the seven cycles of the
+receive checks and the lane-buffer write, that is 14 cycles (FIGURE
+probe_to_result_cycles), as counted above.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
