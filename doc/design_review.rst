@@ -222,6 +222,5 @@ Open points
 - The host rule that every node is reset before any restarts a join has no
   test, because the testbench and the models have one node on a loopback
   fabric.
-- The rows above that name a bench run rest on the testbench of commit
-  71c3d8f. A sign-off run of a committed state with that testbench is still
-  to come.
+- The rows above that name a bench run rest on sign-off's bench runs of the
+  testbench at commit b262703, which pass at the top and in both partitions.
