@@ -54,6 +54,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout, and the RTL drives scan_out low"
 
+# UNUSED RESULT BITS
+[[allow]]
+what = "constant_output"
+names = [
+    "res_out_data[99]", "res_out_data[100]", "res_out_data[101]",
+    "res_out_data[102]", "res_out_data[103]", "res_out_data[104]",
+    "res_out_data[105]", "res_out_data[106]", "res_out_data[107]",
+    "res_out_data[108]", "res_out_data[109]", "res_out_data[110]",
+    "res_out_data[111]", "res_out_data[112]", "res_out_data[113]",
+    "res_out_data[114]", "res_out_data[115]", "res_out_data[116]",
+    "res_out_data[117]", "res_out_data[118]", "res_out_data[119]",
+    "res_out_data[120]", "res_out_data[121]", "res_out_data[122]",
+    "res_out_data[123]", "res_out_data[124]", "res_out_data[125]",
+    "res_out_data[126]", "res_out_data[127]"
+]
+reason = "the match format fixes res_out_data[127:99] at zero, and the merge ties them low"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
