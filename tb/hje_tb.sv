@@ -914,7 +914,8 @@ module hje_tb;
     join_bit ^= 1;
   endtask
 
-  // Data bit flip drops one batch; header bit flip stops the link until a core reset.
+  // Data bit flips drop six batches, and a header bit flip stops the link
+  // until a core reset.
   task automatic test_link_errors();
     logic [63:0] build[$];
     logic [63:0] probe[$];
@@ -923,9 +924,9 @@ module hje_tb;
 
     node = 4;
     random_join(600, 700, 500, build, probe);
-    fabric.flip_data = 1;
+    fabric.flip_data = 6;
     run_join(build, probe);
-    if (fabric.data_flips != 1) fail("no batch was corrupted");
+    if (fabric.data_flips != 6) fail($sformatf("%0d batches were corrupted, not 6", fabric.data_flips));
 
     // header flip in the middle of a build
     build.delete();

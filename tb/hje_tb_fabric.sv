@@ -61,7 +61,7 @@ package hje_tb_fabric_pkg;
     bit stray_reset = 0;                    // a reset header where a header belongs, link up
     bit oversend = 0;                       // send one batch with no free slot left
     int oversent = 0;
-    bit flip_data = 0;
+    int flip_data = 0;                      // full batches still to corrupt
     bit link_broken = 0;                    // a header error stopped the engine's receive side
     int header_flips = 0;
     int data_flips = 0;
@@ -485,8 +485,8 @@ package hje_tb_fabric_pkg;
         if (i + 1 < batch.tuples.size()) beat[127:64] = batch.tuples[i + 1];
         beats.push_back(beat);
       end
-      if (flip_data && batch.own && batch.tuples.size() == BATCH_TUPLES && !batch.header[115]) begin
-        flip_data = 0;
+      if (flip_data > 0 && batch.own && batch.tuples.size() == BATCH_TUPLES && !batch.header[115]) begin
+        flip_data--;
         data_flips++;
         batch.corrupt = 1;
         begin
