@@ -232,3 +232,5 @@ Records
   with its run time.
 - ``bench_top.rst``: the top testbench from its first pass to mutants and
   coverage.
+- ``signoff_clean.rst``: ``make signoff`` from a clean clone, each level's
+  verdict and what was left unrun.
