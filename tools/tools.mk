@@ -26,9 +26,11 @@ $(SYNTH) tools/synth.tcl > build/$(1)/synth.log 2>&1 \
 endef
 
 # SIMULATION
+# The bench's clock delays are in picoseconds, which round to zero without
+# a timescale, so the simulator gets the one that sign-off gives Verilator.
 # $(call simulate,TOP,FILES,PLUSARGS,SEED,LOG)
 define simulate
-$(SIM) sim $(2) --top $(1) --seed $(4) $(3) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
+$(SIM) sim $(2) --top $(1) --seed $(4) --timescale 1ns/1ps $(3) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
 endef
 
 # EQUIVALENCE
