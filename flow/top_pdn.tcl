@@ -86,18 +86,21 @@ set column_middle [expr {$column_west + $slice_width + $channel_columns / 2}]
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
   -pitch $die_width -offset [expr {$column_middle - $core_lx}] -number_of_straps 1
 
+# Stacked vias keep their cuts 78 nm apart and their M6 and M7 pieces at the
+# least width, because the kit's rules want 45 nm between V6 cuts, at most
+# 640 nm of M6 or M7 across a wire, and a cut as wide as the wire it sits in.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_upper
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_stack -min_width_layers {M6 M7}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_upper -min_width_layers {M7}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # PARTITION GRID
 # The partitions' supply pins are their M5 straps, joined to M8 by stacked
 # vias wherever the two cross.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_masters
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch_stack -min_width_layers {M6 M7}
 
 pdngen
 

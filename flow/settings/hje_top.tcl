@@ -53,7 +53,7 @@ set tap_distance 25
 # Rails on M1 and M2 and straps on M5 where the top has rows. M8 and M9 carry
 # the supply from the bumps, and every partition joins them from its M5 pins
 # through stacked vias, so that M6 and M7 keep their tracks for the buses.
-set strap_m5_width 0.504
+set strap_m5_width 0.408                  ;# M5 is at most 480 nm wide
 set strap_m5_spacing 0.096
 set strap_m5_pitch 5.4
 set strap_m5_offset 1.0
@@ -65,6 +65,7 @@ set strap_channel_spacing 0.544
 set strap_clearance 0.4
 set pin_access_depth 1.5
 set cut_pitch_upper {0.34 0.08}
+set cut_pitch_stack 0.078
 set cut_pitch_m8_m9 0.114
 
 # Partition power for the top's own drop estimate, in mW at the typical
