@@ -178,6 +178,30 @@ band between the macro rows, so ``core_area_um2`` reads 6,405 um2 and
 ``utilisation_pct`` 122.9. The placement check passes. The floorplan's own
 figure, cells and macros over the core box, is 52.5%.
 
+Release run
+-----------
+
+The release run, from a clean clone of commit 6fe560c, rebuilt both
+partitions with the same stage figures as above to the last digit (its log
+shows, for the shuffle, ``STAGE 6_final: setup_wns_ns 0.0152 ... cells
+23235``). With the RTL and testbench frozen there, both partitions passed
+26 checks, bench and gatesim included, and each failed only the comparison
+with the recorded figures::
+
+    FAIL  record       20 of 21 items passed, 0 s
+            fail bench_flush_cycles: 183, recorded as 240 (within 4.8)
+    SIGNOFF FAIL hje_slice (not signed off): 26 passed; failed: record
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): ...
+    SIGNOFF FAIL hje_shuffle (not signed off): 26 passed; failed: record
+
+Our whole runs had recorded the slice's figures from the testbench before
+its freeze, and the shuffle's while its testbench failed, which left four
+bench figures out. The slice's row was renewed after the clone was taken,
+and the shuffle's bench figures were recorded again with
+``--only bench --record`` on the frozen testbench.
+
 Open checks
 -----------
 
@@ -186,9 +210,5 @@ The DRC deck runs on 36 windows of 10 um in a run, of 110 on the slice and
 with seed 2 was stopped unfinished, to keep the machine free for the release
 run, and seed 3 was not run.
 
-The release run, from a clean clone of commit 6fe560c, rebuilt both
-partitions with the same stage figures as above to the last digit (its log
-shows, for the shuffle, ``STAGE 6_final: setup_wns_ns 0.0152 ... cells
-23235``).
 Power and IR drop rest on the memories' stated power, so they are estimates,
 as is every path through a memory, whose timing views are typical only.

@@ -1,7 +1,11 @@
 name,figure,value
+hje_shuffle,bench_cycles,19178
 hje_shuffle,bench_flush_cycles,183
+hje_shuffle,bench_host_tuples_per_cycle,1.845
 hje_shuffle,bench_link_to_result_cycles,21
 hje_shuffle,bench_probe_to_result_cycles,14
+hje_shuffle,bench_probe_tuples_per_cycle,0.917
+hje_shuffle,bench_receive_tuples_per_cycle,1.882
 hje_shuffle,cell_area_um2,3541.44
 hje_shuffle,core_area_um2,6404.94
 hje_shuffle,die_area_um2,14342.1
