@@ -84,6 +84,12 @@ states; the synchronized reg_rst_n now clears the port directly (8070955).
      - 99.8%
      - 30 of 30
      - 20 of 20
+   * - e3d7a80
+     - 10 of 10
+     - 100%
+     - 99.8%
+     - 30 of 30
+     - 20 of 20
 
 The last row is build/bench/top (``signoff run signoff/hje_top.toml --only
 lock,design,bench,coverage,mutants``). Its figures: host_tuples_per_cycle
