@@ -148,9 +148,10 @@ set clock_cluster_diameter 30
 # the global route.
 set repair_design_options {-slew_margin 20 -cap_margin 20}
 
-# Setup is repaired to 15 ps, which sign-off's extraction took from the
-# 330 um paths between the scan ports and the shuffle.
-set setup_margin 15
+# Setup is repaired to 25 ps. Sign-off's extraction took 15 ps from the
+# 330 um paths between the scan ports and the shuffle, and flat timing 28 ps
+# from the paths into the slices.
+set setup_margin 25
 
 # Thousands of scan paths between neighbouring flops on different clock
 # branches hold by a few ps, and sign-off reads hold up to 5 ps worse than
