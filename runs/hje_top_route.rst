@@ -1,10 +1,10 @@
 Top layout to GDS on the partitions' views
 ==========================================
 
-We took the top from its netlist of 07:05 UTC (synthesized from the
+We took the top from its netlist of 08:03 UTC (synthesized from the
 current RTL against the partitions' slow views, 7,459 cells of its own)
 through floorplan, placement, clock tree, routing and the GDS merge, with
-the flow and settings of commit 252573f and the partitions' views and GDS
+the flow and settings of commit 9d96d4b and the partitions' views and GDS
 that the partition layout noted as stable at 07:00 UTC (slice 06:43,
 shuffle 06:58). The stages ran one by one in the router's sessions, as
 make runs them, because make would have rebuilt the partitions from newer
@@ -32,19 +32,19 @@ Results
    * - Channels
      - 8.64 um each, 4.05 um needed with over-the-cell routing
    * - Top cells
-     - 20,098 after routing, 2,977 um2, 37% of the top's 7,966 um2 of rows;
-       76.6% of the core with the partitions (sign-off's figure)
+     - 19,851 after routing, 2,932 um2, 37% of the top's 7,966 um2 of rows;
+       76.5% of the core with the partitions (sign-off's figure)
    * - Spares
-     - 525 cells in 35 clusters, 2.81% of the top's instances, no flop
-       farther than 19.2 um from a spare flop (``make check-spares``)
+     - 525 cells in 35 clusters, 2.85% of the top's instances, no flop
+       farther than 18.6 um from a spare flop (``make check-spares``)
    * - Bumps
      - 80 VDD and 80 VSS, 30 um apart on each net
    * - Clock tree
-     - 288.7 to 540.2 ps to the top's registers and the partitions' clock
-       pins, 101 ps between registers by the timer with derates; sign-off
-       reads 57 ps of skew and 17 ps at the port registers
+     - 259.3 to 514.5 ps to the top's registers and the partitions' clock
+       pins, 102 ps between registers by the timer with derates; sign-off
+       reads 41 ps of skew and 17 ps at the port registers
    * - Global route
-     - no overflow, 32 edges over the adjusted capacity, 376,080 um
+     - no overflow, 4 edges over the adjusted capacity, 372,674 um
    * - Detailed route
      - no violation, no signal wire on M1, M8 or M9
 
@@ -56,23 +56,23 @@ Sign-off's slack, electrical, placement, macros, grid, routing, clocks,
 constrained, power and ir groups all pass (``signoff run
 signoff/hje_top.toml --only
 slack,electrical,placement,macros,grid,routing,clocks,constrained,power,ir
---out build/signoff-top-slack``):
+--out build/signoff-top-slack``), once the clocks group's pending row from
+the run before was removed:
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 60 s
    PASS  slack        36 of 36 items passed, 60 s
-   PASS  routing      5 of 5 items passed, 78 s
-   PASS  clocks       16 of 16 items passed, 144 s
-   PASS  power        4 of 4 items passed, 188 s
-   PASS  ir           2 of 2 items passed, 220 s
-   figures: die_area_um2=80204 core_area_um2=79110 cell_area_um2=2935.6 wire_length_um=3.2566e+05
-   power_mw=4.7959 period_ns=0.943 setup_slack_ns=0.017497 hold_slack_ns=0.002848 timed_endpoints=18570
-   SIGNOFF PARTIAL hje_top (not signed off): 10 passed; not run: lock, design, bench, ...
+   PASS  routing      5 of 5 items passed, 77 s
+   FAIL  clocks       16 of 17 items passed, 152 s
+         fail pending/slew/*/TT: nothing fails under the pending row hje_top:clocks:slew/*/TT: remove the row
+   PASS  power        4 of 4 items passed, 198 s
+   PASS  ir           2 of 2 items passed, 229 s
+   figures: die_area_um2=80204 core_area_um2=79110 cell_area_um2=2890.8 wire_length_um=3.2298e+05
+   power_mw=4.6804 period_ns=0.943 setup_slack_ns=0.042209 hold_slack_ns=0.001802 timed_endpoints=18570
 
 Sign-off counts the die by its bounding box, so its area includes the
-notch. ``make check-layout-hje_top``'s script finds no fault on the same
-DEFs.
+notch. ``make check-layout-hje_top``'s script found no fault on the DEFs of
+the run at 3684538, whose floorplan is the same.
 
 .. list-table::
    :header-rows: 1
@@ -82,37 +82,37 @@ DEFs.
      - TNS (ns)
      - Hold (ns)
    * - Placement
-     - +0.0421
+     - +0.0114
      - 0
-     - -0.0003
+     - -0.0001
    * - Clock tree
-     - -0.0682
-     - -0.2459
-     - +0.0052
+     - +0.0012
+     - 0
+     - +0.0053
    * - Global route
-     - -0.0029
-     - -0.0029
-     - -0.0023
+     - +0.0148
+     - 0
+     - +0.0003
    * - Final, extracted
-     - +0.0120
+     - +0.0374
      - 0
-     - +0.0036
+     - +0.0023
    * - Sign-off, SS func
-     - +0.0175
+     - +0.0422
      - 0
-     - +0.0115
+     - +0.0152
    * - Sign-off, FF func
-     - +0.1901
+     - +0.1933
      - 0
-     - +0.0028
+     - +0.0018
    * - Flat, SS func
-     - +0.0120
+     - +0.0152
      - 0
-     - +0.0126
+     - +0.0053
    * - Flat, FF func
-     - +0.2033
+     - +0.1984
      - 0
-     - +0.0036
+     - -0.0020
 
 The flow's figures are the layout's own timing at the slow corner in the
 functional mode, and hold at the fast corner. Sign-off times the partitions
@@ -147,6 +147,18 @@ What failed on the way
   buffers put 11 hold buffers on host_in_valid's path and missed setup by
   72 ps. Hold is now repaired to 5 ps with that allowance, while keeping
   20 ps of setup in hand.
+- The kit's DRC deck, run on the top's own layers from M4 up (partitions
+  emptied, FEOL sections left out), found 297 M5 straps over the 480 nm
+  limit, 628 V6 cuts closer than 45 nm and 888 M6 and 58 M7 pieces over
+  640 nm across, all in the grid's straps and stacked vias. M5 straps are
+  now 0.408 um, and stacked vias use 78 nm cuts with least-width M6 and M7
+  pieces. What the deck still finds there is listed under open points.
+- With that grid, the clock tree hung five spare flops that lie tens of
+  microns apart on one leaf net (130 ps of slew at TT against 60), and in
+  another trial gated merge FIFO flops on both sides of u_slice0. A cap on
+  unbuffered clock wire and 20 um clusters each moved the miss elsewhere.
+  The run above, with setup repaired to 25 ps, has no such leaf net, but
+  nothing in the flow prevents one.
 - In a run with the clock tree's clusters at 20 um instead of 30, routed
   slew rose to 0.53 ns on buffers that setup repair had added on the global
   route, where no slew repair followed. Slew and load are now repaired on
@@ -156,13 +168,16 @@ Bump pitch
 ----------
 
 The bumps are the supply's only feed. Sign-off's ir check passes on this
-run, but it counts the top's own 4.8 mW alone, because the partitions'
+run, but it counts the top's own 4.7 mW alone, because the partitions'
 views carry no power:
 
 .. code-block:: text
 
-   ir drop/VDD pass 0.54286 % (at most 2), 3.8 mV at clkbuf_3_0_0_clk (43.902, 236.79)
-   ir drop/VSS pass 0.40643 % (at most 2), 2.84 mV at clkbuf_leaf_52_clk (43.821, 251.64)
+   0.94486 % (at most 2), 6.61 mV at clkbuf_4_0__f_clk (43.794, 239.49)
+   0.8 % (at most 2), 5.6 mV at clkbuf_4_0__f_clk (43.794, 239.22)
+
+These are VDD and VSS. With the 0.504 um M5 straps of commit 252573f the
+same check read 0.54% and 0.41%.
 
 With the partitions at 24 and 66 mW (their logic at default activity at
 TT and their memories at the specification's figures), given as
@@ -219,10 +234,22 @@ that M9 needs, and was left out.
 Open points
 -----------
 
-- The GDS was merged but not checked by the kit's DRC deck or by LVS.
-- Sign-off's ir check counts no partition power, so its 2% figure holds
-  for the top's own current. With the partitions' current spread over the
-  grid, our estimate reads 1.38% on VDD, and the stacked vias and the
+- The kit's DRC deck was not run on the merged GDS: at the partition
+  level alone it ran over an hour in 25 GB. On the top's own layers from
+  M4 up (partitions emptied, FEOL sections left out, run on the layout of
+  the previous run with the same grid) it still finds 2,352 M4.S.5, 1,094
+  M5.S.5, 19 M4.S.3 and 13 M4.S.4 markers on signal wires, and 62
+  V5.M6.AUX.2, 45 V7.M8.AUX.2 and 7 V4.M5.AUX.2 markers in the grid's via
+  arrays. Whether a stock block has these classes was not checked. LVS was
+  not run.
+- Sign-off's ir check counts no partition power, so its figure holds for
+  the top's own current. With the partitions' current spread over the
+  grid, our estimate reads 1.38% on VDD; the stacked vias and the
   partitions' own grids come on top of it.
+- Flat timing misses hold by 2.0 ps at the fast corner on res_out_ready to
+  u_merge.res_out_valid, which sign-off's timing by views passes by 1.8 ps
+  (listed in signoff/pending).
+- The clock tree can hang flops on both sides of a partition on one leaf
+  net, as two runs showed; this run has none.
 - The equivalence of the final netlist was not proved, and the top's whole
   sign-off was not run by us.

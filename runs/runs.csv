@@ -19,3 +19,5 @@ hje_shuffle,6_final,0.0152,0.0000,0.0093,0,0,3564.1,0c762d9
 hje_top,3_place,0.0421,0.0000,-0.0003,,,2414.7,3684538
 hje_top,6_final,0.0120,0.0000,0.0036,0,0,2977.1,3684538
 hje_top,6_final,0.0120,0.0000,0.0036,0,0,2977.1,252573f
+hje_top,3_place,0.0114,0.0000,-0.0001,,,2239.4,9d96d4b
+hje_top,6_final,0.0374,0.0000,0.0023,0,0,2932.3,9d96d4b
