@@ -236,9 +236,8 @@ Open points
 
 - The kit's DRC deck was not run on the merged GDS: at the partition
   level alone it ran over an hour in 25 GB. On the top's own layers from
-  M4 up (partitions emptied, FEOL sections left out, run on the layout of
-  the previous run with the same grid) it still finds 2,352 M4.S.5, 1,094
-  M5.S.5, 19 M4.S.3 and 13 M4.S.4 markers on signal wires, and 62
+  M4 up (partitions emptied, FEOL sections left out) it still finds 2,392
+  M4.S.5, 968 M5.S.5, 24 M4.S.3 and 14 M4.S.4 markers on signal wires, and 62
   V5.M6.AUX.2, 45 V7.M8.AUX.2 and 7 V4.M5.AUX.2 markers in the grid's via
   arrays. Whether a stock block has these classes was not checked. LVS was
   not run.
