@@ -7,7 +7,6 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
   set partition_views $::env(PARTITION_VIEWS)
 }
 set pdn_script top_pdn.tcl
-set utilization 0.53
 set core_margin_x 0.864
 set core_margin_y 1.08
 set width_step 0.864
