@@ -213,6 +213,40 @@ routed on M1, M8 or M9.
 Status
 ------
 
-The block is not signed off yet. This section will give the sign-off result at
-each level and every item that stays in signoff/pending, with its figure and
-reason.
+The block is not signed off. The release run, make signoff from a clean
+checkout of commit 6fe560c (run record of the whole sign-off runs in runs/),
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Result
+   * - hje_slice
+     - 26 checks pass. record fails, because the bench figures on record
+       predate the last testbench change. They have been renewed since.
+   * - hje_shuffle
+     - 26 checks pass. record fails for the same reason, renewed in commit
+       b50f7f2.
+   * - hje_top
+     - structure fails on the constant zero bits of res_out_data, which the
+       configuration allows since commit 8d86cc8. ir fails at 14.3% on VDD
+       and 31.1% on VSS at the shuffle's centre. The run had not finished when
+       this was written.
+
+Items that stay open in signoff/pending:
+
+- hje_top:ir. The check draws each partition's current from one node, and
+  the layout's mesh estimate stands in. Scaled to the partitions' own power
+  it gives about 1.8% against the top's 2% share, so the share is not proven.
+  Why VSS reads twice VDD in the check has not been explained yet.
+- flat_timing. Flat timing of the top misses hold by 2 ps on res_out_ready at
+  the fast corner.
+- four_state. Scan outputs that stayed unknown after reset in older
+  netlists. The chains now end on spare flops with a tied input.
+- shuffle_route_overflow. Six global-route edges of the shuffle one track
+  over the adjusted capacity, with detailed routing clean.
+
+The merged GDS has not been checked with the kit's DRC deck as a whole, and
+the top's layout changed after the release checkout (commits 18e0769 and
+9d96d4b), so its figures come from runs outside the release run.
