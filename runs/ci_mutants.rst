@@ -2,7 +2,7 @@ CI with mutants
 ===============
 
 We ran ``bash .ci/run`` in a fresh clone with an empty HOME and a plain
-build folder, as CI does, once before and once after mutants joined the
+build folder, as CI does, once before and twice after mutants joined the
 function runs. The lock was not compared in these runs because the clone
 has no locked files beside it (``N/A lock``), which CI's own clone has.
 
@@ -21,6 +21,10 @@ has no locked files beside it (``N/A lock``), which CI's own clone has.
      - lock, design, bench, mutants
      - 12 passed, 1 failed
      - 1,281 s
+   * - 072dbc8
+     - lock, design, bench, mutants
+     - 13 passed, 0 failed
+     - 1,161 s
 
 The one failure at f7d89ca was our own pending list. The row for the top's
 mutants had been added from a run at 02500ea, where 25 of 30 were caught,
@@ -50,7 +54,10 @@ We removed the row in cc7018a. The mutant scores at f7d89ca, each against
      - 96.7%
      - 90.0%
 
-The second run shared the machine with other layout and sign-off runs (a
-load of about 10), and each level's bench took about 220 s against 80 s in
-the first. On a quiet machine we expect the whole CI run to stay near
-20 minutes. Mutants at the top take the longest, about 500 s.
+The run at 072dbc8 also ran every project check on its failing case, and
+passed every step. The last two runs shared the machine with other layout
+and sign-off runs (a load of about 10), and each level's bench took about
+200 s against 80 s in the first. The function runs are most of the time:
+455 s for the top, 277 s for the slice and 265 s for the shuffle at
+072dbc8. CI took 19 minutes there, and we have not timed it on an idle
+machine.
