@@ -90,13 +90,15 @@ power and gate-level simulation passed (setup +17.5 ps at SS and hold
 - The constant outputs are res_out_data[127:99], which the match format
   fixes at zero. They are now allowed by name in the top's configuration
   (8d86cc8), and ``signoff run --only structure`` passes on the routed top.
-- The drop is that of the partitions' own power, which the check draws
-  from one node at each partition's centre. The shuffle draws its 133.8 mW
-  through M5 straps 5.4 um apart, so the figure is the model's. It stands
-  in the pending list as a fault of the command, with the layout's mesh
-  estimate in its place. That estimate was made with the shuffle at 66 mW,
-  and scaled to the shuffle's own figure it comes to about 1.8% against
-  the top's 2% share, so this limit is not shown to hold.
+- The drop comes with the partitions' own power, which the check draws
+  from one node at each partition's centre, while the shuffle draws its
+  133.8 mW through M5 straps 5.4 um apart. That model alone would give
+  similar drops on both rails, and VSS reads twice VDD at the same point,
+  so the top's own VSS path over the shuffle is suspect as well. The miss
+  stands in the pending list with both figures. The layout's mesh estimate
+  was made with the shuffle at 66 mW, and scaled to its own figure it
+  comes to about 1.8% against the top's 2% share, so this limit is not
+  shown to hold.
 
 Not run
 -------
