@@ -213,9 +213,9 @@ routed on M1, M8 or M9.
 Status
 ------
 
-The block is not signed off. The release run, make signoff from a clean
-checkout of commit 6fe560c (run record of the whole sign-off runs in runs/),
-gave:
+The block is not signed off yet. The release run was make signoff from a
+clean checkout of commit 6fe560c, followed by the partitions' renewed bench
+records (6fd8344):
 
 .. list-table::
    :header-rows: 1
@@ -223,11 +223,11 @@ gave:
    * - Level
      - Result
    * - hje_slice
-     - 26 checks pass. record fails, because the bench figures on record
-       predate the last testbench change. They have been renewed since.
+     - SIGNOFF PASS once its bench figures were recorded again. The first
+       pass failed only record, because the figures on record predated the
+       last testbench change.
    * - hje_shuffle
-     - 26 checks pass. record fails for the same reason, renewed in commit
-       b50f7f2.
+     - SIGNOFF PASS on the same terms.
    * - hje_top
      - structure fails on the constant zero bits of res_out_data, which the
        configuration allows since commit 8d86cc8. ir fails at 14.3% on VDD
@@ -236,10 +236,11 @@ gave:
 
 Items that stay open in signoff/pending:
 
-- hje_top:ir. The check draws each partition's current from one node, and
-  the layout's mesh estimate stands in. Scaled to the partitions' own power
-  it gives about 1.8% against the top's 2% share, so the share is not proven.
-  Why VSS reads twice VDD in the check has not been explained yet.
+- hje_top:ir. The check draws each partition's current from one M1 node at
+  its centre, and reads VSS at twice VDD, which leaves the top's VSS path over
+  the shuffle in question as well. The layout's mesh estimate, scaled to the
+  partitions' own power, gives about 1.8% against the top's 2% share. The
+  miss is listed as a miss, not as a fault of the check.
 - flat_timing. Flat timing of the top misses hold by 2 ps on res_out_ready at
   the fast corner.
 - four_state. Scan outputs that stayed unknown after reset in older

@@ -517,7 +517,7 @@ which holds more port buffers, with channels of 8.6 um. From these:
      - 235 x 341 um
      - 59 x 123 um
    * - Laid out (run record hje_top_route, commit 478fc42)
-     - 235.008 x 341.280 um
+     - 235.008 x 341.280 um, 72,970 um2 without the notch
      - 58.752 x 123.120 um
 
 Partitions and channels
@@ -644,6 +644,13 @@ and above only:
   [0] of slice status word 0, which reads 0 in A0.
 
 Each change is at most 30 gates and is proved equal to its patched RTL.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f9f1563, whose change was the merge's round
+robin. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit names that reason.
 
 Partition interfaces
 --------------------
