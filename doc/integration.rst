@@ -236,11 +236,11 @@ records (6fd8344):
 
 Items that stay open in signoff/pending:
 
-- hje_top:ir. The check draws each partition's current from one M1 node at
-  its centre, and reads VSS at twice VDD, which leaves the top's VSS path over
-  the shuffle in question as well. The layout's mesh estimate, scaled to the
-  partitions' own power, gives about 1.8% against the top's 2% share. The
-  miss is listed as a miss, not as a fault of the check.
+- hje_top:ir. The check puts each partition's whole current on one M1 node
+  at its centre, where the partition draws it through its M5 supply pins, and
+  reads 14.3% on VDD and 31.1% on VSS there. The layout's mesh estimate stands
+  in. Scaled to the partitions' own power it gives about 1.8% against the
+  top's 2% share, so the share is not proven.
 - flat_timing. Flat timing of the top misses hold by 2 ps on res_out_ready at
   the fast corner.
 - four_state. Scan outputs that stayed unknown after reset in older
