@@ -2,7 +2,7 @@ CI with mutants
 ===============
 
 We ran ``bash .ci/run`` in a fresh clone with an empty HOME and a plain
-build folder, as CI does, once before and twice after mutants joined the
+build folder, as CI does, once before and three times after mutants joined the
 function runs. The lock was not compared in these runs because the clone
 has no locked files beside it (``N/A lock``), which CI's own clone has.
 
@@ -25,6 +25,10 @@ has no locked files beside it (``N/A lock``), which CI's own clone has.
      - lock, design, bench, mutants
      - 13 passed, 0 failed
      - 1,161 s
+   * - 8310760
+     - lock, design, bench, mutants
+     - 13 passed, 0 failed
+     - 1,192 s
 
 The one failure at f7d89ca was our own pending list. The row for the top's
 mutants had been added from a run at 02500ea, where 25 of 30 were caught,
