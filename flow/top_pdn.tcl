@@ -104,6 +104,33 @@ add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch_stack -mi
 
 pdngen
 
+# VIA ENCLOSURES
+# The kit's generate rule for V7 gives M7 no enclosure, so the M7 piece of
+# each stacked via ends flush with its first and last cut, and those cuts
+# have no M7 beyond them on any side but one. The kit's rules want 11 nm of
+# M7 on two opposite sides of a V7 cut (V7.M7.EN.1), and 20 nm of M8 on two
+# opposite sides of a V8 cut (V8.M8.EN.1), which the M8 pieces of the
+# channel stacks, cut to their arrays, give none of at their corners. Each
+# generated via gets those enclosures along its piece; its cuts stay.
+set enclosure_rules {M7 {y 0.011} M8 {y 0.020}}
+foreach via [$block getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  set params [$via getViaParams]
+  set bottom [[$params getBottomLayer] getName]
+  if {![dict exists $enclosure_rules $bottom]} {
+    continue
+  }
+  lassign [dict get $enclosure_rules $bottom] axis least_um
+  set least [expr {round($least_um * $dbu)}]
+  if {$axis eq "y" && [$params getYBottomEnclosure] < $least && [$params getXBottomEnclosure] < $least} {
+    $params setYBottomEnclosure $least
+    $via setViaParams $params
+    puts "POWER: [$via getName] gets $least_um um of $bottom enclosure along y"
+  }
+}
+
 # BUMPS
 # A bump sits on every crossing of an M9 and an M8 strap of one net, and is
 # the net's pin there: a piece of the M9 strap as long as the bump's pad. The
