@@ -1,5 +1,6 @@
 source flow/common.tcl
-load_stage 5_route
+# A level with ECO margins takes the routed database after its ECO stage.
+load_stage [expr {[info exists eco_setup_margin] ? "5_2_eco" : "5_route"}]
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]

@@ -58,6 +58,13 @@ build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/settings/%.tcl $(LAYOUT
 build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/settings/%.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,route,5_route)
 
+# ECO on the routed database, for a level whose settings give ECO margins
+build/%/5_2_eco.odb: build/%/5_route.odb flow/eco.tcl flow/settings/%.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,eco,5_2_eco)
+
+build/hje_top/6_final.odb build/hje_top/final.def build/hje_top/final.v build/hje_top/final.spef: \
+	build/hje_top/5_2_eco.odb
+
 build/%/6_final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/5_route.odb \
 		flow/final.tcl flow/settings/%.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,final,6_final)

@@ -161,6 +161,21 @@ set setup_margin 25
 set hold_margin 5
 set hold_repair_options {-max_buffer_percent 50 -setup_margin 20}
 
+# ECO
+# The routed top is timed on its extracted wires and repaired once more
+# (flow/eco.tcl). Flat timing read hold on res_out_ready 3.8 ps worse than
+# the top's own timing, since its port budgets count from a mean arrival
+# among the partitions' own registers: the inputs keep 5 ps over the margin.
+set eco_setup_margin 10
+set eco_hold_margin 2
+set eco_hold_rounds 4
+set eco_hold_buffer BUFx2_ASAP7_75t_L
+set eco_hold_setup_cost 15
+set eco_port_hold {
+  clk {host_in_* res_out_ready fab_rx_* fab_tx_ready} 5
+  reg_clk {reg_req reg_write reg_addr* reg_wdata*} 5
+}
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7

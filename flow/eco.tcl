@@ -1,0 +1,208 @@
+source flow/common.tcl
+load_stage 5_route
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ECO ON THE ROUTED DATABASE
+# The routed layout is timed on its extracted wires, as the final stage
+# times it, and the paths that miss the level's ECO margins get cells by the
+# same repairs as before routing. Only the new and resized cells move, and
+# only the nets whose pins changed or moved are routed again.
+#
+# The settings give eco_setup_margin and eco_hold_margin in ps, and may give
+# eco_port_hold: for a clock, the inputs that must keep extra hold over the
+# margin, and how many ps. Flat timing, with the partitions' own clock trees
+# in place of their views, reads the ports' budgets from another mean
+# arrival than the level's own timing does.
+# The constraints are read once the extracted wires are in, so that the
+# port budgets count from the mean arrival on those wires, as in sign-off.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build_dir/reports/5_2_eco_before.spef
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+proc eco_figures {} {
+  functional_mode 1
+  set setup [worst_slack -max -corner slow]
+  functional_mode 0
+  set hold [worst_slack -min -corner fast]
+  return [format "setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+puts "ECO: before, [eco_figures]"
+
+# The cells and their pins before the repairs, to find what changed
+set before [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  dict set before [$inst getName] [list [$master getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set net_pins [$net getName] [lsort $pins]
+}
+
+global_route -start_incremental
+if {[info exists eco_port_hold]} {
+  # The extra port hold is a lower minimum input delay while the repair
+  # runs, with the clock and reference of the level's constraints; the
+  # final stage reads the constraints afresh.
+  foreach {clock_name patterns extra} $eco_port_hold {
+    set ports [get_ports $patterns]
+    set_input_delay {*}[at_mean_arrival $clock_name] -min [expr {-$extra}] $ports
+    puts "ECO: [llength $ports] inputs of $clock_name keep $extra ps of hold over the margin"
+  }
+}
+if {[info exists eco_opt_config]} {
+  set_opt_config {*}$eco_opt_config
+}
+functional_mode 1
+repair_timing -setup -setup_margin $eco_setup_margin
+functional_mode 0
+
+# HOLD
+# The hold repair put hundreds of buffers on shared fan-out to mend a single
+# endpoint, so the ECO mends each endpoint that misses the margin on its own
+# pin: a buffer before the pin, placed beside it, while the endpoint keeps
+# its setup margin in both modes. Up to eco_hold_rounds rounds.
+proc hold_misses {margin} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {$margin - 1e-6}] \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  return $misses
+}
+proc setup_slack {pin} {
+  functional_mode 1
+  set func [get_property $pin slack_max]
+  functional_mode 0
+  return [expr {min($func, [get_property $pin slack_max])}]
+}
+set hold_buffers 0
+set hold_left {}
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+  set misses [hold_misses $eco_hold_margin]
+  if {[llength $misses] == 0} {
+    break
+  }
+  set hold_left {}
+  foreach miss $misses {
+    lassign $miss pin slack
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+      lappend hold_left "$name (an output port)"
+      continue
+    }
+    if {[setup_slack $pin] < $eco_setup_margin + $eco_hold_setup_cost} {
+      lappend hold_left "$name (setup)"
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    set location [$inst getLocation]
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $pin] \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name eco_hold -net_name eco_hold_net
+    incr hold_buffers
+  }
+  puts [format "ECO: hold round %d, %d endpoints under %.1f ps, %d buffers so far" \
+    $round [llength $misses] $eco_hold_margin $hold_buffers]
+}
+set hold_left [lsort -unique [concat $hold_left [lmap miss [hold_misses $eco_hold_margin] {get_full_name [lindex $miss 0]}]]]
+puts "ECO: [llength $hold_left] endpoints left under the hold margin: [lrange $hold_left 0 9]"
+
+# Old cells keep their places: only new and resized cells are legalized.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master location status
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus $status
+  }
+  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+    lappend moved $inst
+  }
+}
+
+# Nets whose pins changed, and every net on a moved or resized cell, lose
+# their wires and are routed again.
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
+    dict set rerouted $name $net
+  }
+}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    incr new_cells
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $new_cells new cells, [llength $moved] cells resized or moved, [dict size $rerouted] nets routed again"
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_eco_congestion.rpt
+
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $build_dir/reports/5_2_eco_drc.rpt
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $build_dir/reports/5_2_eco_antenna.rpt]
+check_placement -verbose
+
+# The figures of the stage come from the new wires.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/reports/5_2_eco_after.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/reports/5_2_eco_after.spef
+}
+puts "ECO: after, [eco_figures]"
+
+save_stage 5_2_eco
+report_stage 5_2_eco eco_hold_buffers $hold_buffers eco_hold_left [llength $hold_left] eco_new_cells $new_cells eco_changed_cells [llength $moved] \
+  eco_rerouted_nets [dict size $rerouted] drc_violations $violations antenna_violations $antennas
