@@ -60,7 +60,7 @@ build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/settings/%.tcl $(LAYO
 
 # ECO on the routed database, for a level whose settings give ECO margins
 build/%/5_2_eco.odb: build/%/5_route.odb flow/eco.tcl flow/settings/%.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,eco,5_2_eco)
+	$(call layout_stage,eco,5_2_eco,CORNERS="slow typical fast")
 
 build/hje_top/6_final.odb build/hje_top/final.def build/hje_top/final.v build/hje_top/final.spef: \
 	build/hje_top/5_2_eco.odb

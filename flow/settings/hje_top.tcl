@@ -167,8 +167,12 @@ set hold_repair_options {-max_buffer_percent 50 -setup_margin 20}
 # the top's own timing, since its port budgets count from a mean arrival
 # among the partitions' own registers: the inputs keep 5 ps over the margin.
 set eco_setup_margin 10
+# Clock sinks over 55 ps of slew at the typical corner (sign-off's limit is
+# 60), more than 30 um from their leaf buffer, move to the nearest leaf.
+set eco_clock_slew {typical 55 30}
 set eco_hold_margin 2
 set eco_hold_rounds 4
+set eco_passes 3
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 set eco_hold_setup_cost 15
 set eco_port_hold {
