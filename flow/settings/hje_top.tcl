@@ -167,9 +167,12 @@ set hold_repair_options {-max_buffer_percent 50 -setup_margin 20}
 # the top's own timing, since its port budgets count from a mean arrival
 # among the partitions' own registers: the inputs keep 5 ps over the margin.
 set eco_setup_margin 10
-# Clock sinks over 55 ps of slew at the typical corner (sign-off's limit is
-# 60), more than 30 um from their leaf buffer, move to the nearest leaf.
-set eco_clock_slew {typical 55 30}
+# Clock sinks over 45 ps of slew at the typical corner, more than 30 um from
+# their leaf buffer, move to the nearest leaf. Sign-off's limit is 60 ps,
+# and it read 63.6 ps at a merge flop 110 um from its leaf where the ECO's
+# own extraction read 50.9 ps (run at 9913ba5), so the ECO keeps a quarter
+# of the limit in hand.
+set eco_clock_slew {typical 45 30}
 set eco_hold_margin 2
 set eco_hold_rounds 4
 set eco_passes 3
