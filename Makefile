@@ -70,7 +70,8 @@ define level_rules
 SYNTH_INPUTS_$(1) := $$(DESIGN_$(1)) $$(SOURCES_$(1)) constraints/$(1).sdc tools/synth.tcl \
 	tools/tools.mk $$(VIEW_LIBS_$(1))
 
-build/$(1)/synth.v build/$(1)/synth.sdc &: $$(call content,$$(SYNTH_INPUTS_$(1)))
+build/$(1)/synth.sdc: build/$(1)/synth.v ;
+build/$(1)/synth.v: $$(call content,$$(SYNTH_INPUTS_$(1)))
 	$$(call synthesize,$(1))
 	cp constraints/$(1).sdc build/$(1)/synth.sdc
 	@python3 scripts/cells.py build/$(1)/synth.v

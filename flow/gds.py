@@ -58,7 +58,11 @@ def main():
     if errors:
         sys.exit(f"GDS: {errors} faults")
 
-    merged.write(args.output)
+    # No timestamps, so that the same layout gives the same bytes and a
+    # rebuild leaves the stamps of the stages after it unchanged.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.output, options)
     print(f"GDS: wrote {args.output} with {merged.cells()} cells")
 
 

@@ -32,49 +32,61 @@ endef
 LAYOUT_COMMON := flow/common.tcl flow/platform.tcl
 
 # STAGES
-build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/synth.v build/%/synth.sdc \
+# Every stage depends on the content stamps of its inputs (build/hash), so
+# that a stage whose inputs were rewritten with the same bytes is not redone.
+build/%/2_floorplan.odb: $(call content,build/%/synth.v build/%/synth.sdc \
 		flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(wildcard flow/pdn_*.tcl) \
-		flow/settings/%.tcl $(LAYOUT_COMMON)
+		flow/settings/%.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,$(or $(LAYOUT_FLOORPLAN_$*),floorplan),2_floorplan)
 
 # The top's floorplan is built around the partitions' outlines by a script
 # of its own.
 LAYOUT_FLOORPLAN_hje_top := top_floorplan
-build/hje_top/2_floorplan.odb build/hje_top/2_floorplan.def: flow/top_floorplan.tcl flow/top_pdn.tcl \
-	flow/top_channels.py
+build/hje_top/2_floorplan.odb: $(call content,flow/top_floorplan.tcl \
+	flow/top_pdn.tcl flow/top_channels.py)
 
-build/%/3_1_place_global.odb build/%/3_1_place_global.def build/%/3_1_place_global.v: \
-		build/%/2_floorplan.odb flow/global_place.tcl flow/spares.tcl flow/spares.py \
-		flow/scan.tcl flow/scan_chains.py flow/settings/%.tcl $(LAYOUT_COMMON)
+build/%/3_1_place_global.odb: \
+		$(call content,build/%/2_floorplan.odb flow/global_place.tcl flow/spares.tcl flow/spares.py \
+		flow/scan.tcl flow/scan_chains.py flow/settings/%.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,global_place,3_1_place_global)
 
-build/%/3_place.odb build/%/3_place.def: build/%/3_1_place_global.odb flow/place.tcl \
-		flow/settings/%.tcl $(LAYOUT_COMMON)
+build/%/3_place.odb: $(call content,build/%/3_1_place_global.odb flow/place.tcl \
+		flow/settings/%.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,place,3_place)
 
-build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/settings/%.tcl $(LAYOUT_COMMON)
+build/%/4_cts.odb: $(call content,build/%/3_place.odb flow/cts.tcl flow/settings/%.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,cts,4_cts)
 
-build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/settings/%.tcl $(LAYOUT_COMMON)
+build/%/5_route.odb: $(call content,build/%/4_cts.odb flow/route.tcl flow/settings/%.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,route,5_route)
 
 # ECO on the routed database, for a level whose settings give ECO margins
-build/%/5_2_eco.odb: build/%/5_route.odb flow/eco.tcl flow/settings/%.tcl $(LAYOUT_COMMON)
+build/%/5_2_eco.odb: $(call content,build/%/5_route.odb flow/eco.tcl flow/settings/%.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,eco,5_2_eco,CORNERS="slow typical fast")
 
-build/hje_top/6_final.odb build/hje_top/final.def build/hje_top/final.v build/hje_top/final.spef: \
-	build/hje_top/5_2_eco.odb
+build/hje_top/6_final.odb: $(call content,build/hje_top/5_2_eco.odb flow/final.tcl flow/settings/hje_top.tcl \
+		$(LAYOUT_COMMON))
+	$(call layout_stage,final,6_final,,hje_top)
 
-build/%/6_final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/5_route.odb \
-		flow/final.tcl flow/settings/%.tcl $(LAYOUT_COMMON)
+build/%/6_final.odb: $(call content,build/%/5_route.odb \
+		flow/final.tcl flow/settings/%.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,final,6_final)
+
+# A stage writes its database first and its DEF, netlist and parasitics
+# after it, so these stand for the database. (With all of them as targets of
+# one pattern rule, make ran the stage again whenever a goal named two of
+# them, new as they were.)
+build/%/2_floorplan.def: build/%/2_floorplan.odb ;
+build/%/3_1_place_global.def build/%/3_1_place_global.v: build/%/3_1_place_global.odb ;
+build/%/3_place.def: build/%/3_place.odb ;
+build/%/final.def build/%/final.v build/%/final.spef: build/%/6_final.odb ;
 
 # GDS
 # Cells come from the kit's GDS and each partition from its own; the memories
 # have no layout and stay empty cells.
-build/%/final.gds: build/%/final.def flow/gds.py
+build/%/final.gds: $(call content,build/%/final.def flow/gds.py)
 	$(GDS_PYTHON) -c "import klayout.db" || { echo "no klayout module in $(GDS_PYTHON)"; exit 1; }
-	$(GDS_PYTHON) flow/gds.py --def $< --top $* --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+	$(GDS_PYTHON) flow/gds.py --def build/$*/final.def --top $* --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
 		--lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) \
 			$(LAYOUT_MACROS_$*:%=$(LAYOUT_PLATFORM)/lef/%.lef) \
 			$(foreach block,$(LAYOUT_BLOCKS_$*),build/$(block)/views/$(block).lef) \
@@ -86,13 +98,14 @@ build/%/final.gds: build/%/final.def flow/gds.py
 # Each corner's timing view is written in a session that holds that corner
 # alone, so that no view takes another corner's delays.
 define layout_views
-build/$(1)/views/$(1)_early.lef: build/$(1)/3_place.odb flow/early_view.tcl
+build/$(1)/views/$(1)_early.lef: $$(call content,build/$(1)/3_place.odb flow/early_view.tcl)
 	$$(call layout_stage,early_view,early_view,,$(1))
-build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib &: build/$(1)/6_final.odb build/$(1)/final.spef flow/views.tcl
+build/$(1)/views/$(1)_slow.lib: $$(call content,build/$(1)/6_final.odb build/$(1)/final.spef flow/views.tcl)
 	$$(call layout_stage,views,views_slow,CORNERS=slow,$(1))
-build/$(1)/views/$(1)_typical.lib: build/$(1)/6_final.odb build/$(1)/final.spef flow/views.tcl
+build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_slow.lib ;
+build/$(1)/views/$(1)_typical.lib: $$(call content,build/$(1)/6_final.odb build/$(1)/final.spef flow/views.tcl)
 	$$(call layout_stage,views,views_typical,CORNERS=typical,$(1))
-build/$(1)/views/$(1)_fast.lib: build/$(1)/6_final.odb build/$(1)/final.spef flow/views.tcl
+build/$(1)/views/$(1)_fast.lib: $$(call content,build/$(1)/6_final.odb build/$(1)/final.spef flow/views.tcl)
 	$$(call layout_stage,views,views_fast,CORNERS=fast,$(1))
 endef
 $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(level))))
@@ -101,9 +114,9 @@ $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(level))))
 $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(level)-early-view: build/$(level)/views/$(level)_early.lef))
 
 $(foreach block,$(LAYOUT_BLOCKS_hje_top), \
-	$(eval build/hje_top/2_floorplan.odb: build/$(block)/views/$(block).lef \
-		$(LAYOUT_CORNERS:%=build/$(block)/views/$(block)_%.lib)) \
-	$(eval build/hje_top/final.gds: build/$(block)/final.gds))
+	$(eval build/hje_top/2_floorplan.odb: $(call content,build/$(block)/views/$(block).lef \
+		$(LAYOUT_CORNERS:%=build/$(block)/views/$(block)_%.lib))) \
+	$(eval build/hje_top/final.gds: $(call content,build/$(block)/final.gds)))
 
 build/%/layout.png: build/%/final.def flow/picture.tcl
 	LEVEL=$* LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
