@@ -590,6 +590,11 @@ Power grid
   and along the north edge, the pad ends at the crossing.
 - Every partition joins M8 from its M5 straps through stacked vias, which
   leaves M6 and M7 to the buses.
+- The kit's via rule gives the M7 of a V7 array no enclosure, and the kit's
+  rules want 11 nm on two opposite sides (V7.M7.EN.1); the M8 of a V8 array
+  wants 20 nm (V8.M8.EN.1). After the grid is built, each generated via's
+  M7 and M8 pieces get that enclosure along the piece (run record
+  hje_top_eco).
 
 The layout's estimate of the M8 and M9 mesh spreads each partition's current
 over the M8 straps above it, 172 mW in all (run record hje_top_route). It

@@ -21,3 +21,9 @@ hje_top,6_final,0.0120,0.0000,0.0036,0,0,2977.1,3684538
 hje_top,6_final,0.0120,0.0000,0.0036,0,0,2977.1,252573f
 hje_top,3_place,0.0114,0.0000,-0.0001,,,2239.4,9d96d4b
 hje_top,6_final,0.0374,0.0000,0.0023,0,0,2932.3,9d96d4b
+hje_top,3_place,0.0075,0.0000,-0.0000,,,2241.9,d0afb18
+hje_top,6_final,-0.0006,-0.0006,0.0010,0,0,3041.2,d0afb18
+hje_slice,6_final,0.0495,0.0000,0.0083,0,0,2823.9,5dd44a7
+hje_shuffle,6_final,0.0152,0.0000,0.0093,0,0,3564.1,5dd44a7
+hje_top,5_2_eco,0.0187,0.0000,0.0021,0,0,3041.9,2561fd7
+hje_top,6_final,0.0187,0.0000,0.0024,0,0,3041.9,2561fd7
