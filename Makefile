@@ -53,10 +53,14 @@ VIEW_LIBS_hje_top := $(wildcard $(foreach partition,$(PARTITIONS), \
 # redone for new content and not for new dates.
 content = $(addprefix build/hash/,$(1))
 
+define stamp_content
+@mkdir -p $(@D)
+@sha256sum $< > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 build/hash/%: % FORCE
-	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(stamp_content)
 
 .NOTINTERMEDIATE:
 .PHONY: FORCE

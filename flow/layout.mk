@@ -34,6 +34,16 @@ LAYOUT_COMMON := flow/common.tcl flow/platform.tcl
 # STAGES
 # Every stage depends on the content stamps of its inputs (build/hash), so
 # that a stage whose inputs were rewritten with the same bytes is not redone.
+# The stamps of the stages' own outputs have rules of their own, because
+# make uses one pattern rule only once in a chain, and the stages form one.
+LAYOUT_PRODUCTS := $(foreach level,$(LAYOUT_LEVELS),$(addprefix build/$(level)/,synth.v synth.sdc \
+	2_floorplan.odb 3_1_place_global.odb 3_place.odb 4_cts.odb 5_route.odb 5_2_eco.odb 6_final.odb \
+	final.def final.spef final.gds)) \
+	$(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/views/$(level).lef \
+		$(LAYOUT_CORNERS:%=build/$(level)/views/$(level)_%.lib))
+$(addprefix build/hash/,$(LAYOUT_PRODUCTS)): build/hash/%: % FORCE
+	$(stamp_content)
+
 build/%/2_floorplan.odb: $(call content,build/%/synth.v build/%/synth.sdc \
 		flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(wildcard flow/pdn_*.tcl) \
 		flow/settings/%.tcl $(LAYOUT_COMMON))
