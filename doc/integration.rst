@@ -213,9 +213,9 @@ routed on M1, M8 or M9.
 Status
 ------
 
-The block is not signed off yet. The release run was make signoff from a
-clean checkout of commit 6fe560c, followed by the partitions' renewed bench
-records (6fd8344):
+The block is not signed off as a whole. The release run was make signoff's
+steps from a clean checkout of commit 7a3e1c0, with the two partitions'
+sign-off runs side by side (run record hje_top_eco):
 
 .. list-table::
    :header-rows: 1
@@ -223,31 +223,23 @@ records (6fd8344):
    * - Level
      - Result
    * - hje_slice
-     - SIGNOFF PASS once its bench figures were recorded again. The first
-       pass failed only record, because the figures on record predated the
-       last testbench change.
+     - SIGNOFF PASS
    * - hje_shuffle
-     - SIGNOFF PASS on the same terms.
+     - SIGNOFF PASS
    * - hje_top
-     - structure fails on the constant zero bits of res_out_data, which the
-       configuration allows since commit 8d86cc8. ir fails at 14.3% on VDD
-       and 31.1% on VSS at the shuffle's centre. The run had not finished when
-       this was written.
+     - SIGNOFF OPEN: every check passes but ir, which is open under its
+       pending row
 
 Items that stay open in signoff/pending:
 
-- hje_top:ir. The check puts each partition's whole current on one M1 node
-  at its centre, where the partition draws it through its M5 supply pins, and
-  reads 14.3% on VDD and 31.1% on VSS there. The layout's mesh estimate stands
-  in. Scaled to the partitions' own power it gives about 1.8% against the
-  top's 2% share, so the share is not proven.
-- flat_timing. Flat timing of the top misses hold by 2 ps on res_out_ready at
-  the fast corner.
-- four_state. Scan outputs that stayed unknown after reset in older
-  netlists. The chains now end on spare flops with a tied input.
+- hje_top:ir. The check puts each partition's whole current on one node of
+  one of its M5 supply pins, where the partition draws it through all of
+  them, and reads 28.2% on VDD and 46.1% on VSS there. The layout's mesh
+  estimate stands in. Scaled to the partitions' own power it gives about
+  1.8% against the top's 2% share, so the share is not proven.
 - shuffle_route_overflow. Six global-route edges of the shuffle one track
   over the adjusted capacity, with detailed routing clean.
 
-The merged GDS has not been checked with the kit's DRC deck as a whole, and
-the top's layout changed after the release checkout (commits 18e0769 and
-9d96d4b), so its figures come from runs outside the release run.
+Flat timing across the levels passes at both corners in both modes (setup
++0.2 ps, hold +1.4 ps). The merged GDS has not been checked with the kit's
+DRC deck as a whole: sign-off's drc samples 168 of the top's 840 windows.

@@ -65,3 +65,23 @@ and sign-off runs (a load of about 10), and each level's bench took about
 455 s for the top, 277 s for the slice and 265 s for the shuffle at
 072dbc8. CI took 19 minutes there, and we have not timed it on an idle
 machine.
+
+Later runs
+----------
+
+``.ci/run`` from a fresh clone with HOME unset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Time
+   * - 60858b7
+     - 13 passed, 0 failed
+     - 23 min 34 s
+   * - 7a3e1c0
+     - 13 passed, 0 failed
+     - 24 min 28 s
+
+Both shared the machine with sign-off runs of 8 to 12 threads.

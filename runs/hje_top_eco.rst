@@ -116,3 +116,66 @@ ran the partitions' final stage again. Both whole runs at 9913ba5, with
 ``--record``, end in SIGNOFF PASS with the same figures as at 795240a
 (slice setup +50.7 ps, hold +8.2 ps; shuffle +29.4 ps and +8.6 ps), and
 left ``runs/signoff.csv`` unchanged for them.
+
+Make and the release run at 7a3e1c0
+------------------------------------
+
+Two faults of the make rules came out while the runs above were repeated.
+A goal naming two outputs of one stage (``hje_shuffle-final`` names the DEF,
+the netlist and the GDS) ran the stage again every time, and so every top
+rebuild had also rerun both partitions' final stages and views. The layout
+stages also went by file dates. At ee462cd each stage has its database as
+its one target, the DEF, netlist and parasitics stand for it, every stage
+depends on the content stamps of its inputs, and the GDS is written without
+timestamps, so a rebuild gives the same bytes. A clean clone then found no
+rule for ``build/hje_slice/3_place.odb``, because make uses the stamp
+pattern only once in a chain; the stamps of the stages' outputs got a static
+rule at 7a3e1c0. A second make after a full build now runs no stage.
+
+The release run: a fresh clone of 7a3e1c0, ``make -j2 THREADS=4`` of both
+partitions' final stages and views, then ``make THREADS=4 hje_top-final``
+(3 min 27 s in all), then both partitions' whole ``signoff run ... -j 4
+--record`` side by side, then the top's with ``-j 8 --record``, then
+``make checks``. Its DEFs, netlists, parasitics, Liberty views and LEFs
+have the same sha256 as the build of 60858b7 above (17 files compared).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time
+   * - hje_slice
+     - SIGNOFF PASS, 26 checks
+     - 23 min 56 s
+   * - hje_shuffle
+     - SIGNOFF PASS, 26 checks
+     - 24 min 59 s
+   * - hje_top
+     - SIGNOFF OPEN, 27 checks pass, ir open under its pending row
+     - 29 min 39 s
+
+``make checks`` passes all 8 steps: spares (top 2.69%, farthest flop
+20.2 um from a spare flop), floorplan, SLVT (top 8.6%), four-state,
+scan shift (36 chains through the top), flat timing as above, latency,
+and each check's failing case.
+
+The top's run, in part:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  ir           0 of 2 items passed, 621 s
+           fail drop/VDD: 28.184 % (at most 2), 197 mV at u_shuffle (110.62, 279.72) [open: tool: ...]
+           fail drop/VSS: 46.136 % (at most 2), 323 mV at u_shuffle (107.92, 279.72) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 1775 s
+           note: the deck ran on 168 of the die's 840 windows; --seed draws others
+           note: 114421 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  levels       2 of 2 items passed, 0 s
+   figures: ... cell_area_um2=3000.4 wire_length_um=3.3592e+05 power_mw=227.51 period_ns=0.943
+   setup_slack_ns=0.02245 hold_slack_ns=0.00248 timed_endpoints=18570
+   SIGNOFF OPEN hje_top (not signed off): 27 passed; open: ir
+
+The recorded figures of all three levels equal those of the runs at 9913ba5
+and 60858b7, so ``runs/signoff.csv`` did not change.
