@@ -179,3 +179,9 @@ The top's run, in part:
 
 The recorded figures of all three levels equal those of the runs at 9913ba5
 and 60858b7, so ``runs/signoff.csv`` did not change.
+
+A second draw of the top's DRC windows, ``signoff run signoff/hje_top.toml
+--only drc --seed 2 -j 3`` on the same build, also passes: 168 other
+sampled windows (the two draws may share some), no judged marker, 111,997
+markers in the 13 rules that stock blocks break too. The whole deck on all
+840 windows has not been run.
