@@ -7,6 +7,7 @@ ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M5"
+top_supply_layer = "M5"
 
 [power.macro_mw]
 fakeregfile_64x64 = 1.0

@@ -52,3 +52,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_host_tuples_per_cycle"
 min = 1.75
+
+[[goal]]
+figure = "die_area_um2"
+max = 80250.0
