@@ -127,6 +127,11 @@ if {[info exists eco_clock_slew]} {
         continue
       }
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      # A buffer on a leaf carries a branch of its own, which may hold the
+      # nearest leaf, and moving it there would close a loop.
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
       set slew [pin_slew $pin $slew_corner]
       lassign [$iterm getAvgXY] found x y
       if {$slew <= $slew_limit || abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
