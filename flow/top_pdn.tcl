@@ -38,6 +38,7 @@ foreach middle $channel_middles {
 foreach edge [list [expr {$row_south + $slice_height}] [expr {$row_north + $slice_height}]] {
   lappend kept_clear [list [expr {$edge - $pin_access_depth - $half_upper}] [expr {$edge + $half_upper}]]
 }
+lappend kept_clear [list [expr {$notch_y - $core_margin_y - $half_upper - $strap_clearance}] [expr {$notch_y + $half_upper}]]
 set best_clearance -1e9
 for {set step 0} {$step < 400} {incr step} {
   set offset [expr {$step * $half_pitch / 400}]
@@ -56,12 +57,30 @@ for {set step 0} {$step < 400} {incr step} {
 if {$best_clearance < 0} {
   error "no place for the M8 straps keeps clear of the channel straps and the slices' pin edges"
 }
-# The M9 straps are centred across the core, so that both nets have a strap
-# near the east and west edges.
+# The M9 straps are centred across the core, as far as the notch's west
+# edge allows: a strap that crosses it is cut to a narrow piece there, too
+# close to its neighbour of the other net.
 set core_width [expr {([$core_box xMax] - [$core_box xMin]) / double($dbu)}]
-set offset_x [snap [expr {($core_width - floor($core_width / $half_pitch) * $half_pitch) / 2}] 0.048]
-puts [format "POWER: M8 straps from %.3f um above the core, %.2f um clear of channel straps and pin edges" \
-  $offset_y $best_clearance]
+set half_m9 [expr {$strap_m9_width / 2}]
+set centred [expr {($core_width - floor($core_width / $half_pitch) * $half_pitch) / 2}]
+set notch_edge [list [expr {$notch_x - $core_margin_x - $core_lx}] [expr {$notch_x - $core_lx}]]
+set best_clearance -1e9
+for {set step 0} {$step < 400} {incr step} {
+  set offset [expr {$centred + ($step % 2 ? -1 : 1) * ($step / 2) * $strap_m9_pitch / 400}]
+  set clearance 1e9
+  for {set x [expr {fmod($offset, $strap_m9_pitch / 2)}]} {$x < $core_width} {set x [expr {$x + $strap_m9_pitch / 2}]} {
+    lassign $notch_edge low high
+    set clearance [expr {min($clearance, max($low - $x - $half_m9, $x - $half_m9 - $high))}]
+  }
+  if {$clearance > $best_clearance + 0.001} {
+    set best_clearance $clearance
+    set offset_x [snap $offset 0.048]
+  }
+}
+if {$best_clearance < 0} {
+  error "no place for the M9 straps keeps clear of the notch's west edge"
+}
+puts [format "POWER: M9 straps from %.3f um east of the core, %.2f um clear of the notch" $offset_x $best_clearance]
 
 set upper_spacing [expr {$half_pitch - $strap_upper_width}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -71,8 +90,8 @@ add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_sp
   -pitch $strap_m5_pitch -offset $strap_m5_offset
 add_pdn_stripe -grid core -layer M8 -width $strap_upper_width -spacing $upper_spacing \
   -pitch $bump_pitch -offset $offset_y
-add_pdn_stripe -grid core -layer M9 -width $strap_upper_width -spacing $upper_spacing \
-  -pitch $bump_pitch -offset $offset_x
+add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -spacing [expr {$strap_m9_pitch / 2 - $strap_m9_width}] \
+  -pitch $strap_m9_pitch -offset [expr {fmod($offset_x, $strap_m9_pitch)}]
 
 # CHANNEL STRAPS
 # The channel between the slice columns gets a pair of M5 straps, which
@@ -97,10 +116,15 @@ add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_upper -min_widt
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # PARTITION GRID
-# The partitions' supply pins are their M5 straps, joined to M8 by stacked
-# vias wherever the two cross.
+# The partitions' supply pins are their M5 straps. The M8 straps over them
+# join each pin through a stacked via at every crossing, with one V5 and one
+# V6 cut on each M6 piece along the M8 strap.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_masters
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch_stack -min_width_layers {M6 M7}
+add_pdn_stripe -grid partitions -layer M8 -width $strap_partition_width \
+  -spacing [expr {$strap_partition_pitch / 2 - $strap_partition_width}] \
+  -pitch $strap_partition_pitch -offset $strap_partition_offset
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch_stack -split_cuts [list M6 $cut_pitch_split]
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 pdngen
 
@@ -138,7 +162,7 @@ foreach via [$block getVias] {
 # there, at the die's north edge and below the notch. The drop analysis
 # feeds each net at these pins alone.
 set m9 [[$db getTech] findLayer M9]
-set half_width [expr {$strap_upper_width / 2}]
+set half_width [expr {$strap_m9_width / 2}]
 set half_pad [expr {$bump_pad / 2}]
 set bumps [open $build_dir/reports/bumps.txt w]
 foreach net_name {VDD VSS} shift {0.0 0.5} kind {POWER GROUND} {

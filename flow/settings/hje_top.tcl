@@ -49,30 +49,32 @@ set row_min_width 14.0
 set tap_distance 25
 
 # POWER GRID
-# Rails on M1 and M2 and straps on M5 where the top has rows. M8 and M9 carry
-# the supply from the bumps, and every partition joins them from its M5 pins
-# through stacked vias, so that M6 and M7 keep their tracks for the buses.
+# Rails on M1 and M2 and straps on M5 where the top has rows. M9 straps and
+# M8 straps at the bump pitch carry the supply from the bumps. Over each
+# partition M8 straps of its own grid run at a finer pitch, and every
+# crossing with a partition's M5 pin gets a stacked via whose M6 is split
+# into single cuts along the M8 strap, because a memory row draws up to
+# 0.34 mA per um of one 120 nm M5 pin.
 set strap_m5_width 0.408                  ;# M5 is at most 480 nm wide
 set strap_m5_spacing 0.096
 set strap_m5_pitch 5.4
 set strap_m5_offset 1.0
 set strap_upper_width 1.6
-set bump_pitch 30.0
+set strap_m9_width 1.8                    ;# M8 and M9 are at most 2 um wide
+set bump_pitch 18.0
+set strap_m9_pitch 6.0                    ;# an odd fraction of the bump pitch
 set bump_pad 16.0
+set strap_partition_width 0.96
+set strap_partition_pitch 4.0
+set strap_partition_offset 0.96           ;# last slice strap 1.9 um below its pin edge
 set strap_channel_width 0.544
 set strap_channel_spacing 0.544
 set strap_clearance 0.4
 set pin_access_depth 1.5
 set cut_pitch_upper {0.34 0.08}
 set cut_pitch_stack 0.078
+set cut_pitch_split 0.128                 ;# 74 nm between the M6 pieces, 72 nm needed
 set cut_pitch_m8_m9 0.114
-
-# Partition power for the top's own drop estimate, in mW at the typical
-# corner: each partition's logic at default activity plus its memories at
-# the specification's figures (4, 2 and 1 mW for the 256x128, 128x64 and
-# 64x64 memories).
-set ir_partition_mw {hje_slice 24.0 hje_shuffle 66.0}
-set ir_supply_volts 0.7
 
 # PINS
 # Host and results on the north part of the west edge, beside the top logic.
