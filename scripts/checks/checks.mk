@@ -16,7 +16,8 @@ latest-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_
 
 include tools/checks.mk
 
-PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state check-scan-shift check-flat-timing check-latency
+PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state check-scan-shift check-flat-timing \
+	check-latency check-grid-drop
 PROJECT_CASES := $(PROJECT_CHECKS:%=%-case)
 
 .PHONY: project-checks project-cases $(PROJECT_CHECKS) $(PROJECT_CASES)
@@ -203,3 +204,33 @@ check-latency:
 check-latency-case:
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/latency_case.log "takes 19 cycles, over 16" \
 		python3 scripts/checks/latency.py --limit 16 $(CHECK_CASES)/latency_bad.log
+
+# TOP GRID DROP
+# The top's grid from the bumps to every partition's M5 pins and to its own
+# cells, as drawn, with each partition's current where its own sign-off run
+# draws it from its pins and the top's cells at the top run's power. The
+# power analysis runs at the typical 0.7 V; the limits are shares of 0.63 V.
+GRID_DROP_KIT := --tech-lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef --rc $(PLATFORM_DIR)/setRC.tcl
+GRID_DROP_LIMITS := --volts 0.7 --share-of 0.63 --top-limit 2 --total-limit 3
+SIGNOFF_RUNS := build/signoff
+
+check-grid-drop:
+	@mkdir -p $(CHECK_OUT)
+	set -o pipefail; python3 scripts/checks/grid_drop.py --def build/hje_top/final.def $(GRID_DROP_KIT) \
+		--lef $(KIT_LEFS) --power $(SIGNOFF_RUNS)/hje_top/power/instances.tsv \
+		$(foreach partition,$(PARTITIONS),--partition $(partition) build/$(partition)/views/$(partition).lef \
+			$(SIGNOFF_RUNS)/$(partition)) \
+		$(GRID_DROP_LIMITS) --report $(CHECK_OUT)/grid_drop.json | tee $(CHECK_OUT)/grid_drop.txt
+
+# The case's partition draws 0.1 mA on each net through one stacked via; the
+# same grid passes with the via and fails without it.
+GRID_DROP_CASE = python3 scripts/checks/grid_drop.py --def $(CHECK_CASES)/grid_drop/$(1).def $(GRID_DROP_KIT) \
+	--lef $(CHECK_CASES)/grid_drop/part.lef --power $(CHECK_CASES)/grid_drop/power.tsv \
+	--partition part $(CHECK_CASES)/grid_drop/part.lef $(CHECK_CASES)/grid_drop/part_run $(GRID_DROP_LIMITS)
+
+check-grid-drop-case:
+	@mkdir -p $(CHECK_OUT)
+	@$(call GRID_DROP_CASE,top) > $(CHECK_OUT)/grid_drop_good.log 2>&1 \
+		|| { cat $(CHECK_OUT)/grid_drop_good.log; echo "the grid drop check failed its good case"; exit 1; }
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/grid_drop_case.log "VDD: u_part draws 0.100 mA through grid that reaches no bump" \
+		$(call GRID_DROP_CASE,top_no_stack)
