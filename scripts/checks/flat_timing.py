@@ -4,6 +4,7 @@ import sys
 from pathlib import Path
 
 LINE = re.compile(r"^FLAT (\S+) (\S+) setup_wns_ns (\S+) setup_tns_ns (\S+) hold_wns_ns (\S+) hold_tns_ns (\S+)$")
+PATH = re.compile(r"^FLATPATH (\S+) (\S+) (setup|hold) slack_ns (\S+) from (\S+) to (\S+)$")
 UNANNOTATED = re.compile(r"^Found (\d+) unannotated drivers")
 
 
@@ -16,6 +17,7 @@ def main():
 
     folder = Path(arguments.folder)
     faults = []
+    worst_paths = []
     print(f"{'corner':8} {'mode':6} {'setup WNS ns':>12} {'setup TNS ns':>12} {'hold WNS ns':>12} "
           f"{'hold TNS ns':>12} {'unannotated':>11}")
     for corner in arguments.corners:
@@ -29,6 +31,15 @@ def main():
                 faults.append(f"{corner} {mode}: {log} holds {len(found)} result lines")
                 continue
             figures = [float(value) for value in found[0].groups()[2:]]
+            paths = [PATH.match(line) for line in log.read_text().splitlines()]
+            paths = {match.group(3): match for match in paths if match}
+            for kind in ("setup", "hold"):
+                if kind not in paths:
+                    faults.append(f"{corner} {mode}: {log} names no worst {kind} path")
+                else:
+                    match = paths[kind]
+                    worst_paths.append(f"{corner:8} {mode:6} {kind:6} {float(match.group(4)):8.4f}  "
+                                       f"{match.group(5)} -> {match.group(6)}")
             annotation = folder / f"{corner}_{mode}_annotation.rpt"
             drivers = "?"
             if annotation.is_file():
@@ -43,6 +54,9 @@ def main():
                 faults.append(f"{corner} {mode}: setup WNS {figures[0]:.4f} ns, TNS {figures[1]:.4f} ns")
             if figures[2] < 0:
                 faults.append(f"{corner} {mode}: hold WNS {figures[2]:.4f} ns, TNS {figures[3]:.4f} ns")
+    print(f"\n{'corner':8} {'mode':6} {'check':6} {'slack ns':>8}  worst path")
+    for line in worst_paths:
+        print(line)
     for fault in faults:
         print(f"FAIL {fault}")
     print(f"\nflat timing: {'PASS' if not faults else f'FAIL ({len(faults)} faults)'}")

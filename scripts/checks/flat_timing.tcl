@@ -54,3 +54,13 @@ puts [format "FLAT %s %s setup_wns_ns %.4f setup_tns_ns %.4f hold_wns_ns %.4f ho
   $corner $mode \
   [expr {[worst_slack -max] / 1000.0}] [expr {[total_negative_slack -max] / 1000.0}] \
   [expr {[worst_slack -min] / 1000.0}] [expr {[total_negative_slack -min] / 1000.0}]]
+foreach {kind delay} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    puts "FLATPATH $corner $mode $kind none"
+    continue
+  }
+  puts [format "FLATPATH %s %s %s slack_ns %.4f from %s to %s" $corner $mode $kind \
+    [expr {[get_property $path slack] / 1000.0}] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
