@@ -133,6 +133,15 @@ build/%/layout.png: build/%/final.def flow/picture.tcl
 		openroad -exit -no_init flow/picture.tcl > build/$*/logs/picture.log 2>&1 \
 		|| { tail -n 20 build/$*/logs/picture.log; exit 1; }
 
+# The routed top as a floorplan, with the partitions' memories and labels.
+FLOORPLAN_PICTURE_LEFS = $(LAYOUT_CELL_LEFS) \
+	$(foreach level,$(LAYOUT_PARTITIONS),$(LAYOUT_MACROS_$(level):%=$(LAYOUT_PLATFORM)/lef/%.lef) \
+		build/$(level)/views/$(level).lef)
+build/hje_top/floorplan.png: build/hje_top/final.def $(LAYOUT_PARTITIONS:%=build/%/final.def) \
+		flow/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/floorplan_picture.py --def $< --lef $(FLOORPLAN_PICTURE_LEFS) \
+		$(foreach level,$(LAYOUT_PARTITIONS),--partition-def $(level) build/$(level)/final.def) --output $@
+
 # CHECKS
 # The placed design against the floorplan and scan targets, and once against
 # a small partition and a small top that break them, both of which must fail.
