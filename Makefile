@@ -155,15 +155,22 @@ model:
 SIGNOFF_CHECKS += check-slvt
 include scripts/checks/checks.mk
 
-.PHONY: signoff checks check-slvt
+# The partitions' runs go side by side, each with its own log.
+SIGNOFF_TOP_THREADS ?= 8
+
+.PHONY: signoff checks check-slvt $(PARTITIONS:%=signoff-%)
 signoff:
 	$(MAKE) $(foreach partition,$(PARTITIONS),$(partition)-final $(partition)-views)
 	$(MAKE) hje_top-final
 	scripts/steps.sh \
-		"signoff run signoff/hje_slice.toml -j $(THREADS)" \
-		"signoff run signoff/hje_shuffle.toml -j $(THREADS)" \
-		"signoff run signoff/hje_top.toml -j $(THREADS)" \
+		"$(MAKE) --no-print-directory -j 2 $(PARTITIONS:%=signoff-%)" \
+		"signoff run signoff/hje_top.toml -j $(SIGNOFF_TOP_THREADS)" \
 		"$(MAKE) checks"
+
+$(PARTITIONS:%=signoff-%): signoff-%:
+	@mkdir -p build/logs
+	@signoff run signoff/$*.toml -j $(THREADS) > build/logs/signoff_$*.log 2>&1; status=$$?; \
+		grep -h "^\(FAIL\|OPEN\|ERROR\|SIGNOFF\)" build/logs/signoff_$*.log; exit $$status
 
 checks: $(SIGNOFF_CHECKS)
 
