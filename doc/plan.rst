@@ -583,49 +583,56 @@ Power grid
 ~~~~~~~~~~
 
 - Rails on M1 and M2 in every level, and M5 straps at 5.4 um in the
-  partitions and in the top's rows. M6 strap pairs run along the channels.
-- M8 and M9 straps of 1.6 um carry the supply from the bumps. Bumps are
-  1.6 x 16 um M9 pins at crossings of the same net, 30 um apart on each net,
-  80 VDD and 80 VSS. Where an M9 strap ends at its crossing, below the notch
-  and along the north edge, the pad ends at the crossing.
-- Every partition joins M8 from its M5 straps through stacked vias, which
-  leaves M6 and M7 to the buses.
+  partitions and in the top's rows. The partitions' M5 straps (120 nm) are
+  their supply pins. M6 strap pairs run along the channels.
+- M9 straps of 1.8 um run north and south, 6 um apart on each net. M8 straps
+  of 1.6 um run east and west at the bump pitch outside the partitions.
+- Bumps are 1.8 x 16 um M9 pins at crossings of the same net, 18 um apart on
+  each net, 226 on VDD and 210 on VSS. Where an M9 strap ends at its
+  crossing, below the notch and along the north edge, the pad ends at the
+  crossing.
+- Over every partition the top has M8 straps of its own, 0.96 um wide and
+  4 um apart on each net. Each crossing with a partition's M5 pin gets a
+  stacked via whose M6 is split into pieces 128 nm apart along the M8 strap,
+  each with one V5 and one V6 cut, so a 0.96 um strap takes 7 cut pairs and
+  its M7 piece 12 V7 cuts.
 - The kit's via rule gives the M7 of a V7 array no enclosure, and the kit's
   rules want 11 nm on two opposite sides (V7.M7.EN.1); the M8 of a V8 array
   wants 20 nm (V8.M8.EN.1). After the grid is built, each generated via's
   M7 and M8 pieces get that enclosure along the piece (run record
   hje_top_eco).
 
-The layout's estimate of the M8 and M9 mesh spreads each partition's current
-over the M8 straps above it, 172 mW in all (run record hje_top_route). It
-leaves out the stacked vias and everything below M8.
+The sizes follow from where the partitions draw their current. The shuffle
+draws 191 mA at 0.7 V (133.8 mW), and its memory rows take 60% of it through
+the memories' M4 pins, which join single M5 pins: up to 0.34 mA per um of
+one 120 nm pin, whose resistance is 3.86 ohm per um. Fed every P um, such a
+pin drops w P^2 R / 8 between feeds, and each feed carries w P. A cut pair
+of V5 and V6 is 20 ohm.
 
-.. list-table::
-   :header-rows: 1
+- With feeds 30 um apart (the M8 pitch of the first grid) the pin alone
+  drops about 150 mV. At 4 um it drops 2.6 mV, and each feed carries 1.4 mA
+  through 7 cut pairs (2.9 ohm), another 3.9 mV.
+- The M6 pieces must stand 72 nm apart, because 54 nm pieces count as wide
+  M6, so 128 nm is the closest split. They take the M6 tracks under each
+  partition strap, about half the M6 tracks over the partitions, and the
+  top's M6 routing there moves to the rest.
+- Above M8 the shuffle's 191 mA reach the bumps. With bumps 30 um apart the
+  M9 level alone read 8.4 mV at the shuffle even with 2 um M9 straps 10 um
+  apart; with bumps 18 um apart and 1.8 um straps 6 um apart it reads
+  2.0 mV. M9 straps are 1.8 um, not 2.0, so that
+  the notch's west edge falls between two of them.
 
-   * - Bump pitch
-     - VDD worst
-     - VSS worst
-   * - 40 um
-     - 6.17%
-     - 2.79%
-   * - 30 um, pads centred on their crossings
-     - 2.94%
-     - 0.71%
-   * - 30 um, pads kept on the strap (as built)
-     - 1.38%
-     - 0.71%
-   * - 24 um
-     - 1.17%
-     - 1.02%
-
-We keep 30 um. At 24 um the denser M8 grid put more stacked vias over the
-partitions, and that run missed setup by 135 ps. Sign-off's IR check on the
-routed top passes at 0.54% on VDD and 0.41% on VSS, but it counts only the
-top's own 4.8 mW, because the partitions' views carry no power. Given 24 and
-66 mW for the partitions it reads 7.05% and 15.3% at the shuffle's centre,
-where it puts each partition's whole current on one node. The top's 2% share
-is therefore shown only by the layout's estimate so far.
+The grid's drop is analysed by our own nodal solver
+(scripts/checks/grid_drop.py, make check-grid-drop). It takes the top's grid
+from the bumps to every partition's M5 pins as drawn, each via at its own
+cuts, the top's own rails and cells at the top run's power, and each
+partition's current where its own sign-off analysis draws it from its pins.
+It reports the top's worst drop on each rail and its sum with each
+partition's own worst cell, as shares of 0.63 V. It leaves out current
+crowding across the width of a strap (each shape is a chain along its
+length) and groups the cuts of one via within 0.25 um. Loaded as the
+sign-off check loads a partition, it reads within 5% of that check on the
+first grid (run record hje_top_grid).
 
 Spares and the respin
 ---------------------
