@@ -213,6 +213,101 @@ and the RTL follows them:
   a batch had been sent in between. Built in commit ac60c5c and checked in
   test=link_errors.
 
+Top supply grid
+---------------
+
+The top's grid was rebuilt at b51c04d (plan, Power grid), and the changed
+plan went to one reviewer with the requirements alone. The reviewer worked
+the cases by hand and ran the kit's deck on small layouts of the grid's
+shapes. Each finding was then tested on the routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 20
+     - A pin end under a memory row is fed from one side. With the outer
+       strap 3.25 um from the end and the load to the end, the top reads
+       13.7 mV at the shuffle, over its 12.6 mV share.
+     - Serious
+     - None needed on the built grid: the outermost straps that cross a pin
+       lie 0.1 to 3.4 um from its ends, and the solver takes the
+       partitions' own loads to the pin ends. The plan now states the
+       strap offset.
+     - make check-grid-drop on b51c04d: 9.43 mV on VDD and 10.58 mV on VSS
+       at the shuffle, every pin node included (run record hje_top_grid).
+   * - 21
+     - The channels and strips are shorter than the 10.6 um that holds an
+       M8 strap of both nets, so some rows have no M8 of one net along
+       their length.
+     - Serious
+     - None needed: those rows reach M9 through the M6 pairs along the
+       channels, which join every M9 strap that crosses them (every 3 um),
+       and the plan now says so.
+     - make check-grid-drop on b51c04d: the top's own cells read at most
+       3.90 mV on VDD and 3.57 mV on VSS.
+   * - 22
+     - The deck's V7.M8.AUX.2 takes M8 as vertical and flags every V7 cut
+       in a horizontal M8 strap, about 61,000 markers.
+     - Serious if a stock block has no such marker
+     - None in the grid, whose vias cannot meet a rule coded for the other
+       direction. The deck does flag them, and stock blocks break the same
+       rule, so sign-off's drc counts it with the stock classes and does
+       not judge it.
+     - Sign-off drc of the top at b51c04d passes (168 windows; 122,337
+       markers in 15 rules that stock blocks break, V7.M8.AUX.2 among them
+       in drc/*.lyrdb).
+   * - 23
+     - The plan did not fix the width of the stacked via's M7 piece, and
+       V6.M7.AUX.2 flags any piece wider than the V6 cut.
+     - Lesser
+     - The pieces are 32 nm, the cut's width, as the via rules give them.
+       The plan now says so.
+     - Sign-off drc of the top at b51c04d passes.
+   * - 24
+     - The 4.3 um strips at the west and east edges and beside the notch
+       can miss one net's M5 strap, which leaves that net's rails there
+       unconnected.
+     - Lesser
+     - None needed: every row's rails reach the grid in the built layout.
+     - Sign-off grid check of the top at b51c04d passes (every supply pin
+       reaches the grid).
+   * - 25
+     - The plan's hand budget leaves out V7 and the M8 mesh, does not state
+       M8 and M9's resistance, and takes currents at 0.7 V where the limit
+       is a share of 0.63 V.
+     - Lesser
+     - The plan now states the resistances and the corner. The solver
+       models V7 and the mesh as drawn. At 0.63 V with the same power the
+       drops rise by 11%, to 1.66% and 1.86% at the top and 2.86% and
+       2.74% with the shuffle's own cell, still within the limits.
+     - make check-grid-drop on b51c04d; the 11% case scaled from it.
+   * - 26
+     - The plan put M6 pairs along the channel between the slice columns,
+       where a vertical M6 pair breaks M6.W.2.
+     - Minor
+     - The plan was wrong, not the grid: that channel has an M5 pair. The
+       plan now says so.
+     - Sign-off drc of the top at b51c04d passes.
+   * - 27
+     - A 54 x 32 nm M6 piece is below M6's least area.
+     - Minor
+     - Each piece gets a 54 x 54 nm patch (0.0029 um2), now in the plan.
+     - The top's DEF at b51c04d (one patch on every split piece).
+   * - 28
+     - Most M6 and M7 pieces of the stacked vias lie off the routing tracks,
+       so each can take a second track.
+     - Minor
+     - Not fixed. The deck's on-grid rules are off, and the routed top
+       absorbed the pieces.
+     - The routed top at b51c04d: detailed routing clean, setup +14.8 ps,
+       3 crowded global-route edges.
+
 Open points
 -----------
 

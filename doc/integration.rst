@@ -201,13 +201,14 @@ state, and on the workload at TT it reads 133.8 mW for the shuffle and
 22.3 mW for each slice (run record hje_partitions_signoff). Every power figure
 rests on the memories' stated power and is an estimate.
 
-Static IR drop is held to 3% of the supply on each rail, 1% inside each
+Static IR drop is held to 3% of 0.63 V on each rail, 1% inside each
 partition and 2% in the top from the bumps. The top's grid runs on M8 and M9
-to 160 bump pins on M9 (80 VDD, 80 VSS, 30 um apart on each net), and the
-chip's supply reaches the block there. The layout's estimate of the M8 and M9
-mesh gives 1.38% on VDD and 0.71% on VSS with the partitions' current.
-Sign-off's IR check has not yet been run with that current spread as it is
-drawn (see the plan, Power grid). Signals use M2 to M7, and no signal is
+to 436 bump pins on M9 (226 VDD, 210 VSS, 18 um apart on each net, each
+1.8 x 16 um), and the chip's supply reaches the block there. The bumps take
+325 mA on each rail at the typical corner. The project's grid analysis
+(make check-grid-drop) reads 1.50% on VDD and 1.68% on VSS at the shuffle
+from the bumps to its M5 pins, and 2.57% and 2.47% with the shuffle's own
+worst cell (run record hje_top_grid). Signals use M2 to M7, and no signal is
 routed on M1, M8 or M9.
 
 Status

@@ -584,7 +584,10 @@ Power grid
 
 - Rails on M1 and M2 in every level, and M5 straps at 5.4 um in the
   partitions and in the top's rows. The partitions' M5 straps (120 nm) are
-  their supply pins. M6 strap pairs run along the channels.
+  their supply pins. M6 strap pairs of 0.544 um run along the channels
+  between the slice rows and under the shuffle and along the south strip,
+  an M5 pair along the channel between the slice columns, and the M6 pairs
+  join every M9 strap that crosses them.
 - M9 straps of 1.8 um run north and south, 6 um apart on each net. M8 straps
   of 1.6 um run east and west at the bump pitch outside the partitions.
 - Bumps are 1.8 x 16 um M9 pins at crossings of the same net, 18 um apart on
@@ -592,10 +595,15 @@ Power grid
   crossing, below the notch and along the north edge, the pad ends at the
   crossing.
 - Over every partition the top has M8 straps of its own, 0.96 um wide and
-  4 um apart on each net. Each crossing with a partition's M5 pin gets a
-  stacked via whose M6 is split into pieces 128 nm apart along the M8 strap,
-  each with one V5 and one V6 cut, so a 0.96 um strap takes 7 cut pairs and
-  its M7 piece 12 V7 cuts.
+  4 um apart on each net, VDD first with its centre 0.96 um above the
+  partition's south edge. The outermost straps that cross a pin then lie
+  0.1 to 3.4 um from its ends, and a slice's last stacked via ends 1.9 um
+  below its pin edge.
+- Each crossing of such a strap with a partition's M5 pin gets a stacked
+  via whose M6 is split into pieces 128 nm apart along the M8 strap, each
+  with one V5 and one V6 cut and a 54 x 54 nm M6 patch for the layer's
+  least area. A 0.96 um strap takes 7 cut pairs, on one M7 piece of 32 nm
+  (the cut's width, as the deck wants) with 12 V7 cuts.
 - The kit's via rule gives the M7 of a V7 array no enclosure, and the kit's
   rules want 11 nm on two opposite sides (V7.M7.EN.1); the M8 of a V8 array
   wants 20 nm (V8.M8.EN.1). After the grid is built, each generated via's
@@ -621,6 +629,13 @@ of V5 and V6 is 20 ohm.
   apart; with bumps 18 um apart and 1.8 um straps 6 um apart it reads
   2.0 mV. M9 straps are 1.8 um, not 2.0, so that
   the notch's west edge falls between two of them.
+
+Resistances are the kit's (the RC settings at each layer's least width),
+and M8 and M9, for which the kit gives none, take M7's 0.401 ohm per
+square. Currents are the typical corner's power at 0.7 V. At SS the same
+logic draws about 10% less, since its dynamic power falls with the square
+of the supply; if the power stayed and only the supply fell to 0.63 V, the
+current and every drop would rise by 11%.
 
 The grid's drop is analysed by our own nodal solver
 (scripts/checks/grid_drop.py, make check-grid-drop). It takes the top's grid

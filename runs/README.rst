@@ -276,6 +276,42 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - 0
      - 3041.9
      - 2561fd7
+   * - hje_top
+     - 3_place
+     - 0.0278
+     - 0.0000
+     - -0.0002
+     - n/a
+     - n/a
+     - 2242.6
+     - b51c04d
+   * - hje_top
+     - 5_route
+     - -0.0088
+     - -0.0088
+     - -0.0044
+     - 0
+     - 0
+     - 3060.5
+     - b51c04d
+   * - hje_top
+     - 5_2_eco
+     - 0.0145
+     - 0.0000
+     - 0.0026
+     - 0
+     - 0
+     - 3061.8
+     - b51c04d
+   * - hje_top
+     - 6_final
+     - 0.0148
+     - 0.0000
+     - 0.0026
+     - 0
+     - 0
+     - 3061.8
+     - b51c04d
 
 .. end of the table of runs
 
@@ -310,3 +346,5 @@ Records
   on V7 enclosures.
 - ``hje_top_eco.rst``: the top grid's via enclosures, the ECO stage on the
   routed top, and the whole sign-off runs that followed.
+- ``hje_top_grid.rst``: the top's supply grid, the project's own drop
+  analysis of it, and how the sign-off drop check loads a partition.
