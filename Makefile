@@ -161,7 +161,7 @@ SIGNOFF_TOP_THREADS ?= 8
 .PHONY: signoff checks check-slvt $(PARTITIONS:%=signoff-%)
 signoff:
 	$(MAKE) $(foreach partition,$(PARTITIONS),$(partition)-final $(partition)-views)
-	$(MAKE) hje_top-final
+	$(MAKE) hje_top-final build/hje_top/floorplan.png
 	scripts/steps.sh \
 		"$(MAKE) --no-print-directory -j 2 $(PARTITIONS:%=signoff-%)" \
 		"signoff run signoff/hje_top.toml -j $(SIGNOFF_TOP_THREADS)" \
