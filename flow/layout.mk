@@ -1,6 +1,11 @@
 # LAYOUT
 PNR ?= openroad
 THREADS ?= 4
+# Layouts repeat exactly only at a fixed thread count, so each level's is
+# pinned, whatever THREADS the sign-off runs take.
+LAYOUT_THREADS_hje_slice := 4
+LAYOUT_THREADS_hje_shuffle := 4
+LAYOUT_THREADS_hje_top := 8
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
@@ -23,7 +28,7 @@ LAYOUT_BLOCKS_hje_top := $(LAYOUT_PARTITIONS)
 define layout_stage
 @mkdir -p build/$(or $(4),$*)/logs
 @echo "layout of $(or $(4),$*): $(2)"
-@LEVEL=$(or $(4),$*) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) PYTHON=$(LAYOUT_PYTHON) $(3) \
+@LEVEL=$(or $(4),$*) THREADS=$(or $(LAYOUT_THREADS_$(or $(4),$*)),$(THREADS)) LAYOUT_HOOKS=$(LAYOUT_HOOKS) PYTHON=$(LAYOUT_PYTHON) $(3) \
 	$(PNR) -exit flow/$(1).tcl > build/$(or $(4),$*)/logs/$(2).log 2>&1 \
 	|| { tail -n 30 build/$(or $(4),$*)/logs/$(2).log; exit 1; }
 @grep -h "^STAGE" build/$(or $(4),$*)/logs/$(2).log || true
