@@ -44,16 +44,16 @@ hje_top,bench_link_to_result_cycles,21
 hje_top,bench_probe_to_result_cycles,14
 hje_top,bench_probe_tuples_per_cycle,0.917
 hje_top,bench_receive_tuples_per_cycle,1.882
-hje_top,cell_area_um2,3000.37
+hje_top,cell_area_um2,3020.29
 hje_top,core_area_um2,79109.9
 hje_top,die_area_um2,80203.5
 hje_top,excepted_endpoints,416
 hje_top,exceptions,8
-hje_top,hold_slack_ns,0.00248
+hje_top,hold_slack_ns,0.002447
 hje_top,max_delays_ns,0.943
 hje_top,period_ns,0.943
-hje_top,power_mw,227.505
-hje_top,setup_slack_ns,0.02245
+hje_top,power_mw,227.731
+hje_top,setup_slack_ns,0.012875
 hje_top,synth_cells,7459
 hje_top,timed_endpoints,18570
-hje_top,wire_length_um,335921
+hje_top,wire_length_um,328552
