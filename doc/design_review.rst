@@ -261,7 +261,7 @@ shapes. Each finding was then tested on the routed top.
        not judge it.
      - Sign-off drc of the top at b51c04d passes (168 windows; 122,337
        markers in 15 rules that stock blocks break, V7.M8.AUX.2 among them
-       in drc/*.lyrdb).
+       in the drc folder's marker files).
    * - 23
      - The plan did not fix the width of the stacked via's M7 piece, and
        V6.M7.AUX.2 flags any piece wider than the V6 cut.

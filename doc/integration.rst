@@ -214,9 +214,8 @@ routed on M1, M8 or M9.
 Status
 ------
 
-The block is not signed off as a whole. The release run was make signoff's
-steps from a clean checkout of commit 7a3e1c0, with the two partitions'
-sign-off runs side by side (run record hje_top_eco):
+The block is not signed off as a whole. The release run was make signoff
+from a clean checkout of commit 76b0011 (run record hje_top_grid):
 
 .. list-table::
    :header-rows: 1
@@ -231,16 +230,16 @@ sign-off runs side by side (run record hje_top_eco):
      - SIGNOFF OPEN: every check passes but ir, which is open under its
        pending row
 
-Items that stay open in signoff/pending:
-
-- hje_top:ir. The check puts each partition's whole current on one node of
-  one of its M5 supply pins, where the partition draws it through all of
-  them, and reads 28.2% on VDD and 46.1% on VSS there. The layout's mesh
-  estimate stands in. Scaled to the partitions' own power it gives about
-  1.8% against the top's 2% share, so the share is not proven.
-- shuffle_route_overflow. Six global-route edges of the shuffle one track
-  over the adjusted capacity, with detailed routing clean.
+The one item that stays open in signoff/pending is hje_top:ir. The check
+shares each partition's current by the partition's M5 pins and puts each
+share on one node in the row of the partition's centre, where the
+partition draws it along its pins. It reads 6.47% on VDD and 4.07% on VSS
+at the shuffle. The project's own analysis of the drawn grid, with each
+partition's current where its own run draws it, reads 1.50% on VDD and
+1.68% on VSS at the top and 2.57% and 2.47% with the shuffle's own worst
+cell, against 2% and 3% of 0.63 V. An integrator who takes the block's
+supply at other bumps than its 436 pins must run that analysis again.
 
 Flat timing across the levels passes at both corners in both modes (setup
-+0.2 ps, hold +1.4 ps). The merged GDS has not been checked with the kit's
++9.3 ps, hold +2.6 ps). The merged GDS has not been checked with the kit's
 DRC deck as a whole: sign-off's drc samples 168 of the top's 840 windows.

@@ -348,3 +348,5 @@ Records
   routed top, and the whole sign-off runs that followed.
 - ``hje_top_grid.rst``: the top's supply grid, the project's own drop
   analysis of it, and how the sign-off drop check loads a partition.
+- ``signoff_release.rst``: the release run of 76b0011 from a fresh clone,
+  every level's verdict, flat timing, the grid drop and CI.

@@ -108,9 +108,12 @@ layer meet, or loads draw. Resistances are the kit's (setRC.tcl at each
 layer's least width; M8 and M9 take M7's 0.401 ohm per square, since the
 kit gives them none). Loads are the top's cells at the top run's power map
 and each partition's current where its own run's analysis draws it from its
-pins (the M4 to M5 via currents of its ir/NET.current.csv). It solves both
-nets with SciPy and reports the top's worst drop and its sum with each
-partition's own worst cell, as shares of 0.63 V.
+pins (the M4 to M5 via currents of its ir/NET.current.csv). That run spread
+its power map over its own grid, and the currents that leave its pins add
+up to its power at 0.7 V: 191.13 mA for the shuffle's 133.8 mW and 31.80 mA
+for a slice's 22.26 mW. It solves both nets with SciPy and reports the
+top's worst drop and its sum with each partition's own worst cell, as
+shares of 0.63 V.
 
 It leaves out current crowding across the width of a strap and groups the
 cuts of one via within 0.25 um. It is seen to fail on a small case without
@@ -228,9 +231,11 @@ read at most 3.9 mV (0.62%). On the shuffle the drop divides as 2.0 mV from
 the bumps to M9, 0.1 to M8, 1.2 to M7, 1.7 to M6 and 4.5 in the V5 cuts and
 along the pins.
 
-The whole top sign-off run of b51c04d is in the integration notes. Its ir
-check reads 6.47% on VDD and 4.07% on VSS at the shuffle, under the rewritten
-'tool:' row.
+The whole top sign-off run of b51c04d ends in SIGNOFF OPEN on ir alone
+(setup +12.9 ps, hold +2.4 ps, drc and lvs passing), once its figures were
+recorded, and the release run of 76b0011 repeats it from a fresh clone
+(run record signoff_release). Its ir check reads 6.47% on VDD and 4.07% on
+VSS at the shuffle, under the rewritten 'tool:' row.
 
 Not checked
 -----------
