@@ -49,7 +49,11 @@ On the whole top runs of both grids it finds the same pattern:
      - the slice's centre row
 
 The shuffle has 23 VDD and 23 VSS pins and a slice 20, so the check puts one
-node on every pin, all in the row of the partition's centre. The pending row
+node on every pin, all in the row of the partition's centre. Each of the
+shuffle's nodes has two M5 segments, one each way along its pin, and in the
+release run the 46 segments add up to 191.1 mA on each net, the shuffle's
+whole current (``hje_top_ir_nodes.txt``, written by ``scripts/ir_spread.py
+--list u_shuffle``), about 8.3 mA a pin. The pending row
 of the last release said the check put a partition's whole current on one
 node. That was not true, and the row was rewritten.
 

@@ -41,7 +41,9 @@ def main():
     parser.add_argument("--run", required=True, help="a sign-off folder with ir/NET.current.csv")
     parser.add_argument("--layer", default="M5", help="the blocks' supply pin layer")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--list", metavar="BLOCK", help="also list that block's drawing nodes with their segments")
     arguments = parser.parse_args()
+    listed = []
 
     outlines = blocks(arguments.def_file, arguments.lef, arguments.layer)
     print(f"{'net':4} {'block':10} {'nodes':>6} {'drawing':>8} {'at least mA':>12} {'largest mA':>11}")
@@ -75,9 +77,16 @@ def main():
                 if least > 2e-3 * max(currents) + 1e-9:
                     drawn.append(least)
                     rows[node[2]] += least
+                    if name == arguments.list:
+                        listed.append(f"{net} {node[0]} ({node[1]:.4f}, {node[2]:.4f}) draws at least "
+                                      f"{1000 * least:.3f} mA; segments (mA): "
+                                      + " ".join(f"{1000 * amps:.3f}" for amps in currents))
             print(f"{net:4} {name:10} {len(nodes):6d} {len(drawn):8d} {1000 * sum(drawn):12.2f} "
                   f"{1000 * max(drawn, default=0):11.2f}  rows (um): " +
                   " ".join(f"{y:.2f}" for y in sorted(rows, key=rows.get, reverse=True)[:4]))
+    if listed:
+        print()
+        print("\n".join(listed))
 
 
 if __name__ == "__main__":
