@@ -5,6 +5,8 @@ CLOCKS = {"hje_top": ["clk", "reg_clk"]}
 
 def main():
     level, *libraries = sys.argv[1:]
+    reset = [item for item in libraries if "=" in item]
+    libraries = [item for item in libraries if "=" not in item]
     clocks = CLOCKS.get(level, ["clk"])
     lines = [
         "input_paths:",
@@ -22,6 +24,12 @@ def main():
         "threads: 4",
         "budget_wall_s: 1800",
     ]
+    # A stepping's rewired spare flop has no name that the RTL knows, so its
+    # proof starts from a reset of three cycles, which the registered clear
+    # needs to reach it.
+    if reset:
+        lines.append("reset: {" + ", ".join(item.replace("=", ": ") for item in reset) + "}")
+        lines.append("reset_cycles: 3")
     # With two clocks the pulse guards would need a timer; the register-port
     # crossing is judged by the sign-off crossing check instead.
     if len(clocks) > 1:
