@@ -127,6 +127,51 @@ $(HANDOFF):
 .PHONY: views
 views: $(HANDOFF)
 
+# STEPPING A1
+# A1 is A0 with the patches of eco/a1 applied, in name order, to a copy of
+# the RTL, the bench and the design files in build/a1/src. A0's own files
+# stay as they are, so its netlists and layouts are not built again.
+A1_SRC := build/a1/src
+A1_COPIED := rtl tb design.json designs
+A1_PATCHES := $(sort $(wildcard eco/a1/*.patch))
+A1_INPUTS := $(A1_PATCHES) $(shell find $(A1_COPIED) -type f | sort) scripts/stepping_design.py
+
+$(A1_SRC)/design.json: $(call content,$(A1_INPUTS))
+	rm -rf $(A1_SRC)
+	mkdir -p $(A1_SRC)
+	cp -r $(A1_COPIED) $(A1_SRC)/
+	set -e; for patch in $(A1_PATCHES); do \
+		patch -d $(A1_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch; done
+	python3 scripts/stepping_design.py --folder $(A1_SRC) --copied rtl --copied tb \
+		$(A1_SRC)/design.json $(A1_SRC)/designs/*.json
+$(addprefix $(A1_SRC)/,$(filter-out design.json,$(shell find $(A1_COPIED) -type f))): $(A1_SRC)/design.json ;
+
+.PHONY: a1-sources
+a1-sources: $(A1_SRC)/design.json
+
+# The partitions' A1 netlists are the reference of their ECOs. The top's RTL
+# does not change, so its A0 netlist serves both steppings.
+define a1_level_rules
+A1_SOURCES_$(1) := $$(SOURCES_$(1):%=$(A1_SRC)/%)
+
+build/a1/$(1)/synth.sdc: build/a1/$(1)/synth.v ;
+build/a1/$(1)/synth.v: $$(call content,$$(A1_SOURCES_$(1)) $$(DESIGN_$(1)) constraints/$(1).sdc \
+		tools/synth.tcl tools/tools.mk)
+	$$(call synthesize,$(1),build/a1/$(1),$$(A1_SOURCES_$(1)))
+	cp constraints/$(1).sdc build/a1/$(1)/synth.sdc
+
+.PHONY: $(1)-a1-equiv
+$(1)-a1-equiv: build/a1/$(1)/6_final.odb build/a1/$(1)/synth.v
+	$$(call prove,$(1),build/a1/$(1)/6_final.odb,build/a1/$(1),$$(A1_SOURCES_$(1)),rst=1)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call a1_level_rules,$(level))))
+
+.PHONY: a1 a1-equiv
+a1: $(foreach level,$(PARTITIONS),build/a1/$(level)/final.gds build/a1/$(level)/views/$(level).lef \
+		$(CORNERS:%=build/a1/$(level)/views/$(level)_%.lib)) \
+	build/a1/hje_top/final.gds
+a1-equiv: $(PARTITIONS:%=%-a1-equiv)
+
 # SIMULATION
 SIM_SOURCES := $(wildcard model/macros/*.sv) $(SOURCES_hje_top) \
 	$(call design-field,design.json,bench.files)
