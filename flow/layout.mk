@@ -23,15 +23,17 @@ LAYOUT_MACROS_hje_shuffle := fakeregfile_64x64 fakeregfile_128x64
 LAYOUT_MACROS_hje_top :=
 LAYOUT_BLOCKS_hje_top := $(LAYOUT_PARTITIONS)
 
-# $(call layout_stage,SCRIPT,LOG,ENVIRONMENT[,LEVEL]): one stage of a level, logged;
-# the level is the pattern stem unless given
+# $(call layout_stage,SCRIPT,LOG,ENVIRONMENT[,LEVEL[,FOLDER]]): one stage of a
+# level, logged; the level is the pattern stem unless given, and the folder
+# is the level's own unless a stepping names another
 define layout_stage
-@mkdir -p build/$(or $(4),$*)/logs
-@echo "layout of $(or $(4),$*): $(2)"
-@LEVEL=$(or $(4),$*) THREADS=$(or $(LAYOUT_THREADS_$(or $(4),$*)),$(THREADS)) LAYOUT_HOOKS=$(LAYOUT_HOOKS) PYTHON=$(LAYOUT_PYTHON) $(3) \
-	$(PNR) -exit flow/$(1).tcl > build/$(or $(4),$*)/logs/$(2).log 2>&1 \
-	|| { tail -n 30 build/$(or $(4),$*)/logs/$(2).log; exit 1; }
-@grep -h "^STAGE" build/$(or $(4),$*)/logs/$(2).log || true
+@mkdir -p $(or $(5),build/$(or $(4),$*))/logs
+@echo "layout of $(or $(4),$*): $(2)$(if $(5), in $(5))"
+@LEVEL=$(or $(4),$*) BUILD_DIR=$(or $(5),build/$(or $(4),$*)) \
+	THREADS=$(or $(LAYOUT_THREADS_$(or $(4),$*)),$(THREADS)) LAYOUT_HOOKS=$(LAYOUT_HOOKS) PYTHON=$(LAYOUT_PYTHON) $(3) \
+	$(PNR) -exit flow/$(1).tcl > $(or $(5),build/$(or $(4),$*))/logs/$(2).log 2>&1 \
+	|| { tail -n 30 $(or $(5),build/$(or $(4),$*))/logs/$(2).log; exit 1; }
+@grep -h "^STAGE" $(or $(5),build/$(or $(4),$*))/logs/$(2).log || true
 endef
 
 LAYOUT_COMMON := flow/common.tcl flow/platform.tcl
@@ -146,6 +148,51 @@ build/hje_top/floorplan.png: build/hje_top/final.def $(LAYOUT_PARTITIONS:%=build
 		flow/floorplan_picture.py
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/floorplan_picture.py --def $< --lef $(FLOORPLAN_PICTURE_LEFS) \
 		$(foreach level,$(LAYOUT_PARTITIONS),--partition-def $(level) build/$(level)/final.def) --output $@
+
+# STEPPING A1
+# Each partition that A1 changes starts from its signed-off A0 database,
+# whose spare cells the level's change script in eco/a1 rewires. The top's
+# own layout does not change: its A1 GDS and views take the A1 partitions.
+A1_LEVEL_DIR := build/a1
+A1_CHANGED := $(LAYOUT_PARTITIONS)
+
+define a1_layout
+build/a1/$(1)/6_final.odb: $$(call content,build/$(1)/6_final.odb build/a1/$(1)/synth.v build/a1/$(1)/synth.sdc \
+		flow/functional_eco.tcl eco/a1/$(1).tcl flow/settings/$(1).tcl $$(LAYOUT_COMMON))
+	$$(call layout_stage,functional_eco,6_final,ECO_START=build/$(1)/6_final.odb ECO_CHANGE=eco/a1/$(1).tcl \
+		CORNERS="slow fast",$(1),build/a1/$(1))
+build/a1/$(1)/final.def build/a1/$(1)/final.v build/a1/$(1)/final.spef: build/a1/$(1)/6_final.odb ;
+
+build/a1/$(1)/final.gds: $$(call content,build/a1/$(1)/final.def flow/gds.py)
+	$$(GDS_PYTHON) flow/gds.py --def build/a1/$(1)/final.def --top $(1) --tech $$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+		--lef $$(LAYOUT_TECH_LEF) $$(LAYOUT_CELL_LEFS) $$(LAYOUT_MACROS_$(1):%=$$(LAYOUT_PLATFORM)/lef/%.lef) \
+		--gds $$(LAYOUT_CELL_GDS) --allow-empty 'fake(ram|regfile).*' --output $$@ > build/a1/$(1)/logs/gds.log 2>&1 \
+		|| { tail -n 20 build/a1/$(1)/logs/gds.log; exit 1; }
+
+build/a1/$(1)/views/$(1)_slow.lib: $$(call content,build/a1/$(1)/6_final.odb build/a1/$(1)/final.spef flow/views.tcl)
+	$$(call layout_stage,views,views_slow,CORNERS=slow,$(1),build/a1/$(1))
+build/a1/$(1)/views/$(1).lef: build/a1/$(1)/views/$(1)_slow.lib ;
+build/a1/$(1)/views/$(1)_typical.lib: $$(call content,build/a1/$(1)/6_final.odb build/a1/$(1)/final.spef flow/views.tcl)
+	$$(call layout_stage,views,views_typical,CORNERS=typical,$(1),build/a1/$(1))
+build/a1/$(1)/views/$(1)_fast.lib: $$(call content,build/a1/$(1)/6_final.odb build/a1/$(1)/final.spef flow/views.tcl)
+	$$(call layout_stage,views,views_fast,CORNERS=fast,$(1),build/a1/$(1))
+endef
+$(foreach level,$(A1_CHANGED),$(eval $(call a1_layout,$(level))))
+
+A1_LAYOUT_PRODUCTS := $(foreach level,$(A1_CHANGED),$(addprefix build/a1/$(level)/,synth.v synth.sdc \
+	6_final.odb final.def final.spef final.gds views/$(level).lef $(LAYOUT_CORNERS:%=views/$(level)_%.lib)))
+$(addprefix build/hash/,$(A1_LAYOUT_PRODUCTS)): build/hash/%: % FORCE
+	$(stamp_content)
+
+build/a1/hje_top/final.gds: $(call content,build/hje_top/final.def flow/gds.py \
+		$(foreach block,$(LAYOUT_BLOCKS_hje_top),build/a1/$(block)/final.gds build/a1/$(block)/views/$(block).lef))
+	@mkdir -p build/a1/hje_top/logs
+	$(GDS_PYTHON) flow/gds.py --def build/hje_top/final.def --top hje_top --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+		--lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) \
+			$(foreach block,$(LAYOUT_BLOCKS_hje_top),build/a1/$(block)/views/$(block).lef) \
+		--gds $(LAYOUT_CELL_GDS) $(foreach block,$(LAYOUT_BLOCKS_hje_top),build/a1/$(block)/final.gds) \
+		--allow-empty 'fake(ram|regfile).*' --output $@ > build/a1/hje_top/logs/gds.log 2>&1 \
+		|| { tail -n 20 build/a1/hje_top/logs/gds.log; exit 1; }
 
 # CHECKS
 # The placed design against the floorplan and scan targets, and once against
