@@ -1,0 +1,29 @@
+include = ["signoff/hje_top.limits.toml", "signoff/hje_top.common.toml"]
+design = "build/a1/src/design.json"
+
+# The top's own netlist and layout are A0's; its GDS holds the A1 partitions.
+[files]
+synth = "build/hje_top/synth.v"
+def = "build/hje_top/final.def"
+gds = "build/a1/hje_top/final.gds"
+
+[frozen]
+start = "build/hje_top/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+reason = "A1 changes only the partitions, and the top's own layout stays A0's"
+
+# HARDENED PARTITIONS
+[[macro]]
+name = "hje_shuffle"
+lef = "build/a1/hje_shuffle/views/hje_shuffle.lef"
+gds = "build/a1/hje_shuffle/final.gds"
+lib = { slow = "build/a1/hje_shuffle/views/hje_shuffle_slow.lib", typical = "build/a1/hje_shuffle/views/hje_shuffle_typical.lib", fast = "build/a1/hje_shuffle/views/hje_shuffle_fast.lib" }
+report = "build/signoff/hje_shuffle_a1/report.json"
+
+[[macro]]
+name = "hje_slice"
+lef = "build/a1/hje_slice/views/hje_slice.lef"
+gds = "build/a1/hje_slice/final.gds"
+lib = { slow = "build/a1/hje_slice/views/hje_slice_slow.lib", typical = "build/a1/hje_slice/views/hje_slice_typical.lib", fast = "build/a1/hje_slice/views/hje_slice_fast.lib" }
+report = "build/signoff/hje_slice_a1/report.json"
