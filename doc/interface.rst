@@ -9,6 +9,12 @@ probe tuples with equal keys. This document states what is seen at the ports and
 registers, fully enough to verify the engine from it. The plan gives the
 internal structure.
 
+The engine exists in two steppings, A0 and A1, with the same ports, clocks
+and registers. A1 differs in two rules only: the transmit arbiter keeps each
+destination's last credit for its end-of-stream batch (Transmit order), and
+each slice reports dropped builds in a flag of its status word 0 (Slice status
+words). Where this document gives no stepping, a rule holds for both.
+
 Clocks and resets
 -----------------
 
@@ -314,11 +320,31 @@ Transmit order
 ~~~~~~~~~~~~~~
 
 During a phase the engine sends each full batch of 32 tuples to a destination
-that holds a credit, choosing among destinations round robin. Once the phase's
-last host beat is taken, each destination gets one batch marked end of stream
-after its last full batch, in fixed destination order from 0 to 7. That batch
-holds the destination's partial remainder, 0 to 31 tuples, and needs a credit
-like any batch. Full batches of later destinations may go out between them.
+that holds enough credits, choosing among destinations round robin. Once the
+phase's last host beat is taken, each destination gets one batch marked end of
+stream after its last full batch, in fixed destination order from 0 to 7. That
+batch holds the destination's partial remainder, 0 to 31 tuples. Full batches
+of later destinations may go out between them.
+
+.. list-table:: Credits that a batch needs at its destination
+   :header-rows: 1
+
+   * - Batch
+     - A0
+     - A1
+   * - Full
+     - 1 or more
+     - 2 or more
+   * - End of stream
+     - 1 or more
+     - 1 or more
+
+Under A1 a full batch therefore never takes a destination's last credit. Once
+the last full batch of a destination has gone, its end-of-stream batch goes as
+soon as its turn in the flush order comes, without waiting for a credit to
+return. Under A0 it waits when the full batches took every credit. Each batch
+still uses one credit, so the port controller must grant K of at least two
+under A1 (Credits).
 
 Receive
 ~~~~~~~
@@ -427,7 +453,7 @@ every slice's hash table in one cycle.
    * - Word
      - Content
    * - 0
-     - [0] bucket-and-stash overflow flag (reads 0 in A0), [1] slice idle
+     - [0] dropped-build flag (A1, reads 0 in A0), [1] slice idle
    * - 1
      - Builds done since the last build start
    * - 2
@@ -436,6 +462,15 @@ every slice's hash table in one cycle.
      - Matches emitted since the last build start
    * - 4
      - Builds placed in the stash
+
+Under A1 the dropped-build flag is set by the first build that finds both
+slots of its bucket and its stash entry full, which is dropped and gives no
+match. It stays set, whatever later builds do, until the slice's counters
+clear: at a start build, which clears every slice in one cycle, and at a core
+reset. A build that takes a slot or a free stash entry leaves the flag as it
+is. A read of word 0 taken after the dropped build has left the slice's
+pipeline returns the flag set, and builds done (word 1) counts the dropped
+build too.
 
 .. list-table:: Shuffle status words
    :header-rows: 1
