@@ -104,28 +104,34 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 synth: $(LEVELS:%=%-synth)
 
 # HAND-OFF VIEWS
-# The engine goes to chip integration as one block: its GDS, abstract, timing
-# views, netlist, parasitics and constraints.
+# The engine goes to chip integration as one block in each stepping: its GDS,
+# abstract, timing views at each corner, netlist, parasitics and constraints
+# for each mode.
 ifdef layout_views
 $(eval $(call layout_views,hje_top))
 endif
 
-HANDOFF := $(foreach kind,gds lef v spef sdc,build/handoff/hje_top.$(kind)) \
-	$(CORNERS:%=build/handoff/hje_top_%.lib)
+HANDOFF_FROM_a0 := build/hje_top
+HANDOFF_FROM_a1 := build/a1/hje_top
+STEPPINGS := a0 a1
 
-build/handoff/hje_top.gds: build/hje_top/final.gds
-build/handoff/hje_top.lef: build/hje_top/views/hje_top.lef
-build/handoff/hje_top.v: build/hje_top/final.v
-build/handoff/hje_top.spef: build/hje_top/final.spef
-build/handoff/hje_top.sdc: constraints/hje_top.sdc
-$(CORNERS:%=build/handoff/hje_top_%.lib): build/handoff/hje_top_%.lib: build/hje_top/views/hje_top_%.lib
-
-$(HANDOFF):
-	@mkdir -p $(@D)
-	cp $< $@
+define handoff_views
+HANDOFF_$(1) := $$(foreach kind,gds lef v spef,build/handoff/$(1)/hje_top.$$(kind)) \
+	$$(CORNERS:%=build/handoff/$(1)/hje_top_%.lib) $$(HANDOFF_MODES:%=build/handoff/$(1)/hje_top_%.sdc)
+build/handoff/$(1)/hje_top.gds: $$(HANDOFF_FROM_$(1))/final.gds
+build/handoff/$(1)/hje_top.lef: $$(HANDOFF_FROM_$(1))/views/hje_top.lef
+build/handoff/$(1)/hje_top.v: $$(HANDOFF_FROM_$(1))/final.v
+build/handoff/$(1)/hje_top.spef: $$(HANDOFF_FROM_$(1))/final.spef
+$$(CORNERS:%=build/handoff/$(1)/hje_top_%.lib): build/handoff/$(1)/hje_top_%.lib: $$(HANDOFF_FROM_$(1))/views/hje_top_%.lib
+$$(HANDOFF_MODES:%=build/handoff/$(1)/hje_top_%.sdc): build/handoff/$(1)/hje_top_%.sdc: $$(HANDOFF_FROM_$(1))/sdc/hje_top_%.sdc
+$$(HANDOFF_$(1)):
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach stepping,$(STEPPINGS),$(eval $(call handoff_views,$(stepping))))
 
 .PHONY: views
-views: $(HANDOFF)
+views: $(foreach stepping,$(STEPPINGS),$(HANDOFF_$(stepping)))
 
 # STEPPING A1
 # A1 is A0 with the patches of eco/a1 applied, in name order, to a copy of

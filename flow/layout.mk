@@ -194,6 +194,31 @@ build/a1/hje_top/final.gds: $(call content,build/hje_top/final.def flow/gds.py \
 		--allow-empty 'fake(ram|regfile).*' --output $@ > build/a1/hje_top/logs/gds.log 2>&1 \
 		|| { tail -n 20 build/a1/hje_top/logs/gds.log; exit 1; }
 
+# The top's A1 database is A0's, and its timing views are written against
+# the A1 partitions' views, one corner a session.
+A1_TOP_COPIES := 6_final.odb final.def final.v final.spef synth.sdc
+$(A1_TOP_COPIES:%=build/a1/hje_top/%): build/a1/hje_top/%: build/hje_top/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+define a1_top_view
+build/a1/hje_top/views/hje_top_$(1).lib: $$(call content,build/a1/hje_top/6_final.odb build/a1/hje_top/final.spef \
+		flow/views.tcl flow/stepping_views.tcl $$(LAYOUT_BLOCKS_hje_top:%=build/a1/%/views/%_$(1).lib))
+	$$(call layout_stage,stepping_views,views_$(1),CORNERS=$(1) PARTITION_VIEWS=build/a1/%s/views,hje_top,build/a1/hje_top)
+endef
+$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call a1_top_view,$(corner))))
+build/a1/hje_top/views/hje_top.lef: build/a1/hje_top/views/hje_top_slow.lib ;
+
+# HAND-OFF CONSTRAINTS
+# One file a mode, written from the routed top with its budgets resolved.
+HANDOFF_MODES := func shift
+define handoff_sdc
+$(1)/sdc/hje_top_$(2).sdc: $$(call content,$(1)/6_final.odb $(1)/final.spef $(1)/synth.sdc flow/handoff_sdc.tcl)
+	$$(call layout_stage,handoff_sdc,sdc_$(2),CORNERS=slow HANDOFF_MODE=$(2),hje_top,$(1))
+endef
+$(foreach folder,build/hje_top build/a1/hje_top,$(foreach mode,$(HANDOFF_MODES), \
+	$(eval $(call handoff_sdc,$(folder),$(mode)))))
+
 # CHECKS
 # The placed design against the floorplan and scan targets, and once against
 # a small partition and a small top that break them, both of which must fail.
