@@ -172,6 +172,30 @@ $(1)-a1-equiv: build/a1/$(1)/6_final.odb build/a1/$(1)/synth.v
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call a1_level_rules,$(level))))
 
+# A0 UNCHANGED
+# A0's netlists, layouts and views must come out byte for byte as signed off,
+# whatever A1 adds. runs/a0_products.sha256 is written by make a0-manifest
+# from the signed-off build and read by check-a0-unchanged.
+A0_PRODUCTS := $(foreach level,$(LEVELS),$(addprefix build/$(level)/,synth.v final.v final.def final.spef final.gds)) \
+	$(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef $(CORNERS:%=build/$(level)/views/$(level)_%.lib))
+
+.PHONY: a0-manifest check-a0-unchanged check-a0-unchanged-case
+a0-manifest: $(A0_PRODUCTS)
+	sha256sum $^ > runs/a0_products.sha256
+
+check-a0-unchanged: $(A0_PRODUCTS)
+	sha256sum --check --strict --quiet runs/a0_products.sha256
+	@echo "A0 unchanged: $(words $(A0_PRODUCTS)) files as signed off"
+
+# The check must fail on a manifest with one changed digest.
+check-a0-unchanged-case:
+	@mkdir -p build/checks
+	@sed -E '1s/^0/1/;t;1s/^./0/' runs/a0_products.sha256 > build/checks/a0_products_bad.sha256
+	@if sha256sum --check --strict --quiet build/checks/a0_products_bad.sha256 > build/checks/a0_unchanged_case.log 2>&1; then \
+		echo "the A0 check passed a changed digest"; exit 1; fi
+	@grep -q "FAILED" build/checks/a0_unchanged_case.log || { cat build/checks/a0_unchanged_case.log; exit 1; }
+	@echo "A0 check case: $$(grep -c FAILED build/checks/a0_unchanged_case.log) file reported changed, as planted"
+
 .PHONY: a1 a1-equiv
 a1: $(foreach level,$(PARTITIONS),build/a1/$(level)/final.gds build/a1/$(level)/views/$(level).lef \
 		$(CORNERS:%=build/a1/$(level)/views/$(level)_%.lib)) \
