@@ -672,6 +672,54 @@ and above only:
 
 Each change is at most 30 gates and is proved equal to its patched RTL.
 
+Steppings
+~~~~~~~~~
+
+One checkout builds both steppings. A0 is built from rtl/, tb/ and the design
+files as they stand, and none of them changes for A1. A1 is A0 with the
+patches of eco/a1 applied in name order to a copy in build/a1/src:
+rtl.patch holds the two RTL changes, and bench.patch the A1 testbench cases
+and runs. ``make a1`` builds the A1 layouts and views, and the sign-off
+configurations NAME_a1.toml judge them against A0's limits.
+
+- A0's netlists, layouts and views rebuild byte for byte after A1 is added.
+  ``make check-a0-unchanged`` compares them with the digests in
+  runs/a0_products.sha256, written from the signed-off build.
+- Each partition's A1 layout starts from its A0 final database. A change
+  script in eco/a1 rewires spare cells on it, and the functional ECO stage
+  (flow/functional_eco.tcl) routes the changed nets on M2 to M5, stops on an
+  added, moved or resized cell or on more than 30 spares, and writes the A1
+  database, netlist and parasitics. The A1 GDS and views follow from them.
+- The top's own netlist and layout are A0's in both steppings. Its A1 GDS
+  holds the A1 partitions, and its A1 timing views are written against their
+  views.
+
+Synthesis does not compute a patch. The A1 RTL is synthesized as the
+reference, the change script finds the changed logic in the A0 netlist by
+query, maps the new logic onto the nearest free spares, and the patched
+netlist is proved equal to the A1 RTL (``make LEVEL-a1-equiv``). The spare
+flop of the slice has no name that the RTL knows, so that proof starts from
+three cycles of rst, which the registered clear needs to reach the flag.
+
+.. list-table:: A1 changes as built
+   :header-rows: 1
+
+   * - Partition
+     - Change in the A0 netlist
+     - Spare cells
+   * - hje_shuffle
+     - For each destination, the cells of the full-batch request read a new
+       term, fewer than two credits (an AO22 of the inverted count bits 1 and
+       2, its second pair tied low), in place of the no-credit term. The
+       end-of-stream request keeps the no-credit term.
+     - 8 AO22
+   * - hje_slice
+     - A spare flop holds the flag, with the next state !clear & (flag |
+       w_drop) in an AOI21. Status bit 0 ORs in the flag while status_select
+       is 0 (INV, two NAND2, NOR2 and an AO22 whose pairs are each tied
+       together).
+     - 1 scan flop, 1 AOI21, 1 INV, 2 NAND2, 1 NOR2, 1 AO22
+
 RTL freeze
 ----------
 
