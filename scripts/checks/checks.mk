@@ -17,8 +17,10 @@ latest-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_
 include tools/checks.mk
 
 PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state check-scan-shift check-flat-timing \
-	check-latency check-grid-drop
-PROJECT_CASES := $(PROJECT_CHECKS:%=%-case)
+	check-flat-timing-a1 check-latency check-grid-drop check-spare-report check-layer-xor
+# A1's flat timing is the same check on the A1 partitions, so its bad case is
+# A0's.
+PROJECT_CASES := $(filter-out check-flat-timing-a1-case,$(PROJECT_CHECKS:%=%-case))
 
 .PHONY: project-checks project-cases $(PROJECT_CHECKS) $(PROJECT_CASES)
 SIGNOFF_CHECKS += project-checks
@@ -39,6 +41,38 @@ check-spares:
 check-spares-case:
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/spares_case.log "spare flop spare_1_6 is gated" \
 		python3 scripts/checks/spares.py --lef $(KIT_LEFS) -- $(CHECK_CASES)/spares_bad.def
+
+# SPARE REPORT
+# Both steppings of every level, with the spares that A1 used and those left
+# around the transmit arbiter, stage W and the dispatch crossbar. The top's
+# own layout is the same in both steppings, so its A1 report reads its A0
+# DEF. The report is kept in build/checks/spare_report.txt for the hand-off.
+A1_BUILD := build/a1
+SPARE_A1_DEFS := $(PARTITIONS:%=$(A1_BUILD)/%/final.def) build/hje_top/final.def
+SPARE_NEAR := --near 'hje_shuffle=u_arbiter.*' --near 'hje_slice=w_*' --near 'hje_top=u_dispatch.*' \
+	--radius 25 50
+
+check-spare-report:
+	@mkdir -p $(CHECK_OUT)
+	set -o pipefail; python3 scripts/checks/spares.py --lef $(CHECK_LEFS) --report $(SPARE_NEAR) \
+		--a1 $(SPARE_A1_DEFS) -- $(LEVELS:%=build/%/final.def) | tee $(CHECK_OUT)/spare_report.txt
+
+# The good copy moves an inverter's input off the tie net and lets its output
+# drive a flop. The bad copy also moves the spare flop's scan enable, which
+# leaves no tied pin and no load behind and must still be caught.
+SPARE_REPORT_CASE = python3 scripts/checks/spares.py --lef $(KIT_LEFS) --report --near 'spare_case=u_arbiter.*' \
+	--a1 $(CHECK_CASES)/spare_report/$(1).def -- $(CHECK_CASES)/spare_report/a0.def
+
+check-spare-report-case:
+	@mkdir -p $(CHECK_OUT)
+	@$(call SPARE_REPORT_CASE,a1) > $(CHECK_OUT)/spare_report_good.log 2>&1 \
+		|| { cat $(CHECK_OUT)/spare_report_good.log; echo "the spare report failed its good case"; exit 1; }
+	@grep -q "^    spare_0_0 .* A on ready; Y drives 1 loads" $(CHECK_OUT)/spare_report_good.log \
+		|| { cat $(CHECK_OUT)/spare_report_good.log; echo "the spare report did not list spare_0_0 as used"; exit 1; }
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/spare_report_case.log "spare spare_0_14 is rewired but not listed as used" \
+		$(call SPARE_REPORT_CASE,a1_bad)
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/spare_report_missing_case.log "could not run: no DEF .*/none.def" \
+		$(call SPARE_REPORT_CASE,none)
 
 # UTILIZATION AND CHANNELS
 check-floorplan:
@@ -179,10 +213,18 @@ define flat_timing
 python3 scripts/checks/flat_timing.py --folder $(strip $(6))
 endef
 
-.PHONY: check-flat-timing-tiny
+.PHONY: check-flat-timing-tiny check-flat-timing-a1
 check-flat-timing:
 	$(call flat_timing,hje_top,$(LEVELS:%=build/%/final.v),$(FLAT_SPEFS),constraints/hje_top.sdc, \
 		$(FLAT_MACROS),$(CHECK_OUT)/flat_timing)
+
+# A1: the A0 top with the A1 partitions
+FLAT_SPEFS_A1 := - build/hje_top/final.spef $(foreach pair,$(FLAT_INSTANCES), \
+	$(word 1,$(subst :, ,$(pair))) build/a1/$(word 2,$(subst :, ,$(pair)))/final.spef)
+
+check-flat-timing-a1:
+	$(call flat_timing,hje_top,$(PARTITIONS:%=build/a1/%/final.v) build/hje_top/final.v,$(FLAT_SPEFS_A1), \
+		constraints/hje_top.sdc,$(FLAT_MACROS),$(CHECK_OUT)/flat_timing_a1)
 
 check-flat-timing-tiny:
 	$(call flat_timing,tiny_top,$(addprefix $(CHECK_CASES)/flat_timing_bad/,tiny_top.v tiny_part.v), \
@@ -234,3 +276,58 @@ check-grid-drop-case:
 		|| { cat $(CHECK_OUT)/grid_drop_good.log; echo "the grid drop check failed its good case"; exit 1; }
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/grid_drop_case.log "VDD: u_part draws 0.100 mA through grid that reaches no bump" \
 		$(call GRID_DROP_CASE,top_no_stack)
+
+# LAYER COMPARISON
+# A0 against A1 of every level, flattened layer by layer. Only V1 and the
+# vias above it, M2 and the metals above it may differ. The GDS merge reads
+# the top's placement blockages from its DEF onto 31/0, a number that the
+# kit's layer map does not name.
+XOR_PYTHON := $(or $(PYTHON_EXE),python3)
+XOR_THREADS ?= 4
+LAYER_XOR_KIT := $(XOR_PYTHON) scripts/checks/layer_xor.py --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --threads $(XOR_THREADS)
+LAYER_XOR := $(LAYER_XOR_KIT) --name 31/0=PLACEMENT_BLK
+
+check-layer-xor:
+	@mkdir -p $(CHECK_OUT)
+	set -o pipefail; $(LAYER_XOR) $(foreach level,$(LEVELS),--level $(level) build/$(level)/final.gds \
+		$(A1_BUILD)/$(level)/final.gds) | tee $(CHECK_OUT)/layer_xor.txt
+
+# A small layout of kit cells, made at run time, and copies of it: one
+# unchanged, one with an M2 wire moved, which may differ, and one each with
+# an M1 and a gate shape of one placed cell moved, which must fail. A copy
+# under another top name fails, and so does a layout with a shape on 31/0
+# when the layer map is not told its name.
+LAYER_XOR_CASE := $(CHECK_OUT)/layer_xor_case
+LAYER_XOR_SOURCE := $(LAYER_XOR_CASE)/source.gds
+LAYER_XOR_MAKE = $(XOR_PYTHON) $(CHECK_CASES)/layer_xor_alter.py \
+	--cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(1) > $(LAYER_XOR_CASE)/$(2).txt
+LAYER_XOR_ALTER = $(XOR_PYTHON) $(CHECK_CASES)/layer_xor_alter.py --input $(LAYER_XOR_SOURCE) \
+	--output $(LAYER_XOR_CASE)/$(1).gds $(if $(2),--layer $(2)) > $(LAYER_XOR_CASE)/$(1).txt
+
+check-layer-xor-case:
+	@mkdir -p $(LAYER_XOR_CASE)
+	@$(call LAYER_XOR_MAKE,--output $(LAYER_XOR_SOURCE),source)
+	@$(call LAYER_XOR_MAKE,--top other_case --output $(LAYER_XOR_CASE)/other.gds,other)
+	@$(call LAYER_XOR_MAKE,--blockage --output $(LAYER_XOR_CASE)/blockage.gds,blockage)
+	@$(call LAYER_XOR_ALTER,same,)
+	@$(call LAYER_XOR_ALTER,m2,20/0)
+	@$(call LAYER_XOR_ALTER,m1,19/0)
+	@$(call LAYER_XOR_ALTER,gate,7/0)
+	@for copy in same m2; do \
+		$(LAYER_XOR) --level layer_case $(LAYER_XOR_SOURCE) $(LAYER_XOR_CASE)/$$copy.gds \
+			> $(LAYER_XOR_CASE)/$$copy.log 2>&1 \
+			|| { cat $(LAYER_XOR_CASE)/$$copy.log; echo "the layer XOR failed its good case $$copy"; exit 1; }; \
+		grep "^FAIL\|PASS in" $(LAYER_XOR_CASE)/$$copy.log; done
+	@grep -q "^ 20/0 .* [1-9][0-9]* .* may change" $(LAYER_XOR_CASE)/m2.log \
+		|| { cat $(LAYER_XOR_CASE)/m2.log; echo "the layer XOR did not report the moved M2 shape"; exit 1; }
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/layer_xor_m1_case.log "differ on M1 drawing 19/0, below V1" \
+		$(LAYER_XOR) --level layer_case $(LAYER_XOR_SOURCE) $(LAYER_XOR_CASE)/m1.gds
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/layer_xor_gate_case.log "differ on Gate drawing 7/0, below V1" \
+		$(LAYER_XOR) --level layer_case $(LAYER_XOR_SOURCE) $(LAYER_XOR_CASE)/gate.gds
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/layer_xor_missing_case.log "no GDS $(LAYER_XOR_CASE)/none.gds" \
+		$(LAYER_XOR) --level layer_case $(LAYER_XOR_SOURCE) $(LAYER_XOR_CASE)/none.gds
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/layer_xor_top_case.log "top cell layer_case not found in $(LAYER_XOR_CASE)/other.gds" \
+		$(LAYER_XOR) --level layer_case $(LAYER_XOR_SOURCE) $(LAYER_XOR_CASE)/other.gds
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/layer_xor_name_case.log "no name in the layer map for 31/0" \
+		$(LAYER_XOR_KIT) --level layer_case $(LAYER_XOR_CASE)/blockage.gds $(LAYER_XOR_CASE)/blockage.gds
