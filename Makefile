@@ -225,24 +225,28 @@ model:
 	$(MAKE) -C model/murphi
 
 # SIGN-OFF
-# Each level runs alone, partitions first, because the top reads their views
-# and their sign-off reports.
-SIGNOFF_CHECKS += check-slvt
+# Both steppings are built to GDS and views first. The partitions' four runs
+# go side by side, each with its own log, and then the two tops one after the
+# other, because a top reads its partitions' views and sign-off reports and
+# takes most of the memory.
+SIGNOFF_CHECKS += check-slvt check-a0-unchanged check-a0-unchanged-case
 include scripts/checks/checks.mk
 
-# The partitions' runs go side by side, each with its own log.
 SIGNOFF_TOP_THREADS ?= 8
+PARTITION_CONFIGS := $(PARTITIONS) $(PARTITIONS:%=%_a1)
 
-.PHONY: signoff checks check-slvt $(PARTITIONS:%=signoff-%)
+.PHONY: signoff checks check-slvt $(PARTITION_CONFIGS:%=signoff-%)
 signoff:
 	$(MAKE) $(foreach partition,$(PARTITIONS),$(partition)-final $(partition)-views)
 	$(MAKE) hje_top-final build/hje_top/floorplan.png
+	$(MAKE) a1 views
 	scripts/steps.sh \
-		"$(MAKE) --no-print-directory -j 2 $(PARTITIONS:%=signoff-%)" \
+		"$(MAKE) --no-print-directory -j 4 $(PARTITION_CONFIGS:%=signoff-%)" \
 		"signoff run signoff/hje_top.toml -j $(SIGNOFF_TOP_THREADS)" \
+		"signoff run signoff/hje_top_a1.toml -j $(SIGNOFF_TOP_THREADS)" \
 		"$(MAKE) checks"
 
-$(PARTITIONS:%=signoff-%): signoff-%:
+$(PARTITION_CONFIGS:%=signoff-%): signoff-%:
 	@mkdir -p build/logs
 	@signoff run signoff/$*.toml -j $(THREADS) > build/logs/signoff_$*.log 2>&1; status=$$?; \
 		grep -h "^\(FAIL\|OPEN\|ERROR\|SIGNOFF\)" build/logs/signoff_$*.log; exit $$status

@@ -202,8 +202,8 @@ $(A1_TOP_COPIES:%=build/a1/hje_top/%): build/a1/hje_top/%: build/hje_top/%
 	cp $< $@
 
 define a1_top_view
-build/a1/hje_top/views/hje_top_$(1).lib: $$(call content,build/a1/hje_top/6_final.odb build/a1/hje_top/final.spef \
-		flow/views.tcl flow/stepping_views.tcl $$(LAYOUT_BLOCKS_hje_top:%=build/a1/%/views/%_$(1).lib))
+build/a1/hje_top/views/hje_top_$(1).lib: $$(call content,build/a1/hje_top/6_final.odb build/a1/hje_top/final.spef build/a1/hje_top/synth.sdc \
+		flow/views.tcl flow/stepping_views.tcl $$(foreach block,$$(LAYOUT_BLOCKS_hje_top),build/a1/$$(block)/views/$$(block)_$(1).lib))
 	$$(call layout_stage,stepping_views,views_$(1),CORNERS=$(1) PARTITION_VIEWS=build/a1/%s/views,hje_top,build/a1/hje_top)
 endef
 $(foreach corner,$(LAYOUT_CORNERS),$(eval $(call a1_top_view,$(corner))))
