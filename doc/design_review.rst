@@ -33,8 +33,10 @@ Findings
      - Credits are link credits with the port controller, which buffers K
        batches per destination. K = 4, and at least two is required.
      - Link model at K = 1 and 2 under the A0 and A1 rules (A1 at K = 1 must
-       deadlock). test=core_reset sends every batch at K = 1 under A0. The A1
-       cases do not exist yet, because A1 is not built.
+       deadlock). test=core_reset sends every batch at K = 1 under A0. Under
+       A1, test=credit_deadlock and test=core_reset show the deadlock at
+       K = 1, and every A1 run sends its batches at K = 2 or 4 (eco/a1
+       bench patch, sign-off bench of hje_top_a1).
    * - 2
      - A core reset after a header and six data beats leaves the far end
        counting ten more data beats, so headers are read as data. Old credits
@@ -118,20 +120,23 @@ Findings
        freeze.
      - First synthesis at commit 8bfa3d9 (run record synth_first), and
        check-floorplan for 53% utilization in each partition. The outline
-       target does not exist yet.
+       joined the targets as the top's die area goal of 80,250 um2, met at
+       80,204 um2 (goals check of hje_top).
    * - 11
      - Signals routed on M1 would make the respin change M1.
      - Lesser
      - No level routes signals on M1.
-     - The layout target check in CI (lowest signal layer M2). The A0 and A1
-       layer comparison does not exist yet.
+     - The layout target check in CI (lowest signal layer M2), and
+       check-layer-xor: no layer below V1 differs between A0 and A1 at any
+       level.
    * - 12
      - A sticky-flag flop behind a clock gate would never capture, and the
        clock tree is frozen in A1.
      - Lesser
      - Spare flops hang on the ungated clock.
      - check-spares (every spare flop clocked from port clk through buffers
-       alone).
+       alone). The A1 flag flop (spare_26_14 of each slice) captures in
+       test=drop_flag.
    * - 13
      - The kit has no 2:1 mux cell for the spare set.
      - Lesser
@@ -142,7 +147,9 @@ Findings
      - Lesser
      - A0 computes one credit test per destination for the round robin and
        the flush alike.
-     - Count of rewired spares in the A1 netlist, which does not exist yet.
+     - The functional ECO stage counts the rewired spares: 8 AO22 in the
+       shuffle, one per destination, and 7 cells in the slice
+       (check-spare-report lists them).
    * - 15
      - The throughput goal had no stated basis.
      - Lesser

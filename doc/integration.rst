@@ -9,11 +9,39 @@ port controller in the notch. The die is 235.008 x 341.280 um with a notch of
 interface specification gives the behaviour at every port and register, and
 these notes give what the chip needs around it.
 
+Steppings
+---------
+
+The block comes in two steppings with the same outline, pins, clocks,
+registers and power grid. A1 is a metal-only respin of A0: its partitions
+differ from A0's by spare cells rewired on V1 and above, and the top's own
+layout is A0's. Two rules differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - A0
+     - A1
+   * - Credits that a full batch needs at its destination
+     - 1 or more
+     - 2 or more
+   * - Slice status word 0, bit [0]
+     - Reads 0
+     - Dropped-build flag
+   * - K that the port controller must grant
+     - 1 or more (4 as built)
+     - 2 or more (4 as built)
+
+Every layer below V1 (M1, the vias to it and every device layer) is the same
+in both steppings' GDS (make check-layer-xor, run record a1_respin), so a
+chip can take A1 as a metal-only change on the same masks below V1.
+
 Hand-off views
 --------------
 
-make views builds every view from the checkout and copies it into
-build/handoff.
+make views builds every view of both steppings from the checkout and copies
+them into build/handoff/a0 and build/handoff/a1.
 
 .. list-table::
    :header-rows: 1
@@ -23,24 +51,26 @@ build/handoff.
    * - hje_top.gds
      - Layout, partitions merged in
    * - hje_top.lef
-     - Abstract with pins and obstructions
+     - Abstract with pins and obstructions (the same in both steppings)
    * - hje_top_slow.lib, hje_top_typical.lib, hje_top_fast.lib
      - Timing models from the routed block with its parasitics, one for each
-       of the kit's SS, TT and FF libraries
+       of the kit's SS, TT and FF libraries, each written in a session that
+       holds its corner alone, from constraints without the port drivers
    * - hje_top.v
-     - Routed netlist
+     - Routed netlist of the top, with the partitions as blocks
    * - hje_top.spef
      - Parasitics of the top's own nets
-   * - hje_top.sdc
-     - Constraints, read with SDC_MODE set to func or shift
+   * - hje_top_func.sdc, hje_top_shift.sdc
+     - Constraints of each mode, as the block was signed off, written from
+       the routed top. Each port budget counts from the clock pin of a
+       register at the tree's mean arrival (set_input_delay and
+       set_output_delay with -reference_pin).
 
 The SRAM macros have a typical timing view only, and the constraints derate
 their delays by 10% where other cells get 5%. Every timing figure through
 them, in the block's own sign-off and in the slow and fast Liberty views, is
-therefore an estimate.
-
-SDC_MODE=views gives the func constraints without the port drivers, which is
-how the Liberty views are made.
+therefore an estimate. The A1 views are timed against the A1 partitions'
+views. Their arcs at the ports match A0's, since no change reaches a port.
 
 Clocks and resets
 -----------------
@@ -142,8 +172,10 @@ Fabric port controller
 The controller must do the following for the link to work:
 
 - Buffer K = 4 batches for each destination node and grant the engine four
-  credits for each. K must be at least two for the A1 grant rule. In its reset
-  headers a 2-bit count of 0 stands for four.
+  credits for each. K must be at least one for A0 and at least two for A1,
+  whose full batches leave each destination's last credit to its
+  end-of-stream batch. At K = 1 an A1 engine sends no full batch and its
+  build never ends. In its reset headers a 2-bit count of 0 stands for four.
 - Send a batch with tuples to the engine only against a lane-buffer credit,
   and an empty batch without one. The engine grants eight credits in its reset
   headers and returns the others in the credit field of its headers.

@@ -1084,9 +1084,10 @@ Findings
 The RTL sends the credit header after the reset run from commit 9437ca6 on,
 and its link up status waits for our own run from commit ac60c5c on. The top
 testbench's core reset test has a case for each: a second core reset as soon
-as the link is up, and a reset run held back by fab_tx_ready. The A1 deadlock
-at K = 1 has no testbench case, because A1 is not built yet. The testbench's
-K = 1 case runs under A0 and must send every batch.
+as the link is up, and a reset run held back by fab_tx_ready. The
+testbench's K = 1 case runs under A0 and must send every batch. Under A1 the
+same case, and test=credit_deadlock, must show the model's deadlock at K = 1:
+every queue full, host_in_ready low and no batch sent.
 
 Decisions
 ~~~~~~~~~

@@ -3,8 +3,8 @@ load_stage 6_final
 read_spef $build_dir/final.spef
 
 # CONSTRAINTS OF ONE MODE
-# The port budgets are counted from the built tree's mean arrival, so the
-# written file holds plain delays that need no helper of ours.
+# The port budgets count from a register clock pin at the built tree's mean
+# arrival, so the written file needs no helper of ours to be read.
 set mode $::env(HANDOFF_MODE)
 set ::env(SDC_MODE) $mode
 set ::clock_tree_built 1
