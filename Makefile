@@ -258,7 +258,8 @@ check-slvt: $(LEVELS:%=build/%/final.v)
 
 # CI
 # The flow stops at placement for the main partition. The other levels are
-# held to their constraints on the synthesized netlist.
+# held to their constraints on the synthesized netlist. A1's bench runs at
+# the top, on the patched copy of the sources.
 CI_LEVEL := hje_slice
 CI_OUT := build/ci
 
@@ -267,6 +268,8 @@ ci:
 	@mkdir -p $(CI_OUT)
 	@scripts/steps.sh \
 		$(foreach level,$(LEVELS),"signoff run signoff/$(level).toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/$(level).function") \
+		"$(MAKE) a1-sources" \
+		"signoff run signoff/hje_top_a1.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/hje_top_a1.function" \
 		"$(MAKE) synth" \
 		"python3 scripts/cells.py --slvt-limit 32 $(LEVELS:%=build/%/synth.v)" \
 		"$(MAKE) $(CI_LEVEL)-place" \
