@@ -262,3 +262,7 @@ LAYOUT_CI_CHECKS := check-layout-hje_slice check-layout-case
 .PHONY: $(LAYOUT_LEVELS:%=record-%)
 $(LAYOUT_LEVELS:%=record-%): record-%:
 	$(LAYOUT_PYTHON) flow/run_record.py $* build/$*/reports runs/runs.csv $(RECORD_STAGE)
+
+.PHONY: $(A1_CHANGED:%=record-a1-%)
+$(A1_CHANGED:%=record-a1-%): record-a1-%:
+	$(LAYOUT_PYTHON) flow/run_record.py $*_a1 build/a1/$*/reports runs/runs.csv functional_eco

@@ -18,6 +18,14 @@ def read_metrics(path):
 def main():
     level, reports, table = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
     last = sys.argv[4] if len(sys.argv) > 4 else STAGES[-1]
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+
+    # A functional ECO writes its final figures alone, routing included.
+    if last == "functional_eco":
+        metrics = read_metrics(reports / "6_final.metrics")
+        append(table, [level, last, metrics["setup_wns_ns"], metrics["setup_tns_ns"], metrics["hold_wns_ns"],
+                       "", metrics["drc_violations"], metrics["cell_area_um2"], commit])
+        return
     if last not in STAGES:
         sys.exit(f"no stage {last}; the stages are {' '.join(STAGES)}")
     # A stage counts only if it ran after the stage before it, so that
@@ -35,10 +43,13 @@ def main():
     routed = read_metrics(reports / "5_1_grt.metrics") if "5_1_grt" in reached else {}
     overflow = routed.get("overflow", "")
     drc = read_metrics(reports / "5_route.metrics").get("drc_violations", "") if "5_route" in reached else ""
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     row = [level, stage, metrics["setup_wns_ns"], metrics["setup_tns_ns"], metrics["hold_wns_ns"],
            overflow, drc, metrics["cell_area_um2"], commit]
 
+    append(table, row)
+
+
+def append(table, row):
     if table.exists():
         with table.open() as handle:
             header = next(csv.reader(handle))

@@ -31,3 +31,5 @@ hje_top,3_place,0.0278,0.0000,-0.0002,,,2242.6,b51c04d
 hje_top,5_route,-0.0088,-0.0088,-0.0044,0,0,3060.5,b51c04d
 hje_top,5_2_eco,0.0145,0.0000,0.0026,0,0,3061.8,b51c04d
 hje_top,6_final,0.0148,0.0000,0.0026,0,0,3061.8,b51c04d
+hje_slice_a1,functional_eco,0.0495,0.0000,0.0083,,0,2823.9,19238d4
+hje_shuffle_a1,functional_eco,0.0152,0.0000,0.0093,,0,3564.1,19238d4
