@@ -18,6 +18,25 @@ hje_shuffle,setup_slack_ns,0.029416
 hje_shuffle,synth_cells,16777
 hje_shuffle,timed_endpoints,20828
 hje_shuffle,wire_length_um,258406
+hje_shuffle_a1,bench_cycles,19178
+hje_shuffle_a1,bench_flush_cycles,203
+hje_shuffle_a1,bench_host_tuples_per_cycle,1.819
+hje_shuffle_a1,bench_link_to_result_cycles,21
+hje_shuffle_a1,bench_probe_to_result_cycles,14
+hje_shuffle_a1,bench_probe_tuples_per_cycle,0.826
+hje_shuffle_a1,bench_receive_tuples_per_cycle,1.882
+hje_shuffle_a1,cell_area_um2,3541.44
+hje_shuffle_a1,core_area_um2,6404.94
+hje_shuffle_a1,die_area_um2,14342.1
+hje_shuffle_a1,excepted_endpoints,0
+hje_shuffle_a1,exceptions,2
+hje_shuffle_a1,hold_slack_ns,0.008647
+hje_shuffle_a1,period_ns,0.943
+hje_shuffle_a1,power_mw,133.791
+hje_shuffle_a1,setup_slack_ns,0.029416
+hje_shuffle_a1,synth_cells,16756
+hje_shuffle_a1,timed_endpoints,20828
+hje_shuffle_a1,wire_length_um,258633
 hje_slice,bench_cycles,19178
 hje_slice,bench_flush_cycles,183
 hje_slice,bench_host_tuples_per_cycle,1.845
@@ -37,6 +56,25 @@ hje_slice,setup_slack_ns,0.050658
 hje_slice,synth_cells,11737
 hje_slice,timed_endpoints,17918
 hje_slice,wire_length_um,122652
+hje_slice_a1,bench_cycles,19178
+hje_slice_a1,bench_flush_cycles,203
+hje_slice_a1,bench_host_tuples_per_cycle,1.819
+hje_slice_a1,bench_link_to_result_cycles,21
+hje_slice_a1,bench_probe_to_result_cycles,14
+hje_slice_a1,bench_probe_tuples_per_cycle,0.826
+hje_slice_a1,bench_receive_tuples_per_cycle,1.882
+hje_slice_a1,cell_area_um2,2788.47
+hje_slice_a1,core_area_um2,10413.6
+hje_slice_a1,die_area_um2,10816.7
+hje_slice_a1,excepted_endpoints,0
+hje_slice_a1,exceptions,2
+hje_slice_a1,hold_slack_ns,0.008169
+hje_slice_a1,period_ns,0.943
+hje_slice_a1,power_mw,22.269
+hje_slice_a1,setup_slack_ns,0.051005
+hje_slice_a1,synth_cells,11641
+hje_slice_a1,timed_endpoints,17920
+hje_slice_a1,wire_length_um,122846
 hje_top,bench_cycles,19178
 hje_top,bench_flush_cycles,183
 hje_top,bench_host_tuples_per_cycle,1.845
