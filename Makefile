@@ -199,7 +199,7 @@ check-a0-unchanged-case:
 .PHONY: a1 a1-equiv
 a1: $(foreach level,$(PARTITIONS),build/a1/$(level)/final.gds build/a1/$(level)/views/$(level).lef \
 		$(CORNERS:%=build/a1/$(level)/views/$(level)_%.lib)) \
-	build/a1/hje_top/final.gds
+	build/a1/hje_top/final.def build/a1/hje_top/final.v build/a1/hje_top/final.gds
 a1-equiv: $(PARTITIONS:%=%-a1-equiv)
 
 # SIMULATION

@@ -184,10 +184,10 @@ A1_LAYOUT_PRODUCTS := $(foreach level,$(A1_CHANGED),$(addprefix build/a1/$(level
 $(addprefix build/hash/,$(A1_LAYOUT_PRODUCTS)): build/hash/%: % FORCE
 	$(stamp_content)
 
-build/a1/hje_top/final.gds: $(call content,build/hje_top/final.def flow/gds.py \
+build/a1/hje_top/final.gds: $(call content,build/a1/hje_top/final.def flow/gds.py \
 		$(foreach block,$(LAYOUT_BLOCKS_hje_top),build/a1/$(block)/final.gds build/a1/$(block)/views/$(block).lef))
 	@mkdir -p build/a1/hje_top/logs
-	$(GDS_PYTHON) flow/gds.py --def build/hje_top/final.def --top hje_top --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+	$(GDS_PYTHON) flow/gds.py --def build/a1/hje_top/final.def --top hje_top --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
 		--lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) \
 			$(foreach block,$(LAYOUT_BLOCKS_hje_top),build/a1/$(block)/views/$(block).lef) \
 		--gds $(LAYOUT_CELL_GDS) $(foreach block,$(LAYOUT_BLOCKS_hje_top),build/a1/$(block)/final.gds) \
