@@ -95,3 +95,23 @@ hje_top,setup_slack_ns,0.012875
 hje_top,synth_cells,7459
 hje_top,timed_endpoints,18570
 hje_top,wire_length_um,328552
+hje_top_a1,bench_cycles,19178
+hje_top_a1,bench_flush_cycles,203
+hje_top_a1,bench_host_tuples_per_cycle,1.819
+hje_top_a1,bench_link_to_result_cycles,21
+hje_top_a1,bench_probe_to_result_cycles,14
+hje_top_a1,bench_probe_tuples_per_cycle,0.826
+hje_top_a1,bench_receive_tuples_per_cycle,1.882
+hje_top_a1,cell_area_um2,3020.29
+hje_top_a1,core_area_um2,79109.9
+hje_top_a1,die_area_um2,80203.5
+hje_top_a1,excepted_endpoints,416
+hje_top_a1,exceptions,8
+hje_top_a1,hold_slack_ns,0.002447
+hje_top_a1,max_delays_ns,0.943
+hje_top_a1,period_ns,0.943
+hje_top_a1,power_mw,227.787
+hje_top_a1,setup_slack_ns,0.01238
+hje_top_a1,synth_cells,7459
+hje_top_a1,timed_endpoints,18570
+hje_top_a1,wire_length_um,328552
