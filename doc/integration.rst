@@ -246,32 +246,44 @@ routed on M1, M8 or M9.
 Status
 ------
 
-The block is not signed off as a whole. The release run was make signoff
-from a clean checkout of commit 76b0011 (run record hje_top_grid):
+The release run was make signoff from a clean checkout of commit 1a7f188
+(run record signoff_v1). It builds both steppings, signs off every level of
+each and runs the project's checks.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Result
+     - A0
+     - A1
    * - hje_slice
+     - SIGNOFF PASS
      - SIGNOFF PASS
    * - hje_shuffle
      - SIGNOFF PASS
+     - SIGNOFF PASS
    * - hje_top
-     - SIGNOFF OPEN: every check passes but ir, which is open under its
-       pending row
+     - SIGNOFF OPEN on ir alone
+     - SIGNOFF OPEN on ir alone
 
-The one item that stays open in signoff/pending is hje_top:ir. The check
-shares each partition's current by the partition's M5 pins and puts each
-share on one node in the row of the partition's centre, where the
-partition draws it along its pins. It reads 6.47% on VDD and 4.07% on VSS
-at the shuffle. The project's own analysis of the drawn grid, with each
-partition's current where its own run draws it, reads 1.50% on VDD and
-1.68% on VSS at the top and 2.57% and 2.47% with the shuffle's own worst
-cell, against 2% and 3% of 0.63 V. An integrator who takes the block's
-supply at other bumps than its 436 pins must run that analysis again.
+The block is therefore not signed off as a whole. The items that stay open
+in signoff/pending are hje_top:ir and hje_top_a1:ir. The check shares each
+partition's current by the partition's M5 pins and puts each share on one
+node in the row of the partition's centre, where the partition draws it
+along its pins. It reads 6.47% on VDD and 4.07% on VSS at the shuffle. The
+project's own analysis of the drawn grid, with each partition's current
+where its own run draws it, reads 1.50% on VDD and 1.68% on VSS at the top
+and 2.57% and 2.47% with the shuffle's own worst cell, against 2% and 3% of
+0.63 V. A1 has the same grid, cells and partition pins, and its partitions
+draw the same power to 0.1%. An integrator who takes the block's supply at
+other bumps than its 436 pins must run that analysis again.
 
-Flat timing across the levels passes at both corners in both modes (setup
-+9.3 ps, hold +2.6 ps). The merged GDS has not been checked with the kit's
-DRC deck as a whole: sign-off's drc samples 168 of the top's 840 windows.
+Flat timing across the levels passes at both corners in both modes in each
+stepping (A0 setup +9.3 ps and hold +2.6 ps, A1 setup +14.2 ps and hold +2.6 ps). Other items that were not checked:
+
+- The merged GDS has not been checked with the kit's DRC deck as a whole.
+  Sign-off's drc samples 168 of the top's 840 windows.
+- The A1 top's frozen check holds its netlist, ports and clock tree to A0's.
+  Its placement and base layers rest on its layout being a byte copy of
+  A0's and on the layer comparison, because sign-off refuses a frozen start
+  that equals the final layout.

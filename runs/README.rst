@@ -312,6 +312,24 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - 0
      - 3061.8
      - b51c04d
+   * - hje_slice_a1
+     - functional_eco
+     - 0.0495
+     - 0.0000
+     - 0.0083
+     - n/a
+     - 0
+     - 2823.9
+     - 19238d4
+   * - hje_shuffle_a1
+     - functional_eco
+     - 0.0152
+     - 0.0000
+     - 0.0093
+     - n/a
+     - 0
+     - 3564.1
+     - 19238d4
 
 .. end of the table of runs
 
@@ -350,3 +368,12 @@ Records
   analysis of it, and how the sign-off drop check loads a partition.
 - ``signoff_release.rst``: the release run of 76b0011 from a fresh clone,
   every level's verdict, flat timing, the grid drop and CI.
+- ``a1_respin.rst``: the A1 functional ECOs on the A0 databases, their
+  equivalence proofs, the first A1 sign-off runs and what failed in them,
+  the layer comparison and the spares that A1 used.
+- ``signoff_v1.rst``: the release run of 1a7f188 (v1.0) from a fresh clone,
+  both steppings' verdicts at every level and the project checks.
+- ``layer_xor_v1.txt`` and ``spare_report_v1.txt``: the layer comparison
+  and the spare report written by that run.
+- ``a0_products.sha256``: digests of A0's netlists, layouts and views as
+  signed off, read by ``make check-a0-unchanged``.

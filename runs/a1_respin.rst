@@ -116,6 +116,22 @@ With both changes:
 Host throughput falls from 1.845 to 1.819 tuples a cycle under A1, above the
 1.75 goal. A full batch that finds one credit now waits for a second.
 
+The top's A1 layout is a byte copy of A0's, with the A1 partitions in its
+GDS and views. Its first whole run ended in SIGNOFF FAIL on frozen alone,
+beside ir under its 'tool:' row::
+
+    ERROR frozen       0 of 1 items passed, 3 s
+            error run: frozen.start is the final layout itself
+
+Sign-off refuses a frozen start whose layout equals the final one, even
+from a copy in another folder. The top's [frozen] table now starts from the
+A0 netlist and holds the netlist, ports and clock tree (PASS, 3 of 3). Its
+placement and base layers are not judged by that check, and rest on the copy
+and on the layer comparison below. Every other check passed, levels (both
+A1 partitions' runs) among them: setup +12.4 ps, hold +2.4 ps, 227.8 mW. Its
+two faults, the A0 grant rule put back in the A1 sources and a flag that is
+not sticky, each fail the A1 bench (faults, 2 of 2).
+
 Layer comparison and spares
 ---------------------------
 
