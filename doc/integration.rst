@@ -236,7 +236,9 @@ rests on the memories' stated power and is an estimate.
 Static IR drop is held to 3% of 0.63 V on each rail, 1% inside each
 partition and 2% in the top from the bumps. The top's grid runs on M8 and M9
 to 436 bump pins on M9 (226 VDD, 210 VSS, 18 um apart on each net, each
-1.8 x 16 um), and the chip's supply reaches the block there. The bumps take
+1.8 x 16 um), and the chip's supply reaches the block there. Their
+positions are the M9 shapes of pins VDD and VSS in hje_top.lef, the same in
+both steppings. The bumps take
 325 mA on each rail at the typical corner. The project's grid analysis
 (make check-grid-drop) reads 1.50% on VDD and 1.68% on VSS at the shuffle
 from the bumps to its M5 pins, and 2.57% and 2.47% with the shuffle's own

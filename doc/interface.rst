@@ -559,7 +559,14 @@ Requests that meet
        header goes before a credit header.
    * - Transmit credits of one destination
      - A credit returned and a batch sent in one cycle
-     - Both are counted.
+     - Both are counted. Under A1 a full batch is granted on the credits held
+       before the return, so a return in the same cycle does not let a full
+       batch take the last credit.
+   * - Dropped-build flag (A1)
+     - A dropped build and a start build in one cycle
+     - Cannot meet, because a start build is taken only in idle and probe
+       done, when no build is in a slice. A core reset clears the flag
+       whatever the slice holds.
    * - Slice input
      - Tuples from both lanes in one cycle
      - Both are taken, lane 0 first. The order between lanes is free.

@@ -61,7 +61,7 @@ Join slice
   for two cycles. W forwards its new valid bits to the next build in S when
   the bucket or stash index is the same.
 - A build that finds both slots and its stash entry full is dropped. A0 keeps
-  no record of it.
+  no record of it, and A1 sets the dropped-build flag of status word 0.
 - A probe issues only while the match FIFO has three free entries for it and
   for every probe still in flight. Hits leave in the order slot 0, slot 1,
   stash.
