@@ -101,6 +101,14 @@ comparison (runs/layer_xor_v1.txt) finds no difference below V1 at any
 level. The spare report (runs/spare_report_v1.txt) lists the 15 spares that
 A1 uses.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of 765812a, which adds this run's records to
+1a7f188, with HOME unset: 15 passed, 0 failed, in 23 minutes 31 seconds
+(two sign-off drc runs of the top shared the machine). The A1 bench at the
+top is one of its steps.
+
 Not checked
 -----------
 
