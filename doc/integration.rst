@@ -284,7 +284,8 @@ Flat timing across the levels passes at both corners in both modes in each
 stepping (A0 setup +9.3 ps and hold +2.6 ps, A1 setup +14.2 ps and hold +2.6 ps). Other items that were not checked:
 
 - The merged GDS has not been checked with the kit's DRC deck as a whole.
-  Sign-off's drc samples 168 of the top's 840 windows.
+  Sign-off's drc samples 168 of the top's 840 windows, and two more draws
+  found no violation (run record signoff_v1).
 - The A1 top's frozen check holds its netlist, ports and clock tree to A0's.
   Its placement and base layers rest on its layout being a byte copy of
   A0's and on the layer comparison, because sign-off refuses a frozen start

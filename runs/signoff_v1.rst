@@ -112,8 +112,13 @@ top is one of its steps.
 Not checked
 -----------
 
-- The top's drc samples 168 of its 840 windows of 10 um. The kit's deck has
-  not run on the whole merged GDS.
+- The top's drc samples 168 of its 840 windows of 10 um. Two more draws of
+  the A0 top (``signoff run signoff/hje_top.toml --only drc --seed 2``, and
+  seed 3, on the working build, whose files equal this run's) found no
+  violation either, beside 121,669 and 124,005 markers in the 15 rules that
+  stock blocks break too. How far the three draws overlap was not counted,
+  so at most 504 windows are covered. The kit's deck has not run on the
+  whole merged GDS.
 - The A1 top's placement and base layers are not judged by its frozen
   check (run record a1_respin). They rest on its layout being a byte copy
   of A0's, and on the layer comparison.
