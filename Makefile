@@ -202,6 +202,29 @@ a1: $(foreach level,$(PARTITIONS),build/a1/$(level)/final.gds build/a1/$(level)/
 	build/a1/hje_top/final.def build/a1/hje_top/final.v build/a1/hje_top/final.gds
 a1-equiv: $(PARTITIONS:%=%-a1-equiv)
 
+# STEPPING B0
+# B0 is a full-layer revision. Its RTL is A0's with the modules of b0/rtl in
+# place of their A0 versions, and its bench is A1's, so the copy in
+# build/b0/src takes A1's bench patch and no RTL patch.
+B0_SRC := build/b0/src
+B0_RTL := $(sort $(wildcard b0/rtl/*.sv))
+B0_PATCHES := eco/a1/bench.patch
+B0_INPUTS := $(B0_RTL) $(B0_PATCHES) $(shell find $(A1_COPIED) -type f | sort) scripts/stepping_design.py
+
+$(B0_SRC)/design.json: $(call content,$(B0_INPUTS))
+	rm -rf $(B0_SRC)
+	mkdir -p $(B0_SRC)
+	cp -r $(A1_COPIED) $(B0_SRC)/
+	set -e; for patch in $(B0_PATCHES); do \
+		patch -d $(B0_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch; done
+	cp $(B0_RTL) $(B0_SRC)/rtl/
+	python3 scripts/stepping_design.py --folder $(B0_SRC) --copied rtl --copied tb \
+		$(B0_SRC)/design.json $(B0_SRC)/designs/*.json
+$(addprefix $(B0_SRC)/,$(filter-out design.json,$(shell find $(A1_COPIED) -type f))): $(B0_SRC)/design.json ;
+
+.PHONY: b0-sources
+b0-sources: $(B0_SRC)/design.json
+
 # SIMULATION
 SIM_SOURCES := $(wildcard model/macros/*.sv) $(SOURCES_hje_top) \
 	$(call design-field,design.json,bench.files)
