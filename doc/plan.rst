@@ -675,7 +675,7 @@ Each change is at most 30 gates and is proved equal to its patched RTL.
 Steppings
 ~~~~~~~~~
 
-One checkout builds both steppings. A0 is built from rtl/, tb/ and the design
+One checkout builds every stepping. A0 is built from rtl/, tb/ and the design
 files as they stand, and none of them changes for A1. A1 is A0 with the
 patches of eco/a1 applied in name order to a copy in build/a1/src:
 rtl.patch holds the two RTL changes, and bench.patch the A1 testbench cases
@@ -719,6 +719,167 @@ three cycles of rst, which the registered clear needs to reach the flag.
        is 0 (INV, two NAND2, NOR2 and an AO22 whose pairs are each tied
        together).
      - 1 scan flop, 1 AOI21, 1 INV, 2 NAND2, 1 NOR2, 1 AO22
+
+Stepping B0
+~~~~~~~~~~~
+
+B0 is a full-layer revision for power. On the workload at TT, A0's top draws
+227.7 mW, and 222.8 mW of that is in the memories (sign-off power of the
+release run). The kit's Liberty for every memory used here charges 1.345 pJ on
+each edge of each clock pin whatever its enables do, so a clock pin costs
+2.85 mW at 1.06 GHz. A0 ties every memory clock pin to clk, so the shuffle's
+36 pins and each slice's 3 toggle in every cycle, while the workload writes at
+most two of the sixteen queue banks in a cycle and a batch send reads two.
+
+B0 puts each memory clock pin behind a clock gate of its own, enabled in
+exactly the cycles in which that port reads or writes, and it carries A1's two
+rules (the last credit kept for the end-of-stream batch, and the slice's
+sticky flag) in its base RTL. Everything else is A0's: the outline, notch,
+channels, partition outlines, pins, bumps and supply grid, and the same
+limits. Placement, clock trees and routing are built anew at every level.
+
+Sources
+^^^^^^^
+
+The B0 RTL is rtl/ with the modules of b0/rtl in place of their A0 versions:
+the four memory wrappers, the transmit arbiter and the slice. Its bench is
+A1's, unchanged, so ``make b0-sources`` copies the RTL, the testbench and the
+design files to build/b0/src, applies eco/a1/bench.patch and puts the B0
+modules over their A0 files. B0's own tests are in b0/tb and run as extra
+benches of each level. A0 and A1 keep their sources and rebuild byte for
+byte.
+
+Memory clock gates
+^^^^^^^^^^^^^^^^^^
+
+Each gate is an hje_icg (the kit's ICGx1) inside the memory's wrapper. Its
+scan enable is tied low, because no memory is in a chain and shift does not
+need them.
+
+.. list-table:: Memory clock gates
+   :header-rows: 1
+
+   * - Wrapper
+     - Pin
+     - Gate
+     - Enable
+     - Enable comes from
+     - Gates
+   * - hje_rf_64x64 (queue banks)
+     - wclk
+     - u_write_icg
+     - wen
+     - write_even / write_odd of the enqueue stage, from the queue's room
+       and the two tuple slots of the beat
+     - 16
+   * - hje_rf_64x64 (queue banks)
+     - rclk
+     - u_read_icg
+     - ren
+     - bank_read of the transmit side, from the issue of a data beat
+     - 16
+   * - hje_rf_128x64 (lane buffers)
+     - wclk
+     - u_write_icg
+     - wen
+     - take_data of the receive side (a data beat popped)
+     - 2
+   * - hje_rf_128x64 (lane buffers)
+     - rclk
+     - u_read_icg
+     - ren
+     - issue of the lane's next beat to the slices
+     - 2
+   * - hje_sram_256x128 (bucket banks)
+     - clk
+     - u_icg
+     - ce
+     - bank_enable, a register of stage S
+     - 2 per slice
+   * - hje_sram_128x64 (stash)
+     - clk
+     - u_icg
+     - ce
+     - stash_enable, a register of stage S
+     - 1 per slice
+
+The macro keeps its own enable pin on the same signal, so a gate that is
+enabled late or not at all loses an access, and one that is never closed only
+costs power. Every memory model holds its read data while its port is not
+enabled, so a stopped clock reads the same as an idle one.
+
+The gate's latch is open while clk is low and closes at the rising edge, so
+its enable must settle before the rising edge at the gate, less the gate's
+setup time. The timer checks that as the gate's own setup arc. The gate is
+clocked about one cell delay ahead of the macro pin, so each enable has that
+much less time than it had at the macro's enable pin in A0. The slices'
+enables are registers and lose nothing that matters. Every enable in the
+shuffle is combinational (the queue banks' write enables and read enable, and
+the lane buffers' write and read enables, each from an issue or a pop in the
+same cycle), and those paths are the ones to watch in timing.
+
+Placement and clock tree
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each gate is placed beside its macro's clock pin, so that the gated net is a
+few microns of wire with one load. The gate's clock pin is an ordinary sink
+of the register tree, so the tree builder balances it with the flops, and the
+macro pin is clocked one gate delay after them. In A0 the slices' memory
+pins were taken off before the tree was built and hung on the leaf net of the
+nearest flop after it, and the shuffle's register files stayed on the tree
+builder's own tree of macro sinks. The memory clock report gives the arrival
+at every memory pin beside the flops' in each stepping.
+
+The later memory clock has three effects, each judged at sign-off:
+
+- Hold at the memories' inputs gets worse by the gate delay, about 15 to
+  25 ps at the fast corner. The memories already needed about 50 ps of hold,
+  so hold repair adds buffers there.
+- Paths from read data to flops lose the gate delay at the slow corner, and
+  paths into the memories gain it. The slice's read-merge-write runs from one
+  bank's read pins to its own write pins and is not moved.
+- The enable paths above lose a cell delay at the gate.
+
+Power and supply
+^^^^^^^^^^^^^^^^
+
+The estimate below counts, for each port, one clock pulse for each access of
+the workload: each host tuple is written once into a queue bank and read once
+from it, received once into a lane buffer and read once from it, and a slice
+reads a bucket row once for each probe and reads and writes it for each
+build. The memories' leakage and the fixed memory figures of the sign-off
+configuration (1 mW for a 64x64, 2 mW for a 128x64, 4 mW for a 256x128) stay
+as in A0. It is an estimate on the typical-only memory models, and the
+sign-off power check of B0 replaces it.
+
+.. list-table:: Workload power at TT, A0 sign-off against the B0 estimate
+   :header-rows: 1
+
+   * - Level
+     - A0
+     - B0 estimate
+     - Target
+   * - hje_shuffle
+     - 133.8 mW
+     - about 45 mW
+     - at most 65 mW
+   * - hje_slice, each
+     - 22.3 mW
+     - about 16 mW
+     - below 22.3 mW
+   * - hje_top
+     - 227.7 mW
+     - about 115 mW
+     - at most 150 mW
+
+The supply current falls in proportion, so the top's drop in the project's
+grid check should fall from 1.50% to about 1%. The sign-off ir check of the
+top loads each partition's current on a row of its pins, and its reading
+should fall by the shuffle's share, from 6.47% towards 2.5%.
+
+For the chip, B0 is A1 at its ports and registers: K of at least two credits
+at every destination, and the sticky flag in bit 0 of slice status word 0. It
+draws about half of A0's power from the same bumps.
 
 RTL freeze
 ----------
