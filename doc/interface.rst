@@ -9,11 +9,15 @@ probe tuples with equal keys. This document states what is seen at the ports and
 registers, fully enough to verify the engine from it. The plan gives the
 internal structure.
 
-The engine exists in two steppings, A0 and A1, with the same ports, clocks
-and registers. A1 differs in two rules only: the transmit arbiter keeps each
-destination's last credit for its end-of-stream batch (Transmit order), and
-each slice reports dropped builds in a flag of its status word 0 (Slice status
-words). Where this document gives no stepping, a rule holds for both.
+The engine exists in three steppings, A0, A1 and B0, with the same ports,
+clocks and registers. A1 differs from A0 in two rules only: the transmit
+arbiter keeps each destination's last credit for its end-of-stream batch
+(Transmit order), and each slice reports dropped builds in a flag of its
+status word 0 (Slice status words). B0 behaves as A1 at every port and
+register, so a rule given below for A1 holds for B0 too. B0 gates the clock of
+each memory port inside the engine, which changes its power and nothing that
+is seen at the ports. Where this document gives no stepping, a rule holds for
+all three.
 
 Clocks and resets
 -----------------
@@ -331,7 +335,7 @@ of later destinations may go out between them.
 
    * - Batch
      - A0
-     - A1
+     - A1 and B0
    * - Full
      - 1 or more
      - 2 or more
@@ -344,7 +348,7 @@ the last full batch of a destination has gone, its end-of-stream batch goes as
 soon as its turn in the flush order comes, without waiting for a credit to
 return. Under A0 it waits when the full batches took every credit. Each batch
 still uses one credit, so the port controller must grant K of at least two
-under A1 (Credits).
+under A1 and B0 (Credits).
 
 Receive
 ~~~~~~~
@@ -453,7 +457,7 @@ every slice's hash table in one cycle.
    * - Word
      - Content
    * - 0
-     - [0] dropped-build flag (A1, reads 0 in A0), [1] slice idle
+     - [0] dropped-build flag (A1 and B0, reads 0 in A0), [1] slice idle
    * - 1
      - Builds done since the last build start
    * - 2
