@@ -177,7 +177,8 @@ Test
 ~~~~
 
 - Full scan. Every flop is a scan flop, and scan_en selects the scan path and
-  also opens every clock gate.
+  also opens every clock gate of a register. B0's memory clock gates take no
+  scan enable (Stepping B0).
 - Clock gates are the kit's ICG cell behind hje_icg. They gate the data
   registers of FIFOs, buffers, output stages and valid-bit groups.
 - Each level has six chains, stitched by location after a first global
@@ -754,7 +755,9 @@ Memory clock gates
 
 Each gate is an hje_icg (the kit's ICGx1) inside the memory's wrapper. Its
 scan enable is tied low, because no memory is in a chain and shift does not
-need them.
+need them. In shift a memory is clocked only where the shifting enable
+registers happen to decode an access, which writes noise into it and costs
+nothing that a scan test reads.
 
 .. list-table:: Memory clock gates
    :header-rows: 1
@@ -804,9 +807,14 @@ need them.
      - 1 per slice
 
 The macro keeps its own enable pin on the same signal, so a gate that is
-enabled late or not at all loses an access, and one that is never closed only
-costs power. Every memory model holds its read data while its port is not
-enabled, so a stopped clock reads the same as an idle one.
+enabled late or not at all loses an access. The project's memory models
+(model/macros) hold their read data while a port is not enabled, so under
+them a stopped clock reads the same as an idle one, and a gate that is never
+closed only costs power. The kit's own Verilog of fakeram_256x128 instead
+sets its read data to X on an idle edge. The design uses read data only in
+the cycle after its access, so neither model changes a result. A register
+file can be read and written in one cycle on separate gates, and a read of
+the row being written returns the old word, as in A0.
 
 The gate's latch is open while clk is low and closes at the rising edge, so
 its enable must settle before the rising edge at the gate, less the gate's
@@ -822,23 +830,31 @@ Placement and clock tree
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each gate is placed beside its macro's clock pin, so that the gated net is a
-few microns of wire with one load. The gate's clock pin is an ordinary sink
-of the register tree, so the tree builder balances it with the flops, and the
-macro pin is clocked one gate delay after them. In A0 the slices' memory
+few microns of wire. The gate's clock pin is an ordinary sink of the register
+tree, and the tree builder gives each gated net a tree of its own and
+balances it with the flops. The ICGx1 alone would drive the 25 fF macro pin
+with about 150 ps of delay and a 300 ps slew at the slow corner, beyond the
+memory's 227 ps tables, so each gated net gets a clock buffer (a BUFx12 in the
+slice), and the gate drives only its input. In A0 the slices' memory
 pins were taken off before the tree was built and hung on the leaf net of the
 nearest flop after it, and the shuffle's register files stayed on the tree
 builder's own tree of macro sinks. The memory clock report gives the arrival
 at every memory pin beside the flops' in each stepping.
 
-The later memory clock has three effects, each judged at sign-off:
+Because the gated branch is balanced with the flops, a memory pin is
+clocked within the skew of the tree of the flops that feed it, and A0's
+timing at the memories carries over. Three effects are still judged at
+sign-off:
 
-- Hold at the memories' inputs gets worse by the gate delay, about 15 to
-  25 ps at the fast corner. The memories already needed about 50 ps of hold,
-  so hold repair adds buffers there.
-- Paths from read data to flops lose the gate delay at the slow corner, and
-  paths into the memories gain it. The slice's read-merge-write runs from one
-  bank's read pins to its own write pins and is not moved.
-- The enable paths above lose a cell delay at the gate.
+- Hold at the memories' inputs, which already needed about 50 ps, is
+  repaired at the fast corner as in A0. A gated branch that comes out later
+  than the flops costs hold there.
+- Paths from read data to flops lose whatever the gated branch runs late at
+  the slow corner, and paths into the memories gain it. The slice's
+  read-merge-write runs from one bank's read pins to its own write pins and
+  is not moved.
+- The enable paths above meet the gate's setup (52 ps at the slow corner)
+  at the gate's own clock pin, which is clocked with the flops.
 
 Power and supply
 ^^^^^^^^^^^^^^^^
@@ -846,8 +862,8 @@ Power and supply
 The estimate below counts, for each port, one clock pulse for each access of
 the workload: each host tuple is written once into a queue bank and read once
 from it, received once into a lane buffer and read once from it, and a slice
-reads a bucket row once for each probe and reads and writes it for each
-build. The memories' leakage and the fixed memory figures of the sign-off
+reads a bucket row and its stash entry for each probe, and reads and writes
+the row for each build, with the stash written when the bucket is full. The memories' leakage and the fixed memory figures of the sign-off
 configuration (1 mW for a 64x64, 2 mW for a 128x64, 4 mW for a 256x128) stay
 as in A0. It is an estimate on the typical-only memory models, and the
 sign-off power check of B0 replaces it.
@@ -861,21 +877,24 @@ sign-off power check of B0 replaces it.
      - Target
    * - hje_shuffle
      - 133.8 mW
-     - about 45 mW
+     - 45 to 52 mW
      - at most 65 mW
    * - hje_slice, each
      - 22.3 mW
-     - about 16 mW
+     - about 17 mW
      - below 22.3 mW
    * - hje_top
      - 227.7 mW
-     - about 115 mW
+     - 120 to 125 mW
      - at most 150 mW
 
 The supply current falls in proportion, so the top's drop in the project's
-grid check should fall from 1.50% to about 1%. The sign-off ir check of the
-top loads each partition's current on a row of its pins, and its reading
-should fall by the shuffle's share, from 6.47% towards 2.5%.
+grid check (1.50% on VDD in A0, from the bumps to every partition pin and top
+cell) should fall to about 0.8%. The sign-off ir check of the top loads each
+partition's current on one row of its pins. Scaled by the shuffle's current
+alone its 6.47% falls to between 2.2% and 2.6%, still above the top's 2%
+share, so B0 keeps A0's 'tool:' row for that check, with its own figures. B0
+keeps A0's grid and bumps, so that its package is A0's.
 
 For the chip, B0 is A1 at its ports and registers: K of at least two credits
 at every destination, and the sticky flag in bit 0 of slice status word 0. It
