@@ -811,8 +811,9 @@ enabled late or not at all loses an access. The project's memory models
 (model/macros) hold their read data while a port is not enabled, so under
 them a stopped clock reads the same as an idle one, and a gate that is never
 closed only costs power. The kit's own Verilog of fakeram_256x128 instead
-sets its read data to X on an idle edge. The design uses read data only in
-the cycle after its access, so neither model changes a result. A register
+sets its read data to X on an idle edge. In B0 no idle edge reaches a
+memory, so the two models differ only if a gate opens when its port is not
+used, and the B0 benches check that it never does. A register
 file can be read and written in one cycle on separate gates, and a read of
 the row being written returns the old word, as in A0.
 
