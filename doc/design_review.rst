@@ -315,6 +315,84 @@ shapes. Each finding was then tested on the routed top.
      - The routed top at b51c04d: detailed routing clean, setup +14.8 ps,
        3 crowded global-route edges.
 
+Stepping B0
+-----------
+
+B0 changes the clock architecture, so its plan (Stepping B0) had one
+reviewer's pass of the same kind. The reviewer had the requirements, the plan
+and the kit's own files. Each finding was worked against the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 29
+     - An ICGx1 driving a 25 fF memory clock pin takes about 147 ps at the
+       slow corner with a 302 ps slew, beyond the memory's 227 ps tables, so
+       every gated pin would fail the slew limit and read data would come
+       365 ps after the clock.
+     - Serious
+     - The tree builder gives every gated net a tree of its own, and in the
+       slice it put a BUFx12 behind each gate, so the gate drives 1.3 fF and
+       the macro pin sees 29 ps. The plan now says so.
+     - Sign-off electrical and clocks of hje_slice_b0 on its first routed
+       layout (both pass; slew at the bank and stash clock pins 29 to 30 ps).
+       The memory clock report of every B0 level (make check-memory-clocks).
+   * - 30
+     - With the memory pin clocked one gate delay after its flops, hold at the
+       fast corner needs about 91 ps more at every memory input, up to 14,000
+       hold buffers, and the buffers before an enable's fork slow the
+       shuffle's combinational enables.
+     - Moderate
+     - The gated branch is balanced with the flops, so the memory pin is
+       clocked within the tree's skew of its flops (250 ps against about
+       228 ps for a launching flop in the slice), and hold is repaired as in
+       A0. The plan's statement of a one-gate-delay offset was wrong and is
+       gone.
+     - Sign-off slack of the B0 partitions at the fast corner, and their hold
+       buffer counts against A0's (run record b0_layout).
+   * - 31
+     - The sign-off ir check of the top, scaled from A0's 6.47% by the
+       shuffle's power, still reads 2.2 to 2.6%, above the top's 2% share,
+       while the plan presented the fall as a gain.
+     - Moderate
+     - The plan now says that the check is expected to stay above the share
+       and that B0 keeps A0's grid and bumps, as its package must. The row
+       for hje_top_b0:ir gives B0's own figures.
+     - Sign-off ir of hje_top_b0, and make check-grid-drop on B0's loads (run
+       record b0_power).
+   * - 32
+     - The power estimate counted one bucket-row pulse a probe and left out
+       the stash, which is read on every probe and written when a bucket is
+       full.
+     - Minor
+     - The estimate now counts the stash, and the sign-off power of each B0
+       level replaces it.
+     - Sign-off power of the B0 levels, with each memory's share from
+       power/instances.tsv (run record b0_power).
+   * - 33
+     - The plan said a stopped clock reads the same as an idle one, but the
+       kit's Verilog of fakeram_256x128 sets its read data to X on an idle
+       edge.
+     - Minor
+     - The plan now names the project's models, which hold their read data,
+       and states that in B0 no idle edge reaches a memory.
+     - B0 tests of the gated wrappers (b0/tb): a port's gated clock does not
+       pulse in a cycle whose enable is low.
+   * - 34
+     - The Test section said scan_en opens every clock gate, but the memory
+       gates have their scan enable tied low.
+     - Minor
+     - The Test section now exempts the memory gates, and the plan states
+       that shift clocks a memory only where the shifting enables decode an
+       access.
+     - The scan shift simulation of the B0 netlists, which needs no memory.
+
 Open points
 -----------
 
@@ -324,5 +402,13 @@ Open points
 - The host rule that every node is reset before any restarts a join has no
   test, because the testbench and the models have one node on a loopback
   fabric.
+- Rows 29 to 34 also list statements that the reviewer found vague: the
+  workload's length and phase mix behind the estimate, how the tree builder
+  treats a gated net with one macro sink (now seen in the slice), which
+  register enables a bucket bank's write, a same-cycle read and write of one
+  register-file row under separate gates (the model returns the old word and
+  the Liberty has no arc between the two clocks), and the absence of a proof
+  of B0 against A1 (B0's RTL carries A1's two modules as files, and B0 passes
+  A1's bench).
 - The rows above that name a bench run rest on sign-off's bench runs of the
   testbench at commit b262703, which pass at the top and in both partitions.
