@@ -113,7 +113,8 @@ endif
 
 HANDOFF_FROM_a0 := build/hje_top
 HANDOFF_FROM_a1 := build/a1/hje_top
-STEPPINGS := a0 a1
+HANDOFF_FROM_b0 := build/b0/hje_top
+STEPPINGS := a0 a1 b0
 
 define handoff_views
 HANDOFF_$(1) := $$(foreach kind,gds lef v spef,build/handoff/$(1)/hje_top.$$(kind)) \
@@ -225,6 +226,28 @@ $(addprefix $(B0_SRC)/,$(filter-out design.json,$(shell find $(A1_COPIED) -type 
 .PHONY: b0-sources
 b0-sources: $(B0_SRC)/design.json
 
+# Every level is synthesized again from the copy, the top against the B0
+# partitions' slow views.
+define b0_level_rules
+B0_SOURCES_$(1) := $$(SOURCES_$(1):%=$(B0_SRC)/%)
+
+build/b0/$(1)/synth.sdc: build/b0/$(1)/synth.v ;
+build/b0/$(1)/synth.v: $$(call content,$$(B0_SOURCES_$(1)) $$(DESIGN_$(1)) constraints/$(1).sdc \
+		tools/synth.tcl tools/tools.mk $$(B0_VIEW_LIBS_$(1)))
+	$$(call synthesize,$(1),build/b0/$(1),$$(B0_SOURCES_$(1)))
+	cp constraints/$(1).sdc build/b0/$(1)/synth.sdc
+	@python3 scripts/cells.py build/b0/$(1)/synth.v
+endef
+B0_VIEW_LIBS_hje_top := $(foreach partition,$(PARTITIONS),build/b0/$(partition)/views/$(partition)_slow.lib)
+build/b0/hje_top/synth.v: VIEW_LIBS_hje_top = $(B0_VIEW_LIBS_hje_top)
+$(foreach level,$(LEVELS),$(eval $(call b0_level_rules,$(level))))
+
+.PHONY: b0 b0-synth
+b0-synth: $(PARTITIONS:%=build/b0/%/synth.v)
+b0: $(foreach level,$(PARTITIONS),build/b0/$(level)/final.gds build/b0/$(level)/views/$(level).lef \
+		$(CORNERS:%=build/b0/$(level)/views/$(level)_%.lib)) \
+	build/b0/hje_top/final.def build/b0/hje_top/final.v build/b0/hje_top/final.spef build/b0/hje_top/final.gds
+
 # SIMULATION
 SIM_SOURCES := $(wildcard model/macros/*.sv) $(SOURCES_hje_top) \
 	$(call design-field,design.json,bench.files)
@@ -248,25 +271,27 @@ model:
 	$(MAKE) -C model/murphi
 
 # SIGN-OFF
-# Both steppings are built to GDS and views first. The partitions' four runs
-# go side by side, each with its own log, and then the two tops one after the
-# other, because a top reads its partitions' views and sign-off reports and
-# takes most of the memory.
+# Every stepping is built to GDS and views first. The partitions' six runs
+# go side by side, four at a time, each with its own log, and then the three
+# tops one after the other, because a top reads its partitions' views and
+# sign-off reports and takes most of the memory.
 SIGNOFF_CHECKS += check-slvt check-a0-unchanged check-a0-unchanged-case
 include scripts/checks/checks.mk
 
 SIGNOFF_TOP_THREADS ?= 8
-PARTITION_CONFIGS := $(PARTITIONS) $(PARTITIONS:%=%_a1)
+PARTITION_CONFIGS := $(PARTITIONS) $(PARTITIONS:%=%_a1) $(PARTITIONS:%=%_b0)
 
 .PHONY: signoff checks check-slvt $(PARTITION_CONFIGS:%=signoff-%)
 signoff:
 	$(MAKE) $(foreach partition,$(PARTITIONS),$(partition)-final $(partition)-views)
 	$(MAKE) hje_top-final build/hje_top/floorplan.png
 	$(MAKE) a1 views
+	$(MAKE) b0 build/b0/hje_top/floorplan.png
 	scripts/steps.sh \
 		"$(MAKE) --no-print-directory -j 4 $(PARTITION_CONFIGS:%=signoff-%)" \
 		"signoff run signoff/hje_top.toml -j $(SIGNOFF_TOP_THREADS)" \
 		"signoff run signoff/hje_top_a1.toml -j $(SIGNOFF_TOP_THREADS)" \
+		"signoff run signoff/hje_top_b0.toml -j $(SIGNOFF_TOP_THREADS)" \
 		"$(MAKE) checks"
 
 $(PARTITION_CONFIGS:%=signoff-%): signoff-%:

@@ -266,3 +266,111 @@ $(LAYOUT_LEVELS:%=record-%): record-%:
 .PHONY: $(A1_CHANGED:%=record-a1-%)
 $(A1_CHANGED:%=record-a1-%): record-a1-%:
 	$(LAYOUT_PYTHON) flow/run_record.py $*_a1 build/a1/$*/reports runs/runs.csv functional_eco
+
+# STEPPING B0
+# B0 is laid out anew in build/b0 from its own netlists, on A0's floorplan
+# scripts and settings. Each level runs as LEVEL_b0, whose settings file
+# takes A0's and changes only what B0 needs.
+B0_LEVEL_DIR := build/b0
+LAYOUT_THREADS_hje_slice_b0 := 4
+LAYOUT_THREADS_hje_shuffle_b0 := 4
+LAYOUT_THREADS_hje_top_b0 := 8
+
+B0_LAYOUT_PRODUCTS := $(foreach level,$(LAYOUT_LEVELS),$(addprefix build/b0/$(level)/,synth.v synth.sdc \
+	2_floorplan.odb 3_1_place_global.odb 3_place.odb 4_cts.odb 5_route.odb 5_2_eco.odb 6_final.odb \
+	final.def final.spef final.gds views/$(level).lef $(LAYOUT_CORNERS:%=views/$(level)_%.lib))) \
+	$(LAYOUT_LEVELS:%=build/%/2_floorplan.def)
+$(addprefix build/hash/,$(B0_LAYOUT_PRODUCTS)): build/hash/%: % FORCE
+	$(stamp_content)
+
+# $(call b0_stages,LEVEL,FLOORPLAN SCRIPTS,LAST ROUTED STAGE): the stages of
+# one level up to its final database
+define b0_stages
+B0_SETTINGS_$(1) := flow/settings/$(1).tcl flow/settings/$(1)_b0.tcl $$(LAYOUT_COMMON)
+
+# The pins are put back where A0's floorplan has them.
+build/b0/$(1)/2_floorplan.odb: $$(call content,build/b0/$(1)/synth.v build/b0/$(1)/synth.sdc $(2) \
+		flow/hold_pins.tcl build/$(1)/2_floorplan.def $$(B0_SETTINGS_$(1)))
+	$$(call layout_stage,$$(or $$(LAYOUT_FLOORPLAN_$(1)),floorplan),2_floorplan,,$(1)_b0,build/b0/$(1))
+	$$(call layout_stage,hold_pins,2_floorplan_pins,,$(1)_b0,build/b0/$(1))
+
+build/b0/$(1)/3_1_place_global.odb: $$(call content,build/b0/$(1)/2_floorplan.odb flow/global_place.tcl \
+		flow/spares.tcl flow/spares.py flow/scan.tcl flow/scan_chains.py $$(B0_SETTINGS_$(1)))
+	$$(call layout_stage,global_place,3_1_place_global,,$(1)_b0,build/b0/$(1))
+
+build/b0/$(1)/3_place.odb: $$(call content,build/b0/$(1)/3_1_place_global.odb flow/place.tcl $$(B0_SETTINGS_$(1)))
+	$$(call layout_stage,place,3_place,,$(1)_b0,build/b0/$(1))
+
+build/b0/$(1)/4_cts.odb: $$(call content,build/b0/$(1)/3_place.odb flow/cts.tcl $$(B0_SETTINGS_$(1)))
+	$$(call layout_stage,cts,4_cts,,$(1)_b0,build/b0/$(1))
+
+build/b0/$(1)/5_route.odb: $$(call content,build/b0/$(1)/4_cts.odb flow/route.tcl $$(B0_SETTINGS_$(1)))
+	$$(call layout_stage,route,5_route,,$(1)_b0,build/b0/$(1))
+
+build/b0/$(1)/5_2_eco.odb: $$(call content,build/b0/$(1)/5_route.odb flow/eco.tcl $$(B0_SETTINGS_$(1)))
+	$$(call layout_stage,eco,5_2_eco,CORNERS="slow typical fast",$(1)_b0,build/b0/$(1))
+
+build/b0/$(1)/6_final.odb: $$(call content,build/b0/$(1)/$(3).odb flow/final.tcl $$(B0_SETTINGS_$(1)))
+	$$(call layout_stage,final,6_final,,$(1)_b0,build/b0/$(1))
+
+build/b0/$(1)/2_floorplan.def: build/b0/$(1)/2_floorplan.odb ;
+build/b0/$(1)/3_1_place_global.def build/b0/$(1)/3_1_place_global.v: build/b0/$(1)/3_1_place_global.odb ;
+build/b0/$(1)/3_place.def: build/b0/$(1)/3_place.odb ;
+build/b0/$(1)/final.def build/b0/$(1)/final.v build/b0/$(1)/final.spef: build/b0/$(1)/6_final.odb ;
+endef
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call b0_stages,$(level),flow/floorplan.tcl flow/macros.tcl \
+	flow/pins.tcl $(wildcard flow/pdn_*.tcl),5_route)))
+$(eval $(call b0_stages,hje_top,flow/top_floorplan.tcl flow/top_pdn.tcl flow/top_channels.py,5_2_eco))
+
+# B0's partitions take the place of A0's in the top's floorplan, views and GDS.
+$(foreach block,$(LAYOUT_BLOCKS_hje_top), \
+	$(eval build/b0/hje_top/2_floorplan.odb: $(call content,build/b0/$(block)/views/$(block).lef \
+		$(LAYOUT_CORNERS:%=build/b0/$(block)/views/$(block)_%.lib))))
+
+define b0_gds
+build/b0/$(1)/final.gds: $$(call content,build/b0/$(1)/final.def flow/gds.py \
+		$$(foreach block,$$(LAYOUT_BLOCKS_$(1)),build/b0/$$(block)/final.gds build/b0/$$(block)/views/$$(block).lef))
+	$$(GDS_PYTHON) flow/gds.py --def build/b0/$(1)/final.def --top $(1) --tech $$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+		--lef $$(LAYOUT_TECH_LEF) $$(LAYOUT_CELL_LEFS) $$(LAYOUT_MACROS_$(1):%=$$(LAYOUT_PLATFORM)/lef/%.lef) \
+			$$(foreach block,$$(LAYOUT_BLOCKS_$(1)),build/b0/$$(block)/views/$$(block).lef) \
+		--gds $$(LAYOUT_CELL_GDS) $$(foreach block,$$(LAYOUT_BLOCKS_$(1)),build/b0/$$(block)/final.gds) \
+		--allow-empty 'fake(ram|regfile).*' --output $$@ > build/b0/$(1)/logs/gds.log 2>&1 \
+		|| { tail -n 20 build/b0/$(1)/logs/gds.log; exit 1; }
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call b0_gds,$(level))))
+
+# Views of every level, one corner a session; the top's are written against
+# the B0 partitions' views, which its settings name.
+define b0_view
+build/b0/$(1)/views/$(1)_$(2).lib: $$(call content,build/b0/$(1)/6_final.odb build/b0/$(1)/final.spef \
+		flow/views.tcl $$(B0_SETTINGS_$(1)) $$(foreach block,$$(LAYOUT_BLOCKS_$(1)),build/b0/$$(block)/views/$$(block)_$(2).lib))
+	$$(call layout_stage,views,views_$(2),CORNERS=$(2),$(1)_b0,build/b0/$(1))
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call b0_view,$(level),$(corner)))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval build/b0/$(level)/views/$(level).lef: build/b0/$(level)/views/$(level)_slow.lib ;))
+
+define b0_handoff_sdc
+build/b0/hje_top/sdc/hje_top_$(1).sdc: $$(call content,build/b0/hje_top/6_final.odb build/b0/hje_top/final.spef \
+		build/b0/hje_top/synth.sdc flow/handoff_sdc.tcl $$(B0_SETTINGS_hje_top))
+	$$(call layout_stage,handoff_sdc,sdc_$(1),CORNERS=slow HANDOFF_MODE=$(1),hje_top_b0,build/b0/hje_top)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call b0_handoff_sdc,$(mode))))
+
+# The routed top as a floorplan, on the B0 partitions
+build/b0/hje_top/floorplan.png: build/b0/hje_top/final.def $(LAYOUT_PARTITIONS:%=build/b0/%/final.def) \
+		$(LAYOUT_PARTITIONS:%=build/b0/%/views/%.lef) flow/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/floorplan_picture.py --def $< \
+		--lef $(LAYOUT_CELL_LEFS) $(foreach level,$(LAYOUT_PARTITIONS),$(LAYOUT_MACROS_$(level):%=$(LAYOUT_PLATFORM)/lef/%.lef) \
+			build/b0/$(level)/views/$(level).lef) \
+		$(foreach level,$(LAYOUT_PARTITIONS),--partition-def $(level) build/b0/$(level)/final.def) --output $@
+
+.PHONY: $(LAYOUT_LEVELS:%=record-b0-%)
+$(LAYOUT_LEVELS:%=record-b0-%): record-b0-%:
+	$(LAYOUT_PYTHON) flow/run_record.py $*_b0 build/b0/$*/reports runs/runs.csv $(RECORD_STAGE)
+
+# Each memory's clock gate: its distance from the memory clock pin, clock
+# arrivals against the flops' mean, and the slack of the gate's enable and of
+# the memory's pins.
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval build/b0/$(level)/reports/memory_gates.rpt: \
+	$(call content,build/b0/$(level)/6_final.odb build/b0/$(level)/final.spef flow/memory_gate_report.tcl) ; \
+	$$(call layout_stage,memory_gate_report,memory_gates,CORNERS="slow fast",$(level)_b0,build/b0/$(level))))

@@ -1,0 +1,5 @@
+source flow/settings/hje_top.tcl
+set level hje_top
+
+# FLOORPLAN
+set partition_views build/b0/%s/views
