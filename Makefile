@@ -306,8 +306,8 @@ check-slvt: $(LEVELS:%=build/%/final.v)
 
 # CI
 # The flow stops at placement for the main partition. The other levels are
-# held to their constraints on the synthesized netlist. A1's bench runs at
-# the top, on the patched copy of the sources.
+# held to their constraints on the synthesized netlist. The A1 and B0 benches
+# run at the top, each on its own copy of the sources.
 CI_LEVEL := hje_slice
 CI_OUT := build/ci
 
@@ -318,6 +318,8 @@ ci:
 		$(foreach level,$(LEVELS),"signoff run signoff/$(level).toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/$(level).function") \
 		"$(MAKE) a1-sources" \
 		"signoff run signoff/hje_top_a1.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/hje_top_a1.function" \
+		"$(MAKE) b0-sources" \
+		"signoff run signoff/hje_top_b0.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/hje_top_b0.function" \
 		"$(MAKE) synth" \
 		"python3 scripts/cells.py --slvt-limit 32 $(LEVELS:%=build/%/synth.v)" \
 		"$(MAKE) $(CI_LEVEL)-place" \
