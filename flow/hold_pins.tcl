@@ -19,11 +19,15 @@ while {[gets $handle line] >= 0} {
     continue
   } elseif {[regexp {^\s+- (\S+) \+ NET} $line -> name]} {
     set shape {}
+    if {![regexp {USE SIGNAL} $line]} {
+      set name ""
+    }
   } elseif {[regexp {^\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
     set shape [list $layer $x1 $y1 $x2 $y2]
-  } elseif {[regexp {^\s+\+ PLACED \( (-?\d+) (-?\d+) \) N} $line -> x y]} {
+  } elseif {$name ne "" && [regexp {^\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $line -> status x y]} {
     lassign $shape layer x1 y1 x2 y2
-    dict set reference $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    set status [dict get {PLACED PLACED FIXED FIRM} $status]
+    dict set reference $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] $status]
   }
 }
 close $handle
@@ -39,10 +43,10 @@ foreach bterm [$block getBTerms] {
   if {![dict exists $reference $name]} {
     error "port $name has no pin in $pin_reference_def"
   }
-  lassign [dict get $reference $name] layer x1 y1 x2 y2
+  lassign [dict get $reference $name] layer x1 y1 x2 y2 status
   set bpins [$bterm getBPins]
   set box [lindex [[lindex $bpins 0] getBoxes] 0]
-  if {[llength $bpins] == 1 && [[$box getTechLayer] getName] eq $layer &&
+  if {[llength $bpins] == 1 && [[$box getTechLayer] getName] eq $layer && [[lindex $bpins 0] getPlacementStatus] eq $status &&
       [$box xMin] == $x1 && [$box yMin] == $y1 && [$box xMax] == $x2 && [$box yMax] == $y2} {
     continue
   }
@@ -51,7 +55,7 @@ foreach bterm [$block getBTerms] {
   }
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
-  $bpin setPlacementStatus PLACED
+  $bpin setPlacementStatus $status
   incr moved
 }
 if {$signals != [dict size $reference]} {

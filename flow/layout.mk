@@ -358,7 +358,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call b0_handoff_sdc,$(mode))))
 
 # The routed top as a floorplan, on the B0 partitions
 build/b0/hje_top/floorplan.png: build/b0/hje_top/final.def $(LAYOUT_PARTITIONS:%=build/b0/%/final.def) \
-		$(LAYOUT_PARTITIONS:%=build/b0/%/views/%.lef) flow/floorplan_picture.py
+		$(foreach level,$(LAYOUT_PARTITIONS),build/b0/$(level)/views/$(level).lef) flow/floorplan_picture.py
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/floorplan_picture.py --def $< \
 		--lef $(LAYOUT_CELL_LEFS) $(foreach level,$(LAYOUT_PARTITIONS),$(LAYOUT_MACROS_$(level):%=$(LAYOUT_PLATFORM)/lef/%.lef) \
 			build/b0/$(level)/views/$(level).lef) \
