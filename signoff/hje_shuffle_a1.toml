@@ -7,9 +7,49 @@ def = "build/a1/hje_shuffle/final.def"
 gds = "build/a1/hje_shuffle/final.gds"
 
 # METAL-ONLY CHANGE
-# The rewired pins take new V1 vias, which the layer list would count as M1
-# changes, so M1 is held by the layer comparison of the two GDS files instead.
+# M1 is held on every net but those that eco/a1/hje_shuffle.tcl rewires. A V1 cut
+# counts as an M1 change, because its landing is drawn on M1, so M1 alone
+# holds V1 as well. The rewired nets whose cuts all stand where A0 had one
+# show no change and are left out, since an exception must match one.
+# scripts/checks/frozen_except.py derives the list from the two layouts, and
+# make check-a1-frozen-except compares it with this one. The router also gave
+# 44 neighbouring nets new V1 cuts on their own pins, which fail this check
+# and stand in signoff/pending.
 [frozen]
 start = "build/hje_shuffle/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "A1 rewires spare cells of the signed-off A0 layout on V1 and above"
+layers = ["M1"]
+except = [
+  "_00099_",
+  "_00101_",
+  "_00102_",
+  "_00104_",
+  "_00105_",
+  "_00107_",
+  "_00108_",
+  "_00110_",
+  "_00111_",
+  "_00113_",
+  "_00114_",
+  "_00116_",
+  "_00117_",
+  "_00119_",
+  "_00120_",
+  "_16209_",
+  "_16213_",
+  "_16214_",
+  "_16217_",
+  "a1_credits_below_two[0]",
+  "a1_credits_below_two[1]",
+  "a1_credits_below_two[2]",
+  "a1_credits_below_two[3]",
+  "a1_credits_below_two[4]",
+  "a1_credits_below_two[5]",
+  "a1_credits_below_two[6]",
+  "a1_credits_below_two[7]",
+  "spare_16_low",
+  "spare_22_low",
+  "spare_30_low",
+  "spare_31_low",
+]
+reason = "A1 rewires spare cells of the signed-off A0 layout on V1 and above, and these are the nets whose pins it changed"

@@ -7,9 +7,29 @@ def = "build/a1/hje_slice/final.def"
 gds = "build/a1/hje_slice/final.gds"
 
 # METAL-ONLY CHANGE
-# The rewired pins take new V1 vias, which the layer list would count as M1
-# changes, so M1 is held by the layer comparison of the two GDS files instead.
+# M1 is held on every net but those that eco/a1/hje_slice.tcl rewires. A V1 cut
+# counts as an M1 change, because its landing is drawn on M1, so M1 alone
+# holds V1 as well. The rewired nets whose cuts all stand where A0 had one
+# show no change and are left out, since an exception must match one.
+# scripts/checks/frozen_except.py derives the list from the two layouts, and
+# make check-a1-frozen-except compares it with this one.
 [frozen]
 start = "build/hje_slice/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "A1 rewires spare cells of the signed-off A0 layout on V1 and above"
+layers = ["M1"]
+except = [
+  "_00161_",
+  "_00163_",
+  "_05183_",
+  "a1_build_dropped",
+  "a1_build_dropped_next",
+  "a1_status_flag",
+  "a1_status_flag_n",
+  "a1_status_select_low_n",
+  "a1_status_word_next_0",
+  "spare_23_low",
+  "spare_25_low",
+  "spare_26_14_scan_out",
+  "spare_26_low",
+]
+reason = "A1 rewires spare cells of the signed-off A0 layout on V1 and above, and these are the nets whose pins it changed"

@@ -17,7 +17,7 @@ latest-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_
 include tools/checks.mk
 
 PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state check-scan-shift check-flat-timing \
-	check-flat-timing-a1 check-latency check-grid-drop check-spare-report check-layer-xor
+	check-flat-timing-a1 check-latency check-grid-drop check-spare-report check-layer-xor check-a1-frozen-except
 # A1's flat timing is the same check on the A1 partitions, so its bad case is
 # A0's.
 PROJECT_CASES := $(filter-out check-flat-timing-a1-case,$(PROJECT_CHECKS:%=%-case))
@@ -331,3 +331,24 @@ check-layer-xor-case:
 		$(LAYER_XOR) --level layer_case $(LAYER_XOR_SOURCE) $(LAYER_XOR_CASE)/other.gds
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/layer_xor_name_case.log "no name in the layer map for 31/0" \
 		$(LAYER_XOR_KIT) --level layer_case $(LAYER_XOR_CASE)/blockage.gds $(LAYER_XOR_CASE)/blockage.gds
+
+# A1 FROZEN EXCEPTIONS
+# The A1 configurations hold M1 on every net but the rewired ones. Their
+# except lists must name exactly the nets whose pins A1 changed and whose
+# M1 or V1 shapes differ from A0, as derived from the two layouts.
+FROZEN_EXCEPT := python3 scripts/checks/frozen_except.py --lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+FROZEN_EXCEPT_CASE := $(FROZEN_EXCEPT) --start $(CHECK_CASES)/frozen_except/start.def \
+	--config $(CHECK_CASES)/frozen_except/a1.toml
+
+check-a1-frozen-except:
+	@scripts/steps.sh $(foreach level,$(PARTITIONS),"$(FROZEN_EXCEPT) --start build/$(level)/final.def \
+		--final $(A1_BUILD)/$(level)/final.def --config signoff/$(level)_a1.toml")
+
+# In the case, a spare's input moves from its tie net to net kept, where a
+# V1 cut of the tie net already stood, and its output gains a load. Net moved
+# keeps its pins but the router lands it on a new cut.
+check-a1-frozen-except-case:
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/frozen_except_case.log "excepts moved, which is not a rewired net" \
+		$(FROZEN_EXCEPT_CASE) --final $(CHECK_CASES)/frozen_except/final.def
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/frozen_except_missing_case.log "could not run: no DEF .*/none.def" \
+		$(FROZEN_EXCEPT_CASE) --final $(CHECK_CASES)/frozen_except/none.def
