@@ -17,7 +17,8 @@ latest-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_
 include tools/checks.mk
 
 PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state check-scan-shift check-flat-timing \
-	check-flat-timing-a1 check-latency check-grid-drop check-spare-report check-layer-xor check-a1-frozen-except
+	check-flat-timing-a1 check-latency check-grid-drop check-spare-report check-layer-xor check-a1-frozen-except \
+	check-memory-clocks
 # A1's flat timing is the same check on the A1 partitions, so its bad case is
 # A0's.
 PROJECT_CASES := $(filter-out check-flat-timing-a1-case,$(PROJECT_CHECKS:%=%-case))
@@ -352,3 +353,61 @@ check-a1-frozen-except-case:
 		$(FROZEN_EXCEPT_CASE) --final $(CHECK_CASES)/frozen_except/final.def
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/frozen_except_missing_case.log "could not run: no DEF .*/none.def" \
 		$(FROZEN_EXCEPT_CASE) --final $(CHECK_CASES)/frozen_except/none.def
+
+# MEMORY CLOCKS
+# The flow hangs the memories' clock pins on the register tree after the tree
+# is built, so neither the tree builder nor its skew report sees them. Each
+# memory clock pin's late arrival is reported beside the flops' arrivals, at
+# the slow and fast corners with the final parasitics, for each partition
+# and for the flat top. MEMORY_CLOCK_BUILDS names the build folders, each
+# laid out as build/LEVEL.
+MEMORY_CLOCK_BUILDS ?= build $(A1_BUILD)
+MEMORY_CLOCK_CORNERS := slow fast
+memory-clock-spefs = - $(1)/hje_top/final.spef $(foreach pair,$(FLAT_INSTANCES), \
+	$(word 1,$(subst :, ,$(pair))) $(1)/$(word 2,$(subst :, ,$(pair)))/final.spef)
+
+# $(call memory_clock_run,TOP,NETLISTS,PATHS AND SPEFS,SDC,MACROS,LOG PREFIX)
+define memory_clock_run
+for corner in $(MEMORY_CLOCK_CORNERS); do \
+	CLOCKS_TOP=$(strip $(1)) CLOCKS_CORNER=$$corner CLOCKS_MACROS="$(strip $(5))" CLOCKS_NETLISTS="$(strip $(2))" \
+	CLOCKS_SPEFS="$(strip $(3))" CLOCKS_SDC=$(strip $(4)) THREADS=$(THREADS) \
+	$(PNR) -exit scripts/checks/memory_clocks.tcl > $(strip $(6))_$$corner.log 2>&1 \
+		|| tail -n 20 $(strip $(6))_$$corner.log; done
+endef
+
+# $(call memory_clocks,BUILD FOLDER,OUTPUT FOLDER)
+define memory_clocks
+@rm -rf $(2)
+@mkdir -p $(2)
+@for file in $(LEVELS:%=$(1)/%/final.spef); do test -f $$file || { echo "memory clocks: no parasitics $$file"; exit 1; }; done
+@for file in $(LEVELS:%=$(1)/%/final.v); do test -f $$file || { echo "memory clocks: no final netlist $$file"; exit 1; }; done
+@$(foreach level,$(PARTITIONS),echo "memory clocks of $(level) in $(1)"; \
+	$(call memory_clock_run,$(level),$(1)/$(level)/final.v,- $(1)/$(level)/final.spef,constraints/$(level).sdc, \
+		$(MACROS_$(level)),$(2)/$(level));)
+@echo "memory clocks of hje_top in $(1), flat"; \
+	$(call memory_clock_run,hje_top,$(LEVELS:%=$(1)/%/final.v),$(call memory-clock-spefs,$(1)),constraints/hje_top.sdc, \
+		$(FLAT_MACROS),$(2)/hje_top)
+set -o pipefail; python3 scripts/checks/memory_clocks.py --folder $(2) --levels $(PARTITIONS) hje_top | tee $(2).txt
+endef
+
+.PHONY: check-memory-clocks check-memory-clocks-in check-memory-clocks-tiny
+check-memory-clocks:
+	@scripts/steps.sh $(foreach build,$(MEMORY_CLOCK_BUILDS), \
+		"$(MAKE) --no-print-directory check-memory-clocks-in MEMORY_CLOCK_BUILD=$(build)")
+
+check-memory-clocks-in:
+	$(call memory_clocks,$(MEMORY_CLOCK_BUILD),$(CHECK_OUT)/memory_clocks/$(subst /,_,$(MEMORY_CLOCK_BUILD)))
+
+# The case's memory is clocked from a port that carries no clock.
+check-memory-clocks-tiny:
+	@rm -rf $(CHECK_OUT)/memory_clocks_case
+	@mkdir -p $(CHECK_OUT)/memory_clocks_case
+	@$(call memory_clock_run,memory_case,$(CHECK_CASES)/memory_clocks/memory_case.v,,$(CHECK_CASES)/memory_clocks/memory_case.sdc, \
+		fakeram7_128x64,$(CHECK_OUT)/memory_clocks_case/memory_case)
+	python3 scripts/checks/memory_clocks.py --folder $(CHECK_OUT)/memory_clocks_case --levels memory_case
+
+check-memory-clocks-case:
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/memory_clocks_missing_case.log "no parasitics $(CHECK_OUT)/none/hje_slice/final.spef" \
+		$(MAKE) --no-print-directory check-memory-clocks-in MEMORY_CLOCK_BUILD=$(CHECK_OUT)/none
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/memory_clocks_case.log "u_macro/clk \(fakeram7_128x64\) has no clock arrival" \
+		$(MAKE) --no-print-directory check-memory-clocks-tiny

@@ -1,0 +1,3 @@
+# The memory's clock port carries no clock.
+create_clock -name clk -period 943 [get_ports clk]
+set_input_delay -clock clk 0 [get_ports write]
