@@ -96,7 +96,27 @@ Every project check passed (12 steps), each bad case failing as planted::
     layer XOR: PASS
 
 The A1 flat setup is 4.9 ps better than A0's on the same path, whose wire
-the router moved when it rerouted the arbiter's nets beside it. The layer
+the router moved when it rerouted the arbiter's nets beside it.
+
+Both worst setup paths end at scan_out[11] in the func mode, where the only
+limit is the scan budget of half the period and the chain is idle. Flat
+timing now also names the worst path that ends at a functional flop or port
+(any port but scan_out, any flop pin but SI). We ran ``make
+check-flat-timing`` and ``make check-flat-timing-a1`` again on the same
+products (the digests of runs/a0_products.sha256 and
+runs/a1_products.sha256), and every figure above came out the same::
+
+    corner mode  check  A0 (ns)  A1 (ns)  worst path at a functional flop or port
+    slow   func  setup  0.0152   0.0152   u_shuffle/u_rx.head_data[119]/QN -> u_shuffle/u_rx.eos_count[3][2]/D
+    slow   func  hold   0.0322   0.0305   host_in_valid -> u_ingress.u_skid.write_ptr/D
+    fast   func  setup  0.2049   0.2043   host_in_valid -> u_ingress.remaining[9]/D
+    fast   func  hold   0.0083   0.0083   u_slice2/u_match.match_data[54]/QN -> u_merge...gen_entry[2].data[54]/D
+
+The functional setup margin is +15.2 ps in both steppings, on the shuffle's
+own receive path, with the same slack as the shuffle's final stage report.
+In the shift mode the worst setup path already ends at a functional pin
+(rst_n into the core reset synchronizer), and the worst hold path is a scan
+path, as it should be. The layer
 comparison (runs/layer_xor_v1.txt) finds no difference below V1 at any
 level. The spare report (runs/spare_report_v1.txt) lists the 15 spares that
 A1 uses.

@@ -194,8 +194,10 @@ check-scan-shift-case:
 # mode a session.
 FLAT_INSTANCES := u_shuffle:hje_shuffle u_slice0:hje_slice u_slice1:hje_slice u_slice2:hje_slice \
 	u_slice3:hje_slice
-FLAT_SPEFS := - build/hje_top/final.spef $(foreach pair,$(FLAT_INSTANCES), \
-	$(word 1,$(subst :, ,$(pair))) build/$(word 2,$(subst :, ,$(pair)))/final.spef)
+# $(call flat-spefs,TOP FOLDER,PARTITION FOLDER)
+flat-spefs = - $(1)/hje_top/final.spef $(foreach pair,$(FLAT_INSTANCES), \
+	$(word 1,$(subst :, ,$(pair))) $(2)/$(word 2,$(subst :, ,$(pair)))/final.spef)
+FLAT_SPEFS := $(call flat-spefs,build,build)
 FLAT_MACROS := $(sort $(foreach level,$(LEVELS),$(MACROS_$(level))))
 
 # $(call flat_timing,TOP,NETLISTS,PATHS AND SPEFS,SDC,MACROS,OUTPUT FOLDER)
@@ -219,13 +221,20 @@ check-flat-timing:
 	$(call flat_timing,hje_top,$(LEVELS:%=build/%/final.v),$(FLAT_SPEFS),constraints/hje_top.sdc, \
 		$(FLAT_MACROS),$(CHECK_OUT)/flat_timing)
 
-# A1: the A0 top with the A1 partitions
-FLAT_SPEFS_A1 := - build/hje_top/final.spef $(foreach pair,$(FLAT_INSTANCES), \
-	$(word 1,$(subst :, ,$(pair))) build/a1/$(word 2,$(subst :, ,$(pair)))/final.spef)
+# A stepping's top and partitions may lie in different folders, each laid
+# out as build/LEVEL. A1 is the A0 top with the A1 partitions.
+FLAT_TOP_BUILD ?= build
+FLAT_PARTITION_BUILD ?= build
+FLAT_OUT ?= $(CHECK_OUT)/flat_timing_$(subst /,_,$(FLAT_PARTITION_BUILD))
+
+.PHONY: check-flat-timing-in
+check-flat-timing-in:
+	$(call flat_timing,hje_top,$(PARTITIONS:%=$(FLAT_PARTITION_BUILD)/%/final.v) $(FLAT_TOP_BUILD)/hje_top/final.v, \
+		$(call flat-spefs,$(FLAT_TOP_BUILD),$(FLAT_PARTITION_BUILD)),constraints/hje_top.sdc,$(FLAT_MACROS),$(FLAT_OUT))
 
 check-flat-timing-a1:
-	$(call flat_timing,hje_top,$(PARTITIONS:%=build/a1/%/final.v) build/hje_top/final.v,$(FLAT_SPEFS_A1), \
-		constraints/hje_top.sdc,$(FLAT_MACROS),$(CHECK_OUT)/flat_timing_a1)
+	@$(MAKE) --no-print-directory check-flat-timing-in FLAT_TOP_BUILD=build FLAT_PARTITION_BUILD=$(A1_BUILD) \
+		FLAT_OUT=$(CHECK_OUT)/flat_timing_a1
 
 check-flat-timing-tiny:
 	$(call flat_timing,tiny_top,$(addprefix $(CHECK_CASES)/flat_timing_bad/,tiny_top.v tiny_part.v), \

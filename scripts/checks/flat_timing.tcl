@@ -64,3 +64,27 @@ foreach {kind delay} {setup max hold min} {
     [expr {[get_property $path slack] / 1000.0}] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# FUNCTIONAL ENDPOINTS
+# The worst paths above can end at scan_out, whose budget is half the period
+# and whose chain is idle in the functional mode. The worst path that ends
+# at any other port or at a flop's functional pin (not SI) is named too.
+proc functional_endpoint {name} {
+  return [expr {![string match scan_out* $name] && ![string match */SI $name]}]
+}
+foreach {kind delay} {setup max hold min} {
+  set found ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+    if {[functional_endpoint [get_full_name [get_property $path endpoint]]]} {
+      set found $path
+      break
+    }
+  }
+  if {$found eq ""} {
+    puts "FLATFUNC $corner $mode $kind none"
+    continue
+  }
+  puts [format "FLATFUNC %s %s %s slack_ns %.4f from %s to %s" $corner $mode $kind \
+    [expr {[get_property $found slack] / 1000.0}] \
+    [get_full_name [get_property $found startpoint]] [get_full_name [get_property $found endpoint]]]
+}
