@@ -197,6 +197,28 @@ check-a0-unchanged-case:
 	@grep -q "FAILED" build/checks/a0_unchanged_case.log || { cat build/checks/a0_unchanged_case.log; exit 1; }
 	@echo "A0 check case: $$(grep -c FAILED build/checks/a0_unchanged_case.log) file reported changed, as planted"
 
+# A1 stays as signed off in the same way. The top's netlist and layout are
+# copies of A0's, and its GDS and views hold the A1 partitions.
+A1_PRODUCTS := $(foreach level,$(PARTITIONS),$(addprefix build/a1/$(level)/,synth.v final.v final.def final.spef final.gds)) \
+	$(addprefix build/a1/hje_top/,final.v final.def final.spef final.gds) \
+	$(foreach level,$(LEVELS),build/a1/$(level)/views/$(level).lef $(CORNERS:%=build/a1/$(level)/views/$(level)_%.lib))
+
+.PHONY: a1-manifest check-a1-unchanged check-a1-unchanged-case
+a1-manifest: $(A1_PRODUCTS)
+	sha256sum $^ > runs/a1_products.sha256
+
+check-a1-unchanged: $(A1_PRODUCTS)
+	sha256sum --check --strict --quiet runs/a1_products.sha256
+	@echo "A1 unchanged: $(words $(A1_PRODUCTS)) files as signed off"
+
+check-a1-unchanged-case:
+	@mkdir -p build/checks
+	@sed -E '1s/^0/1/;t;1s/^./0/' runs/a1_products.sha256 > build/checks/a1_products_bad.sha256
+	@if sha256sum --check --strict --quiet build/checks/a1_products_bad.sha256 > build/checks/a1_unchanged_case.log 2>&1; then \
+		echo "the A1 check passed a changed digest"; exit 1; fi
+	@grep -q "FAILED" build/checks/a1_unchanged_case.log || { cat build/checks/a1_unchanged_case.log; exit 1; }
+	@echo "A1 check case: $$(grep -c FAILED build/checks/a1_unchanged_case.log) file reported changed, as planted"
+
 .PHONY: a1 a1-equiv
 a1: $(foreach level,$(PARTITIONS),build/a1/$(level)/final.gds build/a1/$(level)/views/$(level).lef \
 		$(CORNERS:%=build/a1/$(level)/views/$(level)_%.lib)) \
@@ -275,7 +297,7 @@ model:
 # go side by side, four at a time, each with its own log, and then the three
 # tops one after the other, because a top reads its partitions' views and
 # sign-off reports and takes most of the memory.
-SIGNOFF_CHECKS += check-slvt check-a0-unchanged check-a0-unchanged-case
+SIGNOFF_CHECKS += check-slvt check-a0-unchanged check-a0-unchanged-case check-a1-unchanged check-a1-unchanged-case
 include scripts/checks/checks.mk
 
 SIGNOFF_TOP_THREADS ?= 8
