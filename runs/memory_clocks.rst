@@ -113,5 +113,5 @@ Not checked
 
 - The report gives no limit. The specification bounds skew only at port
   registers, which sign-off's clocks check holds.
-- The shift mode was not reported. It uses the same tree.
+- The shift mode was not reported.
 - Early arrivals, which hold would use, are not reported.
