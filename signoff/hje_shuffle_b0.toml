@@ -12,11 +12,13 @@ figure = "power_mw"
 max = 65.0
 
 # B0 TESTS
-# The A1 grant rule of the base RTL at K = 2 and K = 4, and both gated
-# register file wrappers against a reference memory beside the partition.
+# The A1 grant rule of the base RTL at K = 2 and K = 4, the lane buffers'
+# release order, and both gated register file wrappers against a reference
+# memory beside the partition.
 [[extra_bench]]
 top = "hje_b0_shuffle_tb"
 files = ["tb/cells/ICGx1_ASAP7_75t_L.sv", "tb/hje_tb_pkg.sv", "b0/tb/hje_b0_pkg.sv",
          "b0/tb/hje_b0_gate_check.sv", "b0/tb/hje_b0_rf_test.sv", "b0/tb/hje_b0_shuffle_tb.sv"]
 plusargs = ["+test=memories", "+test=last_credit", "+test=flush +credits=2 +seed=1",
-            "+test=flush +credits=2 +seed=2", "+test=flush +credits=4 +seed=3"]
+            "+test=flush +credits=2 +seed=2", "+test=flush +credits=4 +seed=3",
+            "+test=receive +seed=1", "+test=receive +seed=2"]

@@ -28,7 +28,8 @@ report = "build/signoff/hje_slice_b0/report.json"
 
 # B0 TESTS
 # Every gated memory wrapper against a reference memory, beside the engine
-# held in reset, so that CI runs them with the top's bench.
+# held in reset. Sign-off runs extra benches in coverage and mutants only, so
+# these runs count there and not in the bench check.
 [[extra_bench]]
 top = "hje_b0_top_tb"
 files = ["tb/cells/ICGx1_ASAP7_75t_L.sv", "tb/hje_tb_pkg.sv", "b0/tb/hje_b0_pkg.sv",

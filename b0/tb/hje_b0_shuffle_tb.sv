@@ -14,6 +14,7 @@ module hje_b0_shuffle_tb;
   Rng          rng = new(1);
   Rng          stall_rng = new(2);           // each driver draws from its own, so that the
   Rng          ready_rng  = new(3);           // streams do not hang on process order
+  Rng          lane_rng = new(4);
 
   // CLOCK AND DUT
   logic   clk = 1'b0;
@@ -41,6 +42,7 @@ module hje_b0_shuffle_tb;
   logic [1:0]        lane_valid;
   logic [LANE_W-1:0] lane0_data;
   logic [LANE_W-1:0] lane1_data;
+  logic [1:0]        lane_credit = 2'b00;
   logic              tx_done;
   logic              rx_done;
   logic              link_error;
@@ -73,7 +75,7 @@ module hje_b0_shuffle_tb;
     .lane_valid   (lane_valid),
     .lane0_data   (lane0_data),
     .lane1_data   (lane1_data),
-    .lane_credit  (2'b00),
+    .lane_credit  (lane_credit),
     .tx_done      (tx_done),
     .rx_done      (rx_done),
     .link_error   (link_error),
@@ -89,6 +91,7 @@ module hje_b0_shuffle_tb;
     rng = new(seed);
     stall_rng = new(seed + 1000);
     ready_rng = new(seed + 2000);
+    lane_rng = new(seed + 3000);
     period_ps = int'(period_ns * 1000.0);
     forever begin
       #((period_ps - period_ps / 2) * 1ps) clk = 1'b1;
@@ -255,11 +258,14 @@ module hje_b0_shuffle_tb;
         if (beat[108:93] !== 16'd8) fail($sformatf("reset header grants %0d slots", beat[108:93]));
       end else if (kind == KIND_CREDIT && resets_seen == RESET_RUN) begin
         run_done = 1;
+        slots = 8 + int'(beat[96:93]);
       end else begin
         fail($sformatf("header %h where the reset run belongs", beat));
       end
       return;
     end
+    slots += int'(beat[96:93]);
+    if (slots > 8) fail($sformatf("engine returned slots up to %0d of 8", slots));
     if (kind == KIND_CREDIT) return;
     if (kind != KIND_BATCH) begin
       fail($sformatf("header kind %0d after the reset run", kind));
@@ -326,6 +332,70 @@ module hje_b0_shuffle_tb;
     if (!rst && fab_tx_valid === 1'b1 && fab_tx_ready === 1'b1) begin
       if (data_left > 0) take_data(fab_tx_data);
       else take_header(fab_tx_data);
+    end
+  end
+
+  // RECEIVE SIDE
+  // Batches to this node are sent against the lane-buffer slots that the
+  // engine grants, and each lane must give its half of every batch in the
+  // order the batches arrived, since the oldest slot leaves first.
+  int          slots = 0;
+  logic [63:0] lane_expected[2][$];
+  int          lane_owed[2];
+  int          lane_hold_percent = 0;
+  int          lane_entries = 0;
+  bit          receiving = 0;                // the build stays open for the receive side
+
+  task automatic send_batch(int count, bit join_bit);
+    logic [63:0] tuples[$];
+    while (slots == 0) @(posedge clk);
+    slots--;
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] key = key_with_hash(32'(cfg_node), 32'd7, rng.next());
+      tuples.push_back({key, rng.next()});
+      lane_expected[i % 2].push_back(tuples[i]);
+    end
+    rx_beats.push_back(make_header(KIND_BATCH, 3'(rng.below(8)), cfg_node, 1'b0, join_bit, 1'b0, 6'(count),
+                                   16'd0, batch_crc(tuples)));
+    for (int i = 0; i < count; i += 2) rx_beats.push_back({(i + 1 < count) ? tuples[i + 1] : 64'd0, tuples[i]});
+  endtask
+
+  function automatic void take_lane(int lane, logic [LANE_W-1:0] data);
+    logic [63:0] tuple = data[63:0];
+    logic [31:0] hash = key_hash(tuple[63:32]);
+    lane_entries++;
+    if (lane_expected[lane].size() == 0) begin
+      fail($sformatf("lane %0d gives tuple %h, none expected", lane, tuple));
+      return;
+    end
+    if (lane_expected[lane].pop_front() !== tuple) fail($sformatf("lane %0d gives tuple %h out of batch order", lane, tuple));
+    if (data[82] !== 1'b0 || data[81:80] !== hash[4:3] || data[79:73] !== hash[20:14] || data[72:64] !== hash[13:5]) begin
+      fail($sformatf("lane %0d entry %h carries wrong hash fields", lane, data));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      lane_owed = '{4, 4};
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_valid[lane] === 1'b1) begin
+          if (lane_owed[lane] == 0) fail($sformatf("lane %0d entry with no credit", lane));
+          lane_owed[lane]--;
+          take_lane(lane, lane ? lane1_data : lane0_data);
+        end
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #((period_ps / 4) * 1ps);
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_credit[lane] = !rst && lane_owed[lane] < 4 && !lane_rng.percent(lane_hold_percent);
+        if (lane_credit[lane]) lane_owed[lane]++;
+      end
     end
   end
 
@@ -420,7 +490,7 @@ module hje_b0_shuffle_tb;
       if (expected[d].size() != 0) fail($sformatf("%0d tuples to destination %0d never sent", expected[d].size(), d));
       if (full_sent[d] != full_expected[d]) fail($sformatf("%0d full batches to destination %0d, expected %0d", full_sent[d], d, full_expected[d]));
     end
-    seq_state = probe ? 3'd4 : 3'd2;
+    if (!receiving) seq_state = probe ? 3'd4 : 3'd2;
 
     // The controller drains and returns every credit it kept.
     release_held();
@@ -483,6 +553,35 @@ module hje_b0_shuffle_tb;
     end
   endtask
 
+  // Batches of random sizes arrive while the lanes stall for long stretches,
+  // so that slots are freed and filled again out of their index order.
+  task automatic test_receive();
+    int     counts[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int     batches = 0;
+    longint limit;
+    receiving = 1;
+    fork
+      run_phase(1'b0, 1'b0, counts);
+      begin
+        for (int round = 0; round < 8; round++) begin
+          lane_hold_percent = (round % 2 == 0) ? 97 : 20;
+          repeat (3 + rng.below(6)) begin
+            send_batch(1 + rng.below(32), 1'b0);
+            batches++;
+          end
+          repeat (20 + rng.below(60)) @(posedge clk);
+        end
+        lane_hold_percent = 0;
+      end
+    join
+    limit = cycle + 2000;
+    wait ((lane_expected[0].size() == 0 && lane_expected[1].size() == 0) || cycle > limit);
+    if (cycle > limit) fail($sformatf("%0d and %0d lane entries never came", lane_expected[0].size(), lane_expected[1].size()));
+    repeat (20) @(posedge clk);
+    if (slots != 8) fail($sformatf("%0d of 8 slots returned after the last batch", slots));
+    $display("receive: %0d batches, %0d lane entries", batches, lane_entries);
+  endtask
+
   // MAIN
   function automatic void finish_run();
     $display("run %s seed %0d credits %0d ended at cycle %0d after %0d batches with %0d errors",
@@ -519,6 +618,7 @@ module hje_b0_shuffle_tb;
       case (test)
         "last_credit": test_last_credit();
         "flush": test_flush();
+        "receive": test_receive();
         default: fail($sformatf("unknown test %s", test));
       endcase
       if (link_error !== 1'b0) fail("link error raised");
