@@ -37,6 +37,25 @@ hje_shuffle_a1,setup_slack_ns,0.029416
 hje_shuffle_a1,synth_cells,16756
 hje_shuffle_a1,timed_endpoints,20828
 hje_shuffle_a1,wire_length_um,258633
+hje_shuffle_b0,bench_cycles,19178
+hje_shuffle_b0,bench_flush_cycles,203
+hje_shuffle_b0,bench_host_tuples_per_cycle,1.819
+hje_shuffle_b0,bench_link_to_result_cycles,21
+hje_shuffle_b0,bench_probe_to_result_cycles,14
+hje_shuffle_b0,bench_probe_tuples_per_cycle,0.826
+hje_shuffle_b0,bench_receive_tuples_per_cycle,1.882
+hje_shuffle_b0,cell_area_um2,3571.76
+hje_shuffle_b0,core_area_um2,6404.94
+hje_shuffle_b0,die_area_um2,14342.1
+hje_shuffle_b0,excepted_endpoints,0
+hje_shuffle_b0,exceptions,2
+hje_shuffle_b0,hold_slack_ns,0.008553
+hje_shuffle_b0,period_ns,0.943
+hje_shuffle_b0,power_mw,40.6647
+hje_shuffle_b0,setup_slack_ns,0.057119
+hje_shuffle_b0,synth_cells,16751
+hje_shuffle_b0,timed_endpoints,20900
+hje_shuffle_b0,wire_length_um,272259
 hje_slice,bench_cycles,19178
 hje_slice,bench_flush_cycles,183
 hje_slice,bench_host_tuples_per_cycle,1.845
@@ -75,6 +94,25 @@ hje_slice_a1,setup_slack_ns,0.051005
 hje_slice_a1,synth_cells,11641
 hje_slice_a1,timed_endpoints,17920
 hje_slice_a1,wire_length_um,122846
+hje_slice_b0,bench_cycles,19178
+hje_slice_b0,bench_flush_cycles,203
+hje_slice_b0,bench_host_tuples_per_cycle,1.819
+hje_slice_b0,bench_link_to_result_cycles,21
+hje_slice_b0,bench_probe_to_result_cycles,14
+hje_slice_b0,bench_probe_tuples_per_cycle,0.826
+hje_slice_b0,bench_receive_tuples_per_cycle,1.882
+hje_slice_b0,cell_area_um2,2776.34
+hje_slice_b0,core_area_um2,10413.6
+hje_slice_b0,die_area_um2,10816.7
+hje_slice_b0,excepted_endpoints,0
+hje_slice_b0,exceptions,2
+hje_slice_b0,hold_slack_ns,0.009342
+hje_slice_b0,period_ns,0.943
+hje_slice_b0,power_mw,14.6576
+hje_slice_b0,setup_slack_ns,0.020802
+hje_slice_b0,synth_cells,11663
+hje_slice_b0,timed_endpoints,17928
+hje_slice_b0,wire_length_um,122318
 hje_top,bench_cycles,19178
 hje_top,bench_flush_cycles,183
 hje_top,bench_host_tuples_per_cycle,1.845
