@@ -153,3 +153,23 @@ hje_top_a1,setup_slack_ns,0.01238
 hje_top_a1,synth_cells,7459
 hje_top_a1,timed_endpoints,18570
 hje_top_a1,wire_length_um,328552
+hje_top_b0,bench_cycles,19178
+hje_top_b0,bench_flush_cycles,203
+hje_top_b0,bench_host_tuples_per_cycle,1.819
+hje_top_b0,bench_link_to_result_cycles,21
+hje_top_b0,bench_probe_to_result_cycles,14
+hje_top_b0,bench_probe_tuples_per_cycle,0.826
+hje_top_b0,bench_receive_tuples_per_cycle,1.882
+hje_top_b0,cell_area_um2,2951.59
+hje_top_b0,core_area_um2,79109.9
+hje_top_b0,die_area_um2,80203.5
+hje_top_b0,excepted_endpoints,384
+hje_top_b0,exceptions,8
+hje_top_b0,hold_slack_ns,0.004198
+hje_top_b0,max_delays_ns,0.943
+hje_top_b0,period_ns,0.943
+hje_top_b0,power_mw,104.108
+hje_top_b0,setup_slack_ns,0.048726
+hje_top_b0,synth_cells,7444
+hje_top_b0,timed_endpoints,18574
+hje_top_b0,wire_length_um,316089
