@@ -330,6 +330,33 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - 0
      - 3564.1
      - 19238d4
+   * - hje_top_b0
+     - 6_final
+     - 0.0493
+     - 0.0000
+     - 0.0029
+     - 0
+     - 0
+     - 2993.1
+     - bc578c8
+   * - hje_slice_b0
+     - 6_final
+     - 0.0202
+     - 0.0000
+     - 0.0095
+     - 0
+     - 0
+     - 2811.7
+     - 3cec87f
+   * - hje_shuffle_b0
+     - 6_final
+     - 0.0516
+     - 0.0000
+     - 0.0083
+     - 0
+     - 0
+     - 3594.4
+     - 3cec87f
 
 .. end of the table of runs
 
@@ -373,6 +400,9 @@ Records
   the layer comparison and the spares that A1 used.
 - ``signoff_v1.rst``: the release run of 1a7f188 (v1.0) from a fresh clone,
   both steppings' verdicts at every level and the project checks.
+- ``b0_layout.rst``: B0 laid out at every level, its pins held at A0's
+  places, the memory clock gates on the register tree, and its sign-off
+  figures against A0's; ``hje_top_b0-floorplan.png`` is the routed B0 top.
 - ``layer_xor_v1.txt`` and ``spare_report_v1.txt``: the layer comparison
   and the spare report written by that run.
 - ``a0_products.sha256``: digests of A0's netlists, layouts and views as

@@ -34,3 +34,5 @@ hje_top,6_final,0.0148,0.0000,0.0026,0,0,3061.8,b51c04d
 hje_slice_a1,functional_eco,0.0495,0.0000,0.0083,,0,2823.9,19238d4
 hje_shuffle_a1,functional_eco,0.0152,0.0000,0.0093,,0,3564.1,19238d4
 hje_top_b0,6_final,0.0493,0.0000,0.0029,0,0,2993.1,bc578c8
+hje_slice_b0,6_final,0.0202,0.0000,0.0095,0,0,2811.7,3cec87f
+hje_shuffle_b0,6_final,0.0516,0.0000,0.0083,0,0,3594.4,3cec87f
