@@ -268,7 +268,8 @@ $(foreach level,$(LEVELS),$(eval $(call b0_level_rules,$(level))))
 b0-synth: $(PARTITIONS:%=build/b0/%/synth.v)
 b0: $(foreach level,$(PARTITIONS),build/b0/$(level)/final.gds build/b0/$(level)/views/$(level).lef \
 		$(CORNERS:%=build/b0/$(level)/views/$(level)_%.lib)) \
-	build/b0/hje_top/final.def build/b0/hje_top/final.v build/b0/hje_top/final.spef build/b0/hje_top/final.gds
+	build/b0/hje_top/final.def build/b0/hje_top/final.v build/b0/hje_top/final.spef build/b0/hje_top/final.gds \
+	$(foreach level,$(PARTITIONS),build/b0/$(level)/reports/memory_gates.rpt)
 
 # SIMULATION
 SIM_SOURCES := $(wildcard model/macros/*.sv) $(SOURCES_hje_top) \
