@@ -175,8 +175,11 @@ What failed or stays unchecked
 - hold_pins.tcl first stopped on the top, whose notch pins are FIXED in A0's
   DEF, and then on the partitions' supply pins. It now reads signal pins
   alone and keeps their status.
-- Flat timing across the B0 hierarchy was not run; check-flat-timing covers
-  A0 and A1 only. The top reads the B0 partitions through their views.
+- Flat timing is not yet among the project checks for B0. Run by hand
+  (``make check-flat-timing-in FLAT_TOP_BUILD=build/b0
+  FLAT_PARTITION_BUILD=build/b0 FLAT_OUT=build/b0/flat_timing``), it passed
+  with +49.6 ps of setup (slow, func) and +7.5 ps of hold, both in the top's
+  own registers.
 - Memory power and the memories' timing rest on the kit's typical-only
   memory views, so those figures are estimates.
 - The top took 4,628 hold buffers against A0's 3,906 on partition views with
