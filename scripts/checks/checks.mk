@@ -4,15 +4,18 @@
 CHECK_OUT := build/checks
 CHECK_CASES := tests/cases/checks
 EXPECT_FAILURE := scripts/checks/expect_failure.sh
+# The levels are read from CHECK_BUILD/LEVEL, so that a stepping laid out in
+# a folder of its own runs the same rules.
+CHECK_BUILD ?= build
 CHECK_LEFS = $(KIT_LEFS) $(foreach level,$(LEVELS),$(MACRO_LEFS_$(level))) \
-	$(wildcard $(PARTITIONS:%=build/%/views/%.lef))
+	$(wildcard $(foreach partition,$(PARTITIONS),$(CHECK_BUILD)/$(partition)/views/$(partition).lef))
 
 # $(call latest-def,LEVEL,STAGES): the latest DEF of those stages, or the
 # first stage's when none is there, so that the check names what is missing.
-latest-def = $(firstword $(wildcard $(foreach stage,$(2),build/$(1)/$(stage).def)) \
-	build/$(1)/$(lastword $(2)).def)
-latest-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_global synth,build/$(1)/$(stage).v)) \
-	build/$(1)/synth.v)
+latest-def = $(firstword $(wildcard $(foreach stage,$(2),$(CHECK_BUILD)/$(1)/$(stage).def)) \
+	$(CHECK_BUILD)/$(1)/$(lastword $(2)).def)
+latest-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_global synth,$(CHECK_BUILD)/$(1)/$(stage).v)) \
+	$(CHECK_BUILD)/$(1)/synth.v)
 
 include tools/checks.mk
 
@@ -78,7 +81,7 @@ check-spare-report-case:
 # UTILIZATION AND CHANNELS
 check-floorplan:
 	python3 scripts/checks/floorplan.py --lef $(CHECK_LEFS) \
-		--start $(PARTITIONS:%=build/%/2_floorplan.def) \
+		--start $(PARTITIONS:%=$(CHECK_BUILD)/%/2_floorplan.def) \
 		--current $(foreach partition,$(PARTITIONS),$(call latest-def,$(partition),final 3_place)) \
 		--top $(call latest-def,hje_top,final 3_place 2_floorplan)
 
@@ -149,12 +152,12 @@ check-four-state-case:
 # A pattern goes through every chain of a stitched netlist in shift mode, and
 # each bit must reach scan_out after exactly the length that the flow's chain
 # report gives. The top carries the partitions' chains on scan bits 6 to 35.
-stitched-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_global,build/$(1)/$(stage).v)) \
-	build/$(1)/final.v)
-SCAN_CHAINS_hje_slice := build/hje_slice/scan/chains.txt:0
-SCAN_CHAINS_hje_shuffle := build/hje_shuffle/scan/chains.txt:0
-SCAN_CHAINS_hje_top := build/hje_top/scan/chains.txt:0 build/hje_shuffle/scan/chains.txt:6 \
-	$(foreach first,12 18 24 30,build/hje_slice/scan/chains.txt:$(first))
+stitched-netlist = $(firstword $(wildcard $(foreach stage,final 3_place 3_1_place_global,$(CHECK_BUILD)/$(1)/$(stage).v)) \
+	$(CHECK_BUILD)/$(1)/final.v)
+SCAN_CHAINS_hje_slice := $(CHECK_BUILD)/hje_slice/scan/chains.txt:0
+SCAN_CHAINS_hje_shuffle := $(CHECK_BUILD)/hje_shuffle/scan/chains.txt:0
+SCAN_CHAINS_hje_top := $(CHECK_BUILD)/hje_top/scan/chains.txt:0 $(CHECK_BUILD)/hje_shuffle/scan/chains.txt:6 \
+	$(foreach first,12 18 24 30,$(CHECK_BUILD)/hje_slice/scan/chains.txt:$(first))
 SCAN_NETLISTS_hje_slice = $(call stitched-netlist,hje_slice)
 SCAN_NETLISTS_hje_shuffle = $(call stitched-netlist,hje_shuffle)
 SCAN_NETLISTS_hje_top = $(foreach level,hje_top $(PARTITIONS),$(call stitched-netlist,$(level)))
@@ -265,13 +268,15 @@ check-latency-case:
 GRID_DROP_KIT := --tech-lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef --rc $(PLATFORM_DIR)/setRC.tcl
 GRID_DROP_LIMITS := --volts 0.7 --share-of 0.63 --top-limit 2 --total-limit 3
 SIGNOFF_RUNS := build/signoff
+# A stepping's sign-off runs are named LEVEL_STEPPING (hje_top_b0).
+SIGNOFF_RUN_SUFFIX ?=
 
 check-grid-drop:
 	@mkdir -p $(CHECK_OUT)
-	set -o pipefail; python3 scripts/checks/grid_drop.py --def build/hje_top/final.def $(GRID_DROP_KIT) \
-		--lef $(KIT_LEFS) --power $(SIGNOFF_RUNS)/hje_top/power/instances.tsv \
-		$(foreach partition,$(PARTITIONS),--partition $(partition) build/$(partition)/views/$(partition).lef \
-			$(SIGNOFF_RUNS)/$(partition)) \
+	set -o pipefail; python3 scripts/checks/grid_drop.py --def $(CHECK_BUILD)/hje_top/final.def $(GRID_DROP_KIT) \
+		--lef $(KIT_LEFS) --power $(SIGNOFF_RUNS)/hje_top$(SIGNOFF_RUN_SUFFIX)/power/instances.tsv \
+		$(foreach partition,$(PARTITIONS),--partition $(partition) $(CHECK_BUILD)/$(partition)/views/$(partition).lef \
+			$(SIGNOFF_RUNS)/$(partition)$(SIGNOFF_RUN_SUFFIX)) \
 		$(GRID_DROP_LIMITS) --report $(CHECK_OUT)/grid_drop.json | tee $(CHECK_OUT)/grid_drop.txt
 
 # The case's partition draws 0.1 mA on each net through one stacked via; the
@@ -420,3 +425,57 @@ check-memory-clocks-case:
 		$(MAKE) --no-print-directory check-memory-clocks-in MEMORY_CLOCK_BUILD=$(CHECK_OUT)/none
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/memory_clocks_case.log "u_macro/clk \(fakeram7_128x64\) has no clock arrival" \
 		$(MAKE) --no-print-directory check-memory-clocks-tiny
+
+# STEPPING B0
+# B0 is laid out anew in build/b0, so the checks above run on it with
+# CHECK_BUILD pointed there and their output in build/checks/b0. The scripts
+# are the ones that the A0 bad cases test, so B0 adds no case of its own.
+# The layer comparison, the spare report and the frozen exceptions judge a
+# metal-only respin against A0 and do not apply to a full-layer stepping.
+B0_CHECKS := check-spares-b0 check-floorplan-b0 check-slvt-b0 check-layout-b0 check-four-state-b0 \
+	check-scan-shift-b0 check-flat-timing-b0 check-memory-clocks-b0 check-grid-drop-b0
+B0_CHECK_OUT := $(CHECK_OUT)/b0
+PROJECT_CHECKS += $(B0_CHECKS)
+
+# $(call b0_check,TARGET[,VARIABLES])
+b0_check = $(MAKE) --no-print-directory $(1) CHECK_BUILD=$(B0_LEVEL_DIR) CHECK_OUT=$(B0_CHECK_OUT) $(2)
+
+.PHONY: $(B0_CHECKS) $(LAYOUT_LEVELS:%=check-layout-b0-%)
+check-spares-b0:
+	@$(call b0_check,check-spares)
+
+check-floorplan-b0:
+	@$(call b0_check,check-floorplan)
+
+# The latest netlists are the final ones, so this is also check-slvt.
+check-slvt-b0:
+	@$(call b0_check,check-slvt-latest)
+
+check-four-state-b0:
+	@$(call b0_check,check-four-state,SOURCES_hje_top="$(B0_SOURCES_hje_top)")
+
+check-scan-shift-b0:
+	@$(call b0_check,check-scan-shift)
+
+check-flat-timing-b0:
+	@$(MAKE) --no-print-directory check-flat-timing-in FLAT_TOP_BUILD=$(B0_LEVEL_DIR) \
+		FLAT_PARTITION_BUILD=$(B0_LEVEL_DIR) FLAT_OUT=$(B0_CHECK_OUT)/flat_timing
+
+check-memory-clocks-b0:
+	@$(MAKE) --no-print-directory check-memory-clocks-in MEMORY_CLOCK_BUILD=$(B0_LEVEL_DIR)
+
+check-grid-drop-b0:
+	@$(call b0_check,check-grid-drop,SIGNOFF_RUN_SUFFIX=_b0)
+
+# The layout targets of each B0 level, with its own settings and routed DEF.
+# The stages are not prerequisites, so that a missing DEF fails the check
+# rather than starting a layout.
+check-layout-b0:
+	@scripts/steps.sh $(foreach level,$(LAYOUT_LEVELS),"$(MAKE) --no-print-directory check-layout-b0-$(level)")
+
+$(LAYOUT_LEVELS:%=check-layout-b0-%): check-layout-b0-%:
+	$(LAYOUT_PYTHON) flow/check_targets.py --settings flow/settings/$*_b0.tcl \
+		$(foreach stage,floorplan:2_floorplan placed:3_place routed:final, \
+			--$(word 1,$(subst :, ,$(stage))) $(B0_LEVEL_DIR)/$*/$(word 2,$(subst :, ,$(stage))).def) \
+		--lef $(LAYOUT_CELL_LEFS) $(LAYOUT_MACROS_$*:%=$(LAYOUT_PLATFORM)/lef/%.lef) \
+			$(foreach block,$(LAYOUT_BLOCKS_$*),$(B0_LEVEL_DIR)/$(block)/views/$(block).lef)
