@@ -12,17 +12,19 @@ these notes give what the chip needs around it.
 Steppings
 ---------
 
-The block comes in two steppings with the same outline, pins, clocks,
-registers and power grid. A1 is a metal-only respin of A0: its partitions
-differ from A0's by spare cells rewired on V1 and above, and the top's own
-layout is A0's. Two rules differ.
+The block comes in three steppings with the same outline, pins, clocks,
+registers, power grid and bumps. A1 is a metal-only respin of A0: its
+partitions differ from A0's by spare cells rewired on V1 and above, and the
+top's own layout is A0's. B0 is a full-layer revision with new masks at
+every layer. It behaves as A1 at every port and register, and gates the
+clock of each memory port inside the block. Two rules differ.
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - A0
-     - A1
+     - A1 and B0
    * - Credits that a full batch needs at its destination
      - 1 or more
      - 2 or more
@@ -40,8 +42,9 @@ chip can take A1 as a metal-only change on the same masks below V1.
 Hand-off views
 --------------
 
-make views builds every view of both steppings from the checkout and copies
-them into build/handoff/a0 and build/handoff/a1.
+make views builds every view of each stepping from the checkout and copies
+them into build/handoff/a0, build/handoff/a1 and build/handoff/b0. B0's
+abstract has A0's pins in A0's places.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +220,9 @@ Scan
 Each level has six chains, 36 in all, on scan_in[35:0] and scan_out[35:0]. A
 chain holds about 700 flops, spares included. In shift mode both clocks run at
 10 ns and scan_en is held high, which selects the scan path of every flop and
-opens every clock gate. scan_en must be low in functional operation. Only the
+opens every clock gate of a register. In B0 the memory clock gates ignore
+scan_en, and a memory is clocked in shift only where the shifting enables
+decode an access. scan_en must be low in functional operation. Only the
 func and shift modes are constrained, so capture is timed by the func
 constraints.
 
@@ -245,6 +250,11 @@ from the bumps to its M5 pins, and 2.57% and 2.47% with the shuffle's own
 worst cell (run record hje_top_grid). Signals use M2 to M7, and no signal is
 routed on M1, M8 or M9.
 
+B0 draws 104.1 mW on the workload at TT, against A0's 227.7 mW: 40.7 mW in
+the shuffle and 14.7 mW in each slice (run record b0_layout). The bumps
+therefore carry less than half of A0's current, and sign-off reads 1.97% on
+VDD and 1.24% on VSS at the top.
+
 Status
 ------
 
@@ -258,17 +268,25 @@ each and runs the project's checks.
    * - Level
      - A0
      - A1
+     - B0 (working build, not a release run)
    * - hje_slice
+     - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - hje_shuffle
      - SIGNOFF PASS
+     - SIGNOFF PASS (OPEN since M1 is held, see below)
      - SIGNOFF PASS
    * - hje_top
      - SIGNOFF OPEN on ir alone
      - SIGNOFF OPEN on ir alone
+     - SIGNOFF PASS
 
-The block is therefore not signed off as a whole. The items that stay open
+A1's shuffle frozen check now holds M1 on every net but the rewired ones.
+It counts 44 V1 cuts that the router re-landed on neighbouring nets as M1
+changes, and stands under a 'tool:' row (run record a1_frozen_m1). B0 has
+passed every check at every level in the working build and awaits a release
+run of a clean checkout. A0 and A1 are therefore not signed off as a whole. The items that stay open
 in signoff/pending are hje_top:ir and hje_top_a1:ir. The check shares each
 partition's current by the partition's M5 pins and puts each share on one
 node in the row of the partition's centre, where the partition draws it
