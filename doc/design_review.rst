@@ -354,18 +354,20 @@ and the kit's own files. Each finding was worked against the kit's Liberty.
        228 ps for a launching flop in the slice), and hold is repaired as in
        A0. The plan's statement of a one-gate-delay offset was wrong and is
        gone.
-     - Sign-off slack of the B0 partitions at the fast corner, and their hold
-       buffer counts against A0's (run record b0_layout).
+     - Sign-off slack of the B0 levels at the fast corner (hold +9.3, +8.6
+       and +4.2 ps), and at least 19.8 ps of hold at the memories' inputs
+       (run record b0_layout).
    * - 31
      - The sign-off ir check of the top, scaled from A0's 6.47% by the
        shuffle's power, still reads 2.2 to 2.6%, above the top's 2% share,
        while the plan presented the fall as a gain.
      - Moderate
-     - The plan now says that the check is expected to stay above the share
-       and that B0 keeps A0's grid and bumps, as its package must. The row
-       for hje_top_b0:ir gives B0's own figures.
-     - Sign-off ir of hje_top_b0, and make check-grid-drop on B0's loads (run
-       record b0_power).
+     - The plan now gives the range and says that B0 keeps A0's grid and
+       bumps, as its package must. As built, the shuffle draws 40.7 mW and
+       the check passes.
+     - Sign-off ir of hje_top_b0 at commit 3cec87f: 1.97% on VDD, 1.24% on
+       VSS (run record b0_layout). The project's grid check on B0's loads has
+       not been run yet.
    * - 32
      - The power estimate counted one bucket-row pulse a probe and left out
        the stash, which is read on every probe and written when a bucket is
@@ -373,8 +375,9 @@ and the kit's own files. Each finding was worked against the kit's Liberty.
      - Minor
      - The estimate now counts the stash, and the sign-off power of each B0
        level replaces it.
-     - Sign-off power of the B0 levels, with each memory's share from
-       power/instances.tsv (run record b0_power).
+     - Sign-off power of the B0 levels: 14.66, 40.66 and 104.11 mW (run
+       record b0_layout), and the pulses at each memory clock pin
+       (runs/memory_clock_activity.txt).
    * - 33
      - The plan said a stopped clock reads the same as an idle one, but the
        kit's Verilog of fakeram_256x128 sets its read data to X on an idle

@@ -893,9 +893,10 @@ The supply current falls in proportion, so the top's drop in the project's
 grid check (1.50% on VDD in A0, from the bumps to every partition pin and top
 cell) should fall to about 0.8%. The sign-off ir check of the top loads each
 partition's current on one row of its pins. Scaled by the shuffle's current
-alone its 6.47% falls to between 2.2% and 2.6%, still above the top's 2%
-share, so B0 keeps A0's 'tool:' row for that check, with its own figures. B0
-keeps A0's grid and bumps, so that its package is A0's.
+alone its 6.47% falls to between 2.2% and 2.6%, near the top's 2% share. As
+built, the shuffle draws 40.7 mW and the check reads 1.97% on VDD and 1.24%
+on VSS, so it passes without a 'tool:' row (run record b0_layout). B0 keeps
+A0's grid and bumps, so that its package is A0's.
 
 For the chip, B0 is A1 at its ports and registers: K of at least two credits
 at every destination, and the sticky flag in bit 0 of slice status word 0. It
