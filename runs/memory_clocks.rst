@@ -84,8 +84,12 @@ an estimate.
      - -1.8 to +15.6
      - -1.9 to +15.6
 
-Every memory clock pin lies inside its own partition's flop spread at both
-corners. The slices' memories run 10 to 15 ps behind the flop mean at the
+At FF every memory clock pin lies inside its own partition's flop spread.
+At SS three do not, in A0 and A1 alike: the slices' two banks arrive 1.1 and
+2.7 ps after the latest flop (250.2 ps; 3.1 ps in A1), and one shuffle pin,
+g_queue[7].u_queue.u_even.u_macro/rclk at 240.6 ps, 0.2 ps before the
+earliest (240.8 ps). The flat top holds the same pins within the whole top's
+wider spread. The slices' memories run 10 to 15 ps behind the flop mean at the
 slow corner, because each hangs as one more load on a leaf net that the tree
 builder had balanced without it::
 
