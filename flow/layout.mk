@@ -200,6 +200,12 @@ A1_TOP_COPIES := 6_final.odb final.def final.v final.spef synth.sdc
 $(A1_TOP_COPIES:%=build/a1/hje_top/%): build/a1/hje_top/%: build/hje_top/%
 	@mkdir -p $(@D)
 	cp $< $@
+# Their stamps need a rule of their own: otherwise the stamp of final.def or
+# final.spef matches build/%/final.def, whose stem is shorter than that of
+# build/hash/%, and make takes that rule, which writes no stamp, so that the
+# GDS and views that read them were made again on every call.
+$(A1_TOP_COPIES:%=build/hash/build/a1/hje_top/%): build/hash/%: % FORCE
+	$(stamp_content)
 
 define a1_top_view
 build/a1/hje_top/views/hje_top_$(1).lib: $$(call content,build/a1/hje_top/6_final.odb build/a1/hje_top/final.spef build/a1/hje_top/synth.sdc \
