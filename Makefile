@@ -288,6 +288,53 @@ sim:
 		tail -n 1 build/sim/run$$run.log; \
 	done < build/sim/runs.txt
 
+# B0 TESTS
+# The B0 benches of the configurations' [[extra_bench]] entries, each run in
+# the simulator on the assembled B0 sources, as sign-off's coverage and
+# mutants run them. A run passes only if the simulator exits 0 and the bench's
+# last word is BENCH PASS. The case swaps in a slice whose dropped flag is not
+# sticky, and its drop_flag run must fail.
+B0_TEST_CONFIGS := hje_slice_b0 hje_shuffle_b0 hje_top_b0
+B0_TESTS := build/b0/tests
+
+# $(call extra_bench_runs,CONFIG,FOLDER[,OPTIONS]): every run of CONFIG's
+# extra benches, logged in FOLDER
+define extra_bench_runs
+@rm -rf $(2) && mkdir -p $(2)
+@python3 scripts/extra_benches.py signoff/$(1).toml $(3) > $(2)/runs.tsv
+@run=0; while IFS=$$'\t' read -r top files plusargs <&3; do \
+	run=$$((run + 1)); \
+	echo "$(1) run $$run: $$top $$plusargs"; \
+	$(call simulate,$$top,$$files,$$plusargs,1,$(2)/run$$run.log); \
+	if [ "$$(grep -v '^\s*$$' $(2)/run$$run.log | grep -c '^BENCH PASS$$')" != 1 ] \
+			|| grep -q '^BENCH FAIL' $(2)/run$$run.log; then \
+		tail -n 20 $(2)/run$$run.log; echo "$(1) run $$run did not pass"; exit 1; fi; \
+done 3< $(2)/runs.tsv; \
+test $$run -gt 0 || { echo "$(1): no extra bench run"; exit 1; }; \
+echo "$(1): $$run of $$run extra bench runs passed"
+endef
+
+.PHONY: b0-tests b0-tests-case $(B0_TEST_CONFIGS:%=b0-tests-%)
+b0-tests: $(B0_TEST_CONFIGS:%=b0-tests-%)
+$(B0_TEST_CONFIGS:%=b0-tests-%): b0-tests-%: b0-sources
+	$(call extra_bench_runs,$*,$(B0_TESTS)/$*)
+
+b0-tests-case: b0-sources
+	@mkdir -p $(B0_TESTS)
+	@perl -0p -e 's/if \(clear\) begin\n(\s*)build_dropped <= 1.b0;/if (clear || !w_drop) begin\n$$1build_dropped <= 0;/' \
+		$(B0_SRC)/rtl/hje_slice.sv > $(B0_TESTS)/hje_slice_not_sticky.sv
+	@! cmp -s $(B0_SRC)/rtl/hje_slice.sv $(B0_TESTS)/hje_slice_not_sticky.sv \
+		|| { echo "the case's change no longer applies to the slice"; exit 1; }
+	@if $(MAKE) --no-print-directory b0-tests-case-run > $(B0_TESTS)/case.log 2>&1; then \
+		cat $(B0_TESTS)/case.log; echo "the B0 tests passed a slice whose flag is not sticky"; exit 1; fi
+	@grep -q "run [0-9]* did not pass" $(B0_TESTS)/case.log \
+		|| { cat $(B0_TESTS)/case.log; echo "the B0 test case failed for another reason"; exit 1; }
+	@echo "B0 test case: $$(grep 'did not pass' $(B0_TESTS)/case.log), as it must"
+
+.PHONY: b0-tests-case-run
+b0-tests-case-run:
+	$(call extra_bench_runs,hje_slice_b0,$(B0_TESTS)/case,--replace $(B0_SRC)/rtl/hje_slice.sv=$(B0_TESTS)/hje_slice_not_sticky.sv)
+
 # MODEL
 .PHONY: model
 model:
@@ -330,7 +377,8 @@ check-slvt: $(LEVELS:%=build/%/final.v)
 # CI
 # The flow stops at placement for the main partition. The other levels are
 # held to their constraints on the synthesized netlist. The A1 and B0 benches
-# run at the top, each on its own copy of the sources.
+# run at the top, each on its own copy of the sources, and B0's own benches at
+# every level.
 CI_LEVEL := hje_slice
 CI_OUT := build/ci
 
@@ -343,6 +391,8 @@ ci:
 		"signoff run signoff/hje_top_a1.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/hje_top_a1.function" \
 		"$(MAKE) b0-sources" \
 		"signoff run signoff/hje_top_b0.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/hje_top_b0.function" \
+		"$(MAKE) --no-print-directory b0-tests" \
+		"$(MAKE) --no-print-directory b0-tests-case" \
 		"$(MAKE) synth" \
 		"python3 scripts/cells.py --slvt-limit 32 $(LEVELS:%=build/%/synth.v)" \
 		"$(MAKE) $(CI_LEVEL)-place" \

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""List the runs of a sign-off configuration's [[extra_bench]] entries.
+
+Each output line is one run: the bench's top module, its source files (the
+memory models, the design's RTL from the configuration's design file, then
+the bench's own files) and its plusargs with the first clock's period, as
+sign-off gives them, all separated by tabs. --replace OLD=NEW swaps one
+source file for another, for the cases that must fail.
+
+The script fails on a configuration without a design or an extra bench, a
+design file without RTL or clocks, and a source file that does not exist.
+"""
+import argparse
+import glob
+import json
+import sys
+import tomllib
+
+
+def fail(message):
+    print(f"extra benches: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("config", help="signoff/NAME.toml")
+    parser.add_argument("--models", default="model/macros/*.sv",
+                        help="glob of the memory models")
+    parser.add_argument("--replace", action="append", default=[],
+                        metavar="OLD=NEW", help="use NEW in place of the source OLD")
+    args = parser.parse_args()
+
+    try:
+        with open(args.config, "rb") as handle:
+            config = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read {args.config}: {error}")
+    if "design" not in config:
+        fail(f"{args.config} names no design file")
+    benches = config.get("extra_bench", [])
+    if not benches:
+        fail(f"{args.config} has no [[extra_bench]]")
+
+    try:
+        with open(config["design"]) as handle:
+            design = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        fail(f"cannot read {config['design']}: {error}")
+    rtl = design.get("files") or fail(f"{config['design']} lists no RTL files")
+    clocks = design.get("clocks") or fail(f"{config['design']} lists no clocks")
+    period = clocks[0].get("period_ns") or fail(f"{config['design']}: first clock has no period")
+
+    models = sorted(glob.glob(args.models))
+    if not models:
+        fail(f"no memory models match {args.models}")
+
+    replace = {}
+    for item in args.replace:
+        old, sep, new = item.partition("=")
+        if not sep:
+            fail(f"--replace {item}: expected OLD=NEW")
+        replace[old] = new
+    unused = set(replace)
+
+    for bench in benches:
+        top = bench.get("top") or fail("an [[extra_bench]] names no top")
+        files = models + list(rtl) + list(bench.get("files", []))
+        sources = []
+        for name in files:
+            if name in replace:
+                unused.discard(name)
+                name = replace[name]
+            try:
+                open(name).close()
+            except OSError:
+                fail(f"source {name} of {top} does not exist")
+            sources.append(name)
+        plusargs = bench.get("plusargs") or [""]
+        for run in plusargs:
+            print(f"{top}\t{' '.join(sources)}\t{run} +period_ns={period}".replace("\t ", "\t"))
+    if unused:
+        fail(f"--replace names no source of the benches: {' '.join(sorted(unused))}")
+
+
+if __name__ == "__main__":
+    main()
