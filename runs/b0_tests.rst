@@ -293,7 +293,11 @@ Weaknesses
   by name. A renamed net or model breaks them, and they cannot run on a
   netlist.
 - CI runs ``--only lock,design,bench`` on the B0 top, which runs A1's bench
-  and none of these. They run only in coverage and mutants.
+  and none of these. ``make b0-tests`` (added after these runs, and run by
+  CI) runs each of them in the simulator and passes a run only on the
+  simulator's exit 0 and the bench's BENCH PASS: 4, 7 and 2 runs at the
+  slice, shuffle and top pass. ``make b0-tests-case`` swaps in a slice whose
+  flag is not sticky, and its drop_flag run fails with 181 errors, as it must.
 - At K = 4 the A0 rule passes the flush runs, because the case of a full batch
   on the last credit does not arise there. The K = 2 runs carry that check.
 - Checks are at zero delay. Whether the enable meets the gate's setup before
