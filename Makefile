@@ -219,6 +219,27 @@ check-a1-unchanged-case:
 	@grep -q "FAILED" build/checks/a1_unchanged_case.log || { cat build/checks/a1_unchanged_case.log; exit 1; }
 	@echo "A1 check case: $$(grep -c FAILED build/checks/a1_unchanged_case.log) file reported changed, as planted"
 
+# B0 is held in the same way from its release run on, so that a later
+# stepping can show that it left B0 as signed off.
+B0_PRODUCTS := $(foreach level,$(LEVELS),$(addprefix build/b0/$(level)/,synth.v final.v final.def final.spef final.gds)) \
+	$(foreach level,$(PARTITIONS),build/b0/$(level)/views/$(level).lef $(CORNERS:%=build/b0/$(level)/views/$(level)_%.lib))
+
+.PHONY: b0-manifest check-b0-unchanged check-b0-unchanged-case
+b0-manifest: $(B0_PRODUCTS)
+	sha256sum $^ > runs/b0_products.sha256
+
+check-b0-unchanged: $(B0_PRODUCTS)
+	sha256sum --check --strict --quiet runs/b0_products.sha256
+	@echo "B0 unchanged: $(words $(B0_PRODUCTS)) files as signed off"
+
+check-b0-unchanged-case:
+	@mkdir -p build/checks
+	@sed -E '1s/^0/1/;t;1s/^./0/' runs/b0_products.sha256 > build/checks/b0_products_bad.sha256
+	@if sha256sum --check --strict --quiet build/checks/b0_products_bad.sha256 > build/checks/b0_unchanged_case.log 2>&1; then \
+		echo "the B0 check passed a changed digest"; exit 1; fi
+	@grep -q "FAILED" build/checks/b0_unchanged_case.log || { cat build/checks/b0_unchanged_case.log; exit 1; }
+	@echo "B0 check case: $$(grep -c FAILED build/checks/b0_unchanged_case.log) file reported changed, as planted"
+
 .PHONY: a1 a1-equiv
 a1: $(foreach level,$(PARTITIONS),build/a1/$(level)/final.gds build/a1/$(level)/views/$(level).lef \
 		$(CORNERS:%=build/a1/$(level)/views/$(level)_%.lib)) \
@@ -345,7 +366,8 @@ model:
 # go side by side, four at a time, each with its own log, and then the three
 # tops one after the other, because a top reads its partitions' views and
 # sign-off reports and takes most of the memory.
-SIGNOFF_CHECKS += check-slvt check-a0-unchanged check-a0-unchanged-case check-a1-unchanged check-a1-unchanged-case
+SIGNOFF_CHECKS += check-slvt check-a0-unchanged check-a0-unchanged-case check-a1-unchanged check-a1-unchanged-case \
+	check-b0-unchanged check-b0-unchanged-case
 include scripts/checks/checks.mk
 
 SIGNOFF_TOP_THREADS ?= 8
