@@ -258,9 +258,10 @@ VDD and 1.24% on VSS at the top.
 Status
 ------
 
-The release run was make signoff from a clean checkout of commit 1a7f188
-(run record signoff_v1). It builds both steppings, signs off every level of
-each and runs the project's checks.
+The release run of v1.1 was make signoff from a clean checkout of commit
+921e7c3, beside the specification's locked limits (run record
+signoff_v1_1). It builds the three steppings, signs off every level of
+each with the lock compared, and runs the project's checks.
 
 .. list-table::
    :header-rows: 1
@@ -268,43 +269,58 @@ each and runs the project's checks.
    * - Level
      - A0
      - A1
-     - B0 (working build, not a release run)
+     - B0
    * - hje_slice
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - hje_shuffle
      - SIGNOFF PASS
-     - SIGNOFF PASS (OPEN since M1 is held, see below)
+     - SIGNOFF OPEN on frozen M1 ('tool:')
      - SIGNOFF PASS
    * - hje_top
-     - SIGNOFF OPEN on ir alone
-     - SIGNOFF OPEN on ir alone
+     - SIGNOFF OPEN on ir ('tool:')
+     - SIGNOFF OPEN on ir ('tool:') and levels
      - SIGNOFF PASS
 
-A1's shuffle frozen check now holds M1 on every net but the rewired ones.
-It counts 44 V1 cuts that the router re-landed on neighbouring nets as M1
-changes, and stands under a 'tool:' row (run record a1_frozen_m1). B0 has
-passed every check at every level in the working build and awaits a release
-run of a clean checkout. A0 and A1 are therefore not signed off as a whole. The items that stay open
-in signoff/pending are hje_top:ir and hje_top_a1:ir. The check shares each
-partition's current by the partition's M5 pins and puts each share on one
-node in the row of the partition's centre, where the partition draws it
-along its pins. It reads 6.47% on VDD and 4.07% on VSS at the shuffle. The
-project's own analysis of the drawn grid, with each partition's current
-where its own run draws it, reads 1.50% on VDD and 1.68% on VSS at the top
-and 2.57% and 2.47% with the shuffle's own worst cell, against 2% and 3% of
-0.63 V. A1 has the same grid, cells and partition pins, and its partitions
-draw the same power to 0.1%. An integrator who takes the block's supply at
-other bumps than its 436 pins must run that analysis again.
+B0 is signed off at every level and is the stepping to integrate. Its top
+passes the IR drop check at 1.97% on VDD and 1.24% on VSS.
+
+A1's shuffle frozen check holds M1 on every net but the rewired ones. It
+counts 44 V1 cuts that the router re-landed on neighbouring nets as M1
+changes, so it stands under a 'tool:' row (run record a1_frozen_m1). The A1
+top's levels check is open for that reason alone.
+
+A0 and A1 are therefore not signed off as a whole. Their tops stay open on
+hje_top:ir and hje_top_a1:ir in signoff/pending.
+
+- The check shares each partition's current by the partition's M5 pins and
+  puts each share on one node in the row of the partition's centre, where
+  the partition draws it along its pins. It reads 6.47% on VDD and 4.07% on
+  VSS at the shuffle.
+- The project's own analysis of the drawn grid puts each partition's current
+  where its own run draws it. It reads 1.50% on VDD and 1.68% on VSS at the
+  top, and 2.57% and 2.47% with the shuffle's own worst cell, against 2% and
+  3% of 0.63 V.
+- A1 has the same grid, cells and partition pins, and its partitions draw
+  the same power to 0.1%.
+
+An integrator who takes the block's supply at other bumps than its 436 pins
+must run that analysis again.
 
 Flat timing across the levels passes at both corners in both modes in each
-stepping (A0 setup +9.3 ps and hold +2.6 ps, A1 setup +14.2 ps and hold +2.6 ps). Other items that were not checked:
+stepping:
+
+- A0: setup +9.3 ps, hold +2.6 ps.
+- A1: setup +14.2 ps, hold +2.6 ps.
+- B0: setup +49.6 ps, hold +2.9 ps.
+
+Other items that were not checked:
 
 - The merged GDS has not been checked with the kit's DRC deck as a whole.
-  Sign-off's drc samples 168 of the top's 840 windows, and two more draws
-  found no violation (run record signoff_v1).
+  Sign-off's drc samples 168 of each top's 840 windows. Extra draws found no
+  violation (run records signoff_v1 and signoff_v1_1).
 - The A1 top's frozen check holds its netlist, ports and clock tree to A0's.
-  Its placement and base layers rest on its layout being a byte copy of
-  A0's and on the layer comparison, because sign-off refuses a frozen start
+  Its placement and base layers rest on two things: its layout is a byte
+  copy of A0's, and the layer comparison. Sign-off refuses a frozen start
   that equals the final layout.

@@ -407,3 +407,11 @@ Records
   and the spare report written by that run.
 - ``a0_products.sha256``: digests of A0's netlists, layouts and views as
   signed off, read by ``make check-a0-unchanged``.
+- ``a1_products.sha256``: the same for A1's 26 files, read by ``make
+  check-a1-unchanged``.
+- ``b0_products.sha256``: digests of B0's 23 netlists, layouts and views as
+  signed off in the release run of v1.1, read by ``make check-b0-unchanged``.
+- ``signoff_v1_1.rst``: the release run of 921e7c3 (v1.1) from a fresh clone
+  beside the locked limits: all three steppings' verdicts at every level,
+  the lock compared in every run, the project checks and what was not
+  checked.

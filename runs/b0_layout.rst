@@ -179,7 +179,9 @@ What failed or stays unchecked
   (``make check-flat-timing-in FLAT_TOP_BUILD=build/b0
   FLAT_PARTITION_BUILD=build/b0 FLAT_OUT=build/b0/flat_timing``), it passed
   with +49.6 ps of setup (slow, func) and +7.5 ps of hold, both in the top's
-  own registers.
+  own registers. It joined ``make checks`` afterwards as check-flat-timing-b0,
+  which reads +49.6 ps of setup and +2.9 ps of hold at FF (run records
+  b0_checks and signoff_v1_1).
 - Memory power and the memories' timing rest on the kit's typical-only
   memory views, so those figures are estimates.
 - The top took 4,628 hold buffers against A0's 3,906 on partition views with
