@@ -233,6 +233,23 @@ Not checked
 - The memories have one Liberty view for every corner, so power, IR drop
   and paths through a macro rest on typical-only models.
 
+After the run
+-------------
+
+The commits from 921e7c3 to 332cc30 were pulled into the release clone,
+and make ran three times on its build:
+
+- ``make a1 views`` wrote the A1 top's new stamps once. It therefore made
+  the A1 top's GDS, views and hand-off SDC again.
+- A second ``make a1 views b0`` ran no stage.
+- ``make check-a0-unchanged check-a1-unchanged check-b0-unchanged`` passed
+  on 23, 26 and 23 files, and ``check-b0-unchanged-case`` failed on its
+  planted digest as it must.
+- ``make b0-tests`` passed 4, 7 and 2 runs. ``b0-tests-case`` failed the
+  non-sticky slice's drop_flag run, as it must.
+
+So these commits change no product of the release.
+
 CI
 --
 
