@@ -218,9 +218,18 @@ Not checked
 
 - The tops' drc samples 168 of each die's 840 windows of 10 um, and each
   partition's 36 of its 110 or 156. The kit's deck has not run on the whole
-  merged GDS. Two more draws of the B0 top (``--only drc --seed 2`` and
-  ``--seed 3``) ran on this build after the run; their results are given
-  below.
+  merged GDS.
+- Two more draws of the B0 top ran on this build after the run:
+  ``signoff run signoff/hje_top_b0.toml --only drc --seed 2`` and
+  ``--seed 3``, at four threads each.
+  - Both pass, with no judged marker, beside 122,110 and 125,886 markers in
+    the 14 rules that stock blocks break too.
+  - We placed each window by the centre of its V2 shapes on a 10 um grid.
+    By that estimate the three draws cover about 270 distinct windows of
+    the 840.
+  - That estimate is low, since one draw's 168 windows give only 154 to 160
+    places that way.
+  - The windows that no draw reached are not checked.
 - B0's own benches (b0/tb) count in sign-off's coverage and mutants as
   extra benches. A run with ``--release`` would not count them, and none
   was made. Coverage and mutants notes show 100% lines and branches, and
