@@ -231,9 +231,20 @@ Not checked
     places that way.
   - The windows that no draw reached are not checked.
 - B0's own benches (b0/tb) count in sign-off's coverage and mutants as
-  extra benches. A run with ``--release`` would not count them, and none
-  was made. Coverage and mutants notes show 100% lines and branches, and
-  the mutant scores above, from the design's own bench alone.
+  extra benches, but not at a release. After the run we therefore ran each
+  B0 configuration with ``signoff run --release`` on this build, with its
+  own --out:
+  - hje_slice_b0, hje_shuffle_b0 and hje_top_b0 each end in SIGNOFF PASS
+    with the release flag set and nothing left unrun.
+  - Those runs judge coverage and mutants on the locked bench alone. Under
+    that rule the shuffle's mutants read 29 of 30 and 20 of 20. Its survivor
+    is the slot-age mutant at hje_shuffle_rx.sv:459, which only B0's
+    test=receive catches (run record b0_tests). The locked bench may not
+    change, so that survivor stays at a release.
+  - The slice reads 30 of 30 and 19 of 20, with the known survivor at bit 26
+    of the probe counter. The top reads 30 of 30 and 20 of 20.
+  - Coverage is 100% of lines at every level. Branch coverage is 100% at the
+    slice, 99.7% at the shuffle and 99.8% at the top.
 - ``make b0-tests`` runs those benches in the simulator with a pass line of
   their own. It was added after 921e7c3, so it is not part of this run. It
   passes in the working build and in CI.
