@@ -136,10 +136,10 @@ def parse_statement(design, section, text):
 
 
 # CHECKS
-def check_settings(settings, kind, findings):
+def check_settings(settings, kind, target, findings):
     if kind == "partition":
-        findings.check(abs(float(settings["utilization"]) - UTILIZATION) < 1e-9,
-                       f"settings: utilization {settings['utilization']} (target {UTILIZATION})")
+        findings.check(abs(float(settings["utilization"]) - target) < 1e-9,
+                       f"settings: utilization {settings['utilization']} (target {target})")
     findings.check(settings["min_routing_layer"] == BOTTOM_LAYER,
                    f"settings: lowest signal layer {settings['min_routing_layer']} (target {BOTTOM_LAYER})")
     findings.check(settings["max_routing_layer"] == TOP_LAYER[kind],
@@ -165,7 +165,7 @@ def component_box(component, sizes, scale):
     return x / scale, y / scale, x / scale + width, y / scale + height
 
 
-def check_utilization(design, settings, sizes, findings):
+def check_utilization(design, settings, sizes, target, findings):
     scale = design["units"]
     area = 0.0
     for master, *_ in design["components"].values():
@@ -175,9 +175,9 @@ def check_utilization(design, settings, sizes, findings):
         area += width * height
     lx, ly, ux, uy = core_box(design, settings)
     utilization = area / ((ux - lx) * (uy - ly))
-    findings.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    findings.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                    f"floorplan: utilization {100 * utilization:.2f}% of a {ux - lx:.1f} x {uy - ly:.1f} um core "
-                   f"(target {100 * UTILIZATION:.0f}%)")
+                   f"(target {100 * target:.0f}%)")
 
 
 def macro_instances(design, sizes, block_masters):
@@ -440,6 +440,8 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--routed")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="a stepping's own start utilization, where its plan gives one")
     args = parser.parse_args()
 
     findings = Findings()
@@ -448,10 +450,10 @@ def main():
     sizes = read_lef_sizes(args.lef)
     block_masters = set(tcl_list(settings["macro_masters"])) | set(tcl_list(settings["partition_masters"]))
 
-    check_settings(settings, kind, findings)
+    check_settings(settings, kind, args.utilization, findings)
     placed = read_def(args.placed)
     if kind == "partition":
-        check_utilization(read_def(args.floorplan), settings, sizes, findings)
+        check_utilization(read_def(args.floorplan), settings, sizes, args.utilization, findings)
     else:
         check_notch(placed, settings, findings)
         check_partitions(placed, settings, sizes, findings)

@@ -52,6 +52,11 @@ foreach {iterm flop} $memory_clocks {
   puts "CTS: [[$iterm getInst] getName] clocked from [$leaf getName] beside [$flop getName]"
 }
 
+# SCAN ORDER
+if {[info exists scan_leaf_order] && $scan_leaf_order} {
+  source flow/scan_leaf_order.tcl
+}
+
 # REPAIR
 # Port delays in the constraints follow the built tree once clock_tree_built
 # is set.

@@ -25,8 +25,16 @@ foreach inst [$block getInsts] {
   }
 }
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_target / $aspect_ratio) / $width_step) * $width_step}]
-set core_height [expr {round($core_target / $core_width / $height_step) * $height_step}]
+if {[info exists core_fixed_height]} {
+  set core_height $core_fixed_height
+  set core_width [expr {round($core_target / $core_height / $width_step) * $width_step}]
+} elseif {[info exists core_fixed_width]} {
+  set core_width $core_fixed_width
+  set core_height [expr {round($core_target / $core_width / $height_step) * $height_step}]
+} else {
+  set core_width [expr {round(sqrt($core_target / $aspect_ratio) / $width_step) * $width_step}]
+  set core_height [expr {round($core_target / $core_width / $height_step) * $height_step}]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "CORE: cells %.1f um2, macros %.1f um2, target %.1f um2 at %.0f%%" \

@@ -115,8 +115,8 @@ foreach place $partition_places {
   set ux [expr {[$box xMax] / double($dbu)}]
   set uy [expr {[$box yMax] / double($dbu)}]
   lappend partition_boxes [list $name $lx $ly $ux $uy]
-  create_blockage -region [list [expr {$lx - $macro_halo}] [expr {$ly - $macro_halo}] \
-    [expr {$ux + $macro_halo}] [expr {$uy + $macro_halo}]]
+  create_blockage -region [list [expr {max($lx - $macro_halo, 0)}] [expr {max($ly - $macro_halo, 0)}] \
+    [expr {min($ux + $macro_halo, $die_width)}] [expr {min($uy + $macro_halo, $die_height)}]]
   puts [format "PARTITION: %s %s at %.3f %.3f, %.3f x %.3f um" $name $master $lx $ly [expr {$ux - $lx}] [expr {$uy - $ly}]]
 }
 foreach inst [$block getInsts] {
