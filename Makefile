@@ -114,7 +114,8 @@ endif
 HANDOFF_FROM_a0 := build/hje_top
 HANDOFF_FROM_a1 := build/a1/hje_top
 HANDOFF_FROM_b0 := build/b0/hje_top
-STEPPINGS := a0 a1 b0
+HANDOFF_FROM_c0 := build/c0/hje_top
+STEPPINGS := a0 a1 b0 c0
 
 define handoff_views
 HANDOFF_$(1) := $$(foreach kind,gds lef v spef,build/handoff/$(1)/hje_top.$$(kind)) \
@@ -291,6 +292,26 @@ b0: $(foreach level,$(PARTITIONS),build/b0/$(level)/final.gds build/b0/$(level)/
 		$(CORNERS:%=build/b0/$(level)/views/$(level)_%.lib)) \
 	build/b0/hje_top/final.def build/b0/hje_top/final.v build/b0/hje_top/final.spef build/b0/hje_top/final.gds \
 	$(foreach level,$(PARTITIONS),build/b0/$(level)/reports/memory_gates.rpt)
+
+# STEPPING C0
+# C0 is B0's RTL in a smaller outline. The partitions take B0's netlists
+# (flow/layout.mk), and the top is synthesized from B0's sources against the
+# C0 partitions' slow views.
+C0_VIEW_LIBS_hje_top := $(foreach partition,$(PARTITIONS),build/c0/$(partition)/views/$(partition)_slow.lib)
+build/c0/hje_top/synth.sdc: build/c0/hje_top/synth.v ;
+build/c0/hje_top/synth.v: VIEW_LIBS_hje_top = $(C0_VIEW_LIBS_hje_top)
+build/c0/hje_top/synth.v: $(call content,$(B0_SOURCES_hje_top) $(DESIGN_hje_top) constraints/hje_top.sdc \
+		tools/synth.tcl tools/tools.mk $(C0_VIEW_LIBS_hje_top))
+	$(call synthesize,hje_top,build/c0/hje_top,$(B0_SOURCES_hje_top))
+	cp constraints/hje_top.sdc build/c0/hje_top/synth.sdc
+	@python3 scripts/cells.py build/c0/hje_top/synth.v
+
+.PHONY: c0 c0-partitions
+c0-partitions: $(foreach level,$(PARTITIONS),build/c0/$(level)/final.gds build/c0/$(level)/views/$(level).lef \
+		$(CORNERS:%=build/c0/$(level)/views/$(level)_%.lib) build/c0/$(level)/reports/memory_gates.rpt \
+		build/c0/$(level)/reports/port_clocks.rpt)
+c0: c0-partitions build/c0/hje_top/final.def build/c0/hje_top/final.v build/c0/hje_top/final.spef \
+	build/c0/hje_top/final.gds
 
 # SIMULATION
 SIM_SOURCES := $(wildcard model/macros/*.sv) $(SOURCES_hje_top) \

@@ -380,3 +380,117 @@ $(LAYOUT_LEVELS:%=record-b0-%): record-b0-%:
 $(foreach level,$(LAYOUT_PARTITIONS),$(eval build/b0/$(level)/reports/memory_gates.rpt: \
 	$(call content,build/b0/$(level)/6_final.odb build/b0/$(level)/final.spef flow/memory_gate_report.tcl) ; \
 	$$(call layout_stage,memory_gate_report,memory_gates,CORNERS="slow fast",$(level)_b0,build/b0/$(level))))
+
+# STEPPING C0
+# C0 is B0's RTL in a smaller outline. Each level is laid out anew in
+# build/c0 from the C0 floorplan settings, which source A0's and change the
+# outline, the grid and the scan order. The partitions take B0's netlists,
+# since their RTL and constraints are B0's, and the top is synthesized again
+# against the C0 partitions' views.
+C0_LEVEL_DIR := build/c0
+LAYOUT_THREADS_hje_slice_c0 := 4
+LAYOUT_THREADS_hje_shuffle_c0 := 4
+LAYOUT_THREADS_hje_top_c0 := 8
+C0_CTS_SCRIPTS := flow/cts.tcl flow/scan_leaf_order.tcl flow/scan_leaf_order.py
+
+C0_LAYOUT_PRODUCTS := $(foreach level,$(LAYOUT_LEVELS),$(addprefix build/c0/$(level)/,synth.v synth.sdc \
+	2_floorplan.odb 3_1_place_global.odb 3_place.odb 4_cts.odb 5_route.odb 5_2_eco.odb 6_final.odb \
+	final.def final.spef final.gds views/$(level).lef $(LAYOUT_CORNERS:%=views/$(level)_%.lib)))
+$(addprefix build/hash/,$(C0_LAYOUT_PRODUCTS)): build/hash/%: % FORCE
+	$(stamp_content)
+
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval build/c0/$(level)/synth.v: build/b0/$(level)/synth.v ; \
+	@mkdir -p $$(@D) && cp $$< $$@))
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval build/c0/$(level)/synth.sdc: build/b0/$(level)/synth.sdc ; \
+	@mkdir -p $$(@D) && cp $$< $$@))
+
+# $(call c0_stages,LEVEL,FLOORPLAN SCRIPTS,LAST ROUTED STAGE[,DESIGN SETTINGS])
+# A level given design settings also runs flow/design_settings.tcl after its
+# floorplan, which stores the router's own settings in the database.
+define c0_stages
+C0_SETTINGS_$(1) := flow/settings/$(1).tcl flow/settings/$(1)_c0.tcl $$(LAYOUT_COMMON)
+
+build/c0/$(1)/2_floorplan.odb: $$(call content,build/c0/$(1)/synth.v build/c0/$(1)/synth.sdc $(2) $(4) \
+		$$(C0_SETTINGS_$(1)))
+	$$(call layout_stage,$$(or $$(LAYOUT_FLOORPLAN_$(1)),floorplan),2_floorplan,,$(1)_c0,build/c0/$(1))
+	$(if $(4),$$(call layout_stage,design_settings,2_floorplan_settings,,$(1)_c0,build/c0/$(1)))
+
+build/c0/$(1)/3_1_place_global.odb: $$(call content,build/c0/$(1)/2_floorplan.odb flow/global_place.tcl \
+		flow/spares.tcl flow/spares.py flow/scan.tcl flow/scan_chains.py $$(C0_SETTINGS_$(1)))
+	$$(call layout_stage,global_place,3_1_place_global,,$(1)_c0,build/c0/$(1))
+
+build/c0/$(1)/3_place.odb: $$(call content,build/c0/$(1)/3_1_place_global.odb flow/place.tcl $$(C0_SETTINGS_$(1)))
+	$$(call layout_stage,place,3_place,,$(1)_c0,build/c0/$(1))
+
+build/c0/$(1)/4_cts.odb: $$(call content,build/c0/$(1)/3_place.odb $$(C0_CTS_SCRIPTS) $$(C0_SETTINGS_$(1)))
+	$$(call layout_stage,cts,4_cts,,$(1)_c0,build/c0/$(1))
+
+build/c0/$(1)/5_route.odb: $$(call content,build/c0/$(1)/4_cts.odb flow/route.tcl $$(C0_SETTINGS_$(1)))
+	$$(call layout_stage,route,5_route,,$(1)_c0,build/c0/$(1))
+
+build/c0/$(1)/5_2_eco.odb: $$(call content,build/c0/$(1)/5_route.odb flow/eco.tcl $$(C0_SETTINGS_$(1)))
+	$$(call layout_stage,eco,5_2_eco,CORNERS="slow typical fast",$(1)_c0,build/c0/$(1))
+
+build/c0/$(1)/6_final.odb: $$(call content,build/c0/$(1)/$(3).odb flow/final.tcl $$(C0_SETTINGS_$(1)))
+	$$(call layout_stage,final,6_final,,$(1)_c0,build/c0/$(1))
+
+build/c0/$(1)/2_floorplan.def: build/c0/$(1)/2_floorplan.odb ;
+build/c0/$(1)/3_1_place_global.def build/c0/$(1)/3_1_place_global.v: build/c0/$(1)/3_1_place_global.odb ;
+build/c0/$(1)/3_place.def: build/c0/$(1)/3_place.odb ;
+build/c0/$(1)/final.def build/c0/$(1)/final.v build/c0/$(1)/final.spef: build/c0/$(1)/6_final.odb ;
+endef
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call c0_stages,$(level),flow/floorplan.tcl flow/macros.tcl \
+	flow/pins.tcl $(wildcard flow/pdn_*.tcl),5_route)))
+$(eval $(call c0_stages,hje_top,flow/top_floorplan.tcl flow/top_pdn.tcl flow/top_channels.py,5_2_eco,flow/design_settings.tcl))
+
+$(foreach block,$(LAYOUT_BLOCKS_hje_top), \
+	$(eval build/c0/hje_top/2_floorplan.odb: $(call content,build/c0/$(block)/views/$(block).lef \
+		$(LAYOUT_CORNERS:%=build/c0/$(block)/views/$(block)_%.lib))))
+
+define c0_gds
+build/c0/$(1)/final.gds: $$(call content,build/c0/$(1)/final.def flow/gds.py \
+		$$(foreach block,$$(LAYOUT_BLOCKS_$(1)),build/c0/$$(block)/final.gds build/c0/$$(block)/views/$$(block).lef))
+	$$(GDS_PYTHON) flow/gds.py --def build/c0/$(1)/final.def --top $(1) --tech $$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+		--lef $$(LAYOUT_TECH_LEF) $$(LAYOUT_CELL_LEFS) $$(LAYOUT_MACROS_$(1):%=$$(LAYOUT_PLATFORM)/lef/%.lef) \
+			$$(foreach block,$$(LAYOUT_BLOCKS_$(1)),build/c0/$$(block)/views/$$(block).lef) \
+		--gds $$(LAYOUT_CELL_GDS) $$(foreach block,$$(LAYOUT_BLOCKS_$(1)),build/c0/$$(block)/final.gds) \
+		--allow-empty 'fake(ram|regfile).*' --output $$@ > build/c0/$(1)/logs/gds.log 2>&1 \
+		|| { tail -n 20 build/c0/$(1)/logs/gds.log; exit 1; }
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call c0_gds,$(level))))
+
+define c0_view
+build/c0/$(1)/views/$(1)_$(2).lib: $$(call content,build/c0/$(1)/6_final.odb build/c0/$(1)/final.spef \
+		flow/views.tcl $$(C0_SETTINGS_$(1)) $$(foreach block,$$(LAYOUT_BLOCKS_$(1)),build/c0/$$(block)/views/$$(block)_$(2).lib))
+	$$(call layout_stage,views,views_$(2),CORNERS=$(2),$(1)_c0,build/c0/$(1))
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call c0_view,$(level),$(corner)))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval build/c0/$(level)/views/$(level).lef: build/c0/$(level)/views/$(level)_slow.lib ;))
+
+define c0_handoff_sdc
+build/c0/hje_top/sdc/hje_top_$(1).sdc: $$(call content,build/c0/hje_top/6_final.odb build/c0/hje_top/final.spef \
+		build/c0/hje_top/synth.sdc flow/handoff_sdc.tcl $$(C0_SETTINGS_hje_top))
+	$$(call layout_stage,handoff_sdc,sdc_$(1),CORNERS=slow HANDOFF_MODE=$(1),hje_top_c0,build/c0/hje_top)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call c0_handoff_sdc,$(mode))))
+
+build/c0/hje_top/floorplan.png: build/c0/hje_top/final.def $(LAYOUT_PARTITIONS:%=build/c0/%/final.def) \
+		$(foreach level,$(LAYOUT_PARTITIONS),build/c0/$(level)/views/$(level).lef) flow/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/floorplan_picture.py --def $< \
+		--lef $(LAYOUT_CELL_LEFS) $(foreach level,$(LAYOUT_PARTITIONS),$(LAYOUT_MACROS_$(level):%=$(LAYOUT_PLATFORM)/lef/%.lef) \
+			build/c0/$(level)/views/$(level).lef) \
+		$(foreach level,$(LAYOUT_PARTITIONS),--partition-def $(level) build/c0/$(level)/final.def) --output $@
+
+.PHONY: $(LAYOUT_LEVELS:%=record-c0-%)
+$(LAYOUT_LEVELS:%=record-c0-%): record-c0-%:
+	$(LAYOUT_PYTHON) flow/run_record.py $*_c0 build/c0/$*/reports runs/runs.csv $(RECORD_STAGE)
+
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval build/c0/$(level)/reports/memory_gates.rpt: \
+	$(call content,build/c0/$(level)/6_final.odb build/c0/$(level)/final.spef flow/memory_gate_report.tcl) ; \
+	$$(call layout_stage,memory_gate_report,memory_gates,CORNERS="slow fast",$(level)_c0,build/c0/$(level))))
+
+# The clock arrival of each port group's registers against the mean of the
+# partition's flops, with the group's worst setup slack.
+$(foreach stepping,b0 c0,$(foreach level,$(LAYOUT_PARTITIONS),$(eval build/$(stepping)/$(level)/reports/port_clocks.rpt: \
+	$(call content,build/$(stepping)/$(level)/6_final.odb build/$(stepping)/$(level)/final.spef flow/port_clock_report.tcl) ; \
+	$$(call layout_stage,port_clock_report,port_clocks,CORNERS="slow fast",$(level)_$(stepping),build/$(stepping)/$(level)))))

@@ -1,0 +1,29 @@
+source flow/settings/hje_top.tcl
+set level hje_top
+
+# FLOORPLAN
+set partition_views build/c0/%s/views
+
+# The east and north strips carry no pins. The east strip keeps the core
+# margin and the slices' halo, and the shuffle stands 72 nm inside the
+# core's north edge, with its halo beyond the core.
+set edge_east 2.16
+set edge_north 1.152
+
+# The channels keep two halos and a band of rows for repeaters, above the
+# channel-density bound of 4.05 um for nets that cross over the cells. The
+# M8 straps run at the bump pitch and must keep clear of the channels' M6
+# pairs and of the slices' pin edges, which the two horizontal channels
+# allow only where their widths add up to 16.128 um (0.21 um clear).
+set channel_columns 6.48
+set channel_rows 7.344
+set channel_shuffle 8.784
+
+# SCAN
+set scan_leaf_order 1
+
+# REPAIR
+# No sign-off limit asks for crosstalk. On C0's narrower channels the
+# router's cures of nets that switching neighbours may slow took 22,509
+# buffers after global routing, where B0 flagged 76 pins, so they are off.
+set crosstalk_repair 0
