@@ -479,3 +479,66 @@ $(LAYOUT_LEVELS:%=check-layout-b0-%): check-layout-b0-%:
 			--$(word 1,$(subst :, ,$(stage))) $(B0_LEVEL_DIR)/$*/$(word 2,$(subst :, ,$(stage))).def) \
 		--lef $(LAYOUT_CELL_LEFS) $(LAYOUT_MACROS_$*:%=$(LAYOUT_PLATFORM)/lef/%.lef) \
 			$(foreach block,$(LAYOUT_BLOCKS_$*),$(B0_LEVEL_DIR)/$(block)/views/$(block).lef)
+
+# STEPPING C0
+# C0 is laid out anew in build/c0 in a smaller outline, and the checks above
+# run on it as on B0, with the start utilization of each partition that the
+# C0 plan gives. Its case holds B0's partitions, which start at 53%, to C0's
+# targets, and the floorplan check must fail them.
+C0_START_hje_slice := 68
+C0_START_hje_shuffle := 57
+C0_CHECKS := check-spares-c0 check-floorplan-c0 check-slvt-c0 check-layout-c0 check-four-state-c0 \
+	check-scan-shift-c0 check-flat-timing-c0 check-memory-clocks-c0 check-grid-drop-c0
+C0_CHECK_OUT := $(CHECK_OUT)/c0
+PROJECT_CHECKS += $(C0_CHECKS) check-floorplan-c0-case
+
+# $(call c0_check,TARGET[,VARIABLES])
+c0_check = $(MAKE) --no-print-directory $(1) CHECK_BUILD=$(C0_LEVEL_DIR) CHECK_OUT=$(C0_CHECK_OUT) $(2)
+
+.PHONY: $(C0_CHECKS) check-floorplan-c0-case $(LAYOUT_LEVELS:%=check-layout-c0-%)
+check-spares-c0:
+	@$(call c0_check,check-spares)
+
+check-floorplan-c0:
+	python3 scripts/checks/floorplan.py --lef $(KIT_LEFS) $(foreach level,$(LEVELS),$(MACRO_LEFS_$(level))) \
+		$(foreach partition,$(PARTITIONS),$(C0_LEVEL_DIR)/$(partition)/views/$(partition).lef) \
+		$(foreach partition,$(PARTITIONS),--partition-target $(partition)=$(C0_START_$(partition))) \
+		--start $(PARTITIONS:%=$(C0_LEVEL_DIR)/%/2_floorplan.def) \
+		--current $(PARTITIONS:%=$(C0_LEVEL_DIR)/%/final.def) --top $(C0_LEVEL_DIR)/hje_top/final.def
+
+check-floorplan-c0-case:
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/floorplan_c0_case.log "hje_slice starts at 52.5.% utilization, target 68%" \
+		python3 scripts/checks/floorplan.py --lef $(KIT_LEFS) $(foreach level,$(LEVELS),$(MACRO_LEFS_$(level))) \
+		$(foreach partition,$(PARTITIONS),$(B0_LEVEL_DIR)/$(partition)/views/$(partition).lef) \
+		$(foreach partition,$(PARTITIONS),--partition-target $(partition)=$(C0_START_$(partition))) \
+		--start $(PARTITIONS:%=$(B0_LEVEL_DIR)/%/2_floorplan.def) --top $(B0_LEVEL_DIR)/hje_top/final.def
+
+check-slvt-c0:
+	@$(call c0_check,check-slvt-latest)
+
+check-four-state-c0:
+	@$(call c0_check,check-four-state,SOURCES_hje_top="$(B0_SOURCES_hje_top)")
+
+check-scan-shift-c0:
+	@$(call c0_check,check-scan-shift)
+
+check-flat-timing-c0:
+	@$(MAKE) --no-print-directory check-flat-timing-in FLAT_TOP_BUILD=$(C0_LEVEL_DIR) \
+		FLAT_PARTITION_BUILD=$(C0_LEVEL_DIR) FLAT_OUT=$(C0_CHECK_OUT)/flat_timing
+
+check-memory-clocks-c0:
+	@$(MAKE) --no-print-directory check-memory-clocks-in MEMORY_CLOCK_BUILD=$(C0_LEVEL_DIR)
+
+check-grid-drop-c0:
+	@$(call c0_check,check-grid-drop,SIGNOFF_RUN_SUFFIX=_c0)
+
+check-layout-c0:
+	@scripts/steps.sh $(foreach level,$(LAYOUT_LEVELS),"$(MAKE) --no-print-directory check-layout-c0-$(level)")
+
+$(LAYOUT_LEVELS:%=check-layout-c0-%): check-layout-c0-%:
+	$(LAYOUT_PYTHON) flow/check_targets.py --settings flow/settings/$*_c0.tcl \
+		$(if $(C0_START_$*),--utilization 0.$(C0_START_$*)) \
+		$(foreach stage,floorplan:2_floorplan placed:3_place routed:final, \
+			--$(word 1,$(subst :, ,$(stage))) $(C0_LEVEL_DIR)/$*/$(word 2,$(subst :, ,$(stage))).def) \
+		--lef $(LAYOUT_CELL_LEFS) $(LAYOUT_MACROS_$*:%=$(LAYOUT_PLATFORM)/lef/%.lef) \
+			$(foreach block,$(LAYOUT_BLOCKS_$*),$(C0_LEVEL_DIR)/$(block)/views/$(block).lef)

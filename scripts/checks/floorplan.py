@@ -93,11 +93,17 @@ def main():
     parser.add_argument("--current", nargs="*", default=[], help="each partition's latest placed or routed DEF")
     parser.add_argument("--top", required=True, help="the top's placed or routed DEF")
     parser.add_argument("--target", type=float, default=53.0)
+    parser.add_argument("--partition-target", action="append", default=[], metavar="NAME=PERCENT",
+                        help="a partition's own start utilization, where a stepping's plan gives one")
     parser.add_argument("--tolerance", type=float, default=1.0)
     parser.add_argument("--max-channel", type=float, default=12.0)
     arguments = parser.parse_args()
 
     faults = []
+    targets = {}
+    for entry in arguments.partition_target:
+        name, _, value = entry.partition("=")
+        targets[name] = float(value)
     try:
         masters = read_lef(arguments.lef)
     except (CheckError, OSError, ValueError) as error:
@@ -126,9 +132,13 @@ def main():
         outlines[design["name"]] = (right - left, top - bottom)
         later_path, later = latest.get(design["name"], ("-", float("nan")))
         print(f"{design['name']:12} {width:7.1f} x {height:5.1f} {share:8.2f} {later:9.2f}  {later_path}")
-        if abs(share - arguments.target) > arguments.tolerance:
+        target = targets.pop(design["name"], arguments.target)
+        if abs(share - target) > arguments.tolerance:
             faults.append(f"{design['name']} starts at {share:.2f}% utilization, "
-                          f"target {arguments.target:g}% within {arguments.tolerance:g}")
+                          f"target {target:g}% within {arguments.tolerance:g}")
+
+    for name in sorted(targets):
+        faults.append(f"a target is given for {name}, whose floorplan is not among --start")
 
     # Channels of the top
     try:
