@@ -902,6 +902,237 @@ For the chip, B0 is A1 at its ports and registers: K of at least two credits
 at every destination, and the sticky flag in bit 0 of slice status word 0. It
 draws about half of A0's power from the same bumps.
 
+Stepping C0
+~~~~~~~~~~~
+
+C0 is B0 in a smaller outline. B0's die was sized when the partitions
+started at 53% and the shuffle drew 134 mW, so its partitions carry cells and
+macros on about half of their area and its top grid passes the sign-off ir
+check at B0's 104 mW with little to spare. C0 keeps B0's RTL, constraints,
+testbench, limits and margins, and designs the floorplan, pins, bumps, grid,
+placement, clock trees and routing anew for an outline of at most
+64,000 um2, 20% below B0's 80,204 um2. The floorplan rules of the
+requirements carry over: the notched rectangle, the pin edges, plain
+channels of at most 12 um, M1 to M5 in the partitions and M7 at the top,
+spares at 2% with a spare flop within 25 um of every flop. The one rule that
+C0 leaves is the start utilization of 53%, which the area target replaces:
+each partition starts where its routing demand allows.
+
+``make c0`` builds every level in build/c0. The partitions take B0's
+netlists, since their RTL and constraints are B0's, and the top is
+synthesized again against the C0 partitions' views. Each level runs as
+LEVEL_c0, whose settings file sources A0's, takes B0's memory clocks (every
+memory clock pin behind its own gate, and no macro pin moved before the tree)
+and changes what is listed below. A0, A1 and B0 rebuild byte for byte from
+the same checkout.
+
+Partition outlines
+^^^^^^^^^^^^^^^^^^
+
+The start utilization is the synthesized cells, counted at the area of their
+scan flops, and the macros over the core. We chose it from B0's routed
+global route, where the demand is known:
+
+- The slice used 20.8% of its routing resources on M2 to M5, and only 0.6%
+  of its area was above the detailed router's capacity. Its logic column
+  between the banks can take about 60% of cells, so the slice starts at 68%.
+- The shuffle used 34.9%, with 6.8% of its area above capacity and 25
+  crowded edges, all of them in the band between its memory rows. It starts
+  at 57%. Placed at that size, its trial global route (before the tree) used
+  36.2% with 2 crowded edges and the same 6.8% above capacity.
+
+The banks of the slice are 84 um tall and stand on the south edge. Over them
+the M5 straps reach the grid only through the rails of rows above their
+halo, so the core is 88.56 um tall (84 um, the 2 um halo and 2.5 um of rows)
+and its width follows from the content. The shuffle's width is set by its
+memory rows: nine memories 8.36 um wide and a gap of at least two halos
+(4 um) each, over 98% of the core width, need 113.5 um, which rounds up to
+114.048 um. Its height follows from the content.
+
+.. list-table:: Partition outlines (floorplan stage, build/c0)
+   :header-rows: 1
+
+   * - Partition
+     - Cells
+     - Macros
+     - Start
+     - Core
+     - Die
+     - B0 die
+   * - hje_slice
+     - 2300.5 um2
+     - 3170.1 um2
+     - 68.1%
+     - 90.720 x 88.560 um
+     - 92.448 x 90.720 um (8,387 um2)
+     - 108.864 x 99.360 um (10,817 um2)
+   * - hje_shuffle
+     - 2987.9 um2
+     - 4307.1 um2
+     - 57.0%
+     - 114.048 x 112.320 um
+     - 115.776 x 114.480 um (13,254 um2)
+     - 125.280 x 114.480 um (14,342 um2)
+
+The macros keep B0's places and orientations, so every memory faces its pins
+toward the logic that uses it: the slice's banks on the west and east edges
+(MY and R0, pins inward) with the stash in the middle of the south edge, and
+the shuffle's even banks in a row on the north edge and the odd banks on the
+south edge, each row ending in a lane buffer at the east, all R0 with their
+pins facing west into a gap of 4.06 um. The pins keep B0's groups, edges and
+bus order at the same fractions of each edge. The slice's 317 pins lie on
+its 92.4 um north edge and the shuffle's on its west and east edges, whose
+height is B0's.
+
+Top outline
+^^^^^^^^^^^
+
+The top keeps B0's arrangement: the slices in a two by two array in the
+south band, the shuffle against the notch in the north band, and the top
+logic between the shuffle and the west edge.
+
+- Width. The slice band needs 4.32 (west strip) + 2 x 92.448 + 6.48
+  (channel) + 2.16 (east strip) = 197.856 um. The notch takes a quarter, the
+  fabric strip 4.32 um, the shuffle 115.776 um and the west strip 4.32 um,
+  which leaves 24.2 um for the top logic. The trial placement on early views
+  put 1,109 um2 of the top's cells there, at most 63% in any 10 um bin.
+- Height. 6.48 (south strip) + 2 x 90.72 + 7.344 + 8.784 (channels) +
+  114.48 + 1.152 (north strip) = 319.68 um. The east and north strips carry
+  no pins. The east strip keeps the core margin and the slices' halo, and
+  the shuffle stands 72 nm inside the core's north edge with its halo beyond
+  the core, where no row lies.
+- Channels. The channel-density bound of "Reducing Channel Density by
+  Routing Over The Cells" (Section 2) gives, for the 464 nets at each slice
+  row's pin edge, 29.5 um of plain channel, and 4.05 um once the buses cross
+  over the cells as in A0 (flow/top_channels.py). The channels keep two 2 um
+  halos and a band of rows for repeaters: 2.48 um in the channel between the
+  slice columns, which carries no partition pin, and 3.34 and 4.78 um in the
+  two horizontal channels. The M8 straps of the top grid run at the bump
+  pitch and must keep clear of the M6 pairs in the horizontal channels and
+  of the slices' pin edges. For horizontal channel widths from 6.48 to
+  9.6 um on the 48 nm track grid, that holds only where the two add up to
+  16.128 um, which 7.344 and 8.784 um do with 0.21 um to spare.
+- Notch. 49.248 um wide (25% of the width) and 119.952 um high (37.5% of
+  the height, A0's 36.1%), since it spans the shuffle and its two strips.
+  The layout check takes "about a third" as 33% with 5 points either way.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Figure
+     - B0
+     - C0
+   * - Die (bounding box)
+     - 235.008 x 341.280 um, 80,204 um2
+     - 197.856 x 319.680 um, 63,251 um2
+   * - Die without the notch
+     - 72,970 um2
+     - 57,343 um2
+   * - Notch
+     - 58.752 x 123.120 um
+     - 49.248 x 119.952 um
+   * - Channels (columns, rows, shuffle)
+     - 8.64, 8.64, 8.64 um
+     - 6.48, 7.344, 8.784 um
+   * - Top logic beside the shuffle
+     - 42.3 um wide
+     - 24.2 um wide
+   * - Bumps (VDD, VSS)
+     - 226, 210
+     - 177, 169
+
+Bumps and grid
+^^^^^^^^^^^^^^
+
+The top grid is B0's design on the new outline: M9 straps of 1.8 um 6 um
+apart on each net, M8 straps at the bump pitch outside the partitions, M8
+straps of 0.96 um 4 um apart on each net over every partition, and bumps
+every 18 um on each net, A0's pitch. The sign-off ir check of the top puts
+each partition's current, shared by its M5 pins, on one node of each pin in
+the partition's centre row. B0's shuffle fed 58 mA through 23 pins a net and
+read 1.97% on VDD, almost all of it the drop of each pin's share through the
+stacked via under its nearest M8 strap. At 114 um the shuffle would keep 21
+pins a net on B0's 5.4 um strap pitch, and the check would read about
+1.97 x 23 / 21 = 2.2%, over the top's 2%. C0's shuffle therefore has its M5
+straps 4.32 um apart, 26 pins on VDD and 27 on VSS, which should bring the
+check to about 1.97 x 23 / 26 = 1.75%. A slice keeps the 5.4 um pitch with
+17 pins a net, each carrying 1.2 mA where B0's shuffle pins carried 2.5 mA.
+
+Hold buffers and scan order
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A quarter of B0's top cells are hold buffers (4,628 of 19,195), and the
+partitions carry 3,334 (slice) and 3,612 (shuffle). Of the nets that hold
+buffers drive in the slice, 2,417 end at a scan flop's SI pin and 201 at a D
+pin, and the top's count is alike. The chains were stitched by location
+after the first global placement, before the tree existed, and the tree
+builder then hung neighbouring stages on different leaves. Timed at the fast
+corner with scan_en free, after the tree and setup repair and before hold
+repair (B0's slice, rebuilt from its placement):
+
+- A shift path from QN to the next SI has a clock-to-output of 32.1 ps on
+  average and 0.2 ps of wire, against an SI hold time of 5.7 ps and the 8 ps
+  hold uncertainty, which leaves about 18.6 ps before skew. It needs no
+  buffer unless its clock skew takes more than 8.6 ps of that.
+- The 815 paths within one leaf have a skew of 0.2 ps after the common path
+  is credited, a median slack of 18.1 ps and a worst of 12.8 ps. None of
+  them needs a buffer.
+- 3,381 of the 4,196 shift paths join flops on different leaves. Their skew
+  after the common path is credited has a median of 8.8 ps and reaches
+  26.2 ps, and their median slack is 8.4 ps, under the 10 ps repair margin.
+  For the paths under the margin, the skew is mostly the 5% derate on the
+  clock path that the two flops do not share (a median of 67 ps and eight
+  tree cells), 7.0 ps on top of 4.2 ps of nominal skew.
+
+The shuffle (2,972 of 4,318 across leaves) and the top (3,091 of 3,962,
+worst -29.7 ps) are alike. The fix is at the cause: once the tree is
+built, and before setup and hold repair, flow/scan_leaf_order.tcl stitches
+each chain again so that the flops
+of one leaf are consecutive. A chain keeps its flops, its scan ports and its
+last stage (a spare flop on the free clock), leaves are visited on a short
+path from the chain's scan input, where a tree level that two neighbouring
+leaves do not share costs as much as 5 um of wire, and the flops of a leaf
+follow a short path. The script walks every chain from its scan input to
+its scan output before and after, and stops on any difference from the
+chain list. In the trial on B0's databases, the shift paths under the
+margin before hold repair fell from 2,095 to 116 in the slice, 1,686 to 118
+in the shuffle and 1,229 to 78 at the top, and the routed hold buffers from
+3,334 to 971, 3,612 to 1,658 and 4,628 to 2,165. The flop-to-flop scan wire
+grows by 24 to 59%, since a leaf is up to 30 um across.
+
+The buffers that remain are mostly on functional paths, some of them setup
+critical, so hold repair in the C0 partitions keeps 20 ps of setup in hand
+as the top's does. The hold margins (10 ps in the partitions, 5 ps at the
+top), the setup margins and the uncertainties stay as in B0.
+
+Repair at the top
+^^^^^^^^^^^^^^^^^
+
+The router's repairs also cure nets that switching neighbours may slow, over
+and into hardened blocks, although no sign-off limit asks for crosstalk (the
+timing checks read extracted wires with 5% OCV). B0's top flagged 76 pins so.
+On C0's top, after the first global route, those cures took 22,509 buffers,
+which crowded 36% of the die beyond what detailed routing can fill, while the
+timer found no slew or load beyond its limits. The C0 top therefore sets
+crosstalk_repair to 0, which stores the router's own setting for it in the
+database after the floorplan (tools/layout_hooks.tcl, flow/design_settings.tcl).
+Repair against the slew and load limits, with the top's 20% margins, is
+unchanged.
+
+Targets and checks
+^^^^^^^^^^^^^^^^^^
+
+C0 is signed off against the locked limits by signoff/NAME_c0.toml at every
+level, with goals of its own: a die of at most 64,000 um2 at the top (8,400
+um2 for a slice and 13,300 um2 for the shuffle, the outlines above) and no
+more workload power at TT than B0 (104.1 mW at the top, 14.66 mW for a slice
+and 40.66 mW for the shuffle). Its RTL and benches are B0's, so C0 runs the
+A1 bench and B0's own benches unchanged. The project's checks run on C0 as
+on B0: spares, floorplan and layout targets at C0's own start utilization,
+SLVT share, four-state, scan shift through every chain, flat timing at both
+corners in both modes, memory clocks, the top's grid drop and C0's product
+digests.
+
 RTL freeze
 ----------
 
