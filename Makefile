@@ -425,25 +425,72 @@ check-slvt: $(LEVELS:%=build/%/final.v)
 CI_LEVEL := hje_slice
 CI_OUT := build/ci
 
-.PHONY: ci
+# Each step is a target of its own, run by make -j with its own log in
+# build/ci/logs, and passes or fails as it would alone. Thread counts are
+# fixed per step, so that about 14 run at once. The top's mutant proofs are
+# the longest path and get six. A bench build is held up by one large
+# compile whatever it is given, so the A1 and B0 bench runs take one each.
+CI_THREADS_hje_top := 6
+CI_THREADS_hje_slice := 2
+CI_THREADS_hje_shuffle := 2
+CI_THREADS_hje_top_a1 := 1
+CI_THREADS_hje_top_b0 := 1
+CI_EARLY_THREADS := 2
+
+CI_STEPS := $(LEVELS:%=function-%) a1-sources function-hje_top_a1 b0-sources function-hje_top_b0 \
+	b0-tests b0-tests-case synth slvt place equiv $(LEVELS:%=early-%) $(LAYOUT_CI_CHECKS) project-cases
+
+# STEP COMMANDS
+$(foreach level,$(LEVELS),$(eval CI_STEP_function-$(level) = signoff run signoff/$(level).toml \
+	--only lock,design,bench,mutants -j $(CI_THREADS_$(level)) --out $(CI_OUT)/$(level).function))
+$(foreach stepping,a1 b0,$(eval CI_STEP_function-hje_top_$(stepping) = signoff run signoff/hje_top_$(stepping).toml \
+	--only lock,design,bench -j $(CI_THREADS_hje_top_$(stepping)) --out $(CI_OUT)/hje_top_$(stepping).function))
+CI_STEP_a1-sources = $(MAKE) a1-sources
+CI_STEP_b0-sources = $(MAKE) b0-sources
+CI_STEP_b0-tests = $(MAKE) --no-print-directory b0-tests
+CI_STEP_b0-tests-case = $(MAKE) --no-print-directory b0-tests-case
+CI_STEP_synth = $(MAKE) synth
+CI_STEP_slvt = python3 scripts/cells.py --slvt-limit 32 $(LEVELS:%=build/%/synth.v)
+CI_STEP_place = $(MAKE) $(CI_LEVEL)-place
+CI_STEP_equiv = $(MAKE) $(CI_LEVEL)-equiv
+CI_STEP_early-$(CI_LEVEL) = signoff run signoff/$(CI_LEVEL).toml --early build/$(CI_LEVEL)/3_place.def \
+	-j $(CI_EARLY_THREADS) --out $(CI_OUT)/$(CI_LEVEL).early
+$(foreach level,$(filter-out $(CI_LEVEL),$(LEVELS)),$(eval CI_STEP_early-$(level) = signoff run signoff/$(level).toml \
+	--early build/$(level)/synth.v -j $(CI_EARLY_THREADS) --out $(CI_OUT)/$(level).early))
+$(foreach check,$(LAYOUT_CI_CHECKS),$(eval CI_STEP_$(check) = $(MAKE) $(check)))
+CI_STEP_project-cases = $(MAKE) --no-print-directory project-cases
+
+# STEP ORDER
+# What a step reads from another
+ci-function-hje_top_a1: ci-a1-sources
+ci-function-hje_top_b0 ci-b0-tests ci-b0-tests-case: ci-b0-sources
+ci-slvt ci-place $(foreach level,$(filter-out $(CI_LEVEL),$(LEVELS)),ci-early-$(level)): ci-synth
+ci-equiv ci-early-$(CI_LEVEL) ci-check-layout-$(CI_LEVEL): ci-place
+
+# $(call ci_lane,STEPS): each step after the one before it
+ci_lane = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): ci-$(firstword $(1)))$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
+
+# The steps that call make go one at a time in their old order. Their makes
+# share the content stamps in build/hash, and a stamp written by two of them
+# at once can fail a step or start a rebuild under a running check.
+$(call ci_lane,a1-sources b0-sources synth place equiv $(LAYOUT_CI_CHECKS) b0-tests b0-tests-case project-cases)
+
+# The early runs also go one at a time, to keep within the threads.
+$(call ci_lane,early-hje_shuffle early-hje_top early-$(CI_LEVEL))
+
+.PHONY: ci ci-steps $(CI_STEPS:%=ci-%)
 ci:
+	@rm -rf $(CI_OUT)/logs $(CI_OUT)/status
 	@mkdir -p $(CI_OUT)
-	@scripts/steps.sh \
-		$(foreach level,$(LEVELS),"signoff run signoff/$(level).toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/$(level).function") \
-		"$(MAKE) a1-sources" \
-		"signoff run signoff/hje_top_a1.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/hje_top_a1.function" \
-		"$(MAKE) b0-sources" \
-		"signoff run signoff/hje_top_b0.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/hje_top_b0.function" \
-		"$(MAKE) --no-print-directory b0-tests" \
-		"$(MAKE) --no-print-directory b0-tests-case" \
-		"$(MAKE) synth" \
-		"python3 scripts/cells.py --slvt-limit 32 $(LEVELS:%=build/%/synth.v)" \
-		"$(MAKE) $(CI_LEVEL)-place" \
-		"$(MAKE) $(CI_LEVEL)-equiv" \
-		"signoff run signoff/$(CI_LEVEL).toml --early build/$(CI_LEVEL)/3_place.def --out $(CI_OUT)/$(CI_LEVEL).early" \
-		$(foreach level,$(filter-out $(CI_LEVEL),$(LEVELS)),"signoff run signoff/$(level).toml --early build/$(level)/synth.v --out $(CI_OUT)/$(level).early") \
-		$(foreach check,$(LAYOUT_CI_CHECKS),"$(MAKE) $(check)") \
-		"$(MAKE) --no-print-directory project-cases"
+	@$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) --output-sync=target ci-steps || true
+	@passed=$$(grep -l '^passed' $(CI_OUT)/status/* 2>/dev/null | wc -l); \
+		echo "$$passed passed, $$(($(words $(CI_STEPS)) - passed)) failed"; \
+		[ "$$passed" -eq $(words $(CI_STEPS)) ]
+
+ci-steps: $(CI_STEPS:%=ci-%)
+
+$(CI_STEPS:%=ci-%): ci-%:
+	@scripts/ci_step.sh $(CI_OUT) $* "$(CI_STEP_$*)"
 
 # RUN RECORDS
 # Synthesis adds its own rows to runs/runs.csv, the layout stages theirs, and
