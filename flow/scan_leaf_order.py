@@ -125,6 +125,11 @@ def leaf_changes(chain, flops):
     return sum(flops[chain[index]][2] != flops[chain[index + 1]][2] for index in range(len(chain) - 1))
 
 
+def clock_changes(chain, flops, tree):
+    roots = [tree[flops[name][2]][0] if flops[name][2] in tree else None for name in chain]
+    return sum(roots[index] != roots[index + 1] for index in range(len(roots) - 1))
+
+
 def tree_levels(chain, flops, tree):
     return sum(uncommon_levels(tree, flops[chain[index]][2], flops[chain[index + 1]][2])
                for index in range(len(chain) - 1))
@@ -153,6 +158,7 @@ def main():
     wire_before = wire_after = 0.0
     changes_before = changes_after = 0
     levels_before = levels_after = 0
+    clocks_before = clocks_after = 0
     leaves = 0
     for number, chain in enumerate(chains):
         missing = [name for name in chain if name not in flops]
@@ -161,6 +167,13 @@ def main():
         new, count = order_chain(chain, flops, heads[number], tree, args.level_weight)
         if sorted(new) != sorted(chain) or new[-1] != chain[-1]:
             sys.exit(f"chain {number}: the new order lost a flop or its last stage")
+        # The last stage is on the free clock, so a chain that holds flops of
+        # another clock leaves it and comes back at least once. More than
+        # that adds crossings whose hold no mode checks.
+        if tree and clock_changes(new, flops, tree) > 2:
+            sys.exit(f"chain {number}: the new order changes clock {clock_changes(new, flops, tree)} times")
+        clocks_before += clock_changes(chain, flops, tree) if tree else 0
+        clocks_after += clock_changes(new, flops, tree) if tree else 0
         ordered.append(new)
         leaves += count
         wire_before += chain_wire(chain, flops, heads[number])
@@ -175,6 +188,7 @@ def main():
             handle.write(" ".join(chain) + "\n")
     print(f"SCAN: {len(chains)} chains over {leaves} leaf groups, leaf changes {changes_before} -> {changes_after}, "
           f"tree levels between neighbours {levels_before} -> {levels_after}, "
+          f"clock changes {clocks_before} -> {clocks_after}, "
           f"flop to flop wire {wire_before:.0f} -> {wire_after:.0f} um")
 
 
