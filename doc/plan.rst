@@ -1092,9 +1092,12 @@ of one leaf are consecutive. A chain keeps its flops, its scan ports and its
 last stage (a spare flop on the free clock), leaves are visited on a short
 path from the chain's scan input, where a tree level that two neighbouring
 leaves do not share costs as much as 5 um of wire, and the flops of a leaf
-follow a short path. The script walks every chain from its scan input to
-its scan output before and after, and stops on any difference from the
-chain list. In the trial on B0's databases, the shift paths under the
+follow a short path. The register port's reg_clk flops in the top's chains
+4 and 5 stay in one run, so each of those chains leaves clk and comes back
+once, where the location order changed clock 34 and 36 times. The hold of
+those crossing stages is checked in no mode, as in A0 and B0. The script
+walks every chain from its scan input to its scan output before and after,
+and stops on any difference from the chain list. In the trial on B0's databases, the shift paths under the
 margin before hold repair fell from 2,095 to 116 in the slice, 1,686 to 118
 in the shuffle and 1,229 to 78 at the top, and the routed hold buffers from
 3,334 to 971, 3,612 to 1,658 and 4,628 to 2,165. The flop-to-flop scan wire

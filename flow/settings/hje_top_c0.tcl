@@ -27,3 +27,10 @@ set scan_leaf_order 1
 # router's cures of nets that switching neighbours may slow took 22,509
 # buffers after global routing, where B0 flagged 76 pins, so they are off.
 set crosstalk_repair 0
+
+# ECO
+# The leaf order starts chain 1 on a gated merge flop whose clock comes
+# 50 ps after the flops' mean, and flat timing, whose port budgets count from
+# the mean over the partitions' flops too, read its scan input 6.4 ps short
+# of hold. The scan inputs keep 12 ps over the margin.
+lappend eco_port_hold clk {scan_in*} 12
