@@ -293,6 +293,26 @@ b0: $(foreach level,$(PARTITIONS),build/b0/$(level)/final.gds build/b0/$(level)/
 	build/b0/hje_top/final.def build/b0/hje_top/final.v build/b0/hje_top/final.spef build/b0/hje_top/final.gds \
 	$(foreach level,$(PARTITIONS),build/b0/$(level)/reports/memory_gates.rpt)
 
+# C0 is held in the same way from its first signed-off build on.
+C0_PRODUCTS := $(foreach level,$(LEVELS),$(addprefix build/c0/$(level)/,synth.v final.v final.def final.spef final.gds)) \
+	$(foreach level,$(PARTITIONS),build/c0/$(level)/views/$(level).lef $(CORNERS:%=build/c0/$(level)/views/$(level)_%.lib))
+
+.PHONY: c0-manifest check-c0-unchanged check-c0-unchanged-case
+c0-manifest: $(C0_PRODUCTS)
+	sha256sum $^ > runs/c0_products.sha256
+
+check-c0-unchanged: $(C0_PRODUCTS)
+	sha256sum --check --strict --quiet runs/c0_products.sha256
+	@echo "C0 unchanged: $(words $(C0_PRODUCTS)) files as signed off"
+
+check-c0-unchanged-case:
+	@mkdir -p build/checks
+	@sed -E '1s/^0/1/;t;1s/^./0/' runs/c0_products.sha256 > build/checks/c0_products_bad.sha256
+	@if sha256sum --check --strict --quiet build/checks/c0_products_bad.sha256 > build/checks/c0_unchanged_case.log 2>&1; then \
+		echo "the C0 check passed a changed digest"; exit 1; fi
+	@grep -q "FAILED" build/checks/c0_unchanged_case.log || { cat build/checks/c0_unchanged_case.log; exit 1; }
+	@echo "C0 check case: $$(grep -c FAILED build/checks/c0_unchanged_case.log) file reported changed, as planted"
+
 # STEPPING C0
 # C0 is B0's RTL in a smaller outline. The partitions take B0's netlists
 # (flow/layout.mk), and the top is synthesized from B0's sources against the
@@ -388,11 +408,11 @@ model:
 # tops one after the other, because a top reads its partitions' views and
 # sign-off reports and takes most of the memory.
 SIGNOFF_CHECKS += check-slvt check-a0-unchanged check-a0-unchanged-case check-a1-unchanged check-a1-unchanged-case \
-	check-b0-unchanged check-b0-unchanged-case
+	check-b0-unchanged check-b0-unchanged-case check-c0-unchanged check-c0-unchanged-case
 include scripts/checks/checks.mk
 
 SIGNOFF_TOP_THREADS ?= 8
-PARTITION_CONFIGS := $(PARTITIONS) $(PARTITIONS:%=%_a1) $(PARTITIONS:%=%_b0)
+PARTITION_CONFIGS := $(PARTITIONS) $(PARTITIONS:%=%_a1) $(PARTITIONS:%=%_b0) $(PARTITIONS:%=%_c0)
 
 .PHONY: signoff checks check-slvt $(PARTITION_CONFIGS:%=signoff-%)
 signoff:
@@ -400,11 +420,13 @@ signoff:
 	$(MAKE) hje_top-final build/hje_top/floorplan.png
 	$(MAKE) a1 views
 	$(MAKE) b0 build/b0/hje_top/floorplan.png
+	$(MAKE) c0 build/c0/hje_top/floorplan.png build/c0/hje_top/congestion.png
 	scripts/steps.sh \
 		"$(MAKE) --no-print-directory -j 4 $(PARTITION_CONFIGS:%=signoff-%)" \
 		"signoff run signoff/hje_top.toml -j $(SIGNOFF_TOP_THREADS)" \
 		"signoff run signoff/hje_top_a1.toml -j $(SIGNOFF_TOP_THREADS)" \
 		"signoff run signoff/hje_top_b0.toml -j $(SIGNOFF_TOP_THREADS)" \
+		"signoff run signoff/hje_top_c0.toml -j $(SIGNOFF_TOP_THREADS)" \
 		"$(MAKE) checks"
 
 $(PARTITION_CONFIGS:%=signoff-%): signoff-%:

@@ -494,3 +494,8 @@ $(foreach level,$(LAYOUT_PARTITIONS),$(eval build/c0/$(level)/reports/memory_gat
 $(foreach stepping,b0 c0,$(foreach level,$(LAYOUT_PARTITIONS),$(eval build/$(stepping)/$(level)/reports/port_clocks.rpt: \
 	$(call content,build/$(stepping)/$(level)/6_final.odb build/$(stepping)/$(level)/final.spef flow/port_clock_report.tcl) ; \
 	$$(call layout_stage,port_clock_report,port_clocks,CORNERS="slow fast",$(level)_$(stepping),build/$(stepping)/$(level)))))
+
+# The routed top's signal wire in each 2 um bin against the tracks of M2 to
+# M7 there, red at 40% and above.
+build/c0/hje_top/congestion.png: build/c0/hje_top/final.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $< --layers M2 M3 M4 M5 M6 M7 --bin 2 --scale 3 --full 0.4 --output $@
