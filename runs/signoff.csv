@@ -56,6 +56,25 @@ hje_shuffle_b0,setup_slack_ns,0.057119
 hje_shuffle_b0,synth_cells,16751
 hje_shuffle_b0,timed_endpoints,20900
 hje_shuffle_b0,wire_length_um,272259
+hje_shuffle_c0,bench_cycles,19178
+hje_shuffle_c0,bench_flush_cycles,203
+hje_shuffle_c0,bench_host_tuples_per_cycle,1.819
+hje_shuffle_c0,bench_link_to_result_cycles,21
+hje_shuffle_c0,bench_probe_to_result_cycles,14
+hje_shuffle_c0,bench_probe_tuples_per_cycle,0.826
+hje_shuffle_c0,bench_receive_tuples_per_cycle,1.882
+hje_shuffle_c0,cell_area_um2,3432.02
+hje_shuffle_c0,core_area_um2,5912.25
+hje_shuffle_c0,die_area_um2,13254
+hje_shuffle_c0,excepted_endpoints,0
+hje_shuffle_c0,exceptions,2
+hje_shuffle_c0,hold_slack_ns,0.009796
+hje_shuffle_c0,period_ns,0.943
+hje_shuffle_c0,power_mw,40.6551
+hje_shuffle_c0,setup_slack_ns,0.034062
+hje_shuffle_c0,synth_cells,16751
+hje_shuffle_c0,timed_endpoints,20900
+hje_shuffle_c0,wire_length_um,263293
 hje_slice,bench_cycles,19178
 hje_slice,bench_flush_cycles,183
 hje_slice,bench_host_tuples_per_cycle,1.845
@@ -113,6 +132,25 @@ hje_slice_b0,setup_slack_ns,0.020802
 hje_slice_b0,synth_cells,11663
 hje_slice_b0,timed_endpoints,17928
 hje_slice_b0,wire_length_um,122318
+hje_slice_c0,bench_cycles,19178
+hje_slice_c0,bench_flush_cycles,203
+hje_slice_c0,bench_host_tuples_per_cycle,1.819
+hje_slice_c0,bench_link_to_result_cycles,21
+hje_slice_c0,bench_probe_to_result_cycles,14
+hje_slice_c0,bench_probe_tuples_per_cycle,0.826
+hje_slice_c0,bench_receive_tuples_per_cycle,1.882
+hje_slice_c0,cell_area_um2,2587.02
+hje_slice_c0,core_area_um2,8034.16
+hje_slice_c0,die_area_um2,8386.88
+hje_slice_c0,excepted_endpoints,0
+hje_slice_c0,exceptions,2
+hje_slice_c0,hold_slack_ns,0.008582
+hje_slice_c0,period_ns,0.943
+hje_slice_c0,power_mw,14.6543
+hje_slice_c0,setup_slack_ns,0.031532
+hje_slice_c0,synth_cells,11663
+hje_slice_c0,timed_endpoints,17928
+hje_slice_c0,wire_length_um,114133
 hje_top,bench_cycles,19178
 hje_top,bench_flush_cycles,183
 hje_top,bench_host_tuples_per_cycle,1.845
