@@ -996,7 +996,7 @@ logic between the shuffle and the west edge.
   fabric strip 4.32 um, the shuffle 115.776 um and the west strip 4.32 um,
   which leaves 24.2 um for the top logic. The trial placement on early views
   put 1,109 um2 of the top's cells there, at most 63% in any 10 um bin.
-- Height. 6.48 (south strip) + 2 x 90.72 + 7.344 + 8.784 (channels) +
+- Height. 6.48 (south strip) + 2 x 90.72 + 8.304 + 7.824 (channels) +
   114.48 + 1.152 (north strip) = 319.68 um. The east and north strips carry
   no pins. The east strip keeps the core margin and the slices' halo, and
   the shuffle stands 72 nm inside the core's north edge with its halo beyond
@@ -1006,12 +1006,16 @@ logic between the shuffle and the west edge.
   row's pin edge, 29.5 um of plain channel, and 4.05 um once the buses cross
   over the cells as in A0 (flow/top_channels.py). The channels keep two 2 um
   halos and a band of rows for repeaters: 2.48 um in the channel between the
-  slice columns, which carries no partition pin, and 3.34 and 4.78 um in the
+  slice columns, which carries no partition pin, and 4.30 and 3.82 um in the
   two horizontal channels. The M8 straps of the top grid run at the bump
   pitch and must keep clear of the M6 pairs in the horizontal channels and
-  of the slices' pin edges. For horizontal channel widths from 6.48 to
-  9.6 um on the 48 nm track grid, that holds only where the two add up to
-  16.128 um, which 7.344 and 8.784 um do with 0.21 um to spare.
+  of the slices' pin edges. A strap must also stand far enough from the
+  middle of a pair for the stacked vias from each of the pair's straps to
+  M9: at 2.42 um the VDD strap of the shuffle channel got no via, and B0's
+  straps stand 2.88 um away. For horizontal channel widths from 6.48 to
+  9.8 um on the 48 nm track grid that keep the die at 319.68 um, 8.304 and
+  7.824 um put the straps 3.12 and 2.90 um from the middles and 0.21 um clear
+  of every band.
 - Notch. 49.248 um wide (25% of the width) and 119.952 um high (37.5% of
   the height, A0's 36.1%), since it spans the shuffle and its two strips.
   The layout check takes "about a third" as 33% with 5 points either way.
@@ -1033,7 +1037,7 @@ logic between the shuffle and the west edge.
      - 49.248 x 119.952 um
    * - Channels (columns, rows, shuffle)
      - 8.64, 8.64, 8.64 um
-     - 6.48, 7.344, 8.784 um
+     - 6.48, 8.304, 7.824 um
    * - Top logic beside the shuffle
      - 42.3 um wide
      - 24.2 um wide

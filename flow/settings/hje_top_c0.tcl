@@ -13,11 +13,14 @@ set edge_north 1.152
 # The channels keep two halos and a band of rows for repeaters, above the
 # channel-density bound of 4.05 um for nets that cross over the cells. The
 # M8 straps run at the bump pitch and must keep clear of the channels' M6
-# pairs and of the slices' pin edges, which the two horizontal channels
-# allow only where their widths add up to 16.128 um (0.21 um clear).
+# pairs and of the slices' pin edges. A strap 2.42 um from the middle of a
+# pair left no room for the stacked vias from its VDD strap to M9 (the top
+# read 4.3% of drop there), and B0 keeps 2.88 um. Horizontal channels of
+# 8.304 and 7.824 um keep 3.12 and 2.90 um, with the straps 0.21 um clear of
+# every band.
 set channel_columns 6.48
-set channel_rows 7.344
-set channel_shuffle 8.784
+set channel_rows 8.304
+set channel_shuffle 7.824
 
 # SCAN
 set scan_leaf_order 1
