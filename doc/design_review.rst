@@ -396,6 +396,122 @@ and the kit's own files. Each finding was worked against the kit's Liberty.
        access.
      - The scan shift simulation of the B0 netlists, which needs no memory.
 
+Stepping C0
+-----------
+
+C0 changes the floorplan of every level and the scan order, so its plan
+(Stepping C0) had one reviewer's pass of the same kind, with the
+requirements and the plan alone. The rows below give each finding with the
+fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 35
+     - The requirements start the partitions at 53%. C0 starts the slice at
+       68.1% and the shuffle at 57.0%, and with 53% partitions and C0's own
+       channels the die would be 230.688 x 336.96 um (77,733 um2), 3% below
+       B0, so the 20% goal exists only because the rule is left.
+     - Serious
+     - Kept. C0 is the area stepping, and its own goal (64,000 um2) replaces
+       the 53% start, which A0, A1 and B0 keep and are still held to. The
+       plan now says so, chooses each start from B0's routed demand and
+       shows it at routing. The floorplan checks hold C0 to its own start
+       (68% and 57%) and B0's partitions must fail those targets.
+     - make check-floorplan-c0 and its case check-floorplan-c0-case,
+       check-layout-c0 (run record c0_layout).
+   * - 36
+     - The evidence for 57% and 68% was taken before the tree, without the
+       hold buffers, the longer scan wire or the shuffle's 53 supply pins,
+       and the slice had no trial at all.
+     - Moderate
+     - Both partitions and the top were taken to detailed routing at the
+       C0 outline: no overflow, no router DRC, and the shuffle's crowded
+       edges at 49 against B0's 25, all cleared by detailed routing.
+     - Run record c0_layout; sign-off placement and routing of every C0
+       level.
+   * - 37
+     - The plan said the C0 settings source A0's, which would put the slice
+       memories' clock pins on the nearest flop's leaf and leave the shuffle's
+       memories on the tree builder's macro tree, bypassing B0's gates.
+     - Moderate
+     - The settings take B0's memory clocks (no macro pin moved), and the
+       plan now says so. C0's RTL has B0's gates.
+     - make check-memory-clocks-c0: every memory clock pin is driven
+       through its gate, and its arrival is given beside the flops'.
+   * - 38
+     - The leaf order is blind to clocks: the top's chains hold reg_clk
+       flops, the constraints check no hold between clk and reg_clk, and a
+       reg_clk leaf in mid-chain adds two unchecked crossings.
+     - Moderate
+     - Partly fixed. The location order of A0 and B0 already changes clock
+       34 and 36 times in the top's chains 4 and 5, against the
+       constraints' comment that each chain keeps to one clock. The leaf
+       order keeps each chain's reg_clk flops in one run and stops on a
+       chain that changes clock more than twice, so those chains change
+       clock twice each (clk to reg_clk and back to the spare flop that
+       ends the chain). A run that put the reg_clk flops first, for a
+       single change, put scan_in[4] and [5] on reg_clk flops and broke
+       the 943 ps bound between the clocks by 64 ps. No lockup latch was
+       added, and no mode checks the hold of the four crossing stages.
+     - The leaf order's own count (clock changes 70 to 4 at the top,
+       build/c0/hje_top/logs/4_cts.log). The crossing hold is listed under
+       open points.
+   * - 39
+     - The reorder lands after setup repair, so the longer scan wire on the
+       QN nets is never repaired for setup.
+     - Minor
+     - The reorder runs right after the tree, before setup and hold repair.
+       The plan said otherwise and is corrected.
+     - flow/cts.tcl order; setup slack of the C0 levels at sign-off.
+   * - 40
+     - The shuffle's macro gaps fall from 5.09 to 4.06 um, which leaves one
+       site beyond the two halos at every bank's pins, in the band that held
+       B0's crowded edges.
+     - Moderate
+     - Kept, because the routed shuffle shows the pins are reached: no
+       overflow and no router DRC, and sign-off DRC, LVS and antenna pass.
+     - Sign-off of hje_shuffle_c0 (run record c0_layout).
+   * - 41
+     - The ir estimate scales B0's 1.97% by pin count at TT current and
+       0.63 V, while the fixed macro figures are powers and the supply may
+       fall, which brings B0's figure to 2.08 to 2.19%, and no bump current
+       is checked.
+     - Minor
+     - The shuffle's M5 pitch is 4.32 um (26 and 27 pins), and the top's
+       sign-off ir check on C0's own loads decides. The bump current is
+       not checked by the command or by the project.
+     - Sign-off ir of hje_top_c0, and make check-grid-drop-c0.
+   * - 42
+     - The notch is 37.5% of the height, further from a third than A0's
+       36.1%.
+     - Minor
+     - The plan now states the tolerance that the layout check holds it
+       to: a third, within 5 points.
+     - make check-layout-c0-hje_top.
+   * - 43
+     - The channels' repeater bands fall to 2.48 and 3.34 um (3.82 um as
+       built), with no count
+       of repeaters per channel, and the north strip of 1.152 um cannot hold
+       a 2 um halo.
+     - Minor
+     - The plan now gives each band and the north strip as built. The
+       routed top has no overflow and no DRC with its repeaters placed.
+     - Run record c0_layout (cells by class, congestion).
+   * - 44
+     - The parts of the hold slack in the plan did not add up to the
+       median that it stated.
+     - Minor
+     - The plan now gives each part as measured, with the skew after the
+       common path is credited.
+     - Plan, Stepping C0, Hold buffers and scan order.
+
 Open points
 -----------
 
@@ -415,3 +531,8 @@ Open points
   A1's bench).
 - The rows above that name a bench run rest on sign-off's bench runs of the
   testbench at commit b262703, which pass at the top and in both partitions.
+- In the top's scan chains 4 and 5 the stages where a chain changes between
+  clk and reg_clk have no hold check in any mode, because the constraints
+  set the hold between the two clocks false for the functional mode's
+  asynchronous crossings, and no lockup latch stands there. A0 and B0 have
+  34 and 36 such stages, C0 two in each chain (row 38).

@@ -12,8 +12,9 @@ these notes give what the chip needs around it.
 Steppings
 ---------
 
-The block comes in three steppings with the same outline, pins, clocks,
-registers, power grid and bumps. A1 is a metal-only respin of A0: its
+The block comes in four steppings. A0, A1 and B0 have the same outline,
+pins, clocks, registers, power grid and bumps, and C0 has B0's clocks and
+registers in a smaller outline. A1 is a metal-only respin of A0: its
 partitions differ from A0's by spare cells rewired on V1 and above, and the
 top's own layout is A0's. B0 is a full-layer revision with new masks at
 every layer. It behaves as A1 at every port and register, and gates the
@@ -39,12 +40,59 @@ Every layer below V1 (M1, the vias to it and every device layer) is the same
 in both steppings' GDS (make check-layer-xor, run record a1_respin), so a
 chip can take A1 as a metal-only change on the same masks below V1.
 
+C0 is B0 in a smaller outline, with B0's RTL and therefore B0's behaviour at
+every port and register. Its footprint is new, so a chip that takes C0 in
+place of B0 needs a new placement of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0, A1 and B0
+     - C0
+   * - Outline
+     - 235.008 x 341.280 um
+     - 197.856 x 319.680 um
+   * - Notch in the northeast corner
+     - 58.752 x 123.120 um
+     - 49.248 x 119.952 um
+   * - Area without the notch
+     - 72,970 um2
+     - 57,343 um2
+   * - Host pins, west edge (from the south edge)
+     - 256.1 to 268.5 um
+     - 243.2 to 255.6 um
+   * - Result pins, west edge
+     - 286.7 to 299.1 um
+     - 268.6 to 281.0 um
+   * - Scan, clocks and resets, south edge (from the west edge)
+     - 4.8 to 108.5 um
+     - 4.0 to 91.3 um
+   * - Register port, south edge
+     - 131.7 to 139.0 um
+     - 110.8 to 118.1 um
+   * - fab_tx, the notch's vertical edge (from the south edge)
+     - 285.6 to 298.0 um
+     - 267.2 to 279.6 um
+   * - fab_rx, the notch's horizontal edge (from the west edge)
+     - 178.6 to 228.2 um
+     - 150.6 to 187.7 um
+   * - Supply bumps, 1.8 x 16 um on M9, 18 um apart on each net
+     - 226 VDD, 210 VSS
+     - 177 VDD, 169 VSS
+
+Each pin keeps its edge, group and bus order, on the same layers (M4 on the
+west edge and the notch's vertical edge, M5 on the south edge and the
+notch's horizontal edge). The positions of every pin and bump are the
+shapes of build/handoff/c0/hje_top.lef.
+
 Hand-off views
 --------------
 
 make views builds every view of each stepping from the checkout and copies
-them into build/handoff/a0, build/handoff/a1 and build/handoff/b0. B0's
-abstract has A0's pins in A0's places.
+them into build/handoff/a0, build/handoff/a1, build/handoff/b0 and
+build/handoff/c0. B0's abstract has A0's pins in A0's places, and C0's has
+its own outline and pin places.
 
 .. list-table::
    :header-rows: 1

@@ -357,6 +357,33 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - 0
      - 3594.4
      - 3cec87f
+   * - hje_slice_c0
+     - 6_final
+     - 0.0304
+     - 0.0000
+     - 0.0090
+     - 0
+     - 0
+     - 2618.5
+     - 7c2ab55
+   * - hje_shuffle_c0
+     - 6_final
+     - 0.0295
+     - 0.0000
+     - 0.0102
+     - 0
+     - 0
+     - 3454.6
+     - 7c2ab55
+   * - hje_top_c0
+     - 6_final
+     - 0.0291
+     - 0.0000
+     - 0.0036
+     - 0
+     - 0
+     - 2514.5
+     - 5d553f8
 
 .. end of the table of runs
 
@@ -415,3 +442,14 @@ Records
   beside the locked limits: all three steppings' verdicts at every level,
   the lock compared in every run, the project checks and what was not
   checked.
+- ``c0_layout.rst``: C0 laid out at every level in its smaller outline,
+  the hold buffers before and after the leaf order of the scan chains, the
+  router's crosstalk cures at the top, the top's supply drop and its fix,
+  the port registers' clock arrivals, and the sign-off figures against
+  B0's; ``hje_top_c0-floorplan.png`` is the routed C0 top
+  (``make build/c0/hje_top/floorplan.png``) and
+  ``hje_top_c0-congestion.png`` its signal wire per 2 um bin against the
+  M2 to M7 tracks there (``make build/c0/hje_top/congestion.png``, red at
+  40%).
+- ``c0_products.sha256``: digests of C0's 23 netlists, layouts and views as
+  signed off, read by ``make check-c0-unchanged``.

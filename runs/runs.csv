@@ -36,3 +36,6 @@ hje_shuffle_a1,functional_eco,0.0152,0.0000,0.0093,,0,3564.1,19238d4
 hje_top_b0,6_final,0.0493,0.0000,0.0029,0,0,2993.1,bc578c8
 hje_slice_b0,6_final,0.0202,0.0000,0.0095,0,0,2811.7,3cec87f
 hje_shuffle_b0,6_final,0.0516,0.0000,0.0083,0,0,3594.4,3cec87f
+hje_slice_c0,6_final,0.0304,0.0000,0.0090,0,0,2618.5,7c2ab55
+hje_shuffle_c0,6_final,0.0295,0.0000,0.0102,0,0,3454.6,7c2ab55
+hje_top_c0,6_final,0.0291,0.0000,0.0036,0,0,2514.5,5d553f8
