@@ -487,7 +487,11 @@ fix and the run that covers it.
      - The shuffle's M5 pitch is 4.32 um (26 and 27 pins), and the top's
        sign-off ir check on C0's own loads decides. The bump current is
        not checked by the command or by the project.
-     - Sign-off ir of hje_top_c0, and make check-grid-drop-c0.
+     - Sign-off ir of hje_top_c0: 1.77% on VDD and 1.11% on VSS at the
+       shuffle. make check-grid-drop-c0: 0.69% at the shuffle's pins,
+       1.07% with its own worst cell. The first routed top failed at 4.32%
+       on VDD for another cause, a channel strap without vias to M9 (run
+       record c0_layout).
    * - 42
      - The notch is 37.5% of the height, further from a third than A0's
        36.1%.
