@@ -449,20 +449,24 @@ fix and the run that covers it.
      - The leaf order is blind to clocks: the top's chains hold reg_clk
        flops, the constraints check no hold between clk and reg_clk, and a
        reg_clk leaf in mid-chain adds two unchecked crossings.
-     - Moderate
-     - Partly fixed. The location order of A0 and B0 already changes clock
-       34 and 36 times in the top's chains 4 and 5, against the
-       constraints' comment that each chain keeps to one clock. The leaf
-       order keeps each chain's reg_clk flops in one run and stops on a
-       chain that changes clock more than twice, so those chains change
-       clock twice each (clk to reg_clk and back to the spare flop that
-       ends the chain). A run that put the reg_clk flops first, for a
-       single change, put scan_in[4] and [5] on reg_clk flops and broke
-       the 943 ps bound between the clocks by 64 ps. No lockup latch was
-       added, and no mode checks the hold of the four crossing stages.
-     - The leaf order's own count (clock changes 70 to 4 at the top,
-       build/c0/hje_top/logs/4_cts.log). The crossing hold is listed under
-       open points.
+     - Serious
+     - Partly fixed, and the fault is older than C0. The location order
+       already changed clock 16 times in B0's chains 4 and 5, and 54 times
+       on C0's placement, against the constraints' comment that each chain
+       keeps to one clock. The leaf order keeps each chain's reg_clk flops in
+       one run and stops on a chain that changes clock more than twice, so
+       those chains change clock twice each (clk to reg_clk and back to the
+       spare flop that ends the chain). A run that put the reg_clk flops
+       first, for a single change, put scan_in[4] and [5] on reg_clk flops
+       and broke the 943 ps bound between the clocks by 64 ps. Timed with
+       both clocks pulsed together, as in shift, every stage from reg_clk
+       to clk misses hold by about 240 ps, because the clk tree is that
+       much later. No lockup latch was added. The item stands in
+       signoff/pending (scan_crossings) for a later stepping.
+     - The leaf order's own count (clock changes 54 to 4 at the top,
+       build/c0/hje_top/logs/4_cts.log). make check-scan-crossings-c0 (2
+       stages short of hold, worst -241.3 ps) and check-scan-crossings-b0
+       (8 stages, worst -240.2 ps), which fail.
    * - 39
      - The reorder lands after setup repair, so the longer scan wire on the
        QN nets is never repaired for setup.
@@ -535,8 +539,6 @@ Open points
   A1's bench).
 - The rows above that name a bench run rest on sign-off's bench runs of the
   testbench at commit b262703, which pass at the top and in both partitions.
-- In the top's scan chains 4 and 5 the stages where a chain changes between
-  clk and reg_clk have no hold check in any mode, because the constraints
-  set the hold between the two clocks false for the functional mode's
-  asynchronous crossings, and no lockup latch stands there. A0 and B0 have
-  34 and 36 such stages, C0 two in each chain (row 38).
+- In the top's scan chains 4 and 5 the stages from reg_clk to clk miss
+  hold by about 240 ps in shift, with no lockup latch, in B0 and C0 (row
+  38, signoff/pending). A0 and A1 were not timed.

@@ -1098,8 +1098,10 @@ path from the chain's scan input, where a tree level that two neighbouring
 leaves do not share costs as much as 5 um of wire, and the flops of a leaf
 follow a short path. The register port's reg_clk flops in the top's chains
 4 and 5 stay in one run, so each of those chains leaves clk and comes back
-once, where the location order changed clock 34 and 36 times. The hold of
-those crossing stages is checked in no mode, as in A0 and B0. The script
+once, where the location order changed clock 54 times on the same
+placement. Those crossing stages still have no lockup latch, and each stage
+from reg_clk to clk misses hold in shift, as in B0 (signoff/pending,
+scan_crossings). The script
 walks every chain from its scan input to its scan output before and after,
 and stops on any difference from the chain list. In the trial on B0's databases, the shift paths under the
 margin before hold repair fell from 2,095 to 116 in the slice, 1,686 to 118

@@ -330,7 +330,20 @@ What failed or stays unchecked
 - The power goals of the partitions pass by 0.01 mW or less, since the
   memories' stated power is most of each figure.
 - The top's hold at sign-off is +2.2 ps, against B0's +4.2 ps.
-- The crossing stages between clk and reg_clk in the top's chains 4 and 5
-  have no hold check in any mode (design review row 38).
+- The scan stages from reg_clk to clk in the top's chains 4 and 5 miss
+  hold in shift. Sign-off does not time them, because the constraints set
+  hold between the clocks false, and the scan shift simulation has no
+  delays. Timed with both clocks pulsed together (make
+  check-scan-crossings-c0, run after the sign-off runs)::
+
+      u_regport.hold_wdata[13]$_DFF_P_/QN -> u_regs.count\[30\]$_SDFFE_PP0P_/SI  reg_clk to clk  hold slack -238.5 ps
+      u_regport.reg_rdata[17]$_SDFF_PP0_/QN -> spare_8_14/SI  reg_clk to clk  hold slack -241.3 ps
+      4 scan stages between clocks, 2 of them short of hold
+
+  B0 has 8 such stages, worst -240.2 ps (check-scan-crossings-b0). The clk
+  tree reaches its flops about 240 ps after the reg_clk tree reaches its
+  own, and no lockup latch stands between them. The item stands in
+  signoff/pending as scan_crossings, so neither B0 nor C0 is signed off as
+  a whole.
 - Power, IR drop and paths through the memories rest on their typical-only
   views and are estimates.

@@ -542,3 +542,20 @@ $(LAYOUT_LEVELS:%=check-layout-c0-%): check-layout-c0-%:
 			--$(word 1,$(subst :, ,$(stage))) $(C0_LEVEL_DIR)/$*/$(word 2,$(subst :, ,$(stage))).def) \
 		--lef $(LAYOUT_CELL_LEFS) $(LAYOUT_MACROS_$*:%=$(LAYOUT_PLATFORM)/lef/%.lef) \
 			$(foreach block,$(LAYOUT_BLOCKS_$*),$(C0_LEVEL_DIR)/$(block)/views/$(block).lef)
+
+# SCAN STAGES BETWEEN CLOCKS
+# The top's chains hold the register port's reg_clk flops, and no lockup
+# latch stands where a chain changes clock. The check times each such stage
+# for hold at the fast corner in the shift mode, with the clocks taken as
+# the tester pulses them, together. It fails on the built design (A0 to C0),
+# which signoff/pending lists, so it stays out of make checks until a
+# stepping mends it.
+.PHONY: $(foreach stepping,b0 c0,check-scan-crossings-$(stepping))
+$(foreach stepping,b0 c0,check-scan-crossings-$(stepping)): check-scan-crossings-%:
+	@mkdir -p $(CHECK_OUT)/$*
+	@SDC_MODE=shift LEVEL=hje_top_$* BUILD_DIR=build/$*/hje_top THREADS=2 CORNERS=fast \
+		LAYOUT_HOOKS=$(LAYOUT_HOOKS) PYTHON=python3 CROSSING_REPORT=$(CHECK_OUT)/$*/scan_crossings.txt \
+		$(PNR) -exit scripts/checks/scan_crossings.tcl > $(CHECK_OUT)/$*/scan_crossings.log 2>&1 \
+		|| { tail -n 20 $(CHECK_OUT)/$*/scan_crossings.log; exit 1; }
+	@tail -n 1 $(CHECK_OUT)/$*/scan_crossings.txt
+	@! grep -q " [1-9][0-9]* of them short of hold" $(CHECK_OUT)/$*/scan_crossings.txt
