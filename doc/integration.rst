@@ -274,6 +274,15 @@ decode an access. scan_en must be low in functional operation. Only the
 func and shift modes are constrained, so capture is timed by the func
 constraints.
 
+Chains 4 and 5 of the top hold the register port's reg_clk flops, and no
+lockup latch stands where they change clock. With both clocks pulsed
+together, every stage from reg_clk to clk misses hold by about 240 ps at
+the fast corner (B0 has 8 such stages, C0 2), so those chains lose a bit
+there, and no single offset between the two clocks' pulses mends both
+directions of crossing. A test program for B0 or C0 must treat those two
+chains as faulty until a stepping adds the latches (signoff/pending,
+scan_crossings).
+
 Power
 -----
 
@@ -309,7 +318,8 @@ Status
 The release run of v1.1 was make signoff from a clean checkout of commit
 921e7c3, beside the specification's locked limits (run record
 signoff_v1_1). It builds the three steppings, signs off every level of
-each with the lock compared, and runs the project's checks.
+each with the lock compared, and runs the project's checks. The table adds
+C0's verdicts from its runs in the working build at 035a2fb.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +328,9 @@ each with the lock compared, and runs the project's checks.
      - A0
      - A1
      - B0
+     - C0
    * - hje_slice
+     - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -326,13 +338,18 @@ each with the lock compared, and runs the project's checks.
      - SIGNOFF PASS
      - SIGNOFF OPEN on frozen M1 ('tool:')
      - SIGNOFF PASS
+     - SIGNOFF PASS
    * - hje_top
      - SIGNOFF OPEN on ir ('tool:')
      - SIGNOFF OPEN on ir ('tool:') and levels
      - SIGNOFF PASS
+     - SIGNOFF PASS
 
-B0 is signed off at every level and is the stepping to integrate. Its top
-passes the IR drop check at 1.97% on VDD and 1.24% on VSS.
+B0 ends in SIGNOFF PASS at every level, and so does C0 in the working build
+(run record c0_layout), C0's top at 1.77% on VDD in the IR drop check. Both
+carry the scan fault of chains 4 and 5 above, so neither is signed off as a
+whole. C0 is the smaller block, 63,251 um2 against 80,204 um2 as bounding
+boxes, at the same function and 0.4% less power.
 
 A1's shuffle frozen check holds M1 on every net but the rewired ones. It
 counts 44 V1 cuts that the router re-landed on neighbouring nets as M1
@@ -362,6 +379,7 @@ stepping:
 - A0: setup +9.3 ps, hold +2.6 ps.
 - A1: setup +14.2 ps, hold +2.6 ps.
 - B0: setup +49.6 ps, hold +2.9 ps.
+- C0: setup +46.9 ps, hold +3.6 ps.
 
 Other items that were not checked:
 
