@@ -453,3 +453,7 @@ Records
   40%).
 - ``c0_products.sha256``: digests of C0's 23 netlists, layouts and views as
   signed off, read by ``make check-c0-unchanged``.
+- ``signoff_v1_2.rst``: ``make signoff`` in a fresh clone of 035a2fb,
+  stopped after the eight partition runs, then the C0 top's run and ``make
+  checks`` in the same clone; every product of the four steppings equal to
+  the working build's, and what was not run.
