@@ -50,8 +50,8 @@ check compares with runs/signoff.csv::
     figures: ... die_area_um2=63251 core_area_um2=62275 cell_area_um2=2476.4 wire_length_um=2.9811e+05
     power_mw=103.68 period_ns=0.943 setup_slack_ns=0.02491 hold_slack_ns=0.00219 ...
 
-Every run after the partitions' pair-wise one agrees with the working
-build's verdicts, so the C0 figures of the README and run record c0_layout
+Every verdict agrees with the working
+build's, so the C0 figures of the README and run record c0_layout
 hold for a clean checkout.
 
 Project checks
