@@ -56,6 +56,9 @@ foreach {iterm flop} $memory_clocks {
 if {[info exists scan_leaf_order] && $scan_leaf_order} {
   source flow/scan_leaf_order.tcl
 }
+if {[info exists scan_lockup_latches] && $scan_lockup_latches} {
+  source flow/scan_lockup.tcl
+}
 
 # REPAIR
 # Port delays in the constraints follow the built tree once clock_tree_built

@@ -391,7 +391,7 @@ C0_LEVEL_DIR := build/c0
 LAYOUT_THREADS_hje_slice_c0 := 4
 LAYOUT_THREADS_hje_shuffle_c0 := 4
 LAYOUT_THREADS_hje_top_c0 := 8
-C0_CTS_SCRIPTS := flow/cts.tcl flow/scan_leaf_order.tcl flow/scan_leaf_order.py
+C0_CTS_SCRIPTS := flow/cts.tcl flow/scan_leaf_order.tcl flow/scan_leaf_order.py flow/scan_lockup.tcl
 
 C0_LAYOUT_PRODUCTS := $(foreach level,$(LAYOUT_LEVELS),$(addprefix build/c0/$(level)/,synth.v synth.sdc \
 	2_floorplan.odb 3_1_place_global.odb 3_place.odb 4_cts.odb 5_route.odb 5_2_eco.odb 6_final.odb \

@@ -17,6 +17,12 @@ max = 64000.0
 figure = "power_mw"
 max = 104.1
 
+# SCAN LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan stage between clk and reg_clk passes a lockup latch on the launching clock, so that the stage holds when the tester pulses both clocks together in shift (flow/scan_lockup.tcl)"
+
 # HARDENED PARTITIONS
 [[macro]]
 name = "hje_shuffle"

@@ -24,6 +24,9 @@ set channel_shuffle 7.824
 
 # SCAN
 set scan_leaf_order 1
+# Chains 4 and 5 pass between clk and reg_clk, whose trees differ by about
+# 240 ps at FF: each such stage goes through a lockup latch.
+set scan_lockup_latches 1
 
 # REPAIR
 # No sign-off limit asks for crosstalk. On C0's narrower channels the
