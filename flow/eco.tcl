@@ -11,7 +11,9 @@ set dbu [$block getDbUnitsPerMicron]
 #
 # The settings give eco_setup_margin and eco_hold_margin in ps, and may give
 # eco_port_hold: for a clock, the inputs that must keep extra hold over the
-# margin, and how many ps. Flat timing, with the partitions' own clock trees
+# margin, and how many ps, and eco_port_setup: for a clock, the outputs
+# and the maximum output delay in ps that setup repair works to. Flat
+# timing, with the partitions' own clock trees
 # in place of their views, reads the ports' budgets from another mean
 # arrival than the level's own timing does.
 # The constraints are read once the extracted wires are in, so that the
@@ -169,6 +171,16 @@ if {[info exists eco_port_hold]} {
     set ports [get_ports $patterns]
     set_input_delay {*}[at_mean_arrival $clock_name] -min [expr {-$extra}] $ports
     puts "ECO: [llength $ports] inputs of $clock_name keep $extra ps of hold over the margin"
+  }
+}
+if {[info exists eco_port_setup]} {
+  # For outputs, the settings give the maximum output delay that the setup
+  # repair works to, above the constraints' budget; the final stage reads
+  # the constraints afresh.
+  foreach {clock_name patterns delay} $eco_port_setup {
+    set ports [get_ports $patterns]
+    set_output_delay {*}[at_mean_arrival $clock_name] -max $delay $ports
+    puts "ECO: [llength $ports] outputs of $clock_name are repaired to an output delay of $delay ps"
   }
 }
 if {[info exists eco_opt_config]} {

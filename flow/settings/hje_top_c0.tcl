@@ -40,3 +40,9 @@ set crosstalk_repair 0
 # the mean over the partitions' flops too, read its scan input 6.4 ps short
 # of hold. The scan inputs keep 12 ps over the margin.
 lappend eco_port_hold clk {scan_in*} 12
+# Flat timing read scan_out[20], which u_slice1's last stage drives across
+# the die, 8.9 ps short of setup in the func mode, where the top's own run
+# read +10 ps: flat timing counts the budget from the mean over the
+# partitions' flops as well. The scan outputs' budget is half the period,
+# 472 ps, and the ECO repairs them to 492 ps.
+lappend eco_port_setup clk {scan_out*} 492
