@@ -488,7 +488,7 @@ $(LAYOUT_LEVELS:%=check-layout-b0-%): check-layout-b0-%:
 C0_START_hje_slice := 68
 C0_START_hje_shuffle := 57
 C0_CHECKS := check-spares-c0 check-floorplan-c0 check-slvt-c0 check-layout-c0 check-four-state-c0 \
-	check-scan-shift-c0 check-flat-timing-c0 check-memory-clocks-c0 check-grid-drop-c0
+	check-scan-shift-c0 check-flat-timing-c0 check-memory-clocks-c0 check-grid-drop-c0 check-scan-crossings-c0
 C0_CHECK_OUT := $(CHECK_OUT)/c0
 PROJECT_CHECKS += $(C0_CHECKS) check-floorplan-c0-case
 
@@ -544,18 +544,28 @@ $(LAYOUT_LEVELS:%=check-layout-c0-%): check-layout-c0-%:
 			$(foreach block,$(LAYOUT_BLOCKS_$*),$(C0_LEVEL_DIR)/$(block)/views/$(block).lef)
 
 # SCAN STAGES BETWEEN CLOCKS
-# The top's chains hold the register port's reg_clk flops, and no lockup
-# latch stands where a chain changes clock. The check times each such stage
-# for hold at the fast corner in the shift mode, with the clocks taken as
-# the tester pulses them, together. It fails on the built design (A0 to C0),
-# which signoff/pending lists, so it stays out of make checks until a
-# stepping mends it.
-.PHONY: $(foreach stepping,b0 c0,check-scan-crossings-$(stepping))
-$(foreach stepping,b0 c0,check-scan-crossings-$(stepping)): check-scan-crossings-%:
+# The top's chains hold the register port's reg_clk flops. The check times
+# each scan stage between clk and reg_clk for hold at the fast corner in the
+# shift mode, with the clocks taken as the tester pulses them, together.
+# A0, A1 and B0 have no lockup latch where a chain changes clock and fail it
+# (signoff/pending, scan_crossings); C0 puts a lockup latch at each such stage
+# and runs the check in make checks. Its case is B0's top, which must fail.
+SCAN_CROSSING_DIR_a0 := build/hje_top
+SCAN_CROSSING_DIR_a1 := build/a1/hje_top
+SCAN_CROSSING_DIR_b0 := build/b0/hje_top
+SCAN_CROSSING_DIR_c0 := build/c0/hje_top
+SCAN_CROSSING_LEVEL_a0 := hje_top
+SCAN_CROSSING_LEVEL_a1 := hje_top
+.PHONY: $(foreach stepping,a0 a1 b0 c0,check-scan-crossings-$(stepping)) check-scan-crossings-case
+$(foreach stepping,a0 a1 b0 c0,check-scan-crossings-$(stepping)): check-scan-crossings-%:
 	@mkdir -p $(CHECK_OUT)/$*
-	@SDC_MODE=shift LEVEL=hje_top_$* BUILD_DIR=build/$*/hje_top THREADS=2 CORNERS=fast \
+	@SDC_MODE=shift LEVEL=$(or $(SCAN_CROSSING_LEVEL_$*),hje_top_$*) BUILD_DIR=$(SCAN_CROSSING_DIR_$*) THREADS=2 CORNERS=fast \
 		LAYOUT_HOOKS=$(LAYOUT_HOOKS) PYTHON=python3 CROSSING_REPORT=$(CHECK_OUT)/$*/scan_crossings.txt \
 		$(PNR) -exit scripts/checks/scan_crossings.tcl > $(CHECK_OUT)/$*/scan_crossings.log 2>&1 \
 		|| { tail -n 20 $(CHECK_OUT)/$*/scan_crossings.log; exit 1; }
 	@tail -n 1 $(CHECK_OUT)/$*/scan_crossings.txt
 	@! grep -q " [1-9][0-9]* of them short of hold" $(CHECK_OUT)/$*/scan_crossings.txt
+check-scan-crossings-case:
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/scan_crossings_case.log "of them short of hold" \
+		$(MAKE) --no-print-directory check-scan-crossings-b0 CHECK_OUT=$(CHECK_OUT)/scan_crossings_case
+PROJECT_CHECKS += check-scan-crossings-case
