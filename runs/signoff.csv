@@ -218,16 +218,16 @@ hje_top_c0,bench_link_to_result_cycles,21
 hje_top_c0,bench_probe_to_result_cycles,14
 hje_top_c0,bench_probe_tuples_per_cycle,0.826
 hje_top_c0,bench_receive_tuples_per_cycle,1.882
-hje_top_c0,cell_area_um2,2476.37
+hje_top_c0,cell_area_um2,2478.83
 hje_top_c0,core_area_um2,62274.6
 hje_top_c0,die_area_um2,63250.6
 hje_top_c0,excepted_endpoints,336
 hje_top_c0,exceptions,8
-hje_top_c0,hold_slack_ns,0.00219
+hje_top_c0,hold_slack_ns,0.006144
 hje_top_c0,max_delays_ns,0.943
 hje_top_c0,period_ns,0.943
-hje_top_c0,power_mw,103.676
-hje_top_c0,setup_slack_ns,0.02491
+hje_top_c0,power_mw,103.631
+hje_top_c0,setup_slack_ns,0.009994
 hje_top_c0,synth_cells,7441
-hje_top_c0,timed_endpoints,18566
-hje_top_c0,wire_length_um,298114
+hje_top_c0,timed_endpoints,18574
+hje_top_c0,wire_length_um,301707
