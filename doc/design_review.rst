@@ -450,23 +450,31 @@ fix and the run that covers it.
        flops, the constraints check no hold between clk and reg_clk, and a
        reg_clk leaf in mid-chain adds two unchecked crossings.
      - Serious
-     - Partly fixed, and the fault is older than C0. The location order
-       already changed clock 16 times in B0's chains 4 and 5, and 54 times
-       on C0's placement, against the constraints' comment that each chain
-       keeps to one clock. The leaf order keeps each chain's reg_clk flops in
-       one run and stops on a chain that changes clock more than twice, so
-       those chains change clock twice each (clk to reg_clk and back to the
-       spare flop that ends the chain). A run that put the reg_clk flops
-       first, for a single change, put scan_in[4] and [5] on reg_clk flops
-       and broke the 943 ps bound between the clocks by 64 ps. Timed with
-       both clocks pulsed together, as in shift, every stage from reg_clk
-       to clk misses hold by about 240 ps, because the clk tree is that
-       much later. No lockup latch was added. The item stands in
-       signoff/pending (scan_crossings) for a later stepping.
+     - Fixed in C0; open in A0, A1 and B0, where the fault is older than
+       C0. The location order already changed clock 16 times in B0's chains
+       4 and 5, and 54 times on C0's placement, against the constraints'
+       comment that each chain keeps to one clock. The leaf order keeps each
+       chain's reg_clk flops in one run and stops on a chain that changes
+       clock more than twice, so those chains change clock twice each (clk
+       to reg_clk and back to the spare flop that ends the chain). A run
+       that put the reg_clk flops first, for a single change, put
+       scan_in[4] and [5] on reg_clk flops and broke the 943 ps bound
+       between the clocks by 64 ps. Timed with both clocks pulsed together,
+       as in shift, every stage from reg_clk to clk missed hold by about
+       240 ps, because the clk tree is that much later. C0 now puts a
+       lockup latch (DLLx1, open while the launching clock is low, on the
+       launching flop's leaf) at each of its four stages between the clocks
+       (flow/scan_lockup.tcl). A0, A1 and B0 keep the fault
+       (signoff/pending, scan_crossings).
      - The leaf order's own count (clock changes 54 to 4 at the top,
-       build/c0/hje_top/logs/4_cts.log). make check-scan-crossings-c0 (2
-       stages short of hold, worst -241.3 ps) and check-scan-crossings-b0
-       (8 stages, worst -240.2 ps), which fail.
+       build/c0/hje_top/logs/4_cts.log) and the latch list
+       (build/c0/hje_top/scan/lockup_latches.txt). make
+       check-scan-crossings-c0, in make checks, passes: 4 stages, each
+       with about half the 10 ns shift period of hold slack. Before the
+       latches it failed with 2 stages short of hold (worst -241.3 ps).
+       check-scan-crossings-a0 and -a1 fail (12 stages, worst -225.8 ps)
+       and check-scan-crossings-b0 fails (8 stages, worst -240.2 ps); B0's
+       failure is the check's bad case (check-scan-crossings-case).
    * - 39
      - The reorder lands after setup repair, so the longer scan wire on the
        QN nets is never repaired for setup.

@@ -274,14 +274,17 @@ decode an access. scan_en must be low in functional operation. Only the
 func and shift modes are constrained, so capture is timed by the func
 constraints.
 
-Chains 4 and 5 of the top hold the register port's reg_clk flops, and no
-lockup latch stands where they change clock. With both clocks pulsed
-together, every stage from reg_clk to clk misses hold by about 240 ps at
-the fast corner (B0 has 8 such stages, C0 2), so those chains lose a bit
-there, and no single offset between the two clocks' pulses mends both
-directions of crossing. A test program for B0 or C0 must treat those two
-chains as faulty until a stepping adds the latches (signoff/pending,
-scan_crossings).
+Chains 4 and 5 of the top hold the register port's reg_clk flops. In A0,
+A1 and B0 no lockup latch stands where they change clock: with both clocks
+pulsed together, every stage from reg_clk to clk misses hold by about 220
+to 240 ps at the fast corner (A0 and A1 have 12 such stages, B0 8), so
+those chains lose a bit there, and no single offset between the two
+clocks' pulses mends both directions of crossing. A test program for A0,
+A1 or B0 must treat those two chains as faulty (signoff/pending,
+scan_crossings). C0 puts a lockup latch at each of its four stages between
+the clocks (build/c0/hje_top/scan/lockup_latches.txt); its chains keep
+their lengths, since a latch takes no shift cycle, and shift with both
+clocks pulsed together.
 
 Power
 -----
