@@ -384,6 +384,15 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - 0
      - 2514.5
      - 5d553f8
+   * - hje_top_c0
+     - 6_final
+     - 0.0099
+     - 0.0000
+     - 0.0052
+     - 0
+     - 0
+     - 2517.0
+     - f258c5d
 
 .. end of the table of runs
 

@@ -5,7 +5,8 @@ C0 is B0's RTL in an outline of 197.856 x 319.680 um, 63,251 um2 as a
 bounding box against B0's 80,204 um2. ``make c0`` builds it in build/c0 from
 the C0 settings (flow/settings/LEVEL_c0.tcl), with the partitions on B0's
 netlists and the top synthesized against the C0 partitions' views. The runs
-below were made at commits 7c2ab55 to 035a2fb. A0, A1 and B0 rebuilt
+below were made at commits 7c2ab55 to 035a2fb, and the top's again at
+3eef57c with lockup latches in its scan chains (Scan lockup latches, below). A0, A1 and B0 rebuilt
 byte for byte throughout (``make check-a0-unchanged``, ``check-a1-unchanged``
 and ``check-b0-unchanged`` after their floorplan and clock tree stages ran
 again on the changed scripts).
@@ -78,7 +79,10 @@ slice, 320 in the shuffle and 1,371 at the top. At the top those are the
 merge and dispatch registers that capture the partitions' outputs, and they
 take 2.7 buffers each. That count rose from B0's 738 D pins as the wires
 between the partitions and the top logic got shorter. It is the cause of
-most of the top's remaining hold buffers, and C0 does not fix it.
+most of the top's remaining hold buffers, and C0 does not fix it. These counts are
+those of the first C0 top (035a2fb). The top with lockup latches
+(3eef57c) has 320 hold buffers more, most of them on functional D pins and
+output ports (Scan lockup latches, below).
 
 .. list-table:: Cells and cell area by class, routed (scripts/cell_classes.py on final.def; taps included)
    :header-rows: 1
@@ -96,28 +100,28 @@ most of the top's remaining hold buffers, and C0 does not fix it.
      - 16,747 / 3,005.1
      - 16,775 / 3,013.1
      - 7,353 / 1,798.4
-     - 7,241 / 1,793.7
+     - 7,258 / 1,796.4
    * - Hold buffers
      - 3,334 / 264.7
      - 992 / 86.9
      - 3,612 / 292.3
      - 1,630 / 144.2
      - 4,628 / 377.6
-     - 3,469 / 282.1
+     - 3,789 / 308.7
    * - Repair buffers and repeaters
      - 427 / 66.7
      - 373 / 55.7
      - 703 / 82.9
      - 667 / 80.4
      - 5,603 / 591.1
-     - 1,809 / 221.8
+     - 2,049 / 194.8
    * - Port buffers
      - 316 / 24.2
      - 316 / 25.5
      - 655 / 52.0
      - 655 / 53.7
      - 521 / 38.9
-     - 640 / 47.6
+     - 639 / 47.7
    * - Clock tree
      - 340 / 68.6
      - 373 / 65.1
@@ -145,10 +149,13 @@ most of the top's remaining hold buffers, and C0 does not fix it.
      - 23,448 / 3,594.4
      - 21,462 / 3,454.6
      - 20,619 / 2,993.1
-     - 15,486 / 2,514.5
+     - 16,062 / 2,517.0
 
-Without taps, the C0 top holds 14,177 cells against B0's 19,195
-(sign-off's placed cells).
+Without taps, the C0 top holds 14,753 cells against B0's 19,195
+(sign-off's placed cells). The top's column is the build with lockup
+latches (3eef57c). The first C0 top, at 035a2fb, had 3,469 hold buffers,
+1,809 repair buffers, 7,241 logic cells and 14,177 placed cells; the
+section on the latches gives the cause of the difference.
 
 Crosstalk cures at the top
 --------------------------
@@ -236,11 +243,93 @@ the report reads (make build/c0/hje_slice/reports/port_clocks.rpt)::
 and the slice's worst setup at sign-off is +31.5 ps, from rst to the clear
 register.
 
+Scan lockup latches
+-------------------
+
+The C0 top at 035a2fb ended in SIGNOFF PASS, but a check written after its
+run (make check-scan-crossings-c0, which times each scan stage between clk
+and reg_clk for hold at the fast corner in the shift mode, with both clocks
+pulsed together) found two stages from reg_clk to clk short of hold::
+
+    u_regport.hold_wdata[13]$_DFF_P_/QN -> u_regs.count\[30\]$_SDFFE_PP0P_/SI  reg_clk to clk  hold slack -238.5 ps
+    u_regport.reg_rdata[17]$_SDFF_PP0_/QN -> spare_8_14/SI  reg_clk to clk  hold slack -241.3 ps
+    4 scan stages between clocks, 2 of them short of hold
+
+Sign-off does not time them, because the constraints set hold between the
+clocks false for the functional mode's crossings, and the scan shift
+simulation has no clock tree delays. The clk tree reaches its flops about
+240 ps after the reg_clk tree reaches its own. A0 and A1 have 12 such
+stages (worst -225.8 ps) and B0 8 (worst -240.2 ps); those steppings stay
+as signed off, with the item in signoff/pending (scan_crossings).
+
+flow/scan_lockup.tcl now runs in the C0 top's tree stage, after the leaf
+order and before repair. At each stage between the clocks it puts a
+DLLx1_ASAP7_75t_L, open while the launching clock is low, on the launching
+flop's leaf beside that flop, so that the bit moves on half a shift period
+after the launching edge. The tree stage's log reads::
+
+    SCAN: 4 lockup latches on 3974 scan stages
+
+and make check-scan-crossings-c0 on the routed top::
+
+    scan_lockup_0/Q -> u_regport.reg_rdata\[27\]$_SDFF_PP0_/SI  clk to reg_clk  hold slack 5247.1 ps
+    scan_lockup_1/Q -> u_regport.u_core_hold_sync.stage1$_DFF_P_/SI  clk to reg_clk  hold slack 5257.5 ps
+    scan_lockup_2/Q -> u_regs.count\[30\]$_SDFFE_PP0P_/SI  reg_clk to clk  hold slack 4750.1 ps
+    scan_lockup_3/Q -> spare_8_14/SI  reg_clk to clk  hold slack 4747.4 ps
+    4 scan stages between clocks, 0 of them short of hold
+
+The latches' own paths meet with hundreds of ps to spare at the slow
+corner in both modes (report_checks through each latch: +863 ps from
+scan_lockup_2 to its flop against the 943 ps bound between the clocks, and
++2.4 ns into its D pin). Sign-off's structure check lists them as latches
+([[allow]] in signoff/hje_top_c0.toml). The scan shift simulation still
+passes through all 36 chains with unchanged lengths, since a latch takes no
+shift cycle.
+
+With four more cells in the netlist, setup repair after the tree took
+another course (it removed 459 buffers and inserted 360, where the first top
+removed 815 and inserted 500), the tree stage ended at +3.3 ps of setup
+against +17.3 ps, and the routing stage's hold repair put 320 more hold
+buffers in the top (3,789 against 3,469). scripts/hold_buffer_ends.py
+follows each hold buffer through the hold buffers after it and counts it
+under the pin that the chain ends on (each buffer once, so its figures are
+larger than the count of nets above); on the three routed tops' DEFs it
+reads::
+
+    ends on                           B0    C0_first          C0
+    flop D                          1048        2023        2226
+    flop SE                           10          21           8
+    flop SI                         2882         268         285
+    output port                        0         279         391
+    BUFx2 A                          672         864         837
+    other cells' inputs               16          14          42
+    hold buffers                    4628        3469        3789
+
+(C0_first is the top at 035a2fb, C0 the top at 3eef57c; the row of other
+cells' inputs sums ten rows of buffers, inverters and AND gates.) The gain is on
+functional D pins (+203) and output ports (+112), and the scan inputs,
+the cause that C0 fixed, stay at 285. No change was made to win the rest
+back. The top still holds 4,442 fewer cells than B0's.
+
+Flat timing then read scan_out[20], which u_slice1's last stage drives
+across the die through two inverters that setup repair put there, 8.9 ps
+short of setup in the func mode, while the top's own timing read +10 ps:
+flat timing counts the port budget from the mean over the partitions'
+flops as well. The ECO stage now takes eco_port_setup, a maximum output
+delay that its setup repair works to, and the C0 top's scan outputs are
+repaired to 492 ps against their budget of 472 ps. The ECO resized one
+cell, and flat timing passes at +30.2 ps of setup and +5.2 ps of hold.
+
+The whole sign-off run of the top at 3eef57c, with --record, ends in
+SIGNOFF PASS (30 passed; frozen, antenna, rebuilt and record not
+applicable, the last because the run writes the record).
+
 Results
 -------
 
 Sign-off figures come from whole runs in the working build
-(build/signoff/NAME), B0's from the release run of v1.1.
+(build/signoff/NAME): the partitions' at 035a2fb and the top's at 3eef57c.
+B0's come from the release run of v1.1.
 
 .. list-table::
    :header-rows: 1
@@ -294,26 +383,27 @@ Sign-off figures come from whole runs in the working build
      - 104.11
      - 1.97%, 1.24%
    * - hje_top, C0
-     - +24.9
-     - +2.2
-     - 14,177
-     - 2,476.4
-     - 298,114
-     - 103.68
+     - +10.0
+     - +6.1
+     - 14,753
+     - 2,478.8
+     - 301,707
+     - 103.63
      - 1.77%, 1.11%
 
 Every C0 level ends in SIGNOFF PASS, with its goals of die area and power.
 Every level routed with no overflow, no router DRC and no antenna
 violation. The shuffle's global route counted 49 edges over their adjusted
-capacity (B0: 33), the slice's 1 and the top's 3. The spares hold 2.87% of
-the slice's instances, 2.32% of the shuffle's and 3.49% of the top's, with
-no flop farther than 18.8 um from a spare flop. The top's sign-off ir check
+capacity (B0: 33), the slice's 1 and the top's 12 (3 before the latches). The spares hold 2.87% of
+the slice's instances, 2.32% of the shuffle's and 3.35% of the top's, with
+no flop farther than 18.7 um from a spare flop. The top's sign-off ir check
 reads 1.77% on VDD at u_shuffle, where the plan expected about 1.75% from
 its 26 supply pins a net. The project's checks on C0 pass (make checks):
-spares, floorplan, layout targets, SLVT (top 8.0%), four-state, scan shift
-through all 36 chains, flat timing, memory clocks and the grid drop. The
+spares, floorplan, layout targets, SLVT (top 5.9%), four-state, scan shift
+through all 36 chains, flat timing, memory clocks, scan stages between
+clocks and the grid drop. The
 grid drop check reads 0.69% on VDD and VSS from the bumps to the shuffle's
-pins, 1.07% and 0.88% with the shuffle's own worst cell, and 0.55% at the
+pins, 1.07% and 0.88% with the shuffle's own worst cell, and 0.53% at the
 top's own cells, which read 4.5% on VDD before the channels changed.
 
 What failed or stays unchecked
@@ -329,21 +419,12 @@ What failed or stays unchecked
   keeps only stages newer than the one before, stopped at it.
 - The power goals of the partitions pass by 0.01 mW or less, since the
   memories' stated power is most of each figure.
-- The top's hold at sign-off is +2.2 ps, against B0's +4.2 ps.
-- The scan stages from reg_clk to clk in the top's chains 4 and 5 miss
-  hold in shift. Sign-off does not time them, because the constraints set
-  hold between the clocks false, and the scan shift simulation has no
-  delays. Timed with both clocks pulsed together (make
-  check-scan-crossings-c0, run after the sign-off runs)::
-
-      u_regport.hold_wdata[13]$_DFF_P_/QN -> u_regs.count\[30\]$_SDFFE_PP0P_/SI  reg_clk to clk  hold slack -238.5 ps
-      u_regport.reg_rdata[17]$_SDFF_PP0_/QN -> spare_8_14/SI  reg_clk to clk  hold slack -241.3 ps
-      4 scan stages between clocks, 2 of them short of hold
-
-  B0 has 8 such stages, worst -240.2 ps (check-scan-crossings-b0). The clk
-  tree reaches its flops about 240 ps after the reg_clk tree reaches its
-  own, and no lockup latch stands between them. The item stands in
-  signoff/pending as scan_crossings, so neither B0 nor C0 is signed off as
-  a whole.
+- The top's setup at sign-off is +10.0 ps, against +24.9 ps before the
+  latches and B0's +48.7 ps; its hold is +6.1 ps, against B0's +4.2 ps.
+- The first C0 top (035a2fb) passed sign-off with two scan stages from
+  reg_clk to clk that missed hold in shift, as above; A0, A1 and B0 keep
+  that fault (signoff/pending, scan_crossings).
+- The 320 hold buffers that the top gained with the latches were not won
+  back.
 - Power, IR drop and paths through the memories rest on their typical-only
   views and are estimates.
