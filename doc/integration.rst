@@ -318,11 +318,10 @@ VDD and 1.24% on VSS at the top.
 Status
 ------
 
-The release run of v1.1 was make signoff from a clean checkout of commit
-921e7c3, beside the specification's locked limits (run record
-signoff_v1_1). It builds the three steppings, signs off every level of
-each with the lock compared, and runs the project's checks. The table adds
-C0's verdicts from its runs in the working build at 035a2fb.
+The release run of v1.2 was make signoff from a clean checkout of commit
+f258c5d, beside the specification's locked limits (run record
+signoff_v1_2). It builds the four steppings, signs off every level of
+each with the lock compared, and runs the project's checks.
 
 .. list-table::
    :header-rows: 1
@@ -348,11 +347,11 @@ C0's verdicts from its runs in the working build at 035a2fb.
      - SIGNOFF PASS
      - SIGNOFF PASS
 
-B0 ends in SIGNOFF PASS at every level, and so does C0 in the working build
-(run record c0_layout), C0's top at 1.77% on VDD in the IR drop check. Both
-carry the scan fault of chains 4 and 5 above, so neither is signed off as a
-whole. C0 is the smaller block, 63,251 um2 against 80,204 um2 as bounding
-boxes, at the same function and 0.4% less power.
+B0 and C0 end in SIGNOFF PASS at every level in the release run of v1.2
+(run records signoff_v1_2 and c0_layout), C0's top at 1.77% on VDD in the
+IR drop check. B0 carries the scan fault of chains 4 and 5 above, which C0's
+lockup latches mend. C0 is the smaller block, 63,251 um2 against 80,204 um2
+as bounding boxes, at the same function and 0.5% less power.
 
 A1's shuffle frozen check holds M1 on every net but the rewired ones. It
 counts 44 V1 cuts that the router re-landed on neighbouring nets as M1
@@ -382,7 +381,7 @@ stepping:
 - A0: setup +9.3 ps, hold +2.6 ps.
 - A1: setup +14.2 ps, hold +2.6 ps.
 - B0: setup +49.6 ps, hold +2.9 ps.
-- C0: setup +46.9 ps, hold +3.6 ps.
+- C0: setup +30.2 ps, hold +5.2 ps.
 
 Other items that were not checked:
 

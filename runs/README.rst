@@ -453,7 +453,7 @@ Records
   checked.
 - ``c0_layout.rst``: C0 laid out at every level in its smaller outline,
   the hold buffers before and after the leaf order of the scan chains, the
-  router's crosstalk cures at the top, the top's supply drop and its fix,
+  router's crosstalk cures at the top, the top's scan lockup latches, the top's supply drop and its fix,
   the port registers' clock arrivals, and the sign-off figures against
   B0's; ``hje_top_c0-floorplan.png`` is the routed C0 top
   (``make build/c0/hje_top/floorplan.png``) and
@@ -462,7 +462,8 @@ Records
   40%).
 - ``c0_products.sha256``: digests of C0's 23 netlists, layouts and views as
   signed off, read by ``make check-c0-unchanged``.
-- ``signoff_v1_2.rst``: ``make signoff`` in a fresh clone of 035a2fb,
-  stopped after the eight partition runs, then the C0 top's run and ``make
-  checks`` in the same clone; every product of the four steppings equal to
-  the working build's, and what was not run.
+- ``signoff_v1_2.rst``: the release run of f258c5d (v1.2) from a fresh
+  clone beside the locked limits: all four steppings built byte for byte as
+  signed off, the twelve verdicts with the lock compared in each, the C0
+  configurations with ``--release``, the project checks and what was not
+  checked.
