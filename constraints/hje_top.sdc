@@ -12,8 +12,8 @@ if {$sdc_mode ni {func shift layout views}} {
 }
 
 # CLOCKS
-# In shift mode both clocks run at 10 ns. Each scan chain keeps to one clock,
-# so the crossing bounds below hold in both modes.
+# In shift mode the tester pulses both clocks together at 10 ns, so they are
+# timed there as one clock.
 if {$sdc_mode eq "shift"} {
     set core_period 10000
     set register_period 10000
@@ -106,14 +106,23 @@ set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # REGISTER PORT CROSSING
-# clk and reg_clk are asynchronous. Every path between them ends in a
-# synchronizer or on data that stays stable until a synchronized toggle
-# enables its capture, two core clocks later at the earliest. One core period
-# of delay keeps that data settled before the capture.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks reg_clk] -to [get_clocks clk]
-# Same bound in the other direction, for the acknowledge toggle and read data.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks reg_clk]
-# Hold between unrelated edges has no meaning: no hold check from reg_clk to clk.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# No hold check from clk to reg_clk either.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+if {$sdc_mode eq "shift"} {
+    # Every flop takes SI while scan_en is high, so no shift edge captures a
+    # D pin. The register port's clk flops are clocked about 230 ps after its
+    # reg_clk flops, and hold from reg_clk to their D pins is not checked in
+    # shift. Hold to every SI pin, and setup everywhere, stay timed.
+    set port_core_d [get_pins -of_objects [all_registers -clock clk -cells] -filter "full_name =~ u_regport.*/D"]
+    set_false_path -hold -from [get_clocks reg_clk] -to $port_core_d
+} else {
+    # clk and reg_clk are asynchronous. Every path between them ends in a
+    # synchronizer or on data that stays stable until a synchronized toggle
+    # enables its capture, two core clocks later at the earliest. One core period
+    # of delay keeps that data settled before the capture.
+    set_max_delay -ignore_clock_latency 943 -from [get_clocks reg_clk] -to [get_clocks clk]
+    # Same bound in the other direction, for the acknowledge toggle and read data.
+    set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks reg_clk]
+    # Hold between unrelated edges has no meaning: no hold check from reg_clk to clk.
+    set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+    # No hold check from clk to reg_clk either.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+}
