@@ -115,7 +115,9 @@ HANDOFF_FROM_a0 := build/hje_top
 HANDOFF_FROM_a1 := build/a1/hje_top
 HANDOFF_FROM_b0 := build/b0/hje_top
 HANDOFF_FROM_c0 := build/c0/hje_top
-STEPPINGS := a0 a1 b0 c0
+HANDOFF_FROM_a2 := build/a2/hje_top
+HANDOFF_FROM_b1 := build/b1/hje_top
+STEPPINGS := a0 a1 a2 b0 b1 c0
 
 define handoff_views
 HANDOFF_$(1) := $$(foreach kind,gds lef v spef,build/handoff/$(1)/hje_top.$$(kind)) \
@@ -333,6 +335,36 @@ c0-partitions: $(foreach level,$(PARTITIONS),build/c0/$(level)/final.gds build/c
 c0: c0-partitions build/c0/hje_top/final.def build/c0/hje_top/final.v build/c0/hje_top/final.spef \
 	build/c0/hje_top/final.gds
 
+# RESPINS A2 AND B1
+# A2 and B1 are metal-only ECOs of the A1 and B0 tops (flow/layout.mk), each
+# beside its stepping's partitions as signed off. Their products are held as
+# the other steppings' are.
+RESPIN_PRODUCTS_a2 := $(addprefix build/a2/hje_top/,final.v final.def final.spef final.gds scan/chains.txt \
+	views/hje_top.lef $(CORNERS:%=views/hje_top_%.lib))
+RESPIN_PRODUCTS_b1 := $(RESPIN_PRODUCTS_a2:build/a2/%=build/b1/%)
+
+.PHONY: a2 b1
+a2: $(RESPIN_PRODUCTS_a2)
+b1: $(RESPIN_PRODUCTS_b1)
+
+.PHONY: a2-manifest b1-manifest check-a2-unchanged check-b1-unchanged check-a2-unchanged-case check-b1-unchanged-case
+a2-manifest: $(RESPIN_PRODUCTS_a2)
+	sha256sum $^ > runs/a2_products.sha256
+b1-manifest: $(RESPIN_PRODUCTS_b1)
+	sha256sum $^ > runs/b1_products.sha256
+
+check-a2-unchanged check-b1-unchanged: check-%-unchanged:
+	sha256sum --check --strict --quiet runs/$*_products.sha256
+	@echo "$* unchanged: $(words $(RESPIN_PRODUCTS_$*)) files as signed off"
+
+check-a2-unchanged-case check-b1-unchanged-case: check-%-unchanged-case:
+	@mkdir -p build/checks
+	@sed -E '1s/^0/1/;t;1s/^./0/' runs/$*_products.sha256 > build/checks/$*_products_bad.sha256
+	@if sha256sum --check --strict --quiet build/checks/$*_products_bad.sha256 > build/checks/$*_unchanged_case.log 2>&1; then \
+		echo "the $* check passed a changed digest"; exit 1; fi
+	@grep -q "FAILED" build/checks/$*_unchanged_case.log || { cat build/checks/$*_unchanged_case.log; exit 1; }
+	@echo "$* check case: $$(grep -c FAILED build/checks/$*_unchanged_case.log) file reported changed, as planted"
+
 # SIMULATION
 SIM_SOURCES := $(wildcard model/macros/*.sv) $(SOURCES_hje_top) \
 	$(call design-field,design.json,bench.files)
@@ -403,35 +435,40 @@ model:
 	$(MAKE) -C model/murphi
 
 # SIGN-OFF
-# Every stepping is built to GDS and views first. The partitions' six runs
-# go side by side, four at a time, each with its own log, and then the three
-# tops one after the other, because a top reads its partitions' views and
-# sign-off reports and takes most of the memory.
+# Every stepping is built to GDS and views first. The partitions' eight runs
+# go side by side, four at a time, each with its own log, and then the six
+# tops two at a time, because a top reads its partitions' views and sign-off
+# reports and takes up to 20 GB.
 SIGNOFF_CHECKS += check-slvt check-a0-unchanged check-a0-unchanged-case check-a1-unchanged check-a1-unchanged-case \
-	check-b0-unchanged check-b0-unchanged-case check-c0-unchanged check-c0-unchanged-case
+	check-b0-unchanged check-b0-unchanged-case check-c0-unchanged check-c0-unchanged-case \
+	check-a2-unchanged check-a2-unchanged-case check-b1-unchanged check-b1-unchanged-case
 include scripts/checks/checks.mk
 
-SIGNOFF_TOP_THREADS ?= 8
+SIGNOFF_TOP_THREADS ?= 7
 PARTITION_CONFIGS := $(PARTITIONS) $(PARTITIONS:%=%_a1) $(PARTITIONS:%=%_b0) $(PARTITIONS:%=%_c0)
+TOP_CONFIGS := hje_top hje_top_a1 hje_top_a2 hje_top_b0 hje_top_b1 hje_top_c0
 
-.PHONY: signoff checks check-slvt $(PARTITION_CONFIGS:%=signoff-%)
+.PHONY: signoff checks check-slvt $(PARTITION_CONFIGS:%=signoff-%) $(TOP_CONFIGS:%=signoff-%)
 signoff:
 	$(MAKE) $(foreach partition,$(PARTITIONS),$(partition)-final $(partition)-views)
 	$(MAKE) hje_top-final build/hje_top/floorplan.png
 	$(MAKE) a1 views
 	$(MAKE) b0 build/b0/hje_top/floorplan.png
 	$(MAKE) c0 build/c0/hje_top/floorplan.png build/c0/hje_top/congestion.png
+	$(MAKE) a2 b1 build/a2/hje_top/floorplan.png build/b1/hje_top/floorplan.png
 	scripts/steps.sh \
 		"$(MAKE) --no-print-directory -j 4 $(PARTITION_CONFIGS:%=signoff-%)" \
-		"signoff run signoff/hje_top.toml -j $(SIGNOFF_TOP_THREADS)" \
-		"signoff run signoff/hje_top_a1.toml -j $(SIGNOFF_TOP_THREADS)" \
-		"signoff run signoff/hje_top_b0.toml -j $(SIGNOFF_TOP_THREADS)" \
-		"signoff run signoff/hje_top_c0.toml -j $(SIGNOFF_TOP_THREADS)" \
+		"$(MAKE) --no-print-directory -k -j 2 $(TOP_CONFIGS:%=signoff-%)" \
 		"$(MAKE) checks"
 
 $(PARTITION_CONFIGS:%=signoff-%): signoff-%:
 	@mkdir -p build/logs
 	@signoff run signoff/$*.toml -j $(THREADS) > build/logs/signoff_$*.log 2>&1; status=$$?; \
+		grep -h "^\(FAIL\|OPEN\|ERROR\|SIGNOFF\)" build/logs/signoff_$*.log; exit $$status
+
+$(TOP_CONFIGS:%=signoff-%): signoff-%:
+	@mkdir -p build/logs
+	@signoff run signoff/$*.toml -j $(SIGNOFF_TOP_THREADS) > build/logs/signoff_$*.log 2>&1; status=$$?; \
 		grep -h "^\(FAIL\|OPEN\|ERROR\|SIGNOFF\)" build/logs/signoff_$*.log; exit $$status
 
 checks: $(SIGNOFF_CHECKS)

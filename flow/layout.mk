@@ -499,3 +499,97 @@ $(foreach stepping,b0 c0,$(foreach level,$(LAYOUT_PARTITIONS),$(eval build/$(ste
 # M7 there, red at 40% and above.
 build/c0/hje_top/congestion.png: build/c0/hje_top/final.def scripts/congestion_map.py
 	python3 scripts/congestion_map.py --def $< --layers M2 M3 M4 M5 M6 M7 --bin 2 --scale 3 --full 0.4 --output $@
+
+# RESPINS A2 AND B1
+# Each is a metal-only ECO of a released top, A1's and B0's, with that
+# stepping's partitions as signed off. Chain 5 is restitched and its exit
+# from reg_clk delayed by spare gates (eco/scan_exit.tcl), and the ECO writes
+# the new chain order to scan/chains.txt.
+RESPINS := a2 b1
+RESPIN_FROM_a2 := build/a1/hje_top
+RESPIN_FROM_b1 := build/b0/hje_top
+RESPIN_CHAINS_a2 := build/hje_top/scan/chains.txt
+RESPIN_CHAINS_b1 := build/b0/hje_top/scan/chains.txt
+RESPIN_LEVEL_a2 := hje_top
+RESPIN_LEVEL_b1 := hje_top_b0
+RESPIN_PARTITIONS_a2 := build/a1
+RESPIN_PARTITIONS_b1 := build/b0
+RESPIN_SETTINGS_a2 := flow/settings/hje_top.tcl
+RESPIN_SETTINGS_b1 := flow/settings/hje_top.tcl flow/settings/hje_top_b0.tcl
+
+define respin_layout
+RESPIN_VIEWS_$(1) := $$(foreach block,$$(LAYOUT_BLOCKS_hje_top),$$(RESPIN_PARTITIONS_$(1))/$$(block)/views/$$(block).lef \
+	$$(LAYOUT_CORNERS:%=$$(RESPIN_PARTITIONS_$(1))/$$(block)/views/$$(block)_%.lib))
+RESPIN_ENV_$(1) := PARTITION_VIEWS=$$(RESPIN_PARTITIONS_$(1))/%s/views
+
+build/$(1)/hje_top/synth.sdc: $$(RESPIN_FROM_$(1))/synth.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/hje_top/6_final.odb: $$(call content,$$(RESPIN_FROM_$(1))/6_final.odb $$(RESPIN_FROM_$(1))/final.spef \
+		$$(RESPIN_CHAINS_$(1)) build/$(1)/hje_top/synth.sdc flow/functional_eco.tcl eco/scan_exit.tcl \
+		eco/$(1)/hje_top.tcl $$(RESPIN_SETTINGS_$(1)) $$(LAYOUT_COMMON) $$(RESPIN_VIEWS_$(1)))
+	$$(call layout_stage,functional_eco,6_final,ECO_START=$$(RESPIN_FROM_$(1))/6_final.odb \
+		ECO_SPEF=$$(RESPIN_FROM_$(1))/final.spef ECO_CHAINS=$$(RESPIN_CHAINS_$(1)) ECO_CHANGE=eco/$(1)/hje_top.tcl \
+		CORNERS="slow fast" $$(RESPIN_ENV_$(1)),$$(RESPIN_LEVEL_$(1)),build/$(1)/hje_top)
+build/$(1)/hje_top/final.def build/$(1)/hje_top/final.v build/$(1)/hje_top/final.spef \
+	build/$(1)/hje_top/scan/chains.txt: build/$(1)/hje_top/6_final.odb ;
+
+build/$(1)/hje_top/final.gds: $$(call content,build/$(1)/hje_top/final.def flow/gds.py \
+		$$(foreach block,$$(LAYOUT_BLOCKS_hje_top),$$(RESPIN_PARTITIONS_$(1))/$$(block)/final.gds \
+			$$(RESPIN_PARTITIONS_$(1))/$$(block)/views/$$(block).lef))
+	$$(GDS_PYTHON) flow/gds.py --def build/$(1)/hje_top/final.def --top hje_top --tech $$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+		--lef $$(LAYOUT_TECH_LEF) $$(LAYOUT_CELL_LEFS) \
+			$$(foreach block,$$(LAYOUT_BLOCKS_hje_top),$$(RESPIN_PARTITIONS_$(1))/$$(block)/views/$$(block).lef) \
+		--gds $$(LAYOUT_CELL_GDS) $$(foreach block,$$(LAYOUT_BLOCKS_hje_top),$$(RESPIN_PARTITIONS_$(1))/$$(block)/final.gds) \
+		--allow-empty 'fake(ram|regfile).*' --output $$@ > build/$(1)/hje_top/logs/gds.log 2>&1 \
+		|| { tail -n 20 build/$(1)/hje_top/logs/gds.log; exit 1; }
+
+build/$(1)/hje_top/views/hje_top.lef: build/$(1)/hje_top/views/hje_top_slow.lib ;
+$$(foreach corner,$$(LAYOUT_CORNERS),$$(eval $$(call respin_view,$(1),$$(corner))))
+$$(foreach mode,$$(HANDOFF_MODES),$$(eval $$(call respin_handoff_sdc,$(1),$$(mode))))
+
+build/$(1)/hje_top/floorplan.png: build/$(1)/hje_top/final.def $$(LAYOUT_PARTITIONS:%=$$(RESPIN_PARTITIONS_$(1))/%/final.def) \
+		$$(foreach level,$$(LAYOUT_PARTITIONS),$$(RESPIN_PARTITIONS_$(1))/$$(level)/views/$$(level).lef) flow/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen $$(GDS_PYTHON) flow/floorplan_picture.py --def $$< \
+		--lef $$(LAYOUT_CELL_LEFS) $$(foreach level,$$(LAYOUT_PARTITIONS),$$(LAYOUT_MACROS_$$(level):%=$$(LAYOUT_PLATFORM)/lef/%.lef) \
+			$$(RESPIN_PARTITIONS_$(1))/$$(level)/views/$$(level).lef) \
+		$$(foreach level,$$(LAYOUT_PARTITIONS),--partition-def $$(level) $$(RESPIN_PARTITIONS_$(1))/$$(level)/final.def) --output $$@
+
+.PHONY: record-$(1)-hje_top
+record-$(1)-hje_top:
+	$$(LAYOUT_PYTHON) flow/run_record.py hje_top_$(1) build/$(1)/hje_top/reports runs/runs.csv functional_eco
+endef
+
+# Views one corner a session, against the stepping's partition views
+define respin_view
+build/$(1)/hje_top/views/hje_top_$(2).lib: $$(call content,build/$(1)/hje_top/6_final.odb build/$(1)/hje_top/final.spef \
+		build/$(1)/hje_top/synth.sdc flow/views.tcl flow/stepping_views.tcl $$(RESPIN_SETTINGS_$(1)) \
+		$$(foreach block,$$(LAYOUT_BLOCKS_hje_top),$$(RESPIN_PARTITIONS_$(1))/$$(block)/views/$$(block)_$(2).lib))
+	$$(call layout_stage,stepping_views,views_$(2),CORNERS=$(2) $$(RESPIN_ENV_$(1)),$$(RESPIN_LEVEL_$(1)),build/$(1)/hje_top)
+endef
+
+define respin_handoff_sdc
+build/$(1)/hje_top/sdc/hje_top_$(2).sdc: $$(call content,build/$(1)/hje_top/6_final.odb build/$(1)/hje_top/final.spef \
+		build/$(1)/hje_top/synth.sdc flow/handoff_sdc.tcl $$(RESPIN_SETTINGS_$(1)))
+	$$(call layout_stage,handoff_sdc,sdc_$(2),CORNERS=slow HANDOFF_MODE=$(2) $$(RESPIN_ENV_$(1)),$$(RESPIN_LEVEL_$(1)),build/$(1)/hje_top)
+endef
+
+$(foreach respin,$(RESPINS),$(eval $(call respin_layout,$(respin))))
+
+RESPIN_LAYOUT_PRODUCTS := $(foreach respin,$(RESPINS),$(addprefix build/$(respin)/hje_top/,synth.sdc 6_final.odb \
+	final.def final.v final.spef final.gds scan/chains.txt views/hje_top.lef $(LAYOUT_CORNERS:%=views/hje_top_%.lib)))
+$(addprefix build/hash/,$(RESPIN_LAYOUT_PRODUCTS)): build/hash/%: % FORCE
+	$(stamp_content)
+
+# The register port's corner of each respin's top, after the ECO and at its
+# start, with the nets that the ECO routed again drawn bright.
+RESPIN_PICTURE_AREA := 110 0 146 7
+define respin_picture
+build/$(1)/hje_top/eco_$(2).png: $(3) build/$(1)/hje_top/6_final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(3) --eco-log build/$(1)/hje_top/logs/6_final.log \
+		--lef $$(LAYOUT_CELL_LEFS) $$(foreach block,$$(LAYOUT_BLOCKS_hje_top),$$(RESPIN_PARTITIONS_$(1))/$$(block)/views/$$(block).lef) \
+		--area $$(RESPIN_PICTURE_AREA) --scale 30 --output $$@
+endef
+$(foreach respin,$(RESPINS),$(eval $(call respin_picture,$(respin),after,build/$(respin)/hje_top/final.def)) \
+	$(eval $(call respin_picture,$(respin),before,$(RESPIN_FROM_$(respin))/final.def)))
