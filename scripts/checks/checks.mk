@@ -270,11 +270,12 @@ GRID_DROP_LIMITS := --volts 0.7 --share-of 0.63 --top-limit 2 --total-limit 3
 SIGNOFF_RUNS := build/signoff
 # A stepping's sign-off runs are named LEVEL_STEPPING (hje_top_b0).
 SIGNOFF_RUN_SUFFIX ?=
+GRID_TOP_RUN ?= hje_top$(SIGNOFF_RUN_SUFFIX)
 
 check-grid-drop:
 	@mkdir -p $(CHECK_OUT)
 	set -o pipefail; python3 scripts/checks/grid_drop.py --def $(CHECK_BUILD)/hje_top/final.def $(GRID_DROP_KIT) \
-		--lef $(KIT_LEFS) --power $(SIGNOFF_RUNS)/hje_top$(SIGNOFF_RUN_SUFFIX)/power/instances.tsv \
+		--lef $(KIT_LEFS) --power $(SIGNOFF_RUNS)/$(GRID_TOP_RUN)/power/instances.tsv \
 		$(foreach partition,$(PARTITIONS),--partition $(partition) $(CHECK_BUILD)/$(partition)/views/$(partition).lef \
 			$(SIGNOFF_RUNS)/$(partition)$(SIGNOFF_RUN_SUFFIX)) \
 		$(GRID_DROP_LIMITS) --report $(CHECK_OUT)/grid_drop.json | tee $(CHECK_OUT)/grid_drop.txt
@@ -488,7 +489,7 @@ $(LAYOUT_LEVELS:%=check-layout-b0-%): check-layout-b0-%:
 C0_START_hje_slice := 68
 C0_START_hje_shuffle := 57
 C0_CHECKS := check-spares-c0 check-floorplan-c0 check-slvt-c0 check-layout-c0 check-four-state-c0 \
-	check-scan-shift-c0 check-flat-timing-c0 check-memory-clocks-c0 check-grid-drop-c0 check-scan-crossings-c0
+	check-scan-shift-c0 check-flat-timing-c0 check-memory-clocks-c0 check-grid-drop-c0
 C0_CHECK_OUT := $(CHECK_OUT)/c0
 PROJECT_CHECKS += $(C0_CHECKS) check-floorplan-c0-case
 
@@ -544,22 +545,27 @@ $(LAYOUT_LEVELS:%=check-layout-c0-%): check-layout-c0-%:
 			$(foreach block,$(LAYOUT_BLOCKS_$*),$(C0_LEVEL_DIR)/$(block)/views/$(block).lef)
 
 # SCAN STAGES BETWEEN CLOCKS
-# The top's chains hold the register port's reg_clk flops. The check times
-# each scan stage between clk and reg_clk for hold at the fast corner in the
-# shift mode, with the clocks taken as the tester pulses them, together.
-# A0, A1 and B0 have no lockup latch where a chain changes clock and fail it
-# (signoff/pending, scan_crossings); C0 puts a lockup latch at each such stage
-# and runs the check in make checks. Its case is B0's top, which must fail.
+# Each scan stage between clk and reg_clk, timed for hold at the fast corner
+# with the clocks pulsed together as in shift. Sign-off's shift mode times
+# these stages itself, so this report is not among make checks. It gives the
+# list of stages for the run records, and its case is B0's top, which fails.
 SCAN_CROSSING_DIR_a0 := build/hje_top
 SCAN_CROSSING_DIR_a1 := build/a1/hje_top
 SCAN_CROSSING_DIR_b0 := build/b0/hje_top
 SCAN_CROSSING_DIR_c0 := build/c0/hje_top
+SCAN_CROSSING_DIR_a2 := build/a2/hje_top
+SCAN_CROSSING_DIR_b1 := build/b1/hje_top
 SCAN_CROSSING_LEVEL_a0 := hje_top
 SCAN_CROSSING_LEVEL_a1 := hje_top
-.PHONY: $(foreach stepping,a0 a1 b0 c0,check-scan-crossings-$(stepping)) check-scan-crossings-case
-$(foreach stepping,a0 a1 b0 c0,check-scan-crossings-$(stepping)): check-scan-crossings-%:
+SCAN_CROSSING_LEVEL_a2 := hje_top
+SCAN_CROSSING_LEVEL_b1 := hje_top_b0
+SCAN_CROSSING_VIEWS_a1 := build/a1/%s/views
+SCAN_CROSSING_VIEWS_a2 := build/a1/%s/views
+.PHONY: $(foreach stepping,a0 a1 a2 b0 b1 c0,check-scan-crossings-$(stepping)) check-scan-crossings-case
+$(foreach stepping,a0 a1 a2 b0 b1 c0,check-scan-crossings-$(stepping)): check-scan-crossings-%:
 	@mkdir -p $(CHECK_OUT)/$*
 	@SDC_MODE=shift LEVEL=$(or $(SCAN_CROSSING_LEVEL_$*),hje_top_$*) BUILD_DIR=$(SCAN_CROSSING_DIR_$*) THREADS=2 CORNERS=fast \
+		$(if $(SCAN_CROSSING_VIEWS_$*),PARTITION_VIEWS=$(SCAN_CROSSING_VIEWS_$*)) \
 		LAYOUT_HOOKS=$(LAYOUT_HOOKS) PYTHON=python3 CROSSING_REPORT=$(CHECK_OUT)/$*/scan_crossings.txt \
 		$(PNR) -exit scripts/checks/scan_crossings.tcl > $(CHECK_OUT)/$*/scan_crossings.log 2>&1 \
 		|| { tail -n 20 $(CHECK_OUT)/$*/scan_crossings.log; exit 1; }
@@ -568,4 +574,99 @@ $(foreach stepping,a0 a1 b0 c0,check-scan-crossings-$(stepping)): check-scan-cro
 check-scan-crossings-case:
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/scan_crossings_case.log "of them short of hold" \
 		$(MAKE) --no-print-directory check-scan-crossings-b0 CHECK_OUT=$(CHECK_OUT)/scan_crossings_case
-PROJECT_CHECKS += check-scan-crossings-case
+
+# SHIFT-MODE EXCEPTION
+# The shift mode leaves hold unchecked from reg_clk to the D pins of the
+# register port's clk flops. On each top the check proves that every such
+# pin belongs to a scan flop whose scan enable is held at 1 in shift, and
+# that without the exception some of them miss hold, so that it is needed.
+# Its case holds one covered flop's scan enable at 0, which must fail.
+SHIFT_EXCEPTION_STEPPINGS := a0 a1 a2 b0 b1 c0
+SHIFT_EXCEPTION_LEVEL_a0 := hje_top
+SHIFT_EXCEPTION_LEVEL_a1 := hje_top
+SHIFT_EXCEPTION_LEVEL_a2 := hje_top
+SHIFT_EXCEPTION_LEVEL_b1 := hje_top_b0
+SHIFT_EXCEPTION_DIR_a0 := build/hje_top
+SHIFT_EXCEPTION_VIEWS_a1 := build/a1/%s/views
+SHIFT_EXCEPTION_VIEWS_a2 := build/a1/%s/views
+SHIFT_EXCEPTION_CHECKS := $(SHIFT_EXCEPTION_STEPPINGS:%=check-shift-exception-%)
+PROJECT_CHECKS += $(SHIFT_EXCEPTION_CHECKS)
+
+.PHONY: $(SHIFT_EXCEPTION_CHECKS) check-shift-exception-case
+$(SHIFT_EXCEPTION_CHECKS): check-shift-exception-%:
+	@mkdir -p $(CHECK_OUT)/$*
+	@SDC_MODE=shift LEVEL=$(or $(SHIFT_EXCEPTION_LEVEL_$*),hje_top_$*) \
+		BUILD_DIR=$(or $(SHIFT_EXCEPTION_DIR_$*),build/$*/hje_top) THREADS=2 CORNERS=fast \
+		$(if $(SHIFT_EXCEPTION_VIEWS_$*),PARTITION_VIEWS=$(SHIFT_EXCEPTION_VIEWS_$*)) \
+		LAYOUT_HOOKS=$(LAYOUT_HOOKS) PYTHON=python3 EXCEPTION_REPORT=$(CHECK_OUT)/$*/shift_exception.txt \
+		$(EXCEPTION_FAULT) $(PNR) -exit scripts/checks/shift_exceptions.tcl > $(CHECK_OUT)/$*/shift_exception.log 2>&1 \
+		|| { tail -n 5 $(CHECK_OUT)/$*/shift_exception.log; exit 1; }
+	@sed 's/^/$*: /' $(CHECK_OUT)/$*/shift_exception.txt
+
+check-shift-exception-case:
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/shift_exception_case.log "1 not held in scan mode" \
+		$(MAKE) --no-print-directory check-shift-exception-c0 EXCEPTION_FAULT=SHIFT_EXCEPTION_FAULT=1 \
+		CHECK_OUT=$(CHECK_OUT)/shift_exception_case
+
+# RESPINS A2 AND B1
+# Each respin is a released top changed on V1 and above, beside that
+# stepping's partitions. The respin's folder gets links to those partitions,
+# so that the checks above read it as one build. The top's chains are the
+# respin's, and the partitions' those of A0 and B0, which A1 kept.
+RESPIN_BASE_a2 := build/a1/hje_top
+RESPIN_BASE_b1 := build/b0/hje_top
+RESPIN_STEPPINGS_a2 := A1 A2
+RESPIN_STEPPINGS_b1 := B0 B1
+RESPIN_SOURCES_a2 = $(SOURCES_hje_top:%=$(A1_SRC)/%)
+RESPIN_SOURCES_b1 = $(B0_SOURCES_hje_top)
+RESPIN_PARTITION_CHAINS_a2 := build
+RESPIN_PARTITION_CHAINS_b1 := build/b0
+RESPIN_CHECKS := $(foreach respin,a2 b1,check-spare-report-$(respin) check-layer-xor-$(respin) \
+	check-$(respin)-frozen-except check-four-state-$(respin) check-scan-shift-$(respin) check-flat-timing-$(respin) \
+	check-grid-drop-$(respin))
+PROJECT_CHECKS += $(RESPIN_CHECKS) check-spare-report-respin-case
+
+# $(call respin_check,RESPIN,TARGET[,VARIABLES])
+respin_check = $(MAKE) --no-print-directory $(2) CHECK_BUILD=build/$(1) CHECK_OUT=$(CHECK_OUT)/$(1) $(3)
+
+.PHONY: $(RESPIN_CHECKS) $(foreach respin,a2 b1,respin-partitions-$(respin))
+$(foreach respin,a2 b1,respin-partitions-$(respin)): respin-partitions-%:
+	@mkdir -p build/$*
+	@$(foreach partition,$(PARTITIONS),ln -sfn ../$(notdir $(RESPIN_PARTITIONS_$*))/$(partition) build/$*/$(partition);)
+
+$(foreach respin,a2 b1,check-spare-report-$(respin)): check-spare-report-%:
+	@mkdir -p $(CHECK_OUT)/$*
+	set -o pipefail; python3 scripts/checks/spares.py --lef $(KIT_LEFS) --report --near 'hje_top=u_regport.*' \
+		--steppings $(RESPIN_STEPPINGS_$*) --a1 build/$*/hje_top/final.def -- $(RESPIN_BASE_$*)/final.def \
+		| tee $(CHECK_OUT)/$*/spare_report.txt
+
+# The case holds B1 to a bar of 2.8%, which its spares meet before the ECO
+# and its unused spares do not after it.
+check-spare-report-respin-case:
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/spare_report_respin_case.log "unused spares are 2.71% of 19200 instances, under 2.8%" \
+		python3 scripts/checks/spares.py --lef $(KIT_LEFS) --report --share 2.8 --steppings B0 B1 \
+		--a1 build/b1/hje_top/final.def -- $(RESPIN_BASE_b1)/final.def
+
+$(foreach respin,a2 b1,check-layer-xor-$(respin)): check-layer-xor-%:
+	@mkdir -p $(CHECK_OUT)/$*
+	set -o pipefail; $(LAYER_XOR) --level hje_top $(RESPIN_BASE_$*)/final.gds build/$*/hje_top/final.gds \
+		| tee $(CHECK_OUT)/$*/layer_xor.txt
+
+$(foreach respin,a2 b1,check-$(respin)-frozen-except): check-%-frozen-except:
+	$(FROZEN_EXCEPT) --start $(RESPIN_BASE_$*)/final.def --final build/$*/hje_top/final.def --config signoff/hje_top_$*.toml
+
+$(foreach respin,a2 b1,check-four-state-$(respin)): check-four-state-%: respin-partitions-%
+	@$(call respin_check,$*,check-four-state,SOURCES_hje_top="$(RESPIN_SOURCES_$*)")
+
+$(foreach respin,a2 b1,check-scan-shift-$(respin)): check-scan-shift-%: respin-partitions-%
+	@$(call respin_check,$*,check-scan-shift-hje_top,SCAN_CHAINS_hje_top="build/$*/hje_top/scan/chains.txt:0 \
+		$(RESPIN_PARTITION_CHAINS_$*)/hje_shuffle/scan/chains.txt:6 \
+		$(foreach first,12 18 24 30,$(RESPIN_PARTITION_CHAINS_$*)/hje_slice/scan/chains.txt:$(first))")
+
+$(foreach respin,a2 b1,check-flat-timing-$(respin)): check-flat-timing-%: respin-partitions-%
+	@$(MAKE) --no-print-directory check-flat-timing-in FLAT_TOP_BUILD=build/$* FLAT_PARTITION_BUILD=build/$* \
+		FLAT_OUT=$(CHECK_OUT)/$*/flat_timing
+
+$(foreach respin,a2 b1,check-grid-drop-$(respin)): check-grid-drop-%: respin-partitions-%
+	@$(call respin_check,$*,check-grid-drop,GRID_TOP_RUN=hje_top_$* \
+		SIGNOFF_RUN_SUFFIX=_$(notdir $(RESPIN_PARTITIONS_$*)))

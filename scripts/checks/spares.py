@@ -335,8 +335,9 @@ def report(arguments, masters):
         print(f"spare report: ERROR {len(arguments.defs)} A0 DEFs but {len(arguments.a1)} A1 DEFs")
         print("spare report: FAIL (the report could not run)")
         sys.exit(1)
-    steppings = [("A0", path, None) for path in arguments.defs]
-    steppings += [("A1", path, index) for index, path in enumerate(arguments.a1 or [])]
+    before_name, after_name = arguments.steppings
+    steppings = [(before_name, path, None) for path in arguments.defs]
+    steppings += [(after_name, path, index) for index, path in enumerate(arguments.a1 or [])]
     anchors = {}
     for entry in arguments.near:
         level, _, pattern = entry.partition("=")
@@ -371,6 +372,13 @@ def report(arguments, masters):
                     entry["faults"].append(f"design {entry['level']} is paired with A0 {before['level']}")
                 else:
                     entry["faults"] += compare_steppings(before["result"], result, masters, entry["used"])
+
+            # A respin must leave the share of unused spares at the bar.
+            if reference is not None:
+                unused = 100.0 * (result["spares"] - len(entry["used"])) / result["instances"]
+                if unused < arguments.share:
+                    entry["faults"].append(f"unused spares are {unused:.2f}% of {result['instances']} instances, "
+                                           f"under {arguments.share:g}%")
 
             lines.append(f"spares used: {len(entry['used'])}")
             for name, reasons in entry["used"].items():
@@ -433,6 +441,8 @@ def main():
     parser.add_argument("--reach", type=float, default=25.0, help="largest flop to spare flop distance in um")
     parser.add_argument("--report", action="store_true", help="report the spares of each stepping")
     parser.add_argument("--a1", nargs="+", help="A1 DEFs, in the order of the A0 DEFs")
+    parser.add_argument("--steppings", nargs=2, default=["A0", "A1"], metavar=("BEFORE", "AFTER"),
+                        help="names of the two steppings in the report")
     parser.add_argument("--near", action="append", default=[], metavar="LEVEL=PATTERN",
                         help="count unused spares around the cells of a level that match the pattern")
     parser.add_argument("--radius", type=float, nargs="+", default=[25.0, 50.0])
