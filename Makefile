@@ -119,16 +119,33 @@ HANDOFF_FROM_a2 := build/a2/hje_top
 HANDOFF_FROM_b1 := build/b1/hje_top
 STEPPINGS := a0 a1 a2 b0 b1 c0
 
+# The scan description lists every chain of a stepping, the top's and the
+# partitions', from the flow's chain lists: the top's own, and the
+# partitions' of the stepping whose layouts it takes (A1 keeps A0's chains).
+scan-lists = $(1)/hje_top/scan/chains.txt:0 $(2)/hje_shuffle/scan/chains.txt:6:u_shuffle \
+	$(foreach pair,0:12 1:18 2:24 3:30,$(2)/hje_slice/scan/chains.txt:$(lastword $(subst :, ,$(pair))):u_slice$(firstword $(subst :, ,$(pair))))
+SCAN_LISTS_a0 := $(call scan-lists,build,build)
+SCAN_LISTS_a1 := $(SCAN_LISTS_a0)
+SCAN_LISTS_a2 := $(call scan-lists,build/a2,build)
+SCAN_LISTS_b0 := $(call scan-lists,build/b0,build/b0)
+SCAN_LISTS_b1 := $(call scan-lists,build/b1,build/b0)
+SCAN_LISTS_c0 := $(call scan-lists,build/c0,build/c0)
+
 define handoff_views
 HANDOFF_$(1) := $$(foreach kind,gds lef v spef,build/handoff/$(1)/hje_top.$$(kind)) \
-	$$(CORNERS:%=build/handoff/$(1)/hje_top_%.lib) $$(HANDOFF_MODES:%=build/handoff/$(1)/hje_top_%.sdc)
+	$$(CORNERS:%=build/handoff/$(1)/hje_top_%.lib) $$(HANDOFF_MODES:%=build/handoff/$(1)/hje_top_%.sdc) \
+	build/handoff/$(1)/hje_top_scan.txt
+build/handoff/$(1)/hje_top_scan.txt: $$(foreach spec,$$(SCAN_LISTS_$(1)),$$(firstword $$(subst :, ,$$(spec)))) \
+		scripts/scan_description.py
+	@mkdir -p $$(@D)
+	python3 scripts/scan_description.py --stepping $(1) --chains $$(SCAN_LISTS_$(1)) --output $$@
 build/handoff/$(1)/hje_top.gds: $$(HANDOFF_FROM_$(1))/final.gds
 build/handoff/$(1)/hje_top.lef: $$(HANDOFF_FROM_$(1))/views/hje_top.lef
 build/handoff/$(1)/hje_top.v: $$(HANDOFF_FROM_$(1))/final.v
 build/handoff/$(1)/hje_top.spef: $$(HANDOFF_FROM_$(1))/final.spef
 $$(CORNERS:%=build/handoff/$(1)/hje_top_%.lib): build/handoff/$(1)/hje_top_%.lib: $$(HANDOFF_FROM_$(1))/views/hje_top_%.lib
 $$(HANDOFF_MODES:%=build/handoff/$(1)/hje_top_%.sdc): build/handoff/$(1)/hje_top_%.sdc: $$(HANDOFF_FROM_$(1))/sdc/hje_top_%.sdc
-$$(HANDOFF_$(1)):
+$$(filter-out %_scan.txt,$$(HANDOFF_$(1))):
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef

@@ -649,7 +649,8 @@ check-spare-report-respin-case:
 
 $(foreach respin,a2 b1,check-layer-xor-$(respin)): check-layer-xor-%:
 	@mkdir -p $(CHECK_OUT)/$*
-	set -o pipefail; $(LAYER_XOR) --level hje_top $(RESPIN_BASE_$*)/final.gds build/$*/hje_top/final.gds \
+	set -o pipefail; $(LAYER_XOR) --steppings $(RESPIN_STEPPINGS_$*) \
+		--level hje_top $(RESPIN_BASE_$*)/final.gds build/$*/hje_top/final.gds \
 		| tee $(CHECK_OUT)/$*/layer_xor.txt
 
 $(foreach respin,a2 b1,check-$(respin)-frozen-except): check-%-frozen-except:

@@ -144,6 +144,8 @@ def main():
                         help="name of a layer that the kit does not name")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("TOP", "A0", "A1"))
+    parser.add_argument("--steppings", nargs=2, default=["A0", "A1"], metavar=("BEFORE", "AFTER"),
+                        help="names of the two steppings in the report")
     arguments = parser.parse_args()
 
     try:
@@ -161,7 +163,7 @@ def main():
     # A level that can't be compared fails alone, and the others still run.
     failed = []
     for level, first, second in arguments.level:
-        print(f"\n{level}: A0 {first}, A1 {second}")
+        print(f"\n{level}: {arguments.steppings[0]} {first}, {arguments.steppings[1]} {second}")
         start = time.monotonic()
         try:
             faults = compare_level(level, (first, second), names, arguments.threads)
