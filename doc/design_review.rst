@@ -6,7 +6,9 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults they could show. A second review of
 the plan then checked the link reset, the join bit and the dispatch lanes. The
 table keeps each finding with its failing case, the fix now in the plan or the
-interface specification, and the test or run that covers it.
+interface specification, and the test or run that covers it. The plan's
+section on the respins A2 and B1 had a review of its own on the same terms
+(rows 45 to 52).
 
 Bench runs are those of the top-level testbench (test=NAME). The link and
 build models run with make model. Where a covering test does not exist yet,
@@ -527,6 +529,78 @@ fix and the run that covers it.
      - The plan now gives each part as measured, with the skew after the
        common path is credited.
      - Plan, Stepping C0, Hold buffers and scan order.
+   * - 45
+     - The plan sorted each clock's flops by falling arrival and then said
+       that the reg_clk flop with the latest arrival launches the exit,
+       which the sort puts first, not last. Sized on the earliest flop, the
+       exit would miss hold by about 3 to 15 ps with 30 gates.
+     - Serious
+     - The plan now states the order as built: the latest reg_clk flop is
+       moved last. The gate counts were set on the routed ECO.
+     - Sign-off shift hold of hje_top_a2 and hje_top_b1 at SS, TT and FF
+       (run record a2_b1_respin).
+   * - 46
+     - B1 takes 34 spare gates, over the 30 that the ECO stage allows a
+       change, and A2 sits at the limit with no gate in hand.
+     - Serious
+     - No change to the count. The 30-gate bound is the statement of work's
+       for A1's two functional changes. B1's configuration raises the
+       stage's limit to 34, for gates on the scan path alone, and both tops
+       keep over 2.6% unused spares. A2's exit holds by 31.6 ps at FF.
+     - make check-spare-report-a2, -b1 and their case; sign-off shift hold.
+   * - 47
+     - The clk flop before the restitched part keeps its place and feeds
+       the clk flop with the latest arrival, which may capture later than
+       it launches by up to 26 ps.
+     - Moderate
+     - The first flop of the new order arrives 1.1 ps (A2) and 0.1 ps (B1)
+       after its predecessor, which the ECO stage prints. The stage is
+       timed by sign-off.
+     - ECO stage logs; sign-off shift hold.
+   * - 48
+     - Ordering by arrival alone could stitch flops across the top logic,
+       with long wires and slews that no buffer can mend.
+     - Moderate
+     - The restitched part lies within the register port's corner (123 and
+       111 flops within 32 x 3 um), so every new stage is short. The plan
+       now says so.
+     - Sign-off electrical of hje_top_a2 and hje_top_b1; run record
+       a2_b1_respin (wire of the changed nets).
+   * - 49
+     - The exit delay relies on the scan-enable gate, but the plan did not
+       say that the func mode holds scan_en at 0, nor how long scan_en must
+       settle before the first shift edge.
+     - Minor
+     - Both are now in the plan, and the settling time in the integration
+       notes.
+     - constraints/hje_top.sdc (case analysis in func); integration notes,
+       Scan.
+   * - 50
+     - The frozen table leaves the changed nets out of M1, where the
+       statement of work freezes M1 on every net.
+     - Minor
+     - No change to the table, because sign-off counts a V1 cut as M1. The
+       layer comparison holds M1 and every layer below V1 on every net.
+     - make check-layer-xor-a2 and -b1.
+   * - 51
+     - The check list for A2 and B1 left out the shift exception, the scan
+       shift simulation has no delays, and a chain list written in the
+       checkout would change the earlier steppings.
+     - Minor
+     - The shift exception runs on all six tops. The plan says that the
+       simulation proves order and polarity and sign-off the timing. Each
+       respin writes its chain list in its own build folder.
+     - make check-shift-exception-a2, -b1; check-scan-shift-a2, -b1;
+       check-a0-unchanged, -a1, -b0.
+   * - 52
+     - The C0 section puts reg_clk flops in chains 4 and 5, and the ECO
+       mends chain 5 only.
+     - Minor
+     - In A0, A1 and B0 only chain 5 holds reg_clk flops. The ECO finds the
+       chains by query and stops on one that does not end on a spare flop
+       on clk, and the scan-crossing report lists every stage between the
+       clocks after it.
+     - make check-scan-crossings-a2 and -b1 (run record a2_b1_respin).
 
 Open points
 -----------
@@ -547,6 +621,7 @@ Open points
   A1's bench).
 - The rows above that name a bench run rest on sign-off's bench runs of the
   testbench at commit b262703, which pass at the top and in both partitions.
-- In the top's scan chains 4 and 5 the stages from reg_clk to clk miss
-  hold by about 240 ps in shift, with no lockup latch, in B0 and C0 (row
-  38, signoff/pending). A0 and A1 were not timed.
+- The stages from reg_clk to clk of the top's chain 5 miss hold in shift in
+  A0, A1 and B0, which sign-off reads since release 1.3 and signoff/pending
+  lists as those steppings' fault. C0 (row 38) and the respins A2 and B1
+  (rows 45 to 52) mend it.

@@ -12,9 +12,9 @@ these notes give what the chip needs around it.
 Steppings
 ---------
 
-The block comes in four steppings. A0, A1 and B0 have the same outline,
-pins, clocks, registers, power grid and bumps, and C0 has B0's clocks and
-registers in a smaller outline. A1 is a metal-only respin of A0: its
+The block comes in six steppings. A0, A1, A2, B0 and B1 have the same
+outline, pins, clocks, registers, power grid and bumps, and C0 has B0's
+clocks and registers in a smaller outline. A1 is a metal-only respin of A0: its
 partitions differ from A0's by spare cells rewired on V1 and above, and the
 top's own layout is A0's. B0 is a full-layer revision with new masks at
 every layer. It behaves as A1 at every port and register, and gates the
@@ -39,6 +39,28 @@ clock of each memory port inside the block. Two rules differ.
 Every layer below V1 (M1, the vias to it and every device layer) is the same
 in both steppings' GDS (make check-layer-xor, run record a1_respin), so a
 chip can take A1 as a metal-only change on the same masks below V1.
+
+A2 and B1 are metal-only respins of the A1 and B0 tops that mend a scan
+fault (Scan, below). Their partitions are A1's and B0's, and every layer
+below V1 is the same as in A1 and B0 (make check-layer-xor-a2 and -b1), so
+a chip can take A2 on A1's masks and B1 on B0's. They behave as A1 and B0
+at every port and register in functional operation. Only the order of
+chain 5 differs.
+
+.. list-table:: Which stepping to use
+   :header-rows: 1
+
+   * - Purpose
+     - Stepping
+   * - A chip on the A0 or A1 masks below V1
+     - A2, the only one of the three whose chains shift with both clocks
+       pulsed together
+   * - A chip on the B0 masks below V1
+     - B1, for the same reason
+   * - A new chip, or one with room for a new footprint
+     - C0, the smallest, with B0's behaviour
+   * - Functional models of the A1 or B0 behaviour
+     - any of A1, A2 or B0, B1, C0, whose netlists match at every port
 
 C0 is B0 in a smaller outline, with B0's RTL and therefore B0's behaviour at
 every port and register. Its footprint is new, so a chip that takes C0 in
@@ -90,9 +112,8 @@ Hand-off views
 --------------
 
 make views builds every view of each stepping from the checkout and copies
-them into build/handoff/a0, build/handoff/a1, build/handoff/b0 and
-build/handoff/c0. B0's abstract has A0's pins in A0's places, and C0's has
-its own outline and pin places.
+them into build/handoff/STEPPING (a0, a1, a2, b0, b1 and c0). B0's abstract
+has A0's pins in A0's places, and C0's has its own outline and pin places.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +123,8 @@ its own outline and pin places.
    * - hje_top.gds
      - Layout, partitions merged in
    * - hje_top.lef
-     - Abstract with pins and obstructions (the same in both steppings)
+     - Abstract with pins and obstructions (the same in A0, A1, A2, B0 and
+       B1)
    * - hje_top_slow.lib, hje_top_typical.lib, hje_top_fast.lib
      - Timing models from the routed block with its parasitics, one for each
        of the kit's SS, TT and FF libraries, each written in a session that
@@ -116,6 +138,9 @@ its own outline and pin places.
        the routed top. Each port budget counts from the clock pin of a
        register at the tree's mean arrival (set_input_delay and
        set_output_delay with -reference_pin).
+   * - hje_top_scan.txt
+     - The 36 chains, each with its ports, its length and its flops from
+       scan_in to scan_out, partition flops under their instance path
 
 The SRAM macros have a typical timing view only, and the constraints derate
 their delays by 10% where other cells get 5%. Every timing figure through
@@ -139,7 +164,7 @@ Clocks and resets
      - Every port but the register port
    * - reg_clk
      - 5.0 ns, asynchronous to clk
-     - 10 ns
+     - 10 ns, pulsed with clk
      - The register port
 
 .. list-table::
@@ -274,17 +299,50 @@ decode an access. scan_en must be low in functional operation. Only the
 func and shift modes are constrained, so capture is timed by the func
 constraints.
 
-Chains 4 and 5 of the top hold the register port's reg_clk flops. In A0,
-A1 and B0 no lockup latch stands where they change clock: with both clocks
-pulsed together, every stage from reg_clk to clk misses hold by about 220
-to 240 ps at the fast corner (A0 and A1 have 12 such stages, B0 8), so
-those chains lose a bit there, and no single offset between the two
-clocks' pulses mends both directions of crossing. A test program for A0,
-A1 or B0 must treat those two chains as faulty (signoff/pending,
-scan_crossings). C0 puts a lockup latch at each of its four stages between
-the clocks (build/c0/hje_top/scan/lockup_latches.txt); its chains keep
-their lengths, since a latch takes no shift cycle, and shift with both
-clocks pulsed together.
+The register port's 87 reg_clk flops sit in the top's chain 5 in A0, A1,
+A2, B0 and B1, and in chains 4 and 5 in C0. In shift the tester pulses
+clk and reg_clk together, and the clk tree reaches the register port about
+230 ps after the reg_clk tree, so a stage from a reg_clk flop into a clk
+flop needs a lockup latch or delay.
+
+.. list-table:: Chain 5 by stepping
+   :header-rows: 1
+
+   * - Stepping
+     - Stages from reg_clk into clk
+     - Shift hold at FF
+     - Use
+   * - A0, A1
+     - 12, none mended
+     - -226.1 ps (signoff/pending)
+     - Chain 5 loses bits; treat it as faulty
+   * - B0
+     - 8, none mended
+     - -249.7 ps (signoff/pending)
+     - Chain 5 loses bits; treat it as faulty
+   * - A2, B1
+     - 1, through 30 (A2) or 34 (B1) spare gates
+     - met at every corner (sign-off)
+     - Every chain shifts
+   * - C0
+     - 2 in chain 4 and 2 in chain 5, each through a lockup latch
+     - met at every corner (sign-off)
+     - Every chain shifts
+
+Every chain keeps its length in every stepping: chains 0 to 4 of the top
+hold 664 flops, and chain 5 662 in A0, A1 and A2 and 664 in B0 and B1. A2
+and B1 put chain 5's part in the register port's corner in a new order, its
+clk flops first and its reg_clk flops after them, and end it on the same
+spare flop. The hand-off gives each stepping's chains, flop by flop from
+scan_in to scan_out, in hje_top_scan.txt. In A2 and B1 the one stage from
+reg_clk into clk runs through a delay that is gated by scan enable, so
+scan_en must be high at least 2 ns before the first shift edge after
+capture. C0's latches are listed in build/c0/hje_top/scan/lockup_latches.txt.
+
+Capture is timed by the func constraints, in which clk and reg_clk are
+asynchronous. The stages from reg_clk into the register port's clk flops
+miss hold by about 250 ps when both clocks are pulsed together, so a test
+program pulses one clock at a time in capture, in every stepping.
 
 Power
 -----

@@ -189,6 +189,13 @@ Test
   of a synchronizer.
 - Shift mode runs both clocks at 10 ns with scan_en high. scan_en gets a
   buffer tree in every level.
+- The tester pulses clk and reg_clk together in shift, so the shift mode
+  times them as one clock, with setup and hold at every scan input between
+  them. Hold from reg_clk to the D pins of the register port's clk flops is
+  not checked there, since every flop takes SI while scan_en is high
+  (make check-shift-exception-STEPPING proves it on each top). Capture is
+  timed by the func mode, in which the clocks are asynchronous, so a test
+  program pulses one clock at a time in capture.
 
 Sizes and margins
 -----------------
@@ -1148,6 +1155,81 @@ on B0: spares, floorplan and layout targets at C0's own start utilization,
 SLVT share, four-state, scan shift through every chain, flat timing at both
 corners in both modes, memory clocks, the top's grid drop and C0's product
 digests.
+
+Respins A2 and B1
+~~~~~~~~~~~~~~~~~
+
+Chain 5 of the top holds the register port's 87 reg_clk flops among its
+clk flops, stitched by location. In A0 and A1 it enters reg_clk twelve times
+and leaves it twelve times, in B0 eight times each way. Every stage from
+reg_clk into clk misses hold in shift by 226 to 250 ps at FF (362 to 385 ps
+at SS), since the clk tree reaches the register port about 230 ps after the
+reg_clk tree. Stages from clk into reg_clk hold by about 190 ps. Sign-off's
+shift mode reads the fault since release 1.3 (signoff/pending), and C0 mends
+it with lockup latches. A2 and B1 mend it in A1 and B0 by a metal-only ECO of
+the top, under A1's respin rules: devices, M1 and placement stay, no cell is
+added, moved or resized, the clock tree is unchanged, and new logic comes
+from spare cells.
+
+- The part of chain 5 from its first reg_clk flop on is put in a new order:
+  its clk flops, then its reg_clk flops, then the spare flop that ends the
+  chain. One stage from reg_clk into clk is left. Each clock's flops go in
+  order of falling clock arrival at FF, so that no new stage within a clock
+  captures much later than it launches, except that the reg_clk flop with
+  the latest arrival goes last, because it launches the exit and so leaves
+  it the least delay to make up. The first clk flop of the new order
+  arrives 1.1 ps (A2) and 0.1 ps (B1) after the flop before it, which keeps
+  its place (the ECO stage's log).
+- The part is the register port's corner of the top: 123 flops in A2 and
+  111 in B1, spare flop included, all within x 110 to 142 um and y 1 to
+  4 um, so the new stages are short wherever they fall in the order.
+- A hold buffer that serves one scan input alone moves with its flop, so
+  that no buffer is left without a load.
+- The exit stage runs through a chain of spare gates, taken from the
+  nearest clusters. The first gate ANDs it with the capture flop's scan
+  enable net. The func mode holds scan_en at 0 by case analysis, so there
+  the delay is constant and untimed. Without the gate, that mode's bound on
+  every path between the clocks (943 ps, set_max_delay
+  -ignore_clock_latency) would hold the delay to about 840 ps at SS, while
+  hold at FF needs about 230 ps, and the gates' delay grows about 3.1 times
+  from FF to SS. The window would be 238 to 258 ps at FF with the 5%
+  derates. The other gates have all their inputs on the signal, but for
+  each XOR2, whose second input stays tied low, and the inversions come out
+  even, so the chain keeps its polarity and length.
+- A2 takes 30 spare gates and B1 34, since the spare flop that ends B1's
+  chain is clocked about 33 ps later. The counts were set on the routed
+  and extracted ECO at FF, where the exit holds by 31.6 ps (A2) and
+  18.8 ps (B1). A1's limit of 30 gates bounds a functional change, and
+  B1's configuration raises the ECO stage's limit to 34 for gates that lie
+  on the scan path alone. Each top keeps over 2.6% of its instances as
+  unused spares, and no spare flop is used.
+- scan_en must settle before the first shift edge after capture through the
+  gate and the delay, about 0.9 ns at SS, which the tester's half period
+  covers (integration notes, Scan).
+- A lockup latch from spares was not taken: a latch needs a clock, and the
+  clock tree may not change. Restitching alone cannot end the chain on a
+  reg_clk flop either, since scan_out's hold is held to clk's mean arrival
+  and misses by about 140 ps from a reg_clk flop.
+- The ECO finds the chains that hold reg_clk flops by query, and stops if a
+  chain does not end on a spare flop on clk. In A0, A1 and B0 only chain 5
+  holds them. The scan-crossing report (make check-scan-crossings-a2, -b1)
+  lists every stage between the clocks after the ECO, and sign-off's shift
+  mode times each.
+
+The ECO is eco/scan_exit.tcl, sourced by eco/a2/hje_top.tcl and
+eco/b1/hje_top.tcl in the functional ECO stage, on the released top
+databases (build/a1/hje_top, which is A0's, and build/b0/hje_top). It writes
+the new chain order to the respin's own build/a2/hje_top/scan/chains.txt and
+build/b1/hje_top/scan/chains.txt, which the scan shift simulation and the
+hand-off read. The scan shift simulation has no delays, so it proves the
+order and polarity, and sign-off's shift mode proves the timing. The partitions of A2 and B1 are A1's and B0's as signed
+off. hje_top_a2.toml and hje_top_b1.toml hold each to its start by a
+[frozen] table (ports, clock tree, placement, base layers, pins, and M1 on
+every net that the ECO did not change). Sign-off's M1 check counts a V1 cut
+as an M1 change, so the changed nets are left out of it, and the layer
+comparison holds M1 on every net. The project's checks run on both: layer
+comparison below V1, spares, the shift exception, four-state, scan shift,
+flat timing, the top's grid drop and product digests.
 
 RTL freeze
 ----------
