@@ -454,14 +454,14 @@ model:
 # SIGN-OFF
 # Every stepping is built to GDS and views first. The partitions' eight runs
 # go side by side, four at a time, each with its own log, and then the six
-# tops two at a time, because a top reads its partitions' views and sign-off
-# reports and takes up to 20 GB.
+# tops three at a time at five threads, because a top reads its partitions'
+# views and sign-off reports and two took 28 GB together at their peak.
 SIGNOFF_CHECKS += check-slvt check-a0-unchanged check-a0-unchanged-case check-a1-unchanged check-a1-unchanged-case \
 	check-b0-unchanged check-b0-unchanged-case check-c0-unchanged check-c0-unchanged-case \
 	check-a2-unchanged check-a2-unchanged-case check-b1-unchanged check-b1-unchanged-case
 include scripts/checks/checks.mk
 
-SIGNOFF_TOP_THREADS ?= 7
+SIGNOFF_TOP_THREADS ?= 5
 PARTITION_CONFIGS := $(PARTITIONS) $(PARTITIONS:%=%_a1) $(PARTITIONS:%=%_b0) $(PARTITIONS:%=%_c0)
 TOP_CONFIGS := hje_top hje_top_a1 hje_top_a2 hje_top_b0 hje_top_b1 hje_top_c0
 
@@ -475,7 +475,7 @@ signoff:
 	$(MAKE) a2 b1 build/a2/hje_top/floorplan.png build/b1/hje_top/floorplan.png
 	scripts/steps.sh \
 		"$(MAKE) --no-print-directory -j 4 $(PARTITION_CONFIGS:%=signoff-%)" \
-		"$(MAKE) --no-print-directory -k -j 2 $(TOP_CONFIGS:%=signoff-%)" \
+		"$(MAKE) --no-print-directory -k -j 3 $(TOP_CONFIGS:%=signoff-%)" \
 		"$(MAKE) checks"
 
 $(PARTITION_CONFIGS:%=signoff-%): signoff-%:

@@ -393,6 +393,24 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - 0
      - 2517.0
      - f258c5d
+   * - hje_top_a2
+     - functional_eco
+     - 0.0143
+     - 0.0000
+     - 0.0026
+     - n/a
+     - 0
+     - 3061.8
+     - de5b6ee
+   * - hje_top_b1
+     - functional_eco
+     - 0.0493
+     - 0.0000
+     - 0.0029
+     - n/a
+     - 0
+     - 2993.1
+     - de5b6ee
 
 .. end of the table of runs
 

@@ -40,3 +40,5 @@ hje_slice_c0,6_final,0.0304,0.0000,0.0090,0,0,2618.5,7c2ab55
 hje_shuffle_c0,6_final,0.0295,0.0000,0.0102,0,0,3454.6,7c2ab55
 hje_top_c0,6_final,0.0291,0.0000,0.0036,0,0,2514.5,5d553f8
 hje_top_c0,6_final,0.0099,0.0000,0.0052,0,0,2517.0,f258c5d
+hje_top_a2,functional_eco,0.0143,0.0000,0.0026,,0,3061.8,de5b6ee
+hje_top_b1,functional_eco,0.0493,0.0000,0.0029,,0,2993.1,de5b6ee

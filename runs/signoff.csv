@@ -161,9 +161,9 @@ hje_top,bench_receive_tuples_per_cycle,1.882
 hje_top,cell_area_um2,3020.29
 hje_top,core_area_um2,79109.9
 hje_top,die_area_um2,80203.5
-hje_top,excepted_endpoints,416
-hje_top,exceptions,8
-hje_top,hold_slack_ns,0.002447
+hje_top,excepted_endpoints,255
+hje_top,exceptions,9
+hje_top,hold_slack_ns,-0.361741
 hje_top,max_delays_ns,0.943
 hje_top,period_ns,0.943
 hje_top,power_mw,227.731
@@ -181,9 +181,9 @@ hje_top_a1,bench_receive_tuples_per_cycle,1.882
 hje_top_a1,cell_area_um2,3020.29
 hje_top_a1,core_area_um2,79109.9
 hje_top_a1,die_area_um2,80203.5
-hje_top_a1,excepted_endpoints,416
-hje_top_a1,exceptions,8
-hje_top_a1,hold_slack_ns,0.002447
+hje_top_a1,excepted_endpoints,255
+hje_top_a1,exceptions,9
+hje_top_a1,hold_slack_ns,-0.361741
 hje_top_a1,max_delays_ns,0.943
 hje_top_a1,period_ns,0.943
 hje_top_a1,power_mw,227.787
@@ -191,6 +191,26 @@ hje_top_a1,setup_slack_ns,0.01238
 hje_top_a1,synth_cells,7459
 hje_top_a1,timed_endpoints,18570
 hje_top_a1,wire_length_um,328552
+hje_top_a2,bench_cycles,19178
+hje_top_a2,bench_flush_cycles,203
+hje_top_a2,bench_host_tuples_per_cycle,1.819
+hje_top_a2,bench_link_to_result_cycles,21
+hje_top_a2,bench_probe_to_result_cycles,14
+hje_top_a2,bench_probe_tuples_per_cycle,0.826
+hje_top_a2,bench_receive_tuples_per_cycle,1.882
+hje_top_a2,cell_area_um2,3020.29
+hje_top_a2,core_area_um2,79109.9
+hje_top_a2,die_area_um2,80203.5
+hje_top_a2,excepted_endpoints,209
+hje_top_a2,exceptions,9
+hje_top_a2,hold_slack_ns,0.002447
+hje_top_a2,max_delays_ns,0.943
+hje_top_a2,period_ns,0.943
+hje_top_a2,power_mw,227.787
+hje_top_a2,setup_slack_ns,0.01238
+hje_top_a2,synth_cells,7459
+hje_top_a2,timed_endpoints,18569
+hje_top_a2,wire_length_um,328990
 hje_top_b0,bench_cycles,19178
 hje_top_b0,bench_flush_cycles,203
 hje_top_b0,bench_host_tuples_per_cycle,1.819
@@ -201,9 +221,9 @@ hje_top_b0,bench_receive_tuples_per_cycle,1.882
 hje_top_b0,cell_area_um2,2951.59
 hje_top_b0,core_area_um2,79109.9
 hje_top_b0,die_area_um2,80203.5
-hje_top_b0,excepted_endpoints,384
-hje_top_b0,exceptions,8
-hje_top_b0,hold_slack_ns,0.004198
+hje_top_b0,excepted_endpoints,239
+hje_top_b0,exceptions,9
+hje_top_b0,hold_slack_ns,-0.385296
 hje_top_b0,max_delays_ns,0.943
 hje_top_b0,period_ns,0.943
 hje_top_b0,power_mw,104.108
@@ -211,6 +231,26 @@ hje_top_b0,setup_slack_ns,0.048726
 hje_top_b0,synth_cells,7444
 hje_top_b0,timed_endpoints,18574
 hje_top_b0,wire_length_um,316089
+hje_top_b1,bench_cycles,19178
+hje_top_b1,bench_flush_cycles,203
+hje_top_b1,bench_host_tuples_per_cycle,1.819
+hje_top_b1,bench_link_to_result_cycles,21
+hje_top_b1,bench_probe_to_result_cycles,14
+hje_top_b1,bench_probe_tuples_per_cycle,0.826
+hje_top_b1,bench_receive_tuples_per_cycle,1.882
+hje_top_b1,cell_area_um2,2951.59
+hje_top_b1,core_area_um2,79109.9
+hje_top_b1,die_area_um2,80203.5
+hje_top_b1,excepted_endpoints,209
+hje_top_b1,exceptions,9
+hje_top_b1,hold_slack_ns,0.004198
+hje_top_b1,max_delays_ns,0.943
+hje_top_b1,period_ns,0.943
+hje_top_b1,power_mw,104.109
+hje_top_b1,setup_slack_ns,0.048645
+hje_top_b1,synth_cells,7444
+hje_top_b1,timed_endpoints,18573
+hje_top_b1,wire_length_um,316566
 hje_top_c0,bench_cycles,19178
 hje_top_c0,bench_flush_cycles,203
 hje_top_c0,bench_host_tuples_per_cycle,1.819
@@ -221,8 +261,8 @@ hje_top_c0,bench_receive_tuples_per_cycle,1.882
 hje_top_c0,cell_area_um2,2478.83
 hje_top_c0,core_area_um2,62274.6
 hje_top_c0,die_area_um2,63250.6
-hje_top_c0,excepted_endpoints,336
-hje_top_c0,exceptions,8
+hje_top_c0,excepted_endpoints,215
+hje_top_c0,exceptions,9
 hje_top_c0,hold_slack_ns,0.006144
 hje_top_c0,max_delays_ns,0.943
 hje_top_c0,period_ns,0.943

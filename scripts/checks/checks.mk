@@ -590,7 +590,7 @@ SHIFT_EXCEPTION_DIR_a0 := build/hje_top
 SHIFT_EXCEPTION_VIEWS_a1 := build/a1/%s/views
 SHIFT_EXCEPTION_VIEWS_a2 := build/a1/%s/views
 SHIFT_EXCEPTION_CHECKS := $(SHIFT_EXCEPTION_STEPPINGS:%=check-shift-exception-%)
-PROJECT_CHECKS += $(SHIFT_EXCEPTION_CHECKS)
+PROJECT_CHECKS += $(SHIFT_EXCEPTION_CHECKS) check-shift-exception-case
 
 .PHONY: $(SHIFT_EXCEPTION_CHECKS) check-shift-exception-case
 $(SHIFT_EXCEPTION_CHECKS): check-shift-exception-%:
