@@ -485,3 +485,17 @@ Records
   signed off, the twelve verdicts with the lock compared in each, the C0
   configurations with ``--release``, the project checks and what was not
   checked.
+- ``c0_findings.rst``: the C0 top's hold buffers at the partition outputs
+  and output ports taken apart at the fast corner (launch and capture clock
+  arrivals, delay without the buffers, requirement), what a later stepping
+  would move to remove them, and the setup that the lockup latches cost,
+  path by path, against the top built without them.
+- ``a2_b1_respin.rst``: the respins A2 and B1, metal-only ECOs of the A1
+  and B0 tops that restitch scan chain 5: every stage between the clocks
+  with its shift hold before and after, the chains, the nets and layers
+  changed, func and shift timing, and the register port's corner before and
+  after (``hje_top_a2-eco-start.png``, ``hje_top_a2-eco.png`` and the B1
+  pair).
+- ``a2_products.sha256`` and ``b1_products.sha256``: digests of each
+  respin's netlist, layout, parasitics, chain list and views, read by
+  ``make check-a2-unchanged`` and ``check-b1-unchanged``.
