@@ -122,6 +122,8 @@ STEPPINGS := a0 a1 a2 b0 b1 c0
 # The scan description lists every chain of a stepping, the top's and the
 # partitions', from the flow's chain lists: the top's own, and the
 # partitions' of the stepping whose layouts it takes (A1 keeps A0's chains).
+# A list is written by placement and may be rewritten by a later stage, so
+# the description waits for each level's final database.
 scan-lists = $(1)/hje_top/scan/chains.txt:0 $(2)/hje_shuffle/scan/chains.txt:6:u_shuffle \
 	$(foreach pair,0:12 1:18 2:24 3:30,$(2)/hje_slice/scan/chains.txt:$(lastword $(subst :, ,$(pair))):u_slice$(firstword $(subst :, ,$(pair))))
 SCAN_LISTS_a0 := $(call scan-lists,build,build)
@@ -135,8 +137,8 @@ define handoff_views
 HANDOFF_$(1) := $$(foreach kind,gds lef v spef,build/handoff/$(1)/hje_top.$$(kind)) \
 	$$(CORNERS:%=build/handoff/$(1)/hje_top_%.lib) $$(HANDOFF_MODES:%=build/handoff/$(1)/hje_top_%.sdc) \
 	build/handoff/$(1)/hje_top_scan.txt
-build/handoff/$(1)/hje_top_scan.txt: $$(foreach spec,$$(SCAN_LISTS_$(1)),$$(firstword $$(subst :, ,$$(spec)))) \
-		scripts/scan_description.py
+build/handoff/$(1)/hje_top_scan.txt: $$(sort $$(foreach spec,$$(SCAN_LISTS_$(1)), \
+		$$(patsubst %/scan/chains.txt,%/6_final.odb,$$(firstword $$(subst :, ,$$(spec)))))) scripts/scan_description.py
 	@mkdir -p $$(@D)
 	python3 scripts/scan_description.py --stepping $(1) --chains $$(SCAN_LISTS_$(1)) --output $$@
 build/handoff/$(1)/hje_top.gds: $$(HANDOFF_FROM_$(1))/final.gds
