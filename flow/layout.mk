@@ -97,6 +97,9 @@ build/%/2_floorplan.def: build/%/2_floorplan.odb ;
 build/%/3_1_place_global.def build/%/3_1_place_global.v: build/%/3_1_place_global.odb ;
 build/%/3_place.def: build/%/3_place.odb ;
 build/%/final.def build/%/final.v build/%/final.spef: build/%/6_final.odb ;
+# Global placement writes the scan chain list (C0's tree stage writes it
+# again).
+build/%/scan/chains.txt: build/%/3_1_place_global.odb ;
 
 # GDS
 # Cells come from the kit's GDS and each partition from its own; the memories
