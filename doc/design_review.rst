@@ -466,8 +466,9 @@ fix and the run that covers it.
        240 ps, because the clk tree is that much later. C0 now puts a
        lockup latch (DLLx1, open while the launching clock is low, on the
        launching flop's leaf) at each of its four stages between the clocks
-       (flow/scan_lockup.tcl). A0, A1 and B0 keep the fault
-       (signoff/pending, scan_crossings).
+       (flow/scan_lockup.tcl). A0, A1 and B0 keep the fault, which
+       signoff/pending lists as theirs, and A2 and B1 mend it (rows 45 to
+       52).
      - The leaf order's own count (clock changes 54 to 4 at the top,
        build/c0/hje_top/logs/4_cts.log) and the latch list
        (build/c0/hje_top/scan/lockup_latches.txt). make

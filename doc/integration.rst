@@ -376,10 +376,10 @@ VDD and 1.24% on VSS at the top.
 Status
 ------
 
-The release run of v1.2 was make signoff from a clean checkout of commit
-f258c5d, beside the specification's locked limits (run record
-signoff_v1_2). It builds the four steppings, signs off every level of
-each with the lock compared, and runs the project's checks.
+The release run of v1.3 was make signoff from a clean checkout of commit
+bdc71dc, beside the specification's locked limits (run record
+signoff_v1_3). It builds the six steppings, signs off every level of each
+with the lock compared, and runs the project's checks.
 
 .. list-table::
    :header-rows: 1
@@ -387,37 +387,50 @@ each with the lock compared, and runs the project's checks.
    * - Level
      - A0
      - A1
+     - A2
      - B0
+     - B1
      - C0
    * - hje_slice
      - SIGNOFF PASS
      - SIGNOFF PASS
+     - A1's
      - SIGNOFF PASS
+     - B0's
      - SIGNOFF PASS
    * - hje_shuffle
      - SIGNOFF PASS
      - SIGNOFF OPEN on frozen M1 ('tool:')
+     - A1's
      - SIGNOFF PASS
+     - B0's
      - SIGNOFF PASS
    * - hje_top
-     - SIGNOFF OPEN on ir ('tool:')
-     - SIGNOFF OPEN on ir ('tool:') and levels
+     - SIGNOFF OPEN on ir ('tool:') and shift hold (A0's fault)
+     - SIGNOFF OPEN on ir ('tool:'), levels and shift hold (A1's fault)
+     - SIGNOFF OPEN on ir and frozen M1 ('tool:') and levels
+     - SIGNOFF OPEN on shift hold (B0's fault)
      - SIGNOFF PASS
      - SIGNOFF PASS
 
-B0 and C0 end in SIGNOFF PASS at every level in the release run of v1.2
-(run records signoff_v1_2 and c0_layout), C0's top at 1.77% on VDD in the
-IR drop check. B0 carries the scan fault of chains 4 and 5 above, which C0's
-lockup latches mend. C0 is the smaller block, 63,251 um2 against 80,204 um2
-as bounding boxes, at the same function and 0.5% less power.
+B1 and C0 end in SIGNOFF PASS at every level. B1 is the stepping for a chip
+on B0's masks, and C0 the smaller block (63,251 um2 against 80,204 um2 as
+bounding boxes) at the same function and 0.5% less power. C0's top reads
+1.77% on VDD in the IR drop check, and B1's 1.97%.
 
-A1's shuffle frozen check holds M1 on every net but the rewired ones. It
-counts 44 V1 cuts that the router re-landed on neighbouring nets as M1
-changes, so it stands under a 'tool:' row (run record a1_frozen_m1). The A1
-top's levels check is open for that reason alone.
+The shift hold of A0, A1 and B0 is their scan fault (Scan, above): sign-off
+reads it since the shift mode times clk and reg_clk as one clock, and
+signoff/pending lists it as each stepping's own. A2 and B1 mend it.
 
-A0 and A1 are therefore not signed off as a whole. Their tops stay open on
-hje_top:ir and hje_top_a1:ir in signoff/pending.
+A1's shuffle and A2's top hold M1 in their frozen checks on every net but
+those that the ECO rewired. The check counts V1 cuts that the router
+re-landed on neighbouring nets as M1 changes (44 in the A1 shuffle, 4 in
+the A2 top), so each stands under a 'tool:' row, and the layer comparison,
+which finds no M1 difference, stands in (run records a1_frozen_m1 and
+a2_b1_respin). The A1 and A2 tops' levels checks are open for the A1
+shuffle's sake alone.
+
+The IR drop of the A0, A1 and A2 tops stands under 'tool:' rows:
 
 - The check shares each partition's current by the partition's M5 pins and
   puts each share on one node in the row of the partition's centre, where
@@ -427,8 +440,8 @@ hje_top:ir and hje_top_a1:ir in signoff/pending.
   where its own run draws it. It reads 1.50% on VDD and 1.68% on VSS at the
   top, and 2.57% and 2.47% with the shuffle's own worst cell, against 2% and
   3% of 0.63 V.
-- A1 has the same grid, cells and partition pins, and its partitions draw
-  the same power to 0.1%.
+- A1 and A2 have the same grid, cells and partition pins as A0, and their
+  partitions draw the same power to 0.1%.
 
 An integrator who takes the block's supply at other bumps than its 436 pins
 must run that analysis again.
@@ -438,7 +451,8 @@ stepping:
 
 - A0: setup +9.3 ps, hold +2.6 ps.
 - A1: setup +14.2 ps, hold +2.6 ps.
-- B0: setup +49.6 ps, hold +2.9 ps.
+- A2: setup +8.3 ps, hold +2.6 ps.
+- B0 and B1: setup +49.6 ps, hold +2.9 ps.
 - C0: setup +30.2 ps, hold +5.2 ps.
 
 Other items that were not checked:

@@ -1108,14 +1108,15 @@ follow a short path. The register port's reg_clk flops in the top's chains
 once, where the location order changed clock 54 times on the same
 placement. In shift the tester pulses both clocks together, and the clk
 tree reaches its flops about 240 ps after the reg_clk tree, so a stage
-from reg_clk to clk cannot hold (A0, A1 and B0 miss it, signoff/pending,
-scan_crossings). C0 therefore puts a lockup latch at each of the four
+from reg_clk to clk cannot hold (A0, A1 and B0 miss it, as signoff/pending
+lists, and A2 and B1 mend it on metal). C0 therefore puts a lockup latch at each of the four
 stages between the clocks (flow/scan_lockup.tcl, after the new order and
 before repair): a DLLx1, open while the launching clock is low, hangs on
 the launching flop's leaf beside it and hands the bit on half a shift
 period later. The chains keep their lengths, since the latch takes no
-shift cycle, and make check-scan-crossings-c0 times each stage for hold
-with both clocks pulsed together. The script
+shift cycle, and sign-off's shift mode times each stage for hold with
+both clocks pulsed together (make check-scan-crossings-c0 lists them). The
+script
 walks every chain from its scan input to its scan output before and after,
 and stops on any difference from the chain list. In the trial on B0's databases, the shift paths under the
 margin before hold repair fell from 2,095 to 116 in the slice, 1,686 to 118
