@@ -446,8 +446,10 @@ The IR drop of the A0, A1 and A2 tops stands under 'tool:' rows:
 An integrator who takes the block's supply at other bumps than its 436 pins
 must run that analysis again.
 
-Flat timing across the levels passes at both corners in both modes in each
-stepping:
+Flat timing across the levels passes at both corners in both modes in A2,
+B1 and C0, and in the func mode in every stepping. In A0, A1 and B0 its
+shift mode reads the scan fault of chain 5 (-361.9, -361.9 and -374.9 ps
+at SS), as sign-off does.
 
 - A0: setup +9.3 ps, hold +2.6 ps.
 - A1: setup +14.2 ps, hold +2.6 ps.

@@ -499,3 +499,8 @@ Records
 - ``a2_products.sha256`` and ``b1_products.sha256``: digests of each
   respin's netlist, layout, parasitics, chain list and views, read by
   ``make check-a2-unchanged`` and ``check-b1-unchanged``.
+- ``signoff_v1_3.rst``: the release run of bdc71dc (v1.3) from a fresh
+  clone beside the locked limits: all six steppings built byte for byte as
+  signed off, the fourteen verdicts with the lock compared in each, the
+  project checks (52 of 55, the flat timing of A0, A1 and B0 failing on
+  their scan fault) and what was not checked.
