@@ -20,9 +20,11 @@ link_a1_k1 := -e 's/^  K: 2;/  K: 1;/' -e 's/^  RULE_A1: 0;/  RULE_A1: 1;/'
 link_no_marker := -e 's/^  MARKER: 1;/  MARKER: 0;/'
 link_no_wait := -e 's/^  HOST_WAITS: 2;/  HOST_WAITS: 0;/'
 link_wait_link_up := -e 's/^  HOST_WAITS: 2;/  HOST_WAITS: 1;/'
+link_a0_k1_any_data := -e 's/^  K: 2;/  K: 1;/' -e 's/^  LOOKALIKE: 1;/  LOOKALIKE: 2;/'
+link_no_run_tail := -e 's/^  RUN_TAIL: 1;/  RUN_TAIL: 0;/'
 
-PASS := link_a0_k1 link_a0_k1_resets2 link_a0_k2 link_a1_k2 link_a0_k2_resets2 link_a1_k2_resets2 build
-FAIL := link_a1_k1 link_no_marker link_no_wait link_wait_link_up
+PASS := link_a0_k1 link_a0_k1_any_data link_a0_k1_resets2 link_a0_k2 link_a1_k2 link_a0_k2_resets2 link_a1_k2_resets2 build
+FAIL := link_a1_k1 link_no_marker link_no_wait link_wait_link_up link_no_run_tail
 
 # EXPECTED COUNTEREXAMPLES
 # The search is breadth first on two threads, so a configuration with two
@@ -31,6 +33,7 @@ expect_link_a1_k1 := deadlock
 expect_link_no_marker := deadlock
 expect_link_no_wait := deadlock|reset header while the link is up
 expect_link_wait_link_up := deadlock
+expect_link_no_run_tail := reset header while the link is up
 
 .PHONY: all pass fail mutants checker clean
 

@@ -13,6 +13,8 @@ const
   LOOP: 2;               -- batches in the fabric between buffer and receive port
   CHANNEL: 3;            -- beats in flight each way
   RESETS: 1;             -- core resets after the first
+  LOOKALIKE: 1;          -- data beats that pass for reset headers: 0 none, 1 before one, 2 all
+  RUN_TAIL: 1;           -- 1 when reset headers right after a counted run are dropped
 
 type
   Dest: 0..DESTS-1;
@@ -389,48 +391,79 @@ end;
 
 -- ENGINE RECEIVE
 
-rule "receive beat"
-  down.count > 0
-==>
-var beat: DownBeat;
+function reset_behind(): boolean;
 begin
-  beat := down.beat[0];
-  pop_down();
-
-  if !link_up then
-    if beat.kind = RESET then
-      reset_seen := reset_seen + 1;
-      if reset_seen = RESET_RUN then
-        link_up := true;
-        for d: Dest do
-          credit[d] := beat.returned[d];
-        end;
+  for i := 1 to CHANNEL - 1 do
+    if i < down.count then
+      if down.beat[i].kind = RESET then
+        return true;
+      elsif down.beat[i].kind != DATA then
+        return false;
       end;
+    end;
+  end;
+  return false;
+end;
+
+-- Tuple data is free, so a data beat can pass for a reset header. That is
+-- chosen as the beat is read outside a frame. Under LOOKALIKE 1 only a beat
+-- with a reset header already behind it, and only data between, is offered,
+-- because any other header clears the count again. The read can always wait
+-- for that header, since a frame's data and one header fit in the channel.
+ruleset lookalike: boolean do
+  rule "receive beat"
+    down.count > 0
+    & (!lookalike | (down.beat[0].kind = DATA & rx_left = 0
+                     & (LOOKALIKE = 2 | (LOOKALIKE = 1 & reset_behind()))))
+  ==>
+  var beat: DownBeat;
+      reset_like: boolean;
+  begin
+    beat := down.beat[0];
+    pop_down();
+    reset_like := beat.kind = RESET | lookalike;
+
+    if !link_up then
+      if reset_like then
+        reset_seen := reset_seen + 1;
+        if reset_seen = RESET_RUN then
+          assert beat.kind = RESET "credits taken from a data beat";
+          link_up := true;
+          for d: Dest do
+            credit[d] := beat.returned[d];
+          end;
+        end;
+      else
+        reset_seen := 0;
+      end;
+
+    elsif rx_left > 0 then
+      assert beat.kind = DATA "header inside a received frame";
+      rx_left := rx_left - 1;
+      if rx_left = 0 then
+        accept(rx_batch);
+        undefine rx_batch;
+      end;
+
+    -- The controller's run goes on past the count when data beats of a cut
+    -- frame were counted. Its rest is dropped without a check.
+    elsif RUN_TAIL = 1 & reset_seen = RESET_RUN & reset_like then
+
     else
       reset_seen := 0;
-    end;
-
-  elsif rx_left > 0 then
-    assert beat.kind = DATA "header inside a received frame";
-    rx_left := rx_left - 1;
-    if rx_left = 0 then
-      accept(rx_batch);
-      undefine rx_batch;
-    end;
-
-  else
-    assert beat.kind != DATA "data beat where a header was expected";
-    assert beat.kind != RESET "reset header while the link is up";
-    for d: Dest do
-      assert credit[d] + beat.returned[d] <= K "transmit credits above the port buffer";
-      credit[d] := credit[d] + beat.returned[d];
-    end;
-    if beat.kind = BATCH then
-      if beat.batch.beats = 0 then
-        accept(beat.batch);
-      else
-        rx_batch := beat.batch;
-        rx_left := beat.batch.beats;
+      assert beat.kind != DATA "data beat where a header was expected";
+      assert beat.kind != RESET "reset header while the link is up";
+      for d: Dest do
+        assert credit[d] + beat.returned[d] <= K "transmit credits above the port buffer";
+        credit[d] := credit[d] + beat.returned[d];
+      end;
+      if beat.kind = BATCH then
+        if beat.batch.beats = 0 then
+          accept(beat.batch);
+        else
+          rx_batch := beat.batch;
+          rx_left := beat.batch.beats;
+        end;
       end;
     end;
   end;
