@@ -448,6 +448,54 @@ b0-tests-case: b0-sources
 b0-tests-case-run:
 	$(call extra_bench_runs,hje_slice_b0,$(B0_TESTS)/case,--replace $(B0_SRC)/rtl/hje_slice.sv=$(B0_TESTS)/hje_slice_not_sticky.sv)
 
+# PORT TESTS
+# The port bench of the top configurations, every run in the simulator on
+# the current sources. The bench stands in the included common file, so
+# every stepping's sign-off runs it too.
+PORT_TESTS := build/port_tests
+PORT_BENCH := --includes --top hje_port_tb
+
+.PHONY: port-tests
+port-tests:
+	$(call extra_bench_runs,hje_top,$(PORT_TESTS)/runs,$(PORT_BENCH))
+
+# Each case undoes the mend of one fault in a copy of its RTL file, and
+# every run of the matching test must end in BENCH FAIL on it. The
+# simulator's exit code is left aside, since a failing run exits 1, and a run
+# that does not build, crashes or hangs prints no verdict and fails the case.
+PORT_CASES := reset_run header_error_full ingress_rate dropped_access
+PORT_FILE_reset_run := rtl/hje_shuffle_rx.sv
+PORT_UNDO_reset_run := s/assign tail_reset = run_tail & kind_reset & crc16_ok;/assign tail_reset = 1'b0;/
+PORT_FILE_header_error_full := rtl/hje_shuffle_rx.sv
+PORT_UNDO_header_error_full := s/assign header_error = head_valid & at_header/assign header_error = pop & at_header/
+PORT_FILE_ingress_rate := rtl/hje_shuffle_enqueue.sv
+PORT_UNDO_ingress_rate := s/ == 5'd31 && used\[q\] == 3'd3;/ == 5'd31;/
+PORT_FILE_dropped_access := rtl/hje_top_regport.sv
+PORT_UNDO_dropped_access := s/assign abandon = dropped \|\| !reg_req;/assign abandon = 1'b0;/
+
+define port_case
+.PHONY: port-tests-case-$(1)
+port-tests-case-$(1):
+	@rm -rf $(PORT_TESTS)/case/$(1) && mkdir -p $(PORT_TESTS)/case/$(1)
+	@perl -p -e "$(PORT_UNDO_$(1))" $(PORT_FILE_$(1)) > $(PORT_TESTS)/case/$(1)/$(notdir $(PORT_FILE_$(1)))
+	@! cmp -s $(PORT_FILE_$(1)) $(PORT_TESTS)/case/$(1)/$(notdir $(PORT_FILE_$(1))) \
+		|| { echo "$(1): the change no longer applies to $(PORT_FILE_$(1))"; exit 1; }
+	@python3 scripts/extra_benches.py signoff/hje_top.toml $(PORT_BENCH) --run test=$(1) \
+		--replace $(PORT_FILE_$(1))=$(PORT_TESTS)/case/$(1)/$(notdir $(PORT_FILE_$(1))) > $(PORT_TESTS)/case/$(1)/runs.tsv
+	@run=0; while IFS=$$$$'\t' read -r top files plusargs <&3; do \
+		run=$$$$((run + 1)); \
+		log=$(PORT_TESTS)/case/$(1)/run$$$$run.log; \
+		( $(call simulate,$$$$top,$$$$files,$$$$plusargs,1,$$$$log) ) > /dev/null || true; \
+		if [ "$$$$(grep -c '^BENCH FAIL$$$$' $$$$log)" != 1 ] || grep -q '^BENCH PASS' $$$$log; then \
+			tail -n 20 $$$$log; echo "$(1) run $$$$run ($$$$plusargs) did not end in BENCH FAIL on the RTL before its mend"; exit 1; fi; \
+		echo "$(1) run $$$$run failed as it must: $$$$(grep -m 1 'BENCH ERROR' $$$$log | sed 's/^.*BENCH ERROR: //')"; \
+	done 3< $(PORT_TESTS)/case/$(1)/runs.tsv
+endef
+$(foreach case,$(PORT_CASES),$(eval $(call port_case,$(case))))
+
+.PHONY: port-tests-case
+port-tests-case: $(PORT_CASES:%=port-tests-case-%)
+
 # MODEL
 .PHONY: model
 model:

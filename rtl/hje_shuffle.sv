@@ -129,6 +129,7 @@ module hje_shuffle
   logic [7:0]      crc_queue0;
   logic [7:0]      crc_queue1;
   logic            crc_pair;
+  logic            crc_roll;
   logic            crc_close0;
   logic            crc_close1;
   logic [1:0]      crc_slot0;
@@ -160,6 +161,7 @@ module hje_shuffle
     .crc_queue0  (crc_queue0),
     .crc_queue1  (crc_queue1),
     .crc_pair    (crc_pair),
+    .crc_roll    (crc_roll),
     .crc_close0  (crc_close0),
     .crc_close1  (crc_close1),
     .crc_slot0   (crc_slot0),
@@ -205,6 +207,7 @@ module hje_shuffle
     .crc_queue0 (crc_queue0),
     .crc_queue1 (crc_queue1),
     .crc_pair   (crc_pair),
+    .crc_roll   (crc_roll),
     .crc_close0 (crc_close0),
     .crc_close1 (crc_close1),
     .crc_slot0  (crc_slot0),

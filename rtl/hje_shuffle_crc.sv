@@ -7,6 +7,7 @@ module hje_shuffle_crc (
   input  logic [7:0]  crc_queue0,
   input  logic [7:0]  crc_queue1,
   input  logic        crc_pair,
+  input  logic        crc_roll,
   input  logic        crc_close0,
   input  logic        crc_close1,
   input  logic [1:0]  crc_slot0,
@@ -55,7 +56,8 @@ module hje_shuffle_crc (
   // At most two queues take a tuple in a cycle, so two updates serve all
   // eight. The tuple terms come from the enqueue stage, and only the shift
   // of the state stays in the loop. A queue whose open batch is still empty
-  // starts from the initial value.
+  // starts from the initial value, as does the batch that the upper tuple
+  // opens when the lower one closes a batch of the same queue.
   logic [7:0][31:0] open_state;
   logic [7:0]       fresh;
   logic [31:0]      state0;
@@ -80,14 +82,33 @@ module hje_shuffle_crc (
   assign fresh1 = |(crc_queue1 & fresh);
   assign single0 = shift(SHIFT1, state0 | {32{fresh0}}) ^ crc_term0;
   assign double0 = shift(SHIFT2, state0 | {32{fresh0}}) ^ shift(SHIFT1, crc_term0) ^ crc_term1;
-  assign single1 = shift(SHIFT1, state1 | {32{fresh1}}) ^ crc_term1;
+  assign single1 = shift(SHIFT1, state1 | {32{fresh1 | crc_roll}}) ^ crc_term1;
   assign next0 = crc_pair ? double0 : single0;
 
   // QUEUE STATES AND CLOSED BATCHES
   // A closing batch leaves its CRC in the queue state, and the slot takes it
   // from there in the next cycle, when the arbiter also learns of the batch.
+  // When the same beat opens the next batch the state moves on, and the
+  // closed CRC waits in a register of its own. At most one queue rolls over
+  // in a cycle.
   logic [7:0][3:0][31:0] batch_crc;
   logic [7:0]            closing;
+  logic                  rolled;
+  logic [31:0]           roll_crc;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rolled <= 1'b0;
+    end else begin
+      rolled <= crc_roll;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (crc_roll) begin
+      roll_crc <= single0;
+    end
+  end
 
   for (genvar q = 0; q < 8; q++) begin : g_queue
     logic        state_clk;
@@ -104,7 +125,7 @@ module hje_shuffle_crc (
     );
 
     always_ff @(posedge state_clk) begin
-      if (crc_queue0[q]) begin
+      if (crc_queue0[q] && !crc_roll) begin
         state <= next0;
       end else begin
         state <= single1;
@@ -118,7 +139,7 @@ module hje_shuffle_crc (
         fresh[q] <= 1'b1;
         closed[q] <= 1'b0;
       end else begin
-        if (start || closing[q]) begin
+        if (start || (closing[q] && !crc_roll)) begin
           fresh[q] <= 1'b1;
         end else if (crc_queue0[q] || crc_queue1[q]) begin
           fresh[q] <= 1'b0;
@@ -143,7 +164,7 @@ module hje_shuffle_crc (
       );
 
       always_ff @(posedge slot_clk) begin
-        value <= state;
+        value <= rolled ? roll_crc : state;
       end
 
       assign batch_crc[q][slot] = value;

@@ -22,6 +22,7 @@ module hje_shuffle_enqueue (
   output logic [7:0]      crc_queue0,
   output logic [7:0]      crc_queue1,
   output logic            crc_pair,
+  output logic            crc_roll,
   output logic            crc_close0,
   output logic            crc_close1,
   output logic [1:0]      crc_slot0,
@@ -61,9 +62,9 @@ module hje_shuffle_enqueue (
 
   // QUEUE POSITIONS
   // A position is {batch slot, tuple index}. The upper tuple of a beat that
-  // goes to the same queue takes the next position. When the lower tuple
-  // closes a batch there, the upper one waits a cycle and opens the next batch
-  // alone, so that no queue closes and opens a batch in one cycle.
+  // goes to the same queue takes the next position, and opens the next batch
+  // when the lower tuple closes one. Only when that batch's slot is still
+  // taken, with three batches closed, does the upper tuple wait a cycle.
   logic [7:0][6:0] position;
   logic [7:0][6:0] upper_position;
   logic [7:0][2:0] used;            // closed batches not yet read out
@@ -71,6 +72,7 @@ module hje_shuffle_enqueue (
   logic [7:0]      take1;
   logic [7:0]      split;
   logic [7:0]      both;
+  logic [7:0]      roll;            // lower tuple closes, upper opens the next batch
   logic [7:0]      pair;            // both tuples for this queue, before any wait
   logic [7:0]      room;
   logic [7:0]      close;
@@ -79,9 +81,10 @@ module hje_shuffle_enqueue (
 
   for (genvar q = 0; q < 8; q++) begin : g_queue
     assign take0[q] = beat_valid && !lower_done && beat_dest0[q];
-    assign split[q] = take0[q] && beat_upper && beat_dest1[q] && position[q][4:0] == 5'd31;
+    assign split[q] = take0[q] && beat_upper && beat_dest1[q] && position[q][4:0] == 5'd31 && used[q] == 3'd3;
     assign take1[q] = beat_valid && beat_upper && beat_dest1[q] && !split[q];
     assign both[q] = take0[q] && take1[q];
+    assign roll[q] = both[q] && position[q][4:0] == 5'd31;
     assign upper_position[q] = position[q] + 7'(both[q]);
     assign room[q] = !(take0[q] || take1[q]) || used[q] != 3'd4;
     assign close[q] = (take0[q] && position[q][4:0] == 5'd31) || (take1[q] && upper_position[q][4:0] == 5'd31);
@@ -152,7 +155,8 @@ module hje_shuffle_enqueue (
   end
 
   always_ff @(posedge clk) begin
-    crc_pair <= |both;
+    crc_pair <= |(both & ~roll);
+    crc_roll <= |roll;
     crc_close0 <= lane0_position[4:0] == 5'd31;
     crc_close1 <= lane1_position[4:0] == 5'd31;
     crc_slot0 <= lane0_position[6:5];

@@ -188,12 +188,14 @@ module hje_shuffle_rx
   assign kind_credit = header_kind == KIND_CREDIT;
   assign kind_reset = header_kind == KIND_RESET;
   // A reset header is good only in the run before link up. Once the link is
-  // up it is a header error like an unknown kind.
+  // up and that run has ended it is a header error like an unknown kind.
   assign header_good = crc16_ok & (kind_batch | kind_credit) & (header_count <= 6'd32);
 
   // FRAME PARSER
   logic       in_batch;
   logic [4:0] reset_run;
+  logic       run_tail;
+  logic       tail_reset;
   logic       at_header;
   logic       at_data;
   logic       slot_free_any;
@@ -210,15 +212,23 @@ module hje_shuffle_rx
   assign at_header = link_up & ~link_error & ~in_batch;
   assign at_data = link_up & ~link_error & in_batch;
 
+  // Up to 16 data beats of a frame cut by the reset can pass for reset
+  // headers, so the run that brings the link up may go on after its
+  // seventeenth header. Reset headers that follow it without a break are
+  // discarded as the rest of that run.
+  assign tail_reset = run_tail & kind_reset & crc16_ok;
+
   // A batch header waits for a free slot. The port controller sends only
-  // against credits, so this holds only if it oversends.
+  // against credits, so this holds only if it oversends. The stall leaves
+  // the CRC-16 out of the pop path, and a failing header raises its error
+  // while it waits.
   assign stall = at_header & kind_batch & (header_count != 6'd0) & ~slot_free_any;
   assign pop = head_valid & ~stall;
 
   assign reset_seen = pop & ~link_up & kind_reset & crc16_ok;
   assign link_start = reset_seen & (reset_run == 5'(RESET_RUN - 1));
-  assign take_header = pop & at_header & header_good;
-  assign header_error = pop & at_header & ~header_good;
+  assign take_header = pop & at_header & ~tail_reset & header_good;
+  assign header_error = head_valid & at_header & ~tail_reset & ~header_good;
   assign take_credit = take_header & (kind_credit | kind_batch);
   assign take_batch = take_header & kind_batch;
   assign take_fill = take_batch & (header_count != 6'd0);
@@ -229,6 +239,7 @@ module hje_shuffle_rx
       link_up <= 1'b0;
       link_error <= 1'b0;
       reset_run <= 5'd0;
+      run_tail <= 1'b0;
       credit_set <= 1'b0;
       credit_return <= 1'b0;
       credit_value <= 16'd0;
@@ -238,6 +249,11 @@ module hje_shuffle_rx
       end
       if (link_start) begin
         link_up <= 1'b1;
+      end
+      if (link_start) begin
+        run_tail <= 1'b1;
+      end else if (pop & ~tail_reset) begin
+        run_tail <= 1'b0;
       end
       if (header_error) begin
         link_error <= 1'b1;

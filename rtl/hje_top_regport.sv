@@ -107,6 +107,8 @@ module hje_top_regport (
   logic        ack_seen;
   logic        start;
   logic        complete;
+  logic        dropped;       // request fell before the acknowledge
+  logic        abandon;
   logic        rdata_clk;
   logic [31:0] read_hold;
 
@@ -119,6 +121,13 @@ module hje_top_regport (
 
   assign start = !port_rst && !busy && request;
   assign complete = busy && !reg_ack && (ack_seen == request_toggle);
+
+  // An access whose request fell before its acknowledge, as when the host
+  // drops it at a core reset, gets no acknowledge. Its completion only frees
+  // the port, so that the next request cannot take it as its own. reg_req is
+  // read here and not the request register, which would see the drop a cycle
+  // late.
+  assign abandon = dropped || !reg_req;
 
   // The toggle clears only once the clk half is seen in reset, because a
   // change that clk could still see would run the last access again.
@@ -134,19 +143,24 @@ module hje_top_regport (
     if (port_rst) begin
       busy <= 1'b0;
       reg_ack <= 1'b0;
+      dropped <= 1'b0;
     end else if (start) begin
       busy <= 1'b1;
     end else if (complete) begin
-      reg_ack <= 1'b1;
+      reg_ack <= !abandon;
+      busy <= !abandon;
+      dropped <= 1'b0;
     end else if (reg_ack && !request) begin
       reg_ack <= 1'b0;
       busy <= 1'b0;
+    end else if (busy && !reg_ack && !reg_req) begin
+      dropped <= 1'b1;
     end
   end
 
   hje_icg u_rdata_gate (
     .clk     (reg_clk),
-    .enable  (port_rst || complete),
+    .enable  (port_rst || (complete && !abandon)),
     .scan_en (scan_en),
     .gclk    (rdata_clk)
   );

@@ -97,3 +97,15 @@ output_ns = [0.0, 2.25]
 name = ["scan_en", "scan_in", "scan_out"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# PORT TESTS
+# Four faults once seen at the ports, each with a run that must fail on the
+# RTL before its mend: the link reset after a frame cut by a core reset, a
+# failing header while every lane-buffer slot is taken, the host ingress
+# rate, and a register access dropped at a core reset. make port-tests runs
+# them and make port-tests-case shows that each sees its fault.
+[[extra_bench]]
+top = "hje_port_tb"
+files = ["tb/cells/ICGx1_ASAP7_75t_L.sv", "tb/hje_tb_pkg.sv", "tb/hje_port_fabric.sv", "tb/hje_port_tb.sv"]
+plusargs = ["+test=reset_run", "+test=header_error_full +seed=1", "+test=ingress_rate +seed=1",
+            "+test=ingress_rate +seed=2", "+test=ingress_rate +seed=3", "+test=dropped_access +seed=1"]
