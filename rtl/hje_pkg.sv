@@ -35,7 +35,7 @@ package hje_pkg;
   // BUFFER DEPTHS BEHIND CREDITS
   localparam int HOST_CREDITS = 4;
   localparam int LANE_CREDITS = 4;
-  localparam int SLICE_IN_CREDITS = 8;
+  localparam int SLICE_IN_CREDITS = 10;
   localparam int MATCH_CREDITS = 4;
 
   // SEQUENCER STATES

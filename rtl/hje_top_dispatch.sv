@@ -72,18 +72,31 @@ module hje_top_dispatch
 
   // LANE ARBITRATION
   // Both lanes may target one slice in the same cycle, lane 0 first, and
-  // then lane 1 needs a second credit of that slice.
+  // then lane 1 needs a second credit of that slice. When the slice has one
+  // credit left the lanes take it in turn, since a fixed winner leaves the
+  // other lane's slot in the lane buffers for longer.
   logic [1:0] target [2];
   logic       same_target;
+  logic       contest;
+  logic       lane1_turn;
   logic [3:0] taken0;
   logic [3:0] taken1;
 
   assign target[0] = head[0][LANE_SLICE_LSB +: 2];
   assign target[1] = head[1][LANE_SLICE_LSB +: 2];
   assign same_target = (target[0] == target[1]);
+  assign contest = !empty[0] && !empty[1] && same_target && has_one[target[0]] && !has_two[target[0]];
 
-  assign send[0] = !empty[0] && has_one[target[0]];
+  assign send[0] = !empty[0] && has_one[target[0]] && !(contest && lane1_turn);
   assign send[1] = !empty[1] && ((send[0] && same_target) ? has_two[target[1]] : has_one[target[1]]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane1_turn <= 1'b0;
+    end else if (contest) begin
+      lane1_turn <= !lane1_turn;
+    end
+  end
 
   for (genvar s = 0; s < 4; s++) begin : gen_taken
     assign taken0[s] = send[0] && target[0] == 2'(s);

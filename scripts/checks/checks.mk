@@ -21,7 +21,7 @@ include tools/checks.mk
 
 PROJECT_CHECKS := check-spares check-floorplan check-slvt-latest check-four-state check-scan-shift check-flat-timing \
 	check-flat-timing-a1 check-latency check-grid-drop check-spare-report check-layer-xor check-a1-frozen-except \
-	check-memory-clocks
+	check-memory-clocks check-build-rate
 # A1's flat timing is the same check on the A1 partitions, so its bad case is
 # A0's.
 PROJECT_CASES := $(filter-out check-flat-timing-a1-case,$(PROJECT_CHECKS:%=%-case))
@@ -434,7 +434,7 @@ check-memory-clocks-case:
 # The layer comparison, the spare report and the frozen exceptions judge a
 # metal-only respin against A0 and do not apply to a full-layer stepping.
 B0_CHECKS := check-spares-b0 check-floorplan-b0 check-slvt-b0 check-layout-b0 check-four-state-b0 \
-	check-scan-shift-b0 check-flat-timing-b0 check-memory-clocks-b0 check-grid-drop-b0
+	check-scan-shift-b0 check-flat-timing-b0 check-memory-clocks-b0 check-grid-drop-b0 check-build-rate-b0
 B0_CHECK_OUT := $(CHECK_OUT)/b0
 PROJECT_CHECKS += $(B0_CHECKS)
 
@@ -467,6 +467,9 @@ check-memory-clocks-b0:
 
 check-grid-drop-b0:
 	@$(call b0_check,check-grid-drop,SIGNOFF_RUN_SUFFIX=_b0)
+
+check-build-rate-b0: b0-sources
+	@$(call b0_check,check-build-rate,BUILD_RATE_SOURCES="$(B0_SOURCES_hje_top)")
 
 # The layout targets of each B0 level, with its own settings and routed DEF.
 # The stages are not prerequisites, so that a missing DEF fails the check
@@ -671,3 +674,43 @@ $(foreach respin,a2 b1,check-flat-timing-$(respin)): check-flat-timing-%: respin
 $(foreach respin,a2 b1,check-grid-drop-$(respin)): check-grid-drop-%: respin-partitions-%
 	@$(call respin_check,$*,check-grid-drop,GRID_TOP_RUN=hje_top_$* \
 		SIGNOFF_RUN_SUFFIX=_$(notdir $(RESPIN_PARTITIONS_$*)))
+
+# BUILD RATE
+# In a uniform shuffle a node receives as many tuples as it sends, so its host
+# rate holds only while its receive side builds as fast. The rate bench feeds
+# the receive side from seven remote nodes whenever it holds a lane-buffer
+# credit, once alone and once beside this node's own stream. The receive-only
+# figures are held to the 1.75 tuples a cycle of the specification's rates,
+# and the mixed ones are printed beside them. BUILD_RATE_SOURCES takes the
+# RTL of another stepping.
+BUILD_RATE_OUT = $(CHECK_OUT)/build_rate
+BUILD_RATE_SOURCES ?= $(SOURCES_hje_top)
+BUILD_RATE_BENCH := tb/cells/ICGx1_ASAP7_75t_L.sv tb/hje_tb_pkg.sv tb/hje_rate_fabric.sv tb/hje_rate_tb.sv
+BUILD_RATE_TESTS := build_rate build_rate_mixed
+BUILD_RATE_SEEDS := 1 2 3
+BUILD_RATE_LOGS = $(foreach test,$(BUILD_RATE_TESTS),$(BUILD_RATE_SEEDS:%=$(BUILD_RATE_OUT)/$(test)_seed%.log))
+BUILD_RATE := python3 scripts/checks/build_rate.py --limit 1.75 --held build_rate
+
+.PHONY: check-build-rate check-build-rate-case
+check-build-rate:
+	@rm -rf $(BUILD_RATE_OUT)
+	@mkdir -p $(BUILD_RATE_OUT)
+	@for test in $(BUILD_RATE_TESTS); do for seed in $(BUILD_RATE_SEEDS); do \
+		echo "rate bench: +test=$$test +seed=$$seed"; \
+		$(call simulate,hje_rate_tb,$(MACRO_MODELS) $(BUILD_RATE_SOURCES) $(BUILD_RATE_BENCH), \
+			+test=$$test +seed=$$seed,1,$(BUILD_RATE_OUT)/$${test}_seed$$seed.log); \
+	done; done
+	$(BUILD_RATE) $(BUILD_RATE_LOGS)
+
+# A bench log at 1.80 must pass. One without its figure and one at 1.72
+# must fail.
+check-build-rate-case:
+	@mkdir -p $(CHECK_OUT)
+	@$(BUILD_RATE) $(CHECK_CASES)/build_rate/good.log > $(CHECK_OUT)/build_rate_good.log 2>&1 \
+		|| { cat $(CHECK_OUT)/build_rate_good.log; echo "the build rate check failed its good case"; exit 1; }
+	@grep -q "^lowest build_rate: 1.800 (seed 1)" $(CHECK_OUT)/build_rate_good.log \
+		|| { cat $(CHECK_OUT)/build_rate_good.log; echo "the build rate check did not report 1.800"; exit 1; }
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/build_rate_missing_case.log "0 build_rate lines, expected one" \
+		$(BUILD_RATE) $(CHECK_CASES)/build_rate/good.log $(CHECK_CASES)/build_rate/missing.log
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/build_rate_low_case.log "build_rate seed 2 builds 1.720 tuples a cycle, below 1.75" \
+		$(BUILD_RATE) $(CHECK_CASES)/build_rate/good.log $(CHECK_CASES)/build_rate/low.log
