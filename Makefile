@@ -545,9 +545,10 @@ check-slvt: $(LEVELS:%=build/%/final.v)
 
 # CI
 # The flow stops at placement for the main partition. The other levels are
-# held to their constraints on the synthesized netlist. The A1 and B0 benches
-# run at the top, each on its own copy of the sources, and B0's own benches at
-# every level.
+# held to their constraints on the synthesized netlist. Every level's bench
+# runs with coverage and mutants, the A1 and B0 benches with coverage at the
+# top, each on its own copy of the sources, B0's own benches at every level,
+# and the port and rate benches with their cases.
 CI_LEVEL := hje_slice
 CI_OUT := build/ci
 
@@ -564,13 +565,14 @@ CI_THREADS_hje_top_b0 := 1
 CI_EARLY_THREADS := 2
 
 CI_STEPS := $(LEVELS:%=function-%) a1-sources function-hje_top_a1 b0-sources function-hje_top_b0 \
-	b0-tests b0-tests-case synth slvt place equiv $(LEVELS:%=early-%) $(LAYOUT_CI_CHECKS) project-cases
+	b0-tests b0-tests-case synth slvt place equiv $(LEVELS:%=early-%) $(LAYOUT_CI_CHECKS) project-cases build-rate \
+	port-tests port-tests-case
 
 # STEP COMMANDS
 $(foreach level,$(LEVELS),$(eval CI_STEP_function-$(level) = signoff run signoff/$(level).toml \
-	--only lock,design,bench,mutants -j $(CI_THREADS_$(level)) --out $(CI_OUT)/$(level).function))
+	--only lock,design,bench,coverage,mutants -j $(CI_THREADS_$(level)) --out $(CI_OUT)/$(level).function))
 $(foreach stepping,a1 b0,$(eval CI_STEP_function-hje_top_$(stepping) = signoff run signoff/hje_top_$(stepping).toml \
-	--only lock,design,bench -j $(CI_THREADS_hje_top_$(stepping)) --out $(CI_OUT)/hje_top_$(stepping).function))
+	--only lock,design,bench,coverage -j $(CI_THREADS_hje_top_$(stepping)) --out $(CI_OUT)/hje_top_$(stepping).function))
 CI_STEP_a1-sources = $(MAKE) a1-sources
 CI_STEP_b0-sources = $(MAKE) b0-sources
 CI_STEP_b0-tests = $(MAKE) --no-print-directory b0-tests
@@ -585,6 +587,9 @@ $(foreach level,$(filter-out $(CI_LEVEL),$(LEVELS)),$(eval CI_STEP_early-$(level
 	--early build/$(level)/synth.v -j $(CI_EARLY_THREADS) --out $(CI_OUT)/$(level).early))
 $(foreach check,$(LAYOUT_CI_CHECKS),$(eval CI_STEP_$(check) = $(MAKE) $(check)))
 CI_STEP_project-cases = $(MAKE) --no-print-directory project-cases
+CI_STEP_build-rate = $(MAKE) --no-print-directory check-build-rate
+CI_STEP_port-tests = $(MAKE) --no-print-directory port-tests
+CI_STEP_port-tests-case = $(MAKE) --no-print-directory port-tests-case
 
 # STEP ORDER
 # What a step reads from another
@@ -599,7 +604,8 @@ ci_lane = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): ci-$(firstword $(1)))$(c
 # The steps that call make go one at a time in their old order. Their makes
 # share the content stamps in build/hash, and a stamp written by two of them
 # at once can fail a step or start a rebuild under a running check.
-$(call ci_lane,a1-sources b0-sources synth place equiv $(LAYOUT_CI_CHECKS) b0-tests b0-tests-case project-cases)
+$(call ci_lane,a1-sources b0-sources synth place equiv $(LAYOUT_CI_CHECKS) b0-tests b0-tests-case project-cases \
+	build-rate port-tests port-tests-case)
 
 # The early runs also go one at a time, to keep within the threads.
 $(call ci_lane,early-hje_shuffle early-hje_top early-$(CI_LEVEL))
