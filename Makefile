@@ -528,14 +528,18 @@ signoff:
 		"$(MAKE) --no-print-directory -k -j 3 $(TOP_CONFIGS:%=signoff-%)" \
 		"$(MAKE) checks"
 
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv, after a change that
+# moves the main figures.
+SIGNOFF_OPTIONS ?=
+
 $(PARTITION_CONFIGS:%=signoff-%): signoff-%:
 	@mkdir -p build/logs
-	@signoff run signoff/$*.toml -j $(THREADS) > build/logs/signoff_$*.log 2>&1; status=$$?; \
+	@signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_OPTIONS) > build/logs/signoff_$*.log 2>&1; status=$$?; \
 		grep -h "^\(FAIL\|OPEN\|ERROR\|SIGNOFF\)" build/logs/signoff_$*.log; exit $$status
 
 $(TOP_CONFIGS:%=signoff-%): signoff-%:
 	@mkdir -p build/logs
-	@signoff run signoff/$*.toml -j $(SIGNOFF_TOP_THREADS) > build/logs/signoff_$*.log 2>&1; status=$$?; \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_OPTIONS) > build/logs/signoff_$*.log 2>&1; status=$$?; \
 		grep -h "^\(FAIL\|OPEN\|ERROR\|SIGNOFF\)" build/logs/signoff_$*.log; exit $$status
 
 checks: $(SIGNOFF_CHECKS)

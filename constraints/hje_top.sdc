@@ -126,3 +126,10 @@ if {$sdc_mode eq "shift"} {
     # No hold check from clk to reg_clk either.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 }
+if {$sdc_mode eq "layout"} {
+    # A scan input reaches a reg_clk flop only in shift, where both clocks are
+    # one 10 ns tester clock and the sign-off's shift mode times the path. The
+    # bound from clk to reg_clk above starts at the port's budget, which
+    # already holds the mean clk arrival, so it cannot be met there.
+    set_false_path -setup -from [get_ports scan_in*] -to [get_clocks reg_clk]
+}

@@ -63,29 +63,32 @@ build/hje_top/2_floorplan.odb: $(call content,flow/top_floorplan.tcl \
 	flow/top_pdn.tcl flow/top_channels.py)
 
 build/%/3_1_place_global.odb: \
-		$(call content,build/%/2_floorplan.odb flow/global_place.tcl flow/spares.tcl flow/spares.py \
+		$(call content,build/%/2_floorplan.odb build/%/synth.sdc flow/global_place.tcl flow/spares.tcl flow/spares.py \
 		flow/scan.tcl flow/scan_chains.py flow/settings/%.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,global_place,3_1_place_global)
 
-build/%/3_place.odb: $(call content,build/%/3_1_place_global.odb flow/place.tcl \
+build/%/3_place.odb: $(call content,build/%/3_1_place_global.odb build/%/synth.sdc flow/place.tcl \
 		flow/settings/%.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,place,3_place)
 
-build/%/4_cts.odb: $(call content,build/%/3_place.odb flow/cts.tcl flow/settings/%.tcl $(LAYOUT_COMMON))
+build/%/4_cts.odb: $(call content,build/%/3_place.odb build/%/synth.sdc flow/cts.tcl flow/settings/%.tcl \
+		$(LAYOUT_COMMON))
 	$(call layout_stage,cts,4_cts)
 
-build/%/5_route.odb: $(call content,build/%/4_cts.odb flow/route.tcl flow/settings/%.tcl $(LAYOUT_COMMON))
+build/%/5_route.odb: $(call content,build/%/4_cts.odb build/%/synth.sdc flow/route.tcl flow/settings/%.tcl \
+		$(LAYOUT_COMMON))
 	$(call layout_stage,route,5_route)
 
 # ECO on the routed database, for a level whose settings give ECO margins
-build/%/5_2_eco.odb: $(call content,build/%/5_route.odb flow/eco.tcl flow/settings/%.tcl $(LAYOUT_COMMON))
+build/%/5_2_eco.odb: $(call content,build/%/5_route.odb build/%/synth.sdc flow/eco.tcl flow/settings/%.tcl \
+		$(LAYOUT_COMMON))
 	$(call layout_stage,eco,5_2_eco,CORNERS="slow typical fast")
 
-build/hje_top/6_final.odb: $(call content,build/hje_top/5_2_eco.odb flow/final.tcl flow/settings/hje_top.tcl \
-		$(LAYOUT_COMMON))
+build/hje_top/6_final.odb: $(call content,build/hje_top/5_2_eco.odb build/hje_top/synth.sdc flow/final.tcl \
+		flow/settings/hje_top.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,final,6_final,,hje_top)
 
-build/%/6_final.odb: $(call content,build/%/5_route.odb \
+build/%/6_final.odb: $(call content,build/%/5_route.odb build/%/synth.sdc \
 		flow/final.tcl flow/settings/%.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,final,6_final)
 
@@ -295,7 +298,8 @@ $(addprefix build/hash/,$(B0_LAYOUT_PRODUCTS)): build/hash/%: % FORCE
 # $(call b0_stages,LEVEL,FLOORPLAN SCRIPTS,LAST ROUTED STAGE): the stages of
 # one level up to its final database
 define b0_stages
-B0_SETTINGS_$(1) := flow/settings/$(1).tcl flow/settings/$(1)_b0.tcl $$(LAYOUT_COMMON)
+# Every stage reads the level's constraints, so they count as its settings.
+B0_SETTINGS_$(1) := flow/settings/$(1).tcl flow/settings/$(1)_b0.tcl build/b0/$(1)/synth.sdc $$(LAYOUT_COMMON)
 
 # The pins are put back where A0's floorplan has them.
 build/b0/$(1)/2_floorplan.odb: $$(call content,build/b0/$(1)/synth.v build/b0/$(1)/synth.sdc $(2) \
@@ -411,7 +415,7 @@ $(foreach level,$(LAYOUT_PARTITIONS),$(eval build/c0/$(level)/synth.sdc: build/b
 # A level given design settings also runs flow/design_settings.tcl after its
 # floorplan, which stores the router's own settings in the database.
 define c0_stages
-C0_SETTINGS_$(1) := flow/settings/$(1).tcl flow/settings/$(1)_c0.tcl $$(LAYOUT_COMMON)
+C0_SETTINGS_$(1) := flow/settings/$(1).tcl flow/settings/$(1)_c0.tcl build/c0/$(1)/synth.sdc $$(LAYOUT_COMMON)
 
 build/c0/$(1)/2_floorplan.odb: $$(call content,build/c0/$(1)/synth.v build/c0/$(1)/synth.sdc $(2) $(4) \
 		$$(C0_SETTINGS_$(1)))

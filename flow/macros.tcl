@@ -113,3 +113,39 @@ foreach inst $placed {
     }
   }
 }
+
+# PIN ACCESS
+# The register files' supply pins on M4 begin 24 nm inside the edge, level
+# with their signal pins, so a V4 dropped onto a signal pin takes an M4
+# enclosure that reaches the supply pin. A level that names the cut layer
+# and margins in macro_pin_cut_block gets that cut blocked over every signal
+# pin on M4, and the router reaches the pins on M4 from outside the macro.
+if {[info exists macro_pin_cut_block]} {
+  lassign $macro_pin_cut_block cut_name margin_x margin_y
+  set cut_layer [[[ord::get_db] getTech] findLayer $cut_name]
+  set margin_x [expr {round($margin_x * $dbu)}]
+  set margin_y [expr {round($margin_y * $dbu)}]
+  set blocked 0
+  foreach inst $placed {
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] ne "M4"} {
+            continue
+          }
+          set rect [odb::Rect]
+          $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          $transform apply $rect
+          odb::dbObstruction_create $block $cut_layer [expr {[$rect xMin] - $margin_x}] [expr {[$rect yMin] - $margin_y}] \
+            [expr {[$rect xMax] + $margin_x}] [expr {[$rect yMax] + $margin_y}]
+          incr blocked
+        }
+      }
+    }
+  }
+  puts "MACRO: $cut_name blocked over $blocked signal pins"
+}

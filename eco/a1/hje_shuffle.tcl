@@ -2,11 +2,12 @@
 # Under A1 a full batch needs two credits of its destination, and the
 # end-of-stream batch still needs one. A0 has one no-credit term a
 # destination (credits == 0, an AND of the count's inverted bits), read by
-# the full-batch request, which ORs it with the inverted batch_ready, and
-# through an inverter by the end-of-stream request. The full-batch cells move
-# to a new term, fewer than two credits (an AND of the inverted bits 1 and 2),
-# built in a spare AO22 whose second pair stays tied low. The end-of-stream
-# request keeps the old term.
+# the full-batch request, which ORs it with the inverted batch_ready, and by
+# the end-of-stream request, through an inverter or in a gate that it shares
+# with another destination. The full-batch cells move to a new term, fewer
+# than two credits (an AND of the inverted bits 1 and 2), built in a spare
+# AO22 whose second pair stays tied low. The end-of-stream request keeps the
+# old term.
 for {set destination 0} {$destination < 8} {incr destination} {
   set count_bits {}
   set count_pins {}
@@ -36,8 +37,8 @@ for {set destination 0} {$destination < 8} {incr destination} {
   }
 
   # Its readers that also read the inverted batch_ready are the full-batch
-  # request; the one other reader must be the inverter of the end-of-stream
-  # request.
+  # request, and the others belong to the end-of-stream request, which the
+  # equivalence proof of the A1 netlist holds to the A1 RTL.
   set full_pins {}
   set other_pins {}
   foreach iterm [$term getITerms] {
@@ -56,8 +57,7 @@ for {set destination 0} {$destination < 8} {incr destination} {
       lappend other_pins $iterm
     }
   }
-  if {[llength $full_pins] == 0 || [llength $other_pins] != 1 ||
-      ![string match INV* [[[[lindex $other_pins 0] getInst] getMaster] getName]]} {
+  if {[llength $full_pins] == 0 || [llength $other_pins] == 0} {
     error "destination $destination: the no-credit term's readers are not as expected"
   }
 

@@ -4,6 +4,10 @@
 # with clear. The flop is on the ungated clock, and its scan path stays.
 set drop_inverted [register_inverted w_drop]
 set clear_inverted [register_inverted clear]
+set drop_pin [[register w_drop] findITerm QN]
+
+# clear in its true polarity, from an inverter of the netlist where one reads
+# the register, or else from a spare
 set clear ""
 foreach iterm [$clear_inverted getITerms] {
   if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
@@ -11,9 +15,11 @@ foreach iterm [$clear_inverted getITerms] {
   }
 }
 if {$clear eq ""} {
-  error "no inverter reads the inverted clear register"
+  set clear [new_net a1_clear]
+  set gate [take_spare INVx1_ASAP7_75t_L [pin_location $drop_pin] "clear in its true polarity"]
+  wire_pin $gate A $clear_inverted
+  wire_pin $gate Y $clear
 }
-set drop_pin [[register w_drop] findITerm QN]
 
 set flag [take_spare SDFHx1_ASAP7_75t_L [pin_location $drop_pin] "the dropped-build flag"]
 set flag_inverted [[$flag findITerm QN] getNet]

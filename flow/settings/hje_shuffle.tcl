@@ -39,6 +39,8 @@ set macro_step_y 0.048
 set macro_halo 2.0
 set macro_orients {R0 MY}
 set row_min_width 14.0
+# The pins are reached on M4 alone (flow/macros.tcl, pin access).
+set macro_pin_cut_block {V4 0.06 0.04}
 set tap_distance 25
 
 # POWER GRID
