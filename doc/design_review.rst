@@ -163,12 +163,19 @@ Findings
        end is still counting, and data beats can look like reset headers, so
        framing may never realign after a core reset.
      - Serious
-     - The engine sends 17 reset headers in a row, which the 16 data beats of
-       a frame cannot imitate, and discards received beats until it has seen
-       17 in a row. Framing and credits then start again.
+     - The engine sends 17 reset headers in a row, one more than a frame's
+       data beats, so at least one lands where the far end expects a header.
+       The receive side discards beats until it has seen 17 in a row. Tuple
+       data is free, so up to 16 data beats of a cut frame can equal reset
+       headers and start that count, and the seventeenth is then the first of
+       the controller's run. Reset headers that follow the seventeenth
+       without a break are discarded as the rest of the run, and framing and
+       credits then start again.
      - test=core_reset (frames cut in both directions, a second reset as
-       soon as the link is up), link model (reset run of one more than a
-       frame's data beats).
+       soon as the link is up), port bench test=reset_run (16 data beats
+       equal to reset headers ahead of the controller's run), link model
+       (reset run of one more than a frame's data beats, with data beats that
+       may equal reset headers).
    * - 17
      - Batches buffered in the port controller or in transit before a link
        reset reach a node that has restarted, and credits granted before they
@@ -195,10 +202,14 @@ Findings
        cycle, with no margin over the goal.
      - Lesser
      - Each slice's input buffer takes both lanes in one cycle, and the
-       dispatch credits allow it.
+       dispatch credits allow it. A uniform build also needs ten entries per
+       slice input and the lanes taking turns at a slice's last credit, or
+       the receive side builds under 1.75 (Throughput in the plan).
      - test=workload (probe batches at the link's full rate, FIGURE
        receive_tuples_per_cycle, fails below 1.75). A trial with the lanes
-       serialized read 1.662.
+       serialized read 1.662. Builds at every lane-buffer credit from seven
+       remote nodes: rate bench test=build_rate, make check-build-rate
+       (fails below 1.75).
 
 Later findings
 --------------

@@ -261,6 +261,9 @@ The controller must do the following for the link to work:
   batch in transit, ignore the rest of that run, and then send exactly one
   run of 17 reset headers with nothing before it. A reset header where a data
   beat belongs is data.
+- Finish or go on sending a frame that the engine's reset cut, until the
+  engine's run arrives. The engine discards it, also when its data beats
+  equal reset headers.
 - Not rely on the source field of the engine's reset headers, which is 0
   after a core reset.
 
@@ -285,7 +288,8 @@ After a reset of any node the join in progress is lost on every node, so the
 host must reset every node before it starts a join again. It must not reset a
 node again before that node's link is up, and should not hold a CTRL write
 open across a core reset, because the write is performed again after the
-reset.
+reset. It may drop the request instead: the dropped access gets no
+acknowledge, and the next request gets its own.
 
 Scan
 ----

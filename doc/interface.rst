@@ -88,15 +88,18 @@ fifth rising edge of clk after rst_n falls, host_in_ready, fab_rx_ready,
 fab_tx_valid and res_out_valid are low, and they stay low until every partition
 is out of reset (STATE[4]). reg_ack is low from the third rising edge of
 reg_clk after reg_rst_n falls, and within four reg_clk cycles after rst_n
-falls. No request is taken until both halves of the register port and every
-partition are out of reset.
+falls. An acknowledge that was already on its way when rst_n fell can still
+rise in those four cycles. It answers a request raised before the fall, whose
+access has then been performed. No request is taken until both halves of the
+register port and every partition are out of reset.
 
 A reset drops the acknowledge of a register access that is open when it
 asserts. After reg_rst_n alone the access has been performed at most once, and
 the host must start it again. After rst_n, a request that the host still holds
 high is performed once both halves are out of reset and is then acknowledged.
 An access that was performed before the reset is then performed twice, so the
-host should not hold a write to CTRL across a core reset.
+host should not hold a write to CTRL across a core reset. It may drop the
+request instead (Register port).
 
 Host tuples
 -----------
@@ -252,7 +255,7 @@ a credit. A batch with no tuples takes no slot, so the controller sends it
 without a credit and the engine returns none for it. If the controller sends
 a batch with tuples while every slot is taken, the engine holds its header
 until a slot is freed, with fab_rx_ready low once its input buffer is full.
-No beat is lost.
+No beat is lost. A header that fails its checks is not held (Link errors).
 
 In headers that the controller sends, the credit field holds eight 2-bit
 counts, bits [2d+1:2d] of the field for destination d, each a number of
@@ -273,8 +276,8 @@ field, and a valid CRC-16.
 
 After its core reset the engine sends 17 reset headers in a row before
 anything else, even when the reset cut a frame short. A frame holds at most 16
-data beats, so data beats cannot imitate the run, and at least one of the 17
-lands where the controller expects a header. Their credit field is 8, the number of free lane-buffer slots, and it
+data beats, so at least one of the 17 lands where the controller expects a
+header. Their credit field is 8, the number of free lane-buffer slots, and it
 sets the controller's credit count for this engine rather than adding to it.
 The run ends at the first header of another kind, so the engine sends one
 credit header right after it (credit field 0 when no slot has been freed).
@@ -285,17 +288,22 @@ host has written it by then, so the controller must not rely on it.
 
 After its core reset the receive side discards every beat until it has seen 17
 reset headers in a row. Any other beat, or a header that fails its CRC-16,
-starts the count again. The seventeenth sets each destination's transmit
-credits to its 2-bit count in that header's credit field, which the controller
-fills with K. In a reset header a count of 0 stands for four credits, so K = 4
-is sent as 0. Framing starts again with the next beat, which is read as a
-header.
+starts the count again. Tuple data is free, so up to 16 data beats of a frame
+cut short by the engine's reset or by the controller's can equal reset
+headers, and the count may start inside that frame. The seventeenth is
+therefore always one of the controller's own. It sets each destination's
+transmit credits to its 2-bit count in its credit field, which the
+controller fills with K. In a reset header a count of 0 stands for four
+credits, so K = 4 is sent as 0. Reset headers that follow the seventeenth
+without a break belong to the same run and are discarded, and framing starts
+again with the first beat of another kind, which is read as a header.
 
 The link is up once the receive side has seen its 17 reset headers and the
 engine's own 17 reset headers and the credit header after them have left
 fab_tx. No batch is sent before that, and shuffle status word 0, bit [3],
-reads 1 from then on. A reset header where a header belongs while the link is
-up is a header error (see Link errors). Under these rules it never arrives.
+reads 1 from then on. Once the run has ended, a reset header where a header
+belongs is a header error (see Link errors). Under these rules it never
+arrives.
 
 The controller acts on the first reset header that it finds where a header
 belongs, after a header of another kind or after its own reset. It then drops
@@ -315,10 +323,13 @@ controller's run is only partly received can leave the link down for good.
 Link errors
 ~~~~~~~~~~~
 
-A header that fails its CRC-16, has an unknown kind or a count over 32, and a
-reset header while the link is up, stop the receive side: the sticky link error in STATE is set, and every beat is taken
-and discarded until the next core reset. A batch whose data fails its CRC-32 is
-dropped, counted in the shuffle status, and its slot and credit are returned.
+A header that fails its CRC-16 or has an unknown kind or a count over 32, and
+a reset header after the run while the link is up, stop the receive side. The
+sticky link error in STATE is set in the cycle after the header reaches the
+front of the receive side's input buffer, also while every lane-buffer slot is
+taken, and from then on every beat is taken and discarded until the next core
+reset. A batch whose data fails its CRC-32 is dropped, counted in the shuffle
+status, and its slot and credit are returned.
 
 Transmit order
 ~~~~~~~~~~~~~~
@@ -394,6 +405,13 @@ Every port is sampled and driven on the rising edge of reg_clk. The host raises
 reg_req, the engine performs the access in the clk domain and raises reg_ack,
 the host lowers reg_req, and the engine lowers reg_ack. A new request may start
 once reg_ack is low. An access takes about 6 reg_clk cycles.
+
+A host that lowers reg_req before reg_ack rises drops the access, as it may
+at a core reset. The access may still be performed, but reg_ack does not rise
+for it, and a new request is not started until the dropped access has come
+back from the clk domain or the port has been reset. Each acknowledge
+therefore belongs to the request that it answers, with that request's read
+data.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -520,10 +538,13 @@ With no stall from outside, the engine takes one host beat (two tuples) a
 cycle. The fabric link carries at most 32 tuples in 17 beats, 1.88 tuples a
 cycle, in each direction, and res_out gives one match a cycle. A node is
 required to sustain at least 1.75 host tuples a cycle over a build (the figure
-host_tuples_per_cycle of the workload run). Each slice's input buffer takes a
-tuple from both dispatch lanes in the same cycle, so two tuples for one slice
-in one cycle do not stall dispatch while that slice has two credits. A slice
-builds one tuple every two cycles and probes one a cycle.
+host_tuples_per_cycle of the workload run). In a uniform shuffle a node
+receives as many tuples as it sends, so its receive side must build as fast,
+fed at every lane-buffer credit (the figure build_rate of the rate bench).
+Each slice's input buffer takes a tuple from both dispatch lanes in the same
+cycle, so two tuples for one slice in one cycle do not stall dispatch while
+that slice has two credits. When it has one, the lanes take it in turn. A
+slice builds one tuple every two cycles and probes one a cycle.
 
 A probe's match reaches res_out_valid at most 16 cycles after the probe is
 read from the lane buffer, when nothing stalls.

@@ -74,7 +74,8 @@ Top
   exactly ceil(COUNT/2) beats a phase.
 - Dispatch takes the two lanes to the four slices by the slice bits, under
   credits to each slice's input buffer. The lanes are independent, because the
-  order of builds that meet in a slice is free.
+  order of builds that meet in a slice is free. When both lanes want a
+  slice's last credit they take it in turn.
 - Merge takes the four match streams round robin into a four-entry result
   FIFO and the res_out register.
 - The sequencer runs idle, build, build done, probe and probe done from the
@@ -246,6 +247,20 @@ hash spreads the tuples evenly over the slices. A skewed build stream is paced
 by its busiest slice, which the credits to its input buffer pass back to the
 lane buffers and the fabric.
 
+In a uniform shuffle of eight nodes each node receives, over a build, as many
+tuples as it sends, so its host rate holds only while its receive side
+builds as fast. The rate bench (test=build_rate, make check-build-rate)
+feeds the receive side from seven remote nodes at every lane-buffer credit
+with uniform keys. Even a uniform spread puts a run of tuples on one slice
+now and then, and a slot of the lane buffers is freed only once both lanes
+have read it, so a lane held up behind a full slice input holds slots that
+the fabric needs. With eight entries per slice input and lane 0 always
+first on a slice's last credit, the receive side built 1.713 to 1.721 tuples
+a cycle and the controller waited for a credit in 9% of cycles. Ten entries,
+and the two lanes taking turns at a last credit, raise it to 1.797 to 1.806
+tuples a cycle (1.789 to 1.803 with this node's own stream running), for 168
+flops per slice and one in the top.
+
 Port controller credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -304,10 +319,11 @@ one entry a cycle.
      - LANE_CREDITS
      - Boundary round trip
    * - Slice input buffer
-     - 8 entries (7 and the stage S register)
+     - 10 entries (9 and the stage S register)
      - SLICE_IN_CREDITS
      - Both lanes can write in one cycle, so two entries a cycle over the
-       round trip
+       round trip, and more to ride out the uneven spread of a uniform build
+       (Throughput)
    * - Match FIFO, each slice
      - 16 matches
      - MATCH_DEPTH in hje_slice
@@ -1371,7 +1387,9 @@ loopback fabric. It covers:
 - link reset: the engine's reset run, the controller's drop of every batch
   buffered for or from the engine and its own reset run, and the receive side
   discarding beats until a full run in a row, whose last header sets the
-  credits
+  credits. Data beats can be counted in that run when they pass for reset
+  headers, and reset headers that follow the counted run without a break are
+  dropped as part of it.
 - repeated phases and one or two core resets after power-on, at any point
 
 Every beat is checked against what its receiver expects in its state. A data
@@ -1422,10 +1440,23 @@ finish, and no state may be stuck.
    * - Core resets after power-on
      - 1 or 2
      - any
+   * - Data beats that can pass for reset headers
+     - those just ahead of a reset header (all in link_a0_k1_any_data)
+     - any
 
 The reset run is kept one beat longer than the longest frame, as in the
 design, because that is what places at least one reset header where the
 controller expects a header.
+
+Tuple contents are not modelled, but a data beat read outside a frame can
+pass for a reset header. The choice is made as the beat is read, so it adds
+no state. It is offered only when a reset header already waits behind the
+beat with nothing but data between, because any other header clears the
+count again, and the read can always wait for that header, since a frame's
+data beats and one header fit in the channel. Run link_a0_k1_any_data offers
+the choice on every data beat and shows that this cut hides nothing at K = 1
+with one core reset. With RUN_TAIL set to 0 the model keeps the old rule,
+under which the run ends at the count.
 
 The model leaves out:
 
@@ -1434,8 +1465,8 @@ The model leaves out:
 - phase and join bits, because the next phase starts only once every
   end-of-stream batch has arrived. Early batches of the next phase are left
   to the reference model and the testbench.
-- CRC errors, the link-error stop, the controller's own reset and the tuple
-  contents
+- CRC errors, the link-error stop, the controller's own reset, and tuple
+  contents beyond a data beat that passes for a reset header
 - round robin fairness and cycle timing. Any ready destination can win a
   grant, and the beats move one at a time in any interleaving.
 
@@ -1479,7 +1510,8 @@ Results
 ~~~~~~~
 
 The figures below come from one run of ``make model`` on the models of commit
-e3440ee, with its logs in build/model. The whole target took 11 min 47 s.
+fe702c7, with its logs in build/model, on a machine shared with other jobs.
+The whole target took 17 min 28 s.
 
 .. list-table::
    :header-rows: 1
@@ -1494,38 +1526,44 @@ e3440ee, with its logs in build/model. The whole target took 11 min 47 s.
      - A0
      - 1
      - no error
-     - 2,539,952
-     - 25 s
+     - 2,548,066
+     - 40 s
+   * - link_a0_k1_any_data
+     - A0
+     - 1
+     - no error, every data beat may pass for a reset header
+     - 3,862,154
+     - 62 s
    * - link_a0_k1_resets2
      - A0
      - 1
      - no error, two core resets
-     - 4,916,552
-     - 59 s
+     - 5,032,191
+     - 73 s
    * - link_a0_k2
      - A0
      - 2
      - no error
-     - 6,827,724
-     - 89 s
+     - 6,867,372
+     - 106 s
    * - link_a1_k2
      - A1
      - 2
      - no error
-     - 6,564,694
-     - 82 s
+     - 6,581,651
+     - 107 s
    * - link_a0_k2_resets2
      - A0
      - 2
      - no error, two core resets
-     - 13,255,706
-     - 180 s
+     - 14,081,261
+     - 230 s
    * - link_a1_k2_resets2
      - A1
      - 2
      - no error, two core resets
-     - 12,743,029
-     - 159 s
+     - 13,175,387
+     - 215 s
    * - link_a1_k1
      - A1
      - 1
@@ -1552,6 +1590,13 @@ e3440ee, with its logs in build/model. The whole target took 11 min 47 s.
        expected
      -
      - under 1 s
+   * - link_no_run_tail
+     - A0
+     - 2
+     - a reset header while the link is up under the old run rule, as
+       expected
+     -
+     - 1 s
    * - build
      -
      -
@@ -1559,13 +1604,11 @@ e3440ee, with its logs in build/model. The whole target took 11 min 47 s.
      - 38,019
      - 1 s
 
-The target fails unless each of the last four link runs ends in the error
+The target fails unless each of the last five link runs ends in the error
 shown. A run that ends in an error stops at the first trace, so its state
 count says nothing and is left out. The two runs with two core resets at K = 2
-take the most time. A second run of the target at commit 4ad365d, beside other
-jobs on the same machine, gave the same state counts in 216 s and 190 s, so a
-machine about 1.4 times slower again would reach the five-minute bound and
-fail.
+take the most time, 230 s and 215 s of the five-minute bound here, so a
+machine about 1.3 times slower would fail the target.
 
 Findings
 ~~~~~~~~
@@ -1589,6 +1632,13 @@ Findings
   until link up is reported, and link up must be reported only once the
   engine has received a full run and has sent its own run and the credit
   header that follows it.
+- Data beats of a frame cut by either end's link reset can pass for reset
+  headers and be counted in the engine's run. The run then completes on one
+  of the controller's first reset headers, and the rest of that run arrives
+  while the link is up (run link_no_run_tail). We therefore drop reset
+  headers that follow the counted run without a break. The last counted
+  header is always one of the controller's, because a frame holds at most
+  RESET_RUN - 1 data beats, and the model checks this.
 - The build pipeline model found no fault. Its mutants show that the forward
   from W is needed for probes as well as builds, and that the stash bit is
   forwarded on the stash index alone, whatever the bucket.
@@ -1617,8 +1667,8 @@ rules of the interface specification:
 - The engine sends one credit header after its reset run, with the slots
   freed since its reset (usually none), and sends no batch before it.
 - The host starts another core reset only once link up is reported, as above.
-- A reset header that arrives while the link is up is an unexpected message
-  in the model. Under the rules above none is ever sent, and one that came
+- A reset header that arrives where a header belongs once the run has ended
+  is an unexpected message in the model. Under the rules above none is ever sent, and one that came
   after batches had been sent would grant credits twice.
 - A1 needs K of at least two.
 
@@ -1626,7 +1676,7 @@ Mutants
 ~~~~~~~
 
 ``make model`` also builds each seeded fault of model/murphi/mutants.txt
-and fails unless every one ends in an error trace. In the run above all 15
+and fails unless every one ends in an error trace. In the run above all 16
 were caught:
 
 .. list-table::
@@ -1646,7 +1696,7 @@ were caught:
      - Batch from before the core reset accepted
    * - short_run
      - Reset run as long as a frame
-     - Deadlock
+     - Credits taken from a data beat
    * - eos_any_order
      - End-of-stream batches in any destination order
      - End-of-stream order
@@ -1655,10 +1705,13 @@ were caught:
      - Batch after end of stream
    * - reply_every_header
      - Controller answers every reset header of a run
-     - Reset header while the link is up
+     - Transmit credits above the port buffer
    * - lost_slot_credit
      - A freed lane-buffer slot is never returned
      - Slot credit ownership
+   * - tail_sets_credits
+     - Reset headers after the counted run set the credits again
+     - Transmit credit ownership
    * - no_forward
      - No forward from W to S
      - Slot written twice
