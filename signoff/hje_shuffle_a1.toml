@@ -13,18 +13,18 @@ gds = "build/a1/hje_shuffle/final.gds"
 # show no change and are left out, since an exception must match one.
 # scripts/checks/frozen_except.py derives the list from the two layouts, and
 # make check-a1-frozen-except compares it with this one. The router also gave
-# 44 neighbouring nets new V1 cuts on their own pins, which fail this check
+# 29 neighbouring nets new V1 cuts on their own pins, which fail this check
 # and stand in signoff/pending.
 [frozen]
 start = "build/hje_shuffle/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
 except = [
+  "_00098_",
   "_00099_",
   "_00101_",
   "_00102_",
   "_00104_",
-  "_00105_",
   "_00107_",
   "_00108_",
   "_00110_",
@@ -35,10 +35,14 @@ except = [
   "_00117_",
   "_00119_",
   "_00120_",
-  "_16209_",
-  "_16213_",
-  "_16214_",
-  "_16217_",
+  "_16567_",
+  "_16569_",
+  "_16570_",
+  "_16572_",
+  "_16573_",
+  "_16575_",
+  "_16577_",
+  "_16578_",
   "a1_credits_below_two[0]",
   "a1_credits_below_two[1]",
   "a1_credits_below_two[2]",

@@ -12,24 +12,29 @@ gds = "build/a1/hje_slice/final.gds"
 # holds V1 as well. The rewired nets whose cuts all stand where A0 had one
 # show no change and are left out, since an exception must match one.
 # scripts/checks/frozen_except.py derives the list from the two layouts, and
-# make check-a1-frozen-except compares it with this one.
+# make check-a1-frozen-except compares it with this one. The router also gave
+# 2 neighbouring nets new V1 cuts on their own pins, which fail this check
+# and stand in signoff/pending.
 [frozen]
 start = "build/hje_slice/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
 except = [
   "_00161_",
+  "_00162_",
   "_00163_",
-  "_05183_",
+  "_04183_",
+  "_05464_",
   "a1_build_dropped",
   "a1_build_dropped_next",
+  "a1_clear",
   "a1_status_flag",
   "a1_status_flag_n",
   "a1_status_select_low_n",
   "a1_status_word_next_0",
-  "spare_23_low",
+  "spare_12_low",
+  "spare_24_low",
+  "spare_25_14_scan_out",
   "spare_25_low",
-  "spare_26_14_scan_out",
-  "spare_26_low",
 ]
 reason = "A1 rewires spare cells of the signed-off A0 layout on V1 and above, and these are the nets whose pins it changed"

@@ -22,92 +22,71 @@ except = [
   "_00002_",
   "_00003_",
   "_00004_",
-  "_00005_",
-  "_00006_",
-  "_00009_",
+  "_00007_",
+  "_00008_",
+  "_00011_",
   "_00012_",
+  "_00013_",
+  "_00015_",
   "_00017_",
-  "_00018_",
-  "_00019_",
   "_00020_",
-  "_00021_",
   "_00022_",
+  "_00023_",
   "_00024_",
-  "_00025_",
-  "_00029_",
+  "_00026_",
+  "_00027_",
   "_00031_",
   "_00032_",
-  "_00333_",
-  "_00334_",
-  "_00335_",
   "_00339_",
-  "_00341_",
-  "_00342_",
   "_00344_",
-  "_00347_",
-  "_00348_",
+  "_00345_",
+  "_00349_",
   "_00352_",
-  "_00353_",
-  "_00355_",
-  "_00356_",
-  "_00357_",
-  "_00360_",
+  "_00358_",
+  "_00361_",
+  "_00362_",
+  "_00363_",
   "_00366_",
-  "_00367_",
   "_00368_",
   "_00370_",
   "_00371_",
   "_00372_",
   "_00373_",
-  "_00374_",
   "_00376_",
+  "_00377_",
+  "_00378_",
   "_00379_",
   "_00380_",
-  "_00381_",
   "_00382_",
-  "_00384_",
+  "_00383_",
   "_00385_",
-  "_00386_",
+  "_00387_",
   "_00388_",
+  "_00389_",
+  "_00390_",
   "_00391_",
-  "_00394_",
+  "_00392_",
+  "_00393_",
   "_00395_",
-  "_03800_",
-  "_03801_",
-  "_03802_",
-  "_03809_",
-  "_03810_",
-  "_03811_",
-  "_03812_",
-  "_03813_",
-  "_03815_",
-  "_03898_",
-  "_03899_",
-  "_03900_",
-  "_03901_",
-  "_03907_",
-  "_03925_",
-  "_03926_",
+  "_00396_",
+  "_00397_",
+  "_03788_",
+  "_03792_",
+  "_03793_",
+  "_03795_",
+  "_03796_",
+  "_03797_",
+  "_03798_",
+  "_03799_",
+  "_03903_",
+  "_03904_",
   "_03929_",
-  "_03930_",
-  "_03931_",
-  "_03934_",
-  "_03936_",
+  "_03932_",
+  "_03933_",
   "_03938_",
-  "_03941_",
-  "_03942_",
-  "_03943_",
+  "_03940_",
   "_03944_",
-  "_03945_",
-  "_03946_",
-  "net1191",
-  "net17541",
-  "net2328",
-  "net2332",
-  "net2334",
-  "net2346",
-  "net2352",
-  "net2360",
+  "net11309",
   "scan_exit_5_1",
   "scan_exit_5_10",
   "scan_exit_5_11",
@@ -138,9 +117,10 @@ except = [
   "scan_exit_5_7",
   "scan_exit_5_8",
   "scan_exit_5_9",
-  "spare_15_low",
-  "spare_32_low",
-  "spare_9_low",
+  "spare_22_14_scan_out",
+  "spare_22_low",
+  "spare_7_low",
+  "spare_8_low",
 ]
 reason = "A2 restitches scan chain 5 of the A1 top and delays its exit from reg_clk with spare gates, on V1 and above, and these are the nets whose pins it changed"
 

@@ -24,71 +24,76 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["M1"]
 except = [
   "_00002_",
-  "_00003_",
-  "_00005_",
-  "_00006_",
-  "_00007_",
+  "_00004_",
   "_00008_",
   "_00010_",
-  "_00012_",
+  "_00011_",
   "_00013_",
+  "_00014_",
   "_00015_",
+  "_00017_",
   "_00018_",
+  "_00019_",
   "_00020_",
   "_00021_",
   "_00022_",
   "_00023_",
-  "_00026_",
-  "_00028_",
+  "_00027_",
   "_00029_",
   "_00030_",
+  "_00031_",
+  "_00032_",
+  "_00332_",
   "_00333_",
-  "_00335_",
+  "_00338_",
+  "_00340_",
+  "_00341_",
   "_00342_",
   "_00343_",
   "_00344_",
-  "_00347_",
-  "_00349_",
-  "_00351_",
-  "_00352_",
-  "_00357_",
+  "_00345_",
+  "_00346_",
+  "_00348_",
+  "_00350_",
+  "_00358_",
+  "_00359_",
+  "_00360_",
   "_00361_",
   "_00362_",
-  "_00366_",
+  "_00367_",
+  "_00368_",
   "_00369_",
+  "_00370_",
+  "_00371_",
   "_00372_",
-  "_00373_",
-  "_00374_",
-  "_00376_",
+  "_00375_",
   "_00377_",
-  "_00378_",
   "_00379_",
-  "_00382_",
+  "_00381_",
   "_00383_",
   "_00384_",
+  "_00386_",
   "_00387_",
   "_00389_",
-  "_00392_",
   "_00393_",
   "_00394_",
-  "_00395_",
-  "_03800_",
-  "_03808_",
-  "_03809_",
-  "_03811_",
-  "_03815_",
-  "_03899_",
-  "_03924_",
-  "_03928_",
-  "_03929_",
-  "_03931_",
-  "_03941_",
-  "_03942_",
-  "_03943_",
-  "net1224",
-  "net2221",
-  "net2266",
-  "net2280",
+  "_00396_",
+  "_03785_",
+  "_03786_",
+  "_03790_",
+  "_03793_",
+  "_03794_",
+  "_03796_",
+  "_03799_",
+  "_03902_",
+  "_03903_",
+  "_03904_",
+  "_03911_",
+  "_03932_",
+  "_03936_",
+  "_03937_",
+  "_03950_",
+  "net2159",
   "scan_exit_5_1",
   "scan_exit_5_10",
   "scan_exit_5_11",
@@ -123,9 +128,10 @@ except = [
   "scan_exit_5_7",
   "scan_exit_5_8",
   "scan_exit_5_9",
-  "spare_14_low",
   "spare_16_low",
-  "spare_9_low",
+  "spare_18_low",
+  "spare_7_14_scan_out",
+  "spare_7_low",
 ]
 reason = "B1 restitches scan chain 5 of the B0 top and delays its exit from reg_clk with spare gates, on V1 and above, and these are the nets whose pins it changed"
 
