@@ -85,7 +85,8 @@ hje_shuffle-a1-equiv, equivalent). The slice takes a spare inverter for
 clear, 8 spare cells against 7.
 
 The deeper slice input buffers make the slice's chains 728 flops long,
-over the flow's bound of 720, which goes to 740.
+over the flow's bound of 720, which goes to 730, the bound that the layout
+target check holds every level to.
 
 Results
 -------

@@ -72,7 +72,7 @@ set scan_enable_port scan_en
 set scan_chains 6
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_max_length 740
+set scan_max_length 730
 set sync_first_stages {*u_sync*stage1*}
 # Each chain ends on a spare flop, whose D is tied low, so that its scan
 # output is known from the first clock of reset on, whatever the logic holds.
