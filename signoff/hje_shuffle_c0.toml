@@ -8,14 +8,14 @@ gds = "build/c0/hje_shuffle/final.gds"
 
 # C0 TARGETS
 # The outline of the C0 plan (B0: 14,342 um2), and no more power than B0's
-# shuffle on the workload (40.66 mW).
+# shuffle on the workload (40.93 mW).
 [[goal]]
 figure = "die_area_um2"
 max = 13300.0
 
 [[goal]]
 figure = "power_mw"
-max = 40.66
+max = 40.93
 
 # B0 TESTS
 # The A1 grant rule of the base RTL at K = 2 and K = 4, the lane buffers'

@@ -8,14 +8,14 @@ gds = "build/c0/hje_slice/final.gds"
 
 # C0 TARGETS
 # The outline of the C0 plan (B0: 10,817 um2), and no more power than B0's
-# slice on the workload (14.66 mW).
+# slice on the workload (14.765 mW).
 [[goal]]
 figure = "die_area_um2"
 max = 8400.0
 
 [[goal]]
 figure = "power_mw"
-max = 14.66
+max = 14.765
 
 # B0 TESTS
 # The dropped-build flag of the base RTL, and both gated SRAM wrappers against

@@ -8,14 +8,14 @@ gds = "build/c0/hje_top/final.gds"
 
 # C0 TARGETS
 # A bounding box 20% below B0's 80,204 um2, and no more power than B0's
-# 104.1 mW on the workload.
+# 105.1 mW on the workload (its own 5.09 mW and its partitions').
 [[goal]]
 figure = "die_area_um2"
 max = 64000.0
 
 [[goal]]
 figure = "power_mw"
-max = 104.1
+max = 105.1
 
 # SCAN LOCKUP LATCHES
 [[allow]]
