@@ -23,21 +23,22 @@ start = "build/b0/hje_top/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
 except = [
+  "_00001_",
   "_00002_",
-  "_00004_",
-  "_00008_",
+  "_00006_",
   "_00010_",
   "_00011_",
+  "_00012_",
   "_00013_",
   "_00014_",
-  "_00015_",
+  "_00016_",
   "_00017_",
   "_00018_",
   "_00019_",
-  "_00020_",
-  "_00021_",
   "_00022_",
-  "_00023_",
+  "_00024_",
+  "_00025_",
+  "_00026_",
   "_00027_",
   "_00029_",
   "_00030_",
@@ -45,55 +46,64 @@ except = [
   "_00032_",
   "_00332_",
   "_00333_",
+  "_00335_",
+  "_00336_",
+  "_00337_",
   "_00338_",
-  "_00340_",
-  "_00341_",
   "_00342_",
   "_00343_",
   "_00344_",
   "_00345_",
   "_00346_",
   "_00348_",
+  "_00349_",
   "_00350_",
+  "_00352_",
+  "_00353_",
   "_00358_",
   "_00359_",
-  "_00360_",
-  "_00361_",
   "_00362_",
   "_00367_",
-  "_00368_",
   "_00369_",
   "_00370_",
   "_00371_",
   "_00372_",
-  "_00375_",
-  "_00377_",
-  "_00379_",
+  "_00373_",
+  "_00374_",
+  "_00380_",
   "_00381_",
+  "_00382_",
   "_00383_",
   "_00384_",
-  "_00386_",
-  "_00387_",
-  "_00389_",
-  "_00393_",
-  "_00394_",
+  "_00390_",
+  "_00391_",
+  "_00392_",
+  "_00395_",
   "_00396_",
-  "_03785_",
+  "_00397_",
+  "_03784_",
   "_03786_",
+  "_03787_",
+  "_03788_",
+  "_03789_",
   "_03790_",
+  "_03792_",
   "_03793_",
-  "_03794_",
+  "_03795_",
   "_03796_",
-  "_03799_",
+  "_03797_",
   "_03902_",
   "_03903_",
-  "_03904_",
-  "_03911_",
+  "_03929_",
+  "_03930_",
+  "_03931_",
   "_03932_",
   "_03936_",
-  "_03937_",
-  "_03950_",
+  "_03944_",
+  "_03947_",
   "net2159",
+  "net2997",
+  "net3170",
   "scan_exit_5_1",
   "scan_exit_5_10",
   "scan_exit_5_11",
@@ -122,6 +132,10 @@ except = [
   "scan_exit_5_32",
   "scan_exit_5_33",
   "scan_exit_5_34",
+  "scan_exit_5_35",
+  "scan_exit_5_36",
+  "scan_exit_5_37",
+  "scan_exit_5_38",
   "scan_exit_5_4",
   "scan_exit_5_5",
   "scan_exit_5_6",
@@ -129,7 +143,7 @@ except = [
   "scan_exit_5_8",
   "scan_exit_5_9",
   "spare_16_low",
-  "spare_18_low",
+  "spare_21_low",
   "spare_7_14_scan_out",
   "spare_7_low",
 ]

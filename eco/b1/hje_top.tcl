@@ -1,10 +1,10 @@
 # SCAN CHAIN 5
-# Chain 5 of the B0 top holds eight stages from reg_clk into clk. After the
-# restitch one is left, which 34 spare gates delay by about 270 ps at the
+# Chain 5 of the B0 top holds 19 stages from reg_clk into clk. After the
+# restitch one is left, which 38 spare gates delay by about 300 ps at the
 # fast corner, since the spare flop that ends the chain is clocked later
 # than in A1.
-set scan_exit_cells 34
+set scan_exit_cells 38
 # Every gate of the delay is on the scan path alone, and the limit of a
 # functional change does not bind it.
-set spare_limit 34
+set spare_limit 38
 source eco/scan_exit.tcl
