@@ -501,24 +501,6 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - 0
      - 3643.2
      - 802f073
-   * - hje_top_b0
-     - 5_route
-     - -0.0246
-     - -0.0637
-     - -0.0188
-     - 0
-     - 0
-     - 3088.0
-     - 802f073
-   * - hje_top_b0
-     - 6_final
-     - 0.0246
-     - 0.0000
-     - 0.0022
-     - 0
-     - 0
-     - 3088.9
-     - 802f073
    * - hje_slice_c0
      - 5_route
      - 0.0253
@@ -600,15 +582,33 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - 0
      - 3011.4
      - 802f073
+   * - hje_top_b0
+     - 5_route
+     - 0.0417
+     - 0.0000
+     - -0.0016
+     - 0
+     - 0
+     - 3004.5
+     - 53628b2
+   * - hje_top_b0
+     - 6_final
+     - 0.0264
+     - 0.0000
+     - 0.0006
+     - 0
+     - 0
+     - 3016.9
+     - 53628b2
    * - hje_top_b1
      - functional_eco
-     - 0.0246
+     - 0.0264
      - 0.0000
-     - 0.0022
+     - 0.0004
      - n/a
      - 0
-     - 3088.9
-     - 802f073
+     - 3016.9
+     - 53628b2
 
 .. end of the table of runs
 

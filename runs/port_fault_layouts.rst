@@ -7,9 +7,10 @@ buffers change the slice. Every level of A0, B0 and C0 was therefore laid
 out again with the flow of the earlier releases, and A1, A2 and B1 were
 built again as metal-only ECOs of the new A0, A1 and B0 databases by their
 own scripts. The first builds ran on commits 0240a09 to d8b684d in the
-working build, and the figures below are those of the build of 802f073.
-Each failure below stopped a build or left a fault that sign-off would have
-read, and each fix is in 48809fc.
+working build, and the figures below are those of the build of 53628b2,
+which the release run rebuilt byte for byte. Each failure below stopped a
+build or left a fault that sign-off or the project's checks would have read.
+The fixes are in 48809fc, but for B0's ports and B1's exit (53628b2).
 
 Register-file pins
 ------------------
@@ -68,6 +69,36 @@ That constraint change reran only the tops' floorplans, whose databases came
 out the same, so placement, tree, routing and the final stage kept the old
 constraints. Every stage now counts its level's synth.sdc among its inputs.
 
+B0's ports and B1's scan exit
+-----------------------------
+
+Flat timing of B0 failed in the func mode, where sign-off and the top's own
+timing read every path as met::
+
+    slow     func   setup   -0.0006  u_shuffle/u_tx.fab_tx_data[109]$_DFF_P_/QN -> fab_tx_data[109]
+    slow     func   hold    -0.0115  res_out_ready -> u_regs.match_event$_SDFF_PP0_/D
+    fast     func   hold    -0.0051  res_out_ready -> u_regs.match_event$_SDFF_PP0_/D
+
+Flat timing counts the port budgets from a mean clock arrival that includes
+the partitions' own registers, 464 ps there, while u_regs.match_event is
+clocked at 550 ps. The B0 top's ECO stage now keeps 20 ps of hold over its
+margin on the clk inputs (5 ps before, and still 5 ps in A0, whose flat
+timing passes) and repairs the fabric outputs to 400 ps against their
+380 ps budget. B0's flat func timing then reads setup +33.4 ps and hold
++9.0 and +0.6 ps.
+
+B1 is the scan ECO of that top, and its chain 5 exit then missed hold by
+14.0 ps at FF in flat timing, from u_regport.reg_ack into spare_18_14. The
+delay grows from 34 to 38 spare gates, and the exit holds by 17.1 ps at FF
+(make check-scan-crossings-b1).
+
+The B0 top was also the one level whose products from the working build
+(the manifest of 802f073) the release's clean build did not reproduce: its
+placement, tree and route differed from the first stage on. The cause was
+not found. A rebuild of every stage in the working build then agreed with
+the clean build up to the ECO stage, and the products of 53628b2 came out
+byte for byte in the release run.
+
 A1 and its slice
 ----------------
 
@@ -118,11 +149,11 @@ hold at FF, ns). Sign-off's figures are in signoff_v1_4.rst.
    * - Top
      - +0.0362 / +0.0022
      - A2: +0.0362 / +0.0022, 30 spares
-     - +0.0246 / +0.0022
-     - +0.0246 / +0.0022, 34 spares
+     - +0.0264 / +0.0006
+     - +0.0264 / +0.0004, 38 spares
      - +0.0213 / +0.0064
 
 Every level routes with no overflow and ends with no violation. The frozen
 except lists of the metal-only steppings were derived again from the new
 DEFs: the router re-landed VIA12 cuts of 29 neighbouring nets in the A1
-shuffle, 2 in the A1 slice and 3 in the B1 top, and none in the A2 top.
+shuffle, 2 in the A1 slice and 2 in the B1 top, and none in the A2 top.

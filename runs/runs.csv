@@ -52,8 +52,6 @@ hje_slice_b0,5_route,0.0212,0.0000,0.0098,0,0,2956.0,802f073
 hje_slice_b0,6_final,0.0233,0.0000,0.0082,0,0,2956.0,802f073
 hje_shuffle_b0,5_route,0.0341,0.0000,0.0080,0,6,3643.2,802f073
 hje_shuffle_b0,6_final,0.0395,0.0000,0.0068,0,0,3643.2,802f073
-hje_top_b0,5_route,-0.0246,-0.0637,-0.0188,0,0,3088.0,802f073
-hje_top_b0,6_final,0.0246,0.0000,0.0022,0,0,3088.9,802f073
 hje_slice_c0,5_route,0.0253,0.0000,0.0086,0,0,2752.8,802f073
 hje_slice_c0,6_final,0.0337,0.0000,0.0060,0,0,2752.8,802f073
 hje_shuffle_c0,5_route,0.0085,0.0000,0.0088,0,0,3504.8,802f073
@@ -63,4 +61,6 @@ hje_top_c0,6_final,0.0213,0.0000,0.0064,0,0,2480.0,802f073
 hje_shuffle_a1,functional_eco,0.0203,0.0000,0.0093,,0,3644.4,802f073
 hje_slice_a1,functional_eco,0.0400,0.0000,0.0087,,0,2930.0,802f073
 hje_top_a2,functional_eco,0.0362,0.0000,0.0022,,0,3011.4,802f073
-hje_top_b1,functional_eco,0.0246,0.0000,0.0022,,0,3088.9,802f073
+hje_top_b0,5_route,0.0417,0.0000,-0.0016,0,0,3004.5,53628b2
+hje_top_b0,6_final,0.0264,0.0000,0.0006,0,0,3016.9,53628b2
+hje_top_b1,functional_eco,0.0264,0.0000,0.0004,,0,3016.9,53628b2
