@@ -8,7 +8,8 @@ the plan then checked the link reset, the join bit and the dispatch lanes. The
 table keeps each finding with its failing case, the fix now in the plan or the
 interface specification, and the test or run that covers it. The plan's
 section on the respins A2 and B1 had a review of its own on the same terms
-(rows 45 to 52).
+(rows 45 to 52), and so did the changes for the port faults and the build
+rate (rows 53 to 57).
 
 Bench runs are those of the top-level testbench (test=NAME). The link and
 build models run with make model. Where a covering test does not exist yet,
@@ -613,6 +614,55 @@ fix and the run that covers it.
        on clk, and the scan-crossing report lists every stage between the
        clocks after it.
      - make check-scan-crossings-a2 and -b1 (run record a2_b1_respin).
+   * - 53
+     - The workload run's host rate passed a receive side that builds only
+       1.72 tuples a cycle, since the queues, lane buffers and loopback
+       fabric still hold about 1,300 tuples when the last host beat is
+       taken, and the specification gave build_rate neither a bound nor a
+       window.
+     - Minor
+     - Rates holds both figures to 1.75 and gives each its window. The plan
+       no longer calls the host rate the sustained one.
+     - make check-build-rate (rate bench, fails below 1.75), test=workload.
+   * - 54
+     - A reset header after the receive side's run but before link up, and a
+       reset header with a bad CRC-16 right after the seventeenth, had two
+       readings in Link reset and Link errors.
+     - Minor
+     - One rule in both sections: once the receive side's run has ended, a
+       reset header where a header belongs is a header error, and so is one
+       that fails its CRC-16.
+     - Port bench test=reset_run covers the run's tail, test=link_errors
+       reset headers while the link is up. The two cases of the finding
+       have no run of their own.
+   * - 55
+     - A request lowered on the edge at which reg_ack rises is acknowledged
+       for one cycle, which the dropped-access rule denied, and the request
+       table and the port table still said that no request can meet
+       another and that reg_req stays high until reg_ack.
+     - Minor
+     - The register port section states the one-cycle acknowledge and that
+       the next request starts once reg_ack is sampled low. The tables give
+       the dropped access's outcome, and the plan's crossing describes the
+       drop flag.
+     - Port bench test=dropped_access, which drops the access before, at
+       and after the edge at which its acknowledge returns.
+   * - 56
+     - The enqueue stage's roll, which opens the next batch with the upper
+       tuple in the cycle the lower one closes a batch, was not in the
+       plan.
+     - Minor
+     - The plan's shuffle section states it, the bank of each tuple and the
+       one case in which ingress waits.
+     - Port bench test=ingress_rate (450 beats in 450 cycles over two to
+       seven destinations).
+   * - 57
+     - The plan still gave C0's power goals as B0's figures before the
+       ten-entry slice inputs.
+     - Minor
+     - The plan gives the goals of the C0 configurations, 105.1, 14.765 and
+       40.93 mW.
+     - Sign-off goals of hje_top_c0, hje_slice_c0 and hje_shuffle_c0.
 
 Open points
 -----------

@@ -303,7 +303,7 @@ decode an access. scan_en must be low in functional operation. Only the
 func and shift modes are constrained, so capture is timed by the func
 constraints.
 
-The register port's 87 reg_clk flops sit in the top's chain 5 in A0, A1,
+The register port's 88 reg_clk flops sit in the top's chain 5 in A0, A1,
 A2, B0 and B1, and in chains 4 and 5 in C0. In shift the tester pulses
 clk and reg_clk together, and the clk tree reaches the register port about
 230 ps after the reg_clk tree, so a stage from a reg_clk flop into a clk
@@ -317,15 +317,15 @@ flop needs a lockup latch or delay.
      - Shift hold at FF
      - Use
    * - A0, A1
-     - 12, none mended
-     - -226.1 ps (signoff/pending)
+     - 14, none mended
+     - -192.0 ps (signoff/pending)
      - Chain 5 loses bits; treat it as faulty
    * - B0
-     - 8, none mended
-     - -249.7 ps (signoff/pending)
+     - 19, none mended
+     - -260.8 ps (signoff/pending)
      - Chain 5 loses bits; treat it as faulty
    * - A2, B1
-     - 1, through 30 (A2) or 34 (B1) spare gates
+     - 1, through 30 (A2) or 38 (B1) spare gates
      - met at every corner (sign-off)
      - Every chain shifts
    * - C0
@@ -334,10 +334,10 @@ flop needs a lockup latch or delay.
      - Every chain shifts
 
 Every chain keeps its length in every stepping: chains 0 to 4 of the top
-hold 664 flops, and chain 5 662 in A0, A1 and A2 and 664 in B0 and B1. A2
-and B1 put chain 5's part in the register port's corner in a new order, its
-clk flops first and its reg_clk flops after them, and end it on the same
-spare flop. The hand-off gives each stepping's chains, flop by flop from
+hold 664 flops and chain 5 660 in A0, A1, A2, B0 and B1, and in C0 the
+chains hold 665 flops and 663. A2 and B1 put chain 5's part in the register
+port's corner in a new order, its clk flops first and its reg_clk flops
+after them, and end it on the same spare flop. The hand-off gives each stepping's chains, flop by flop from
 scan_in to scan_out, in hje_top_scan.txt. In A2 and B1 the one stage from
 reg_clk into clk runs through a delay that is gated by scan enable, so
 scan_en must be high at least 2 ns before the first shift edge after
@@ -345,7 +345,7 @@ capture. C0's latches are listed in build/c0/hje_top/scan/lockup_latches.txt.
 
 Capture is timed by the func constraints, in which clk and reg_clk are
 asynchronous. The stages from reg_clk into the register port's clk flops
-miss hold by about 250 ps when both clocks are pulsed together, so a test
+miss hold by up to about 260 ps when both clocks are pulsed together, so a test
 program pulses one clock at a time in capture, in every stepping.
 
 Power
@@ -426,13 +426,13 @@ The shift hold of A0, A1 and B0 is their scan fault (Scan, above): sign-off
 reads it since the shift mode times clk and reg_clk as one clock, and
 signoff/pending lists it as each stepping's own. A2 and B1 mend it.
 
-A1's shuffle and A2's top hold M1 in their frozen checks on every net but
+The metal-only steppings hold M1 in their frozen checks on every net but
 those that the ECO rewired. The check counts V1 cuts that the router
-re-landed on neighbouring nets as M1 changes (44 in the A1 shuffle, 4 in
-the A2 top), so each stands under a 'tool:' row, and the layer comparison,
-which finds no M1 difference, stands in (run records a1_frozen_m1 and
-a2_b1_respin). The A1 and A2 tops' levels checks are open for the A1
-shuffle's sake alone.
+re-landed on neighbouring nets as M1 changes (29 in the A1 shuffle, 2 in the
+A1 slice, 2 in the B1 top, none in the A2 top), so each of those stands
+under a 'tool:' row, and the layer comparison, which finds no M1
+difference, stands in (run records a1_frozen_m1 and a2_b1_respin). The A1
+and A2 tops' levels checks are open for the A1 partitions' sake alone.
 
 The IR drop of the A0, A1 and A2 tops stands under 'tool:' rows:
 

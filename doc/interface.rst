@@ -301,9 +301,10 @@ again with the first beat of another kind, which is read as a header.
 The link is up once the receive side has seen its 17 reset headers and the
 engine's own 17 reset headers and the credit header after them have left
 fab_tx. No batch is sent before that, and shuffle status word 0, bit [3],
-reads 1 from then on. Once the run has ended, a reset header where a header
-belongs is a header error (see Link errors). Under these rules it never
-arrives.
+reads 1 from then on. Once the receive side's run has ended, a reset header
+where a header belongs is a header error, whether or not the link is up yet,
+and so is a reset header that fails its CRC-16 right after the seventeenth
+(see Link errors). Under these rules neither arrives.
 
 The controller acts on the first reset header that it finds where a header
 belongs, after a header of another kind or after its own reset. It then drops
@@ -324,7 +325,8 @@ Link errors
 ~~~~~~~~~~~
 
 A header that fails its CRC-16 or has an unknown kind or a count over 32, and
-a reset header after the run while the link is up, stop the receive side. The
+a reset header where a header belongs once the receive side's run has ended,
+stop the receive side. The
 sticky link error in STATE is set in the cycle after the header reaches the
 front of the receive side's input buffer, also while every lane-buffer slot is
 taken, and from then on every beat is taken and discarded until the next core
@@ -384,7 +386,8 @@ Register port
      - Description
    * - reg_req
      - in
-     - Request, held high until reg_ack rises.
+     - Request, held high until reg_ack rises, unless the host drops the
+       access (below).
    * - reg_ack
      - out
      - Acknowledge, registered.
@@ -411,7 +414,9 @@ at a core reset. The access may still be performed, but reg_ack does not rise
 for it, and a new request is not started until the dropped access has come
 back from the clk domain or the port has been reset. Each acknowledge
 therefore belongs to the request that it answers, with that request's read
-data.
+data. A request lowered on the edge at which reg_ack rises is acknowledged
+for that one cycle, so the host starts its next request only once it has
+sampled reg_ack low.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -537,10 +542,13 @@ Rates
 With no stall from outside, the engine takes one host beat (two tuples) a
 cycle. The fabric link carries at most 32 tuples in 17 beats, 1.88 tuples a
 cycle, in each direction, and res_out gives one match a cycle. A node is
-required to sustain at least 1.75 host tuples a cycle over a build (the figure
-host_tuples_per_cycle of the workload run). In a uniform shuffle a node
-receives as many tuples as it sends, so its receive side must build as fast,
-fed at every lane-buffer credit (the figure build_rate of the rate bench).
+required to sustain at least 1.75 host tuples a cycle over a build. In a
+uniform shuffle a node receives as many tuples as it sends, so its receive
+side must build as fast. Both are measured: host_tuples_per_cycle of the
+workload run, from the first host beat to the last, and build_rate of the
+rate bench, the tuples of a uniform build of 16,387 tuples from seven remote
+nodes, sent at every lane-buffer credit, over the cycles from the first
+batch beat taken to the last. Each must be at least 1.75.
 Each slice's input buffer takes a tuple from both dispatch lanes in the same
 cycle, so two tuples for one slice in one cycle do not stall dispatch while
 that slice has two credits. When it has one, the lanes take it in turn. A
@@ -561,7 +569,9 @@ Requests that meet
    * - Register port
      - A second request
      - Cannot meet the first, because a request may start only once reg_ack
-       is low.
+       is low. After a dropped access, the next request waits until the
+       dropped access has come back. The dropped access, if performed, goes
+       first.
    * - CTRL
      - [0] and [1] set in one write
      - The start that the present state allows is taken and the other is

@@ -26,6 +26,12 @@ Shuffle partition
   is two 1R1W 64x64 banks (fakeregfile_64x64), one for even and one for odd
   tuples, and holds four 32-tuple batches of 16 rows in each bank. Any two
   queues, or one queue twice, can be written in one cycle.
+- When both tuples of a beat go to one queue and the lower one closes a
+  batch, the upper one opens the next batch in the same cycle. The closing
+  tuple is the 32nd, so the two always fall in different banks. The closed
+  batch's CRC waits in a register of its own for its slot. Only when the
+  next batch's slot is still taken, with three batches closed, does the
+  upper tuple wait a cycle, and ingress with it.
 - Each queue keeps a running IEEE CRC-32 of its open batch, so the header can
   carry it without a second pass over the data.
 - The transmit arbiter sends full batches round robin to destinations that
@@ -153,7 +159,11 @@ address, write flag and write data are held in reg_clk flops whose clock is
 gated off while an access is open, so clk takes them without synchronizers.
 The clk half performs the access, holds the read data and flips an acknowledge
 toggle, which is synchronized back. reg_ack rises once the toggles agree, and
-reg_rdata is loaded only then.
+reg_rdata is loaded only then. A flag records an access whose reg_req fell
+before that. Its acknowledge then only frees the port, so that the next
+request waits for the dropped access to come back (about 6 reg_clk cycles
+at most) and gets its own acknowledge. reg_req is read directly there, since
+the request register sees a fall a cycle late.
 
 The crossing resets as one unit:
 
@@ -233,7 +243,10 @@ headers, the end-of-stream flush and dispatch stalls.
      - one 96-bit match a beat
 
 The workload run (test=workload) builds 16,384 tuples, several times the
-1,024 that the batch queues hold, so its host rate is the sustained one.
+1,024 that the batch queues hold. Its host rate counts the host side from the
+first host beat to the last, and the loopback fabric, the lane buffers and
+the queues can still hold about 1,300 tuples when the last beat is taken, so
+it does not show a receive side that builds too slowly.
 Sign-off's bench run at commit b262703 gave 1.845 host tuples a cycle (FIGURE
 host_tuples_per_cycle), and the reference model gives 1.855 over the whole
 phase. The same run offers 96 probe batches at the link's full rate and fails
@@ -1165,8 +1178,9 @@ Targets and checks
 C0 is signed off against the locked limits by signoff/NAME_c0.toml at every
 level, with goals of its own: a die of at most 64,000 um2 at the top (8,400
 um2 for a slice and 13,300 um2 for the shuffle, the outlines above) and no
-more workload power at TT than B0 (104.1 mW at the top, 14.66 mW for a slice
-and 40.66 mW for the shuffle). Its RTL and benches are B0's, so C0 runs the
+more workload power at TT than B0 (105.1 mW at the top, 14.765 mW for a slice
+and 40.93 mW for the shuffle, the figures of B0 with its ten-entry slice
+inputs). Its RTL and benches are B0's, so C0 runs the
 A1 bench and B0's own benches unchanged. The project's checks run on C0 as
 on B0: spares, floorplan and layout targets at C0's own start utilization,
 SLVT share, four-state, scan shift through every chain, flat timing at both
@@ -1176,12 +1190,12 @@ digests.
 Respins A2 and B1
 ~~~~~~~~~~~~~~~~~
 
-Chain 5 of the top holds the register port's 87 reg_clk flops among its
-clk flops, stitched by location. In A0 and A1 it enters reg_clk twelve times
-and leaves it twelve times, in B0 eight times each way. Every stage from
-reg_clk into clk misses hold in shift by 226 to 250 ps at FF (362 to 385 ps
-at SS), since the clk tree reaches the register port about 230 ps after the
-reg_clk tree. Stages from clk into reg_clk hold by about 190 ps. Sign-off's
+Chain 5 of the top holds the register port's 88 reg_clk flops among its
+clk flops, stitched by location. In A0 and A1 it enters reg_clk 14 times and
+leaves it 14 times, in B0 19 times each way. Every stage from reg_clk into
+clk misses hold in shift, by up to 192 ps at FF and 310 ps at SS in A0 and
+A1 and up to 261 and 411 ps in B0, since the clk tree reaches the register
+port about 230 ps after the reg_clk tree. Stages from clk into reg_clk hold by about 190 ps. Sign-off's
 shift mode reads the fault since release 1.3 (signoff/pending), and C0 mends
 it with lockup latches. A2 and B1 mend it in A1 and B0 by a metal-only ECO of
 the top, under A1's respin rules: devices, M1 and placement stay, no cell is
@@ -1195,11 +1209,11 @@ from spare cells.
   captures much later than it launches, except that the reg_clk flop with
   the latest arrival goes last, because it launches the exit and so leaves
   it the least delay to make up. The first clk flop of the new order
-  arrives 1.1 ps (A2) and 0.1 ps (B1) after the flop before it, which keeps
-  its place (the ECO stage's log).
-- The part is the register port's corner of the top: 123 flops in A2 and
-  111 in B1, spare flop included, all within x 110 to 142 um and y 1 to
-  4 um, so the new stages are short wherever they fall in the order.
+  arrives 9.3 ps after the flop before it in A2, which keeps its place, and
+  0.1 ps before it in B1 (the ECO stage's log).
+- The part is the register port's corner of the top: 119 flops in A2 and
+  128 in B1, spare flop included, so the new stages are short wherever they
+  fall in the order.
 - A hold buffer that serves one scan input alone moves with its flop, so
   that no buffer is left without a load.
 - The exit stage runs through a chain of spare gates, taken from the
@@ -1213,12 +1227,12 @@ from spare cells.
   derates. The other gates have all their inputs on the signal, but for
   each XOR2, whose second input stays tied low, and the inversions come out
   even, so the chain keeps its polarity and length.
-- A2 takes 30 spare gates and B1 34, since the spare flop that ends B1's
-  chain is clocked about 33 ps later. The counts were set on the routed
-  and extracted ECO at FF, where the exit holds by 31.6 ps (A2) and
-  18.8 ps (B1). A1's limit of 30 gates bounds a functional change, and
-  B1's configuration raises the ECO stage's limit to 34 for gates that lie
-  on the scan path alone. Each top keeps over 2.6% of its instances as
+- A2 takes 30 spare gates and B1 38, since the spare flop that ends B1's
+  chain is clocked later. The counts were set on the routed and extracted
+  ECO at FF, and the scan-crossing report of this release's layouts reads
+  the exit's hold at +108.6 ps (A2) and +17.1 ps (B1) at FF. A1's limit of
+  30 gates bounds a functional change, and B1's configuration raises the
+  ECO stage's limit to 38 for gates that lie on the scan path alone. Each top keeps over 2.6% of its instances as
   unused spares, and no spare flop is used.
 - scan_en must settle before the first shift edge after capture through the
   gate and the delay, about 0.9 ns at SS, which the tester's half period
