@@ -1,11 +1,6 @@
 include = ["signoff/hje_shuffle.limits.toml", "signoff/hje_shuffle.common.toml"]
 design = "build/a1/src/designs/hje_shuffle.json"
 
-# The A1 netlist is the ECO of A0's and its reference a synthesis of the A1
-# RTL, so their CRC-32 check trees differ in shape, and the proof of those
-# registers needs more than the ten minutes of its second effort.
-patience = 3
-
 [files]
 synth = "build/a1/hje_shuffle/synth.v"
 def = "build/a1/hje_shuffle/final.def"
