@@ -556,6 +556,9 @@ which holds more port buffers, with channels of 8.6 um. From these:
    * - Laid out (run record hje_top_route, commit 478fc42)
      - 235.008 x 341.280 um, 72,970 um2 without the notch
      - 58.752 x 123.120 um
+   * - Laid out with ten-entry slice inputs (release 1.4)
+     - 236.736 x 341.280 um, 73,560 um2 without the notch
+     - 58.752 x 123.120 um
 
 Partitions and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1063,11 +1066,11 @@ logic between the shuffle and the west edge.
      - B0
      - C0
    * - Die (bounding box)
-     - 235.008 x 341.280 um, 80,204 um2
-     - 197.856 x 319.680 um, 63,251 um2
+     - 236.736 x 341.280 um, 80,793 um2
+     - 203.040 x 319.680 um, 64,908 um2
    * - Die without the notch
-     - 72,970 um2
-     - 57,343 um2
+     - 73,560 um2
+     - 58,793 um2
    * - Notch
      - 58.752 x 123.120 um
      - 49.248 x 119.952 um
