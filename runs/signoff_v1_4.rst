@@ -158,7 +158,7 @@ Products
 --------
 
 Every product of the clone equals the manifests of 53628b2: A0 23, A1 26,
-A2 9, B0 23, B1 9 and C0 23 files (sha256sum against runs/*_products.sha256
+A2 9, B0 23, B1 9 and C0 23 files (sha256sum against ``runs/*_products.sha256``
 in the clone, after its rebuild of B0 and B1).
 
 Project checks and CI
