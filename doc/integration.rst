@@ -380,10 +380,11 @@ VDD and 1.24% on VSS at the top.
 Status
 ------
 
-The release run of v1.3 was make signoff from a clean checkout of commit
-bdc71dc, beside the specification's locked limits (run record
-signoff_v1_3). It builds the six steppings, signs off every level of each
-with the lock compared, and runs the project's checks.
+Release 1.4 is make signoff from a clean checkout of commit 1fdd9a6,
+beside the specification's locked limits (run record signoff_v1_4). No
+stepping is signed off at every level in it, and its run did not end for
+every level. The figures of A0, A1 and B0 above (power, IR drop) are those
+of release 1.3's layouts, which the deeper slice inputs change by under 1%.
 
 .. list-table::
    :header-rows: 1
@@ -397,30 +398,32 @@ with the lock compared, and runs the project's checks.
      - C0
    * - hje_slice
      - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF OPEN on frozen M1 ('tool:')
      - A1's
      - SIGNOFF PASS
      - B0's
-     - SIGNOFF PASS
+     - SIGNOFF OPEN on C0's own die-area goal
    * - hje_shuffle
      - SIGNOFF PASS
-     - SIGNOFF OPEN on frozen M1 ('tool:')
+     - SIGNOFF OPEN on equiv and frozen M1 ('tool:')
      - A1's
      - SIGNOFF PASS
      - B0's
      - SIGNOFF PASS
    * - hje_top
-     - SIGNOFF OPEN on ir ('tool:') and shift hold (A0's fault)
-     - SIGNOFF OPEN on ir ('tool:'), levels and shift hold (A1's fault)
-     - SIGNOFF OPEN on ir and frozen M1 ('tool:') and levels
-     - SIGNOFF OPEN on shift hold (B0's fault)
-     - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF FAIL on the die-area goal alone (80,793 against 80,250 um2),
+       open on ir ('tool:') and shift hold (A0's fault)
+     - no whole run
+     - no whole run
+     - fails the die-area goal, open on shift hold (B0's fault)
+     - fails the die-area goal, open on frozen M1 ('tool:')
+     - not ended
 
-B1 and C0 end in SIGNOFF PASS at every level. B1 is the stepping for a chip
-on B0's masks, and C0 the smaller block (63,251 um2 against 80,204 um2 as
-bounding boxes) at the same function and 0.5% less power. C0's top reads
-1.77% on VDD in the IR drop check, and B1's 1.97%.
+For a chip, B1 remains the stepping on B0's masks and C0 the smaller block
+(64,908 um2 against 80,793 um2 as bounding boxes), each with the port
+mends. Neither is signed off in this release: the A and B tops exceed the
+specification's die area by 0.7% with the ten-entry slice inputs, and C0
+misses its own area goals in the same way.
 
 The shift hold of A0, A1 and B0 is their scan fault (Scan, above): sign-off
 reads it since the shift mode times clk and reg_clk as one clock, and
