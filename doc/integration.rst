@@ -383,8 +383,9 @@ Status
 Release 1.4 is make signoff from a clean checkout of commit 1fdd9a6,
 beside the specification's locked limits (run record signoff_v1_4). No
 stepping is signed off at every level in it, and its run did not end for
-every level. The figures of A0, A1 and B0 above (power, IR drop) are those
-of release 1.3's layouts, which the deeper slice inputs change by under 1%.
+every level. The power and IR figures above are those of release 1.3's
+layouts. In release 1.4 the A0 top draws 228.3 mW and the B0 and B1 tops
+105.0 mW, and B0 and B1 read 1.98% of IR drop on VDD.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +416,9 @@ of release 1.3's layouts, which the deeper slice inputs change by under 1%.
        open on ir ('tool:') and shift hold (A0's fault)
      - no whole run
      - no whole run
-     - fails the die-area goal, open on shift hold (B0's fault)
-     - fails the die-area goal, open on frozen M1 ('tool:')
+     - SIGNOFF FAIL on the die-area goal alone, open on shift hold (B0's
+       fault)
+     - SIGNOFF FAIL on the die-area goal alone, open on frozen M1 ('tool:')
      - not ended
 
 For a chip, B1 remains the stepping on B0's masks and C0 the smaller block

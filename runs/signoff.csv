@@ -211,46 +211,46 @@ hje_top_a2,setup_slack_ns,0.01238
 hje_top_a2,synth_cells,7459
 hje_top_a2,timed_endpoints,18569
 hje_top_a2,wire_length_um,328990
-hje_top_b0,bench_cycles,19178
+hje_top_b0,bench_cycles,18828
 hje_top_b0,bench_flush_cycles,203
-hje_top_b0,bench_host_tuples_per_cycle,1.819
+hje_top_b0,bench_host_tuples_per_cycle,1.908
 hje_top_b0,bench_link_to_result_cycles,21
 hje_top_b0,bench_probe_to_result_cycles,14
-hje_top_b0,bench_probe_tuples_per_cycle,0.826
+hje_top_b0,bench_probe_tuples_per_cycle,0.842
 hje_top_b0,bench_receive_tuples_per_cycle,1.882
-hje_top_b0,cell_area_um2,2951.59
-hje_top_b0,core_area_um2,79109.9
-hje_top_b0,die_area_um2,80203.5
-hje_top_b0,excepted_endpoints,239
+hje_top_b0,cell_area_um2,2975.12
+hje_top_b0,core_area_um2,79695.9
+hje_top_b0,die_area_um2,80793.3
+hje_top_b0,excepted_endpoints,283
 hje_top_b0,exceptions,9
-hje_top_b0,hold_slack_ns,-0.385296
+hje_top_b0,hold_slack_ns,-0.430825
 hje_top_b0,max_delays_ns,0.943
 hje_top_b0,period_ns,0.943
-hje_top_b0,power_mw,104.108
-hje_top_b0,setup_slack_ns,0.048726
-hje_top_b0,synth_cells,7444
-hje_top_b0,timed_endpoints,18574
-hje_top_b0,wire_length_um,316089
-hje_top_b1,bench_cycles,19178
+hje_top_b0,power_mw,104.992
+hje_top_b0,setup_slack_ns,0.029581
+hje_top_b0,synth_cells,7416
+hje_top_b0,timed_endpoints,18578
+hje_top_b0,wire_length_um,332205
+hje_top_b1,bench_cycles,18828
 hje_top_b1,bench_flush_cycles,203
-hje_top_b1,bench_host_tuples_per_cycle,1.819
+hje_top_b1,bench_host_tuples_per_cycle,1.908
 hje_top_b1,bench_link_to_result_cycles,21
 hje_top_b1,bench_probe_to_result_cycles,14
-hje_top_b1,bench_probe_tuples_per_cycle,0.826
+hje_top_b1,bench_probe_tuples_per_cycle,0.842
 hje_top_b1,bench_receive_tuples_per_cycle,1.882
-hje_top_b1,cell_area_um2,2951.59
-hje_top_b1,core_area_um2,79109.9
-hje_top_b1,die_area_um2,80203.5
+hje_top_b1,cell_area_um2,2975.12
+hje_top_b1,core_area_um2,79695.9
+hje_top_b1,die_area_um2,80793.3
 hje_top_b1,excepted_endpoints,209
 hje_top_b1,exceptions,9
-hje_top_b1,hold_slack_ns,0.004198
+hje_top_b1,hold_slack_ns,0.001865
 hje_top_b1,max_delays_ns,0.943
 hje_top_b1,period_ns,0.943
-hje_top_b1,power_mw,104.109
-hje_top_b1,setup_slack_ns,0.048645
-hje_top_b1,synth_cells,7444
-hje_top_b1,timed_endpoints,18573
-hje_top_b1,wire_length_um,316566
+hje_top_b1,power_mw,104.992
+hje_top_b1,setup_slack_ns,0.031412
+hje_top_b1,synth_cells,7416
+hje_top_b1,timed_endpoints,18577
+hje_top_b1,wire_length_um,332992
 hje_top_c0,bench_cycles,19178
 hje_top_c0,bench_flush_cycles,203
 hje_top_c0,bench_host_tuples_per_cycle,1.819

@@ -62,10 +62,11 @@ Verdicts
     SIGNOFF OPEN hje_slice_c0 (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS hje_shuffle_c0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL hje_top (not signed off): 26 passed; failed: goals; open: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL hje_top_b0 (not signed off): 28 passed; failed: goals; open: slack; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF FAIL hje_top_b1 (not signed off): 29 passed; failed: goals; open: frozen; not applicable: antenna, rebuilt, record
 
-The B0 and B1 tops had passed every check up to their goals check, but for
-the items below, when this record was written, and the C0 top every check
-that had ended (lock to gatesim).
+The C0 top had passed every check that had ended (lock to gatesim) when
+this record was written.
 
 Open and failed items
 ---------------------
@@ -149,6 +150,18 @@ Figures
      - 228.3 mW
      - 6.47% ('tool:')
      - 100% and 100%
+   * - hje_top_b0
+     - +29.6 ps
+     - +2.1 ps
+     - 105.0 mW
+     - 1.98%
+     - 100% and 100%
+   * - hje_top_b1
+     - +31.4 ps
+     - +1.9 ps
+     - 105.0 mW
+     - 1.98%
+     - 100% and 100%
 
 The bench's host rate reads 1.918 tuples a cycle (1.845 in release 1.3),
 since the enqueue stage no longer loses a cycle at a batch that closes and
@@ -180,7 +193,7 @@ to free memory for the release run.
 Not checked
 -----------
 
-- Whole sign-off runs of the A1 and A2 tops, the end of the B0, B1 and C0
-  top runs, and ``make checks`` of the clean build.
+- Whole sign-off runs of the A1 and A2 tops, the end of the C0 top's run,
+  and ``make checks`` of the clean build.
 - The kit's whole DRC deck on the merged GDS (sign-off samples windows of
   each top).
