@@ -187,8 +187,8 @@ shift, B1 passes. The build rate, the port bench and their cases pass.
 ``make ci`` of d8b684d in a fresh clone with HOME unset, beside this run's
 first builds, passed 21 of 22 steps in 19 min 58 s. The slice's layout
 target check failed on its chain bound of 740 against the target of 730,
-which 1fdd9a6 fixes. No CI run of the later commits ended: one was stopped
-to free memory for the release run.
+which 1fdd9a6 fixes. ``make ci`` of 526cf78, in a fresh clone with HOME
+unset beside the C0 top's run, passed 22 of 22 steps in 19 min 29 s.
 
 Not checked
 -----------
