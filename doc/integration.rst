@@ -266,6 +266,10 @@ The controller must do the following for the link to work:
   equal reset headers.
 - Not rely on the source field of the engine's reset headers, which is 0
   after a core reset.
+- Deliver each source's batches to the engine in the order that source sent
+  them. The engine counts end-of-stream headers as they arrive, so an
+  end-of-stream batch that overtakes an earlier batch of its source can end
+  the phase without that batch.
 
 A header error stops the engine's receive side until the next core reset. The
 fabric between port controllers, and its freedom from deadlock across nodes,
@@ -280,15 +284,17 @@ Host sequence
    the join bit in [2]. Every node gets the same join bit for one join and the
    other bit for the next. Stream ceil(COUNT/2) beats.
 3. Wait until every node reads build done. Then write COUNT and CTRL with [1]
-   set, and stream the probe.
+   set, and stream the probe. Take matches from res_out while the probe
+   streams, because a stalled res_out stalls host_in.
 4. Wait until every node reads probe done before the next join starts on any
    node.
 
 After a reset of any node the join in progress is lost on every node, so the
-host must reset every node before it starts a join again. It must not reset a
-node again before that node's link is up, and should not hold a CTRL write
-open across a core reset, because the write is performed again after the
-reset. It may drop the request instead: the dropped access gets no
+host must reset every node before it starts a join again. If a node's link is
+not up once the controller's run has had time to arrive, the host resets the
+node again (interface specification, Link reset). The host should not hold a
+CTRL write open across either reset, because the write is performed again
+after the reset. It may drop the request instead: the dropped access gets no
 acknowledge, and the next request gets its own.
 
 Scan

@@ -94,12 +94,13 @@ access has then been performed. No request is taken until both halves of the
 register port and every partition are out of reset.
 
 A reset drops the acknowledge of a register access that is open when it
-asserts. After reg_rst_n alone the access has been performed at most once, and
-the host must start it again. After rst_n, a request that the host still holds
-high is performed once both halves are out of reset and is then acknowledged.
-An access that was performed before the reset is then performed twice, so the
-host should not hold a write to CTRL across a core reset. It may drop the
-request instead (Register port).
+asserts. A request that the host holds high across either reset is performed
+once both halves are out of reset and is then acknowledged. An access that was
+performed before the reset is then performed twice, so the host should not
+hold a write to CTRL across a reset. It may drop the request instead (Register
+port). A dropped access has been performed at most once, and after reg_rst_n
+alone the host starts it again. Before it repeats a CTRL write, the host reads
+STATE and repeats only a start that was not taken.
 
 Host tuples
 -----------
@@ -115,7 +116,7 @@ beat carries two tuples: tuple 2k in bits [63:0] and tuple 2k+1 in [127:64].
      - Description
    * - host_in_valid
      - in
-     - Beat valid.
+     - Beat valid. It may fall before its beat is taken.
    * - host_in_ready
      - out
      - Registered. A beat is taken on a rising edge of clk with valid and ready
@@ -238,7 +239,8 @@ value 0xFFFF, no final XOR) over bits [127:16] taken as 14 bytes, most
 significant byte first. The CRC-32 is the IEEE CRC-32 (reflected polynomial
 0xEDB88320, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF, as zlib's crc32)
 over the batch's tuples in order, each as eight bytes least significant byte
-first. An empty batch carries the CRC-32 of no bytes, 0.
+first. An empty batch carries the CRC-32 of no bytes, 0, and the receive side
+does not check this field in an empty batch.
 
 Credits
 ~~~~~~~
@@ -262,10 +264,10 @@ counts, bits [2d+1:2d] of the field for destination d, each a number of
 credits returned. In headers that the engine sends, bits [3:0] of the field
 hold the number of lane-buffer slots freed since the last header that the
 engine sent, 0 to 8, and bits [15:4] are zero. Credits are carried in batch
-headers and in credit headers. A credit header has all fields but kind, source
-and credit zero. The engine sends a credit header when it has credits to
-return and no batch header waiting, and once after its reset run (see Link
-reset).
+headers and in credit headers. A credit header has all fields but kind,
+source, credit and CRC-16 zero. The engine sends a credit header when it has
+credits to return, in the order given under Requests that meet, and once after
+its reset run (see Link reset).
 
 Link reset
 ~~~~~~~~~~
@@ -318,8 +320,10 @@ at the controller and is dropped by the reset header that follows it.
 A reset of one node therefore loses batches that other nodes sent to it or
 that it sent to them, and with them the join in progress on every node. The
 host must reset every node before it starts a join on any of them again, and
-must not reset a node again until its link is up. A core reset while the
-controller's run is only partly received can leave the link down for good.
+must not reset a node again until its link is up or the controller's run has
+had time to arrive. A core reset while the controller's run is only partly
+received can leave the link down, and so can a header of that run that fails
+its CRC-16.
 
 Link errors
 ~~~~~~~~~~~
@@ -331,17 +335,21 @@ sticky link error in STATE is set in the cycle after the header reaches the
 front of the receive side's input buffer, also while every lane-buffer slot is
 taken, and from then on every beat is taken and discarded until the next core
 reset. A batch whose data fails its CRC-32 is dropped, counted in the shuffle
-status, and its slot and credit are returned.
+status, and its slot and credit are returned. A dropped batch that is marked
+end of stream still counts among the end-of-stream headers of its phase and
+join bit.
 
 Transmit order
 ~~~~~~~~~~~~~~
 
 During a phase the engine sends each full batch of 32 tuples to a destination
-that holds enough credits, choosing among destinations round robin. Once the
-phase's last host beat is taken, each destination gets one batch marked end of
-stream after its last full batch, in fixed destination order from 0 to 7. That
-batch holds the destination's partial remainder, 0 to 31 tuples. Full batches
-of later destinations may go out between them.
+that holds enough credits, choosing among destinations round robin in
+increasing destination number from the last full batch granted (from
+destination 0 after a core reset). Once the phase's last host beat is taken,
+each destination gets one batch marked end of stream after its last full
+batch, in fixed destination order from 0 to 7. That batch holds the
+destination's partial remainder, 0 to 31 tuples. Full batches of later
+destinations may go out between them.
 
 .. list-table:: Credits that a batch needs at its destination
    :header-rows: 1
@@ -407,16 +415,19 @@ Register port
 Every port is sampled and driven on the rising edge of reg_clk. The host raises
 reg_req, the engine performs the access in the clk domain and raises reg_ack,
 the host lowers reg_req, and the engine lowers reg_ack. A new request may start
-once reg_ack is low. An access takes about 6 reg_clk cycles.
+once reg_ack is low. At the stated clock periods reg_ack rises on the fifth
+rising edge of reg_clk after the one on which the host raises reg_req, or on
+the sixth when a synchronizer resolves late. It falls on the second edge after
+the one on which the host lowers reg_req.
 
 A host that lowers reg_req before reg_ack rises drops the access, as it may
-at a core reset. The access may still be performed, but reg_ack does not rise
+at a reset. The access may still be performed, but reg_ack does not rise
 for it, and a new request is not started until the dropped access has come
 back from the clk domain or the port has been reset. Each acknowledge
 therefore belongs to the request that it answers, with that request's read
-data. A request lowered on the edge at which reg_ack rises is acknowledged
-for that one cycle, so the host starts its next request only once it has
-sampled reg_ack low.
+data. A request lowered on the edge at which reg_ack rises is still
+acknowledged, so the host starts its next request only once it has sampled
+reg_ack low.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -505,19 +516,20 @@ build too.
    * - Word
      - Content
    * - 0
-     - [0] link error, [1] transmit idle, [2] receive phase done, [3] link up
-       (17 reset headers received, and the engine's own run and the credit
-       header after it sent)
+     - [0] link error, [1] transmit idle, [2] receive side of the running
+       build or probe done (0 in other states), [3] link up (17 reset headers
+       received, and the engine's own run and the credit header after it sent)
    * - 1
-     - Batches sent
+     - Batches sent, empty end-of-stream batches included
    * - 2
-     - Batches received into the lane buffers
+     - Batches with tuples that pass their CRC-32
    * - 3
-     - Batches dropped for a CRC-32 error
+     - Batches with tuples that fail their CRC-32
    * - 4
      - Transmit credits, 4 bits for each destination
 
-Counters wrap. Words that the tables leave out read 0.
+Shuffle words 1 to 3 count from the core reset. Counters wrap, and words that
+the tables leave out read 0.
 
 Join sequence
 -------------
@@ -590,8 +602,9 @@ Requests that meet
    * - fab_tx
      - Reset headers, batch headers, credit headers and data beats
      - The reset run and its credit header first. A batch's data beats
-       follow its header without another beat between. A waiting batch
-       header goes before a credit header.
+       follow its header without another beat between. A batch header that
+       has been formed goes before a credit header. A batch whose header is
+       not yet formed, granted or not, does not hold one back.
    * - Transmit credits of one destination
      - A credit returned and a batch sent in one cycle
      - Both are counted. Under A1 a full batch is granted on the credits held
