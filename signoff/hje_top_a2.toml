@@ -18,75 +18,85 @@ start = "build/a1/hje_top/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
 except = [
-  "_00001_",
   "_00002_",
   "_00003_",
   "_00004_",
+  "_00005_",
   "_00007_",
   "_00008_",
+  "_00009_",
   "_00011_",
-  "_00012_",
   "_00013_",
+  "_00014_",
   "_00015_",
-  "_00017_",
+  "_00016_",
+  "_00018_",
+  "_00019_",
   "_00020_",
   "_00022_",
   "_00023_",
   "_00024_",
-  "_00026_",
+  "_00025_",
   "_00027_",
+  "_00029_",
+  "_00030_",
   "_00031_",
   "_00032_",
   "_00339_",
-  "_00344_",
-  "_00345_",
-  "_00349_",
+  "_00341_",
+  "_00342_",
+  "_00346_",
+  "_00347_",
+  "_00348_",
+  "_00350_",
   "_00352_",
+  "_00353_",
+  "_00355_",
+  "_00357_",
   "_00358_",
   "_00361_",
   "_00362_",
   "_00363_",
-  "_00366_",
-  "_00368_",
+  "_00369_",
   "_00370_",
   "_00371_",
   "_00372_",
   "_00373_",
-  "_00376_",
   "_00377_",
   "_00378_",
   "_00379_",
-  "_00380_",
-  "_00382_",
-  "_00383_",
-  "_00385_",
+  "_00384_",
   "_00387_",
   "_00388_",
   "_00389_",
   "_00390_",
-  "_00391_",
   "_00392_",
-  "_00393_",
+  "_00394_",
   "_00395_",
   "_00396_",
-  "_00397_",
   "_03788_",
+  "_03791_",
   "_03792_",
   "_03793_",
+  "_03794_",
   "_03795_",
   "_03796_",
   "_03797_",
-  "_03798_",
   "_03799_",
+  "_03902_",
   "_03903_",
-  "_03904_",
   "_03929_",
+  "_03930_",
   "_03932_",
   "_03933_",
   "_03938_",
-  "_03940_",
+  "_03942_",
   "_03944_",
-  "net11309",
+  "_03947_",
+  "_03948_",
+  "_03952_",
+  "_03953_",
+  "net9767",
   "scan_exit_5_1",
   "scan_exit_5_10",
   "scan_exit_5_11",
@@ -117,10 +127,9 @@ except = [
   "scan_exit_5_7",
   "scan_exit_5_8",
   "scan_exit_5_9",
-  "spare_22_14_scan_out",
-  "spare_22_low",
+  "spare_17_low",
+  "spare_18_low",
   "spare_7_low",
-  "spare_8_low",
 ]
 reason = "A2 restitches scan chain 5 of the A1 top and delays its exit from reg_clk with spare gates, on V1 and above, and these are the nets whose pins it changed"
 

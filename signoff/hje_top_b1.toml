@@ -24,35 +24,31 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["M1"]
 except = [
   "_00001_",
-  "_00002_",
-  "_00006_",
+  "_00007_",
+  "_00008_",
+  "_00009_",
   "_00010_",
   "_00011_",
   "_00012_",
   "_00013_",
   "_00014_",
+  "_00015_",
   "_00016_",
-  "_00017_",
   "_00018_",
-  "_00019_",
+  "_00020_",
   "_00022_",
-  "_00024_",
+  "_00023_",
   "_00025_",
   "_00026_",
   "_00027_",
-  "_00029_",
   "_00030_",
   "_00031_",
-  "_00032_",
-  "_00332_",
   "_00333_",
-  "_00335_",
-  "_00336_",
-  "_00337_",
   "_00338_",
+  "_00339_",
+  "_00340_",
   "_00342_",
   "_00343_",
-  "_00344_",
   "_00345_",
   "_00346_",
   "_00348_",
@@ -60,50 +56,57 @@ except = [
   "_00350_",
   "_00352_",
   "_00353_",
+  "_00357_",
   "_00358_",
-  "_00359_",
+  "_00360_",
   "_00362_",
-  "_00367_",
+  "_00366_",
+  "_00368_",
   "_00369_",
   "_00370_",
-  "_00371_",
   "_00372_",
-  "_00373_",
   "_00374_",
+  "_00377_",
+  "_00378_",
   "_00380_",
   "_00381_",
   "_00382_",
-  "_00383_",
-  "_00384_",
-  "_00390_",
+  "_00385_",
+  "_00387_",
+  "_00389_",
   "_00391_",
-  "_00392_",
+  "_00393_",
   "_00395_",
   "_00396_",
-  "_00397_",
-  "_03784_",
   "_03786_",
   "_03787_",
-  "_03788_",
   "_03789_",
   "_03790_",
+  "_03791_",
   "_03792_",
-  "_03793_",
+  "_03794_",
   "_03795_",
   "_03796_",
-  "_03797_",
+  "_03798_",
+  "_03799_",
   "_03902_",
   "_03903_",
-  "_03929_",
-  "_03930_",
+  "_03904_",
+  "_03911_",
   "_03931_",
   "_03932_",
+  "_03933_",
+  "_03934_",
   "_03936_",
-  "_03944_",
-  "_03947_",
-  "net2159",
-  "net2997",
-  "net3170",
+  "_03937_",
+  "_03938_",
+  "_03949_",
+  "_03950_",
+  "net2304",
+  "net2305",
+  "net2311",
+  "net2316",
+  "net9706",
   "scan_exit_5_1",
   "scan_exit_5_10",
   "scan_exit_5_11",
@@ -143,8 +146,8 @@ except = [
   "scan_exit_5_8",
   "scan_exit_5_9",
   "spare_16_low",
-  "spare_21_low",
-  "spare_7_14_scan_out",
+  "spare_17_low",
+  "spare_18_low",
   "spare_7_low",
 ]
 reason = "B1 restitches scan chain 5 of the B0 top and delays its exit from reg_clk with spare gates, on V1 and above, and these are the nets whose pins it changed"

@@ -6,7 +6,7 @@ set level hje_slice
 # of rows above their halo, whose rails are the only way into the M5 straps
 # over the banks, and its width follows from the content at the start
 # utilization of the C0 plan.
-set utilization 0.68
+set utilization 0.70
 set core_fixed_height 88.56
 
 # PLACEMENT

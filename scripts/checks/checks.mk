@@ -489,7 +489,7 @@ $(LAYOUT_LEVELS:%=check-layout-b0-%): check-layout-b0-%:
 # run on it as on B0, with the start utilization of each partition that the
 # C0 plan gives. Its case holds B0's partitions, which start at 53%, to C0's
 # targets, and the floorplan check must fail them.
-C0_START_hje_slice := 68
+C0_START_hje_slice := 70
 C0_START_hje_shuffle := 57
 C0_CHECKS := check-spares-c0 check-floorplan-c0 check-slvt-c0 check-layout-c0 check-four-state-c0 \
 	check-scan-shift-c0 check-flat-timing-c0 check-memory-clocks-c0 check-grid-drop-c0
