@@ -23,90 +23,93 @@ start = "build/b0/hje_top/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
 except = [
-  "_00001_",
+  "_00002_",
+  "_00003_",
+  "_00004_",
+  "_00006_",
   "_00007_",
-  "_00008_",
-  "_00009_",
-  "_00010_",
   "_00011_",
   "_00012_",
-  "_00013_",
   "_00014_",
-  "_00015_",
   "_00016_",
-  "_00018_",
-  "_00020_",
   "_00022_",
-  "_00023_",
   "_00025_",
   "_00026_",
-  "_00027_",
+  "_00028_",
   "_00030_",
-  "_00031_",
+  "_00332_",
   "_00333_",
-  "_00338_",
-  "_00339_",
+  "_00334_",
+  "_00335_",
+  "_00336_",
   "_00340_",
   "_00342_",
   "_00343_",
+  "_00344_",
   "_00345_",
   "_00346_",
+  "_00347_",
   "_00348_",
-  "_00349_",
-  "_00350_",
   "_00352_",
   "_00353_",
   "_00357_",
   "_00358_",
-  "_00360_",
+  "_00361_",
   "_00362_",
-  "_00366_",
-  "_00368_",
-  "_00369_",
+  "_00367_",
   "_00370_",
+  "_00371_",
   "_00372_",
+  "_00373_",
   "_00374_",
+  "_00375_",
+  "_00376_",
   "_00377_",
-  "_00378_",
-  "_00380_",
-  "_00381_",
-  "_00382_",
+  "_00383_",
+  "_00384_",
   "_00385_",
+  "_00386_",
   "_00387_",
+  "_00388_",
   "_00389_",
   "_00391_",
+  "_00392_",
   "_00393_",
-  "_00395_",
+  "_00394_",
   "_00396_",
+  "_00397_",
+  "_03784_",
+  "_03785_",
   "_03786_",
   "_03787_",
   "_03789_",
   "_03790_",
-  "_03791_",
-  "_03792_",
-  "_03794_",
+  "_03793_",
   "_03795_",
-  "_03796_",
+  "_03797_",
   "_03798_",
   "_03799_",
-  "_03902_",
   "_03903_",
-  "_03904_",
   "_03911_",
+  "_03930_",
   "_03931_",
   "_03932_",
   "_03933_",
-  "_03934_",
+  "_03935_",
   "_03936_",
   "_03937_",
-  "_03938_",
+  "_03940_",
+  "_03944_",
+  "_03948_",
   "_03949_",
   "_03950_",
-  "net2304",
-  "net2305",
-  "net2311",
-  "net2316",
-  "net9706",
+  "net13342",
+  "net13404",
+  "net2229",
+  "net2232",
+  "net2248",
+  "net2251",
+  "net3691",
   "scan_exit_5_1",
   "scan_exit_5_10",
   "scan_exit_5_11",
@@ -145,10 +148,9 @@ except = [
   "scan_exit_5_7",
   "scan_exit_5_8",
   "scan_exit_5_9",
-  "spare_16_low",
   "spare_17_low",
-  "spare_18_low",
-  "spare_7_low",
+  "spare_20_low",
+  "spare_21_low",
 ]
 reason = "B1 restitches scan chain 5 of the B0 top and delays its exit from reg_clk with spare gates, on V1 and above, and these are the nets whose pins it changed"
 
