@@ -9,7 +9,8 @@ table keeps each finding with its failing case, the fix now in the plan or the
 interface specification, and the test or run that covers it. The plan's
 section on the respins A2 and B1 had a review of its own on the same terms
 (rows 45 to 52), and so did the changes for the port faults and the build
-rate (rows 53 to 57).
+rate (rows 53 to 57) and the floorplan that keeps the dies within their
+area goals (rows 58 to 62).
 
 Bench runs are those of the top-level testbench (test=NAME). The link and
 build models run with make model. Where a covering test does not exist yet,
@@ -663,6 +664,51 @@ fix and the run that covers it.
      - The plan gives the goals of the C0 configurations, 105.1, 14.765 and
        40.93 mW.
      - Sign-off goals of hje_top_c0, hje_slice_c0 and hje_shuffle_c0.
+   * - 58
+     - With the channel between the slice columns at 6.912 um, the B0 top's
+       spare clusters are set by the flop cover of a narrower top logic, 25
+       clusters of 15 on 19,483 routed instances, 1.92% against the 2% of
+       the requirements.
+     - Serious
+     - B0's top takes its spare share at 5.5% of the placed instances,
+       since its instances grow about 2.6 times by routing. It has 480
+       spares, 2.46%. A0 keeps 2.17% and C0 its own share.
+     - make check-spares-b0 (failed at 1.92%, passes at 2.46%).
+   * - 59
+     - The bad case of C0's floorplan check still looked for the slice start
+       of 52.5% against a 68% target, so with the C0 slice at 70% the case
+       could not pass.
+     - Moderate
+     - The case reads the target from C0_START_hje_slice and any start
+       figure.
+     - make check-floorplan-c0-case.
+   * - 60
+     - The scan figures of chain 5 in the plan, signoff/pending and the B1
+       ECO (stages between the clocks, chain length, flops restitched, exit
+       slack) are those of the release 1.4 layouts, and the new tops give
+       other counts (19 stages in A0, 13 in B0).
+     - Moderate
+     - The figures are taken again from the new tops' sign-off and the scan
+       crossing reports.
+     - Sign-off shift mode of every top, make check-scan-crossings-a0, -b0,
+       -a2 and -b1.
+   * - 61
+     - The plan gave the channel between the slice columns a band of rows
+       for repeaters, but its 2.9 um between the halos is under the 14 um
+       row minimum, so it holds no row. C0's 2.48 um channel is the same.
+     - Minor
+     - The plan states that the channel carries no net and holds the halos
+       and the M5 pair, and gives the horizontal channels' 16 rows (4.32 um).
+     - 2_floorplan.def of each top (no row between the slice columns).
+   * - 62
+     - The route stage's setup repair on the B0 top was taken back whole for
+       its hold cost and left -183.8 ps. A second repair must not leave hold
+       unrepaired or fire where setup already meets.
+     - Minor
+     - The second setup repair runs only where setup misses after hold
+       repair, and is followed by a hold repair. Only the B0 top takes it.
+     - The route logs of every level (four repairs in the B0 top, two at
+       every other level).
 
 Open points
 -----------

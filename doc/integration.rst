@@ -4,9 +4,8 @@ Huangpu-HJE integration notes
 Huangpu-HJE is handed to chip integration as one hard block, hje_top, with the
 shuffle partition and four join slices hardened inside it. The block is a
 rectangle with its northeast corner notched, and the chip places the fabric
-port controller in the notch. The die is 236.736 x 341.280 um with a notch of
-58.752 x 123.120 um (release 1.4). The
-interface specification gives the behaviour at every port and register, and
+port controller in the notch. The die is 235.008 x 341.280 um with a notch of
+58.752 x 123.120 um. The interface specification gives the behaviour at every port and register, and
 these notes give what the chip needs around it.
 
 Steppings
@@ -73,35 +72,35 @@ place of B0 needs a new placement of the block.
      - A0, A1 and B0
      - C0
    * - Outline
-     - 236.736 x 341.280 um
-     - 203.040 x 319.680 um
+     - 235.008 x 341.280 um
+     - 197.856 x 319.680 um
    * - Notch in the northeast corner
      - 58.752 x 123.120 um
-     - 50.976 x 119.952 um
+     - 49.248 x 119.952 um
    * - Area without the notch
-     - 73,560 um2
-     - 58,793 um2
+     - 72,970 um2
+     - 57,343 um2
    * - Host pins, west edge (from the south edge)
      - 256.4 to 268.8 um
-     - 243.3 to 255.7 um
+     - 243.7 to 256.1 um
    * - Result pins, west edge
      - 286.7 to 299.1 um
      - 268.6 to 281.0 um
    * - Scan, clocks and resets, south edge (from the west edge)
-     - 4.8 to 109.1 um
-     - 4.1 to 93.7 um
+     - 4.8 to 108.3 um
+     - 4.0 to 91.3 um
    * - Register port, south edge
-     - 132.6 to 139.9 um
-     - 113.7 to 121.0 um
+     - 131.7 to 139.0 um
+     - 110.8 to 118.1 um
    * - fab_tx, the notch's vertical edge (from the south edge)
      - 285.6 to 298.0 um
      - 267.2 to 279.6 um
    * - fab_rx, the notch's horizontal edge (from the west edge)
-     - 180.3 to 229.9 um
-     - 154.1 to 197.4 um
+     - 178.6 to 228.2 um
+     - 150.6 to 187.7 um
    * - Supply bumps, 1.8 x 16 um on M9, 18 um apart on each net
-     - 226 VDD, 216 VSS
-     - 195 VDD, 169 VSS
+     - 226 VDD, 210 VSS
+     - 177 VDD, 169 VSS
 
 Each pin keeps its edge, group and bus order, on the same layers (M4 on the
 west edge and the notch's vertical edge, M5 on the south edge and the

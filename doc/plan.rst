@@ -526,16 +526,18 @@ Outline
 ~~~~~~~
 
 The die is built around the partitions' outlines at 53% utilization,
-108.9 x 99.4 um for a slice and 125.3 x 114.5 um for the shuffle (squarer
+109.7 x 99.4 um for a slice and 126.1 x 114.5 um for the shuffle (squarer
 since commit c3d4177 to relieve its routing). The slices stand in a two by
 two array from an edge strip of 4.3 um on the west and 6.5 um on the south,
-which holds more port buffers, with channels of 8.6 um. From these:
+which holds more port buffers, with channels of 8.6 um between the rows and
+6.9 um between the columns. From these:
 
-- Width. The slice band needs 4.3 + 2 x 108.9 + 8.6 + 4.3 = 235 um, and that
+- Width. The slice band needs 4.3 + 2 x 109.7 + 6.9 + 4.3 = 235 um, and that
   sets the width. The north band holds the west strip, the top logic, the
   shuffle, a 4.3 um strip for the fabric pin buffers and the notch, a quarter
-  of the width. That leaves 0.75 x 235 - 4.3 - 125.3 - 4.3 = 42 um for the top
-  logic, which needs about 20 um (6,333 cells, 1,230 um2, 2,330 um2 at 53%).
+  of the width. That leaves 0.75 x 235 - 4.3 - 126.1 - 4.3 = 41.5 um for the
+  top logic, which needs about 20 um (6,333 cells, 1,230 um2, 2,330 um2 at
+  53%).
 - Height. 6.5 + 2 x 99.4 + 2 x 8.6 (channels) + 114.5 + 4.3 (north strip) =
   341 um.
 - Notch. 59 um wide, a quarter of 235, and 123 um high, the shuffle's height
@@ -556,8 +558,8 @@ which holds more port buffers, with channels of 8.6 um. From these:
    * - Laid out (run record hje_top_route, commit 478fc42)
      - 235.008 x 341.280 um, 72,970 um2 without the notch
      - 58.752 x 123.120 um
-   * - Laid out with ten-entry slice inputs (release 1.4)
-     - 236.736 x 341.280 um, 73,560 um2 without the notch
+   * - Laid out with ten-entry slice inputs
+     - 235.008 x 341.280 um, 72,970 um2 without the notch
      - 58.752 x 123.120 um
 
 Partitions and channels
@@ -570,8 +572,8 @@ Partitions and channels
   and the shuffle's west edge. It is not a channel.
 - The slices form a two by two array in the south band, and u_slice1 lies
   under the notch. Every slice has its signal pins on its north edge.
-- Plain channels of 8.6 um run between the slice columns, between the slice
-  rows and under the shuffle.
+- Plain channels of 8.6 um run between the slice rows and under the
+  shuffle, and one of 6.9 um between the slice columns.
 
 The channel-density bound of "Reducing Channel Density by Routing Over The
 Cells" (Section 2) sizes the channels: a channel needs at least as many
@@ -585,8 +587,14 @@ The buses are therefore routed over the cells. The partitions route up to M5
 and the top up to M7, so a bus climbs to M6 and M7 at its pin and crosses the
 partitions there. Only segments between pins on both sides of a channel would
 stay in it, and none of our channels has pins on both sides, so the bound
-falls to 4.05 um with two 2 um halos. We keep 8.6 um for a band of rows for
-repeaters. Section 3 of the same paper shows that segments on one side can
+falls to 4.05 um with two 2 um halos. The horizontal channels keep 8.6 um,
+which leaves 16 rows (4.32 um) between the halos for repeaters. The channel
+between the slice columns has no partition pin on either side and carries
+no net. It is 6.9 um wide and holds the two halos and the M5 strap pair of
+the grid, and its 2.9 um between the halos is too narrow for rows (the
+floorplan leaves out row pieces under 14 um). It is that narrow so that the
+die stays within the specification's area goal once the ten-entry slice
+inputs widen each slice by one 0.864 um step. Section 3 of the same paper shows that segments on one side can
 share one layer over the cells when their intervals do not partly overlap.
 The partition pins of each bus are therefore placed in the order of the pins
 at its far end, so that its nets nest or stand side by side and never cross
@@ -974,7 +982,11 @@ global route, where the demand is known:
 
 - The slice used 20.8% of its routing resources on M2 to M5, and only 0.6%
   of its area was above the detailed router's capacity. Its logic column
-  between the banks can take about 60% of cells, so the slice starts at 68%.
+  between the banks can take about 60% of cells, so the slice was sized at a
+  68% start. The ten-entry slice inputs then added 168 flops, and the slice
+  keeps that outline, which C0's area goal allows, by starting at 69.7%
+  (70% in its settings). Its route stays clean: 0 overflow and one crowded
+  edge at global route.
 - The shuffle used 34.9%, with 6.8% of its area above capacity and 25
   crowded edges, all of them in the band between its memory rows. It starts
   at 57%. Placed at that size, its trial global route (before the tree) used
@@ -999,19 +1011,19 @@ memory rows: nine memories 8.36 um wide and a gap of at least two halos
      - Die
      - B0 die
    * - hje_slice
-     - 2300.5 um2
+     - 2433.3 um2
      - 3170.1 um2
-     - 68.1%
+     - 69.7%
      - 90.720 x 88.560 um
      - 92.448 x 90.720 um (8,387 um2)
-     - 108.864 x 99.360 um (10,817 um2)
+     - 109.728 x 99.360 um (10,903 um2)
    * - hje_shuffle
-     - 2987.9 um2
+     - 3042.3 um2
      - 4307.1 um2
-     - 57.0%
+     - 57.4%
      - 114.048 x 112.320 um
      - 115.776 x 114.480 um (13,254 um2)
-     - 125.280 x 114.480 um (14,342 um2)
+     - 126.144 x 114.480 um (14,441 um2)
 
 The macros keep B0's places and orientations, so every memory faces its pins
 toward the logic that uses it: the slice's banks on the west and east edges
@@ -1044,9 +1056,10 @@ logic between the shuffle and the west edge.
   Routing Over The Cells" (Section 2) gives, for the 464 nets at each slice
   row's pin edge, 29.5 um of plain channel, and 4.05 um once the buses cross
   over the cells as in A0 (flow/top_channels.py). The channels keep two 2 um
-  halos and a band of rows for repeaters: 2.48 um in the channel between the
-  slice columns, which carries no partition pin, and 4.30 and 3.82 um in the
-  two horizontal channels. The M8 straps of the top grid run at the bump
+  halos. Between them the two horizontal channels hold bands of rows for
+  repeaters, 4.30 and 3.82 um wide, while the 2.48 um left in the channel
+  between the slice columns, which carries no partition pin and no net,
+  holds the grid's M5 pair and no row. The M8 straps of the top grid run at the bump
   pitch and must keep clear of the M6 pairs in the horizontal channels and
   of the slices' pin edges. A strap must also stand far enough from the
   middle of a pair for the stacked vias from each of the pair's straps to
@@ -1066,19 +1079,19 @@ logic between the shuffle and the west edge.
      - B0
      - C0
    * - Die (bounding box)
-     - 236.736 x 341.280 um, 80,793 um2
-     - 203.040 x 319.680 um, 64,908 um2
+     - 235.008 x 341.280 um, 80,204 um2
+     - 197.856 x 319.680 um, 63,251 um2
    * - Die without the notch
-     - 73,560 um2
-     - 58,793 um2
+     - 72,970 um2
+     - 57,343 um2
    * - Notch
      - 58.752 x 123.120 um
      - 49.248 x 119.952 um
    * - Channels (columns, rows, shuffle)
-     - 8.64, 8.64, 8.64 um
+     - 6.912, 8.64, 8.64 um
      - 6.48, 8.304, 7.824 um
    * - Top logic beside the shuffle
-     - 42.3 um wide
+     - 41.5 um wide
      - 24.2 um wide
    * - Bumps (VDD, VSS)
      - 226, 210

@@ -64,3 +64,15 @@ hje_top_a2,functional_eco,0.0362,0.0000,0.0022,,0,3011.4,802f073
 hje_top_b0,5_route,0.0417,0.0000,-0.0016,0,0,3004.5,53628b2
 hje_top_b0,6_final,0.0264,0.0000,0.0006,0,0,3016.9,53628b2
 hje_top_b1,functional_eco,0.0264,0.0000,0.0004,,0,3016.9,53628b2
+hje_top_b0,5_route,-0.1592,-2.5794,-0.0064,0,0,3102.5,b4599de without the second setup repair
+hje_top_b0,6_final,-0.0887,-1.4108,0.0023,0,0,3103.1,b4599de without the second setup repair
+hje_top,5_route,0.0397,0.0000,0.0024,0,0,2844.9,b4599de
+hje_top,6_final,0.0638,0.0000,0.0044,0,0,2844.9,b4599de
+hje_top_b0,5_route,0.0216,0.0000,0.0008,0,0,3135.2,b4599de
+hje_top_b0,6_final,0.0435,0.0000,0.0020,0,0,3135.8,b4599de
+hje_slice_c0,5_route,0.0229,0.0000,0.0096,0,0,2753.8,b4599de
+hje_slice_c0,6_final,0.0185,0.0000,0.0102,0,0,2753.8,b4599de
+hje_top_c0,5_route,0.0239,0.0000,0.0053,0,0,2467.7,b4599de
+hje_top_c0,6_final,0.0086,0.0000,0.0022,0,0,2495.9,b4599de
+hje_top_a2,functional_eco,0.0638,0.0000,0.0044,,0,2844.9,b4599de
+hje_top_b1,functional_eco,0.0435,0.0000,0.0020,,0,3135.8,b4599de

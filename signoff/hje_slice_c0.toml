@@ -7,7 +7,7 @@ def = "build/c0/hje_slice/final.def"
 gds = "build/c0/hje_slice/final.gds"
 
 # C0 TARGETS
-# The outline of the C0 plan (B0: 10,817 um2), and no more power than B0's
+# The outline of the C0 plan (B0: 10,903 um2), and no more power than B0's
 # slice on the workload (14.765 mW).
 [[goal]]
 figure = "die_area_um2"

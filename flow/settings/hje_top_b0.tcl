@@ -23,5 +23,5 @@ set eco_port_setup {clk {fab_tx_* fab_rx_ready} 400}
 # The top's instances grow about 2.6 times from placement to the routed
 # netlist, most of it in hold buffers, and B0's top grows most. The share is
 # taken against the placed instances, so that the spares stay over 2% of
-# the final ones (29 clusters; 25 left 1.92% of 19,483).
+# the final ones (25 clusters left 1.92% of 19,483, 32 leave 2.46%).
 set spare_share 0.055

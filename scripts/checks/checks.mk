@@ -511,7 +511,7 @@ check-floorplan-c0:
 		--current $(PARTITIONS:%=$(C0_LEVEL_DIR)/%/final.def) --top $(C0_LEVEL_DIR)/hje_top/final.def
 
 check-floorplan-c0-case:
-	@$(EXPECT_FAILURE) $(CHECK_OUT)/floorplan_c0_case.log "hje_slice starts at 52.5.% utilization, target 68%" \
+	@$(EXPECT_FAILURE) $(CHECK_OUT)/floorplan_c0_case.log "hje_slice starts at [0-9.]+% utilization, target $(C0_START_hje_slice)%" \
 		python3 scripts/checks/floorplan.py --lef $(KIT_LEFS) $(foreach level,$(LEVELS),$(MACRO_LEFS_$(level))) \
 		$(foreach partition,$(PARTITIONS),$(B0_LEVEL_DIR)/$(partition)/views/$(partition).lef) \
 		$(foreach partition,$(PARTITIONS),--partition-target $(partition)=$(C0_START_$(partition))) \
