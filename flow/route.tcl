@@ -40,7 +40,7 @@ functional_mode 0
 repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists hold_repair_options] ? $hold_repair_options : {}}]
 
 # The router's setup repair is taken back whole when it costs hold slack, as
-# on the B0 top's merge select (-183.8 ps kept where +16.0 ps was reached).
+# on the B0 top's merge select (-183.8 ps kept where +22.7 ps was reached).
 # Where setup still misses once hold is repaired, it is repaired once more.
 functional_mode 1
 if {[sta::worst_slack -max] < 0} {

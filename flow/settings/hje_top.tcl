@@ -22,9 +22,9 @@ set edge_north 4.32
 # Plain channels between partitions, checked against the channel density of
 # their nets by top_channels.py. The vertical channel runs between the two
 # slice columns, the others between the slice rows and under the shuffle.
-# The vertical channel is 1.728 um narrower than the others, which keeps the
-# die within its area goal with the ten-entry slice inputs, and still leaves
-# the two halos and a band of rows above the channel-density bound.
+# The vertical channel carries no net and is 1.728 um narrower than the
+# others, which keeps the die within its area goal with the ten-entry slice
+# inputs. It holds the two halos and the grid's M5 pair, and no row.
 set channel_columns 6.912
 set channel_rows 8.64
 set channel_shuffle 8.64
