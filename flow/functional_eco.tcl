@@ -164,6 +164,7 @@ proc new_net {name} {
 
 # CHANGE
 set eco_report_pins {}
+set hold_other_nets 0
 global_route -start_incremental
 source $::env(ECO_CHANGE)
 
@@ -208,8 +209,126 @@ foreach net [$block getNets] {
 }
 puts "ECO: $spare_count spare cells rewired, [llength $rerouted] nets routed again: $rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/reports/eco_drc.rpt
+
+# HOLD THE OTHER NETS
+# The detailed router moves neighbouring wires and clock trunks to make way,
+# and a FIXED wire or dont_touch does not stop it. A change script that sets
+# hold_other_nets has every other routed net made special for the route,
+# its wire detached and drawn again as special shapes, which the router
+# leaves alone. Special shapes carry no non-default rule, so those of a rule
+# net are also drawn wider by the rule's extra spacing on the routing
+# layers. The router counts the widened shapes against their neighbours, so
+# the held wires are put back and the layout is checked again.
+if {!$hold_other_nets} {
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $build_dir/reports/eco_drc.rpt
+} else {
+  set changed_nets [dict create]
+  foreach name $rerouted {
+    dict set changed_nets $name 1
+  }
+  set lowest_level [[[ord::get_db_tech] findLayer $min_routing_layer] getRoutingLevel]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set let_go [dict create]
+  set rounds 3
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set held {}
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      set name [$net getName]
+      if {$wire eq "NULL" || [$net isSpecial] || [dict exists $changed_nets $name] || [dict exists $let_go $name]} {
+        continue
+      }
+      set special [odb::dbSWire_create $net FIXED]
+      set rule [$net getNonDefaultRule]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+          continue
+        }
+        set layer [$shape getTechLayer]
+        set box [$shape getBox]
+        odb::dbSBox_create $special $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        if {$rule eq "NULL" || [$layer getRoutingLevel] < $lowest_level} {
+          continue
+        }
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+          continue
+        }
+        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+        if {$extra > 0} {
+          odb::dbSBox_create $special $layer [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+            [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}] NONE
+        }
+      }
+      $wire detach
+      $net setSpecial
+      lappend held $net $wire $special
+    }
+    puts "ECO: [expr {[llength $held] / 3}] other nets held"
+
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+      -output_drc $build_dir/reports/eco_drc.rpt
+    foreach {net wire special} $held {
+      odb::dbSWire_destroy $special
+      $net clearSpecial
+      $wire attach $net
+    }
+    detailed_route -check_only -output_drc $build_dir/reports/eco_drc.rpt
+    if {[detailed_route_num_drvs] == 0 || $round == $rounds} {
+      break
+    }
+
+    # Where the held wires leave too few tracks, the router may move the
+    # wires that pass within a growing distance of a violation on its layer
+    # in the next round.
+    set report [open $build_dir/reports/eco_drc.rpt]
+    set markers {}
+    set reach [expr {$round * 0.1}]
+    foreach {- x1 y1 x2 y2 layer} [regexp -all -inline \
+        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} [read $report]] {
+      lappend markers $layer [expr {round(($x1 - $reach) * $dbu)}] [expr {round(($y1 - $reach) * $dbu)}] \
+        [expr {round(($x2 + $reach) * $dbu)}] [expr {round(($y2 + $reach) * $dbu)}]
+    }
+    close $report
+    set moved {}
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      set name [$net getName]
+      if {$wire eq "NULL" || [$net isSpecial] || [dict exists $changed_nets $name] || [dict exists $let_go $name]} {
+        continue
+      }
+      set near 0
+      $shapes begin $wire
+      while {!$near && [$shapes next $shape]} {
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        set box [$shape getBox]
+        foreach {marker_layer x1 y1 x2 y2} $markers {
+          if {$layer eq $marker_layer && [$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 \
+              && [$box yMin] <= $y2} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        dict set let_go $name 1
+        lappend moved $name
+      }
+    }
+    puts "ECO: [detailed_route_num_drvs] violations left in round $round, nets within $reach um let go: $moved"
+  }
+}
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 check_placement -verbose

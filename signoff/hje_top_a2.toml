@@ -22,15 +22,15 @@ except = [
   "_00003_",
   "_00004_",
   "_00005_",
+  "_00006_",
   "_00007_",
   "_00008_",
   "_00009_",
+  "_00010_",
   "_00011_",
   "_00013_",
   "_00014_",
-  "_00015_",
   "_00016_",
-  "_00018_",
   "_00019_",
   "_00020_",
   "_00022_",
@@ -51,6 +51,7 @@ except = [
   "_00350_",
   "_00352_",
   "_00353_",
+  "_00354_",
   "_00355_",
   "_00357_",
   "_00358_",
@@ -58,7 +59,6 @@ except = [
   "_00362_",
   "_00363_",
   "_00369_",
-  "_00370_",
   "_00371_",
   "_00372_",
   "_00373_",
@@ -75,20 +75,22 @@ except = [
   "_00395_",
   "_00396_",
   "_03788_",
+  "_03790_",
   "_03791_",
   "_03792_",
   "_03793_",
   "_03794_",
   "_03795_",
   "_03796_",
-  "_03797_",
   "_03799_",
   "_03902_",
   "_03903_",
-  "_03929_",
   "_03930_",
   "_03932_",
   "_03933_",
+  "_03935_",
+  "_03936_",
+  "_03937_",
   "_03938_",
   "_03942_",
   "_03944_",
@@ -116,11 +118,7 @@ except = [
   "scan_exit_5_24",
   "scan_exit_5_25",
   "scan_exit_5_26",
-  "scan_exit_5_27",
-  "scan_exit_5_28",
-  "scan_exit_5_29",
   "scan_exit_5_3",
-  "scan_exit_5_30",
   "scan_exit_5_4",
   "scan_exit_5_5",
   "scan_exit_5_6",
@@ -128,7 +126,6 @@ except = [
   "scan_exit_5_8",
   "scan_exit_5_9",
   "spare_17_low",
-  "spare_18_low",
   "spare_7_low",
 ]
 reason = "A2 restitches scan chain 5 of the A1 top and delays its exit from reg_clk with spare gates, on V1 and above, and these are the nets whose pins it changed"

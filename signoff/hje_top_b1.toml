@@ -23,33 +23,35 @@ start = "build/b0/hje_top/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
 except = [
-  "_00002_",
   "_00003_",
   "_00004_",
+  "_00005_",
   "_00006_",
   "_00007_",
+  "_00009_",
   "_00011_",
   "_00012_",
   "_00014_",
   "_00016_",
+  "_00020_",
   "_00022_",
+  "_00023_",
+  "_00024_",
   "_00025_",
   "_00026_",
-  "_00028_",
+  "_00027_",
+  "_00029_",
   "_00030_",
   "_00332_",
   "_00333_",
-  "_00334_",
   "_00335_",
   "_00336_",
-  "_00340_",
+  "_00339_",
   "_00342_",
   "_00343_",
   "_00344_",
-  "_00345_",
   "_00346_",
   "_00347_",
-  "_00348_",
   "_00352_",
   "_00353_",
   "_00357_",
@@ -65,6 +67,8 @@ except = [
   "_00375_",
   "_00376_",
   "_00377_",
+  "_00378_",
+  "_00381_",
   "_00383_",
   "_00384_",
   "_00385_",
@@ -76,20 +80,21 @@ except = [
   "_00392_",
   "_00393_",
   "_00394_",
+  "_00395_",
   "_00396_",
   "_00397_",
   "_03784_",
-  "_03785_",
   "_03786_",
   "_03787_",
   "_03789_",
   "_03790_",
   "_03793_",
+  "_03794_",
   "_03795_",
+  "_03796_",
   "_03797_",
-  "_03798_",
-  "_03799_",
   "_03903_",
+  "_03904_",
   "_03911_",
   "_03930_",
   "_03931_",
@@ -102,11 +107,11 @@ except = [
   "_03944_",
   "_03948_",
   "_03949_",
-  "_03950_",
   "net13342",
   "net13404",
   "net2229",
   "net2232",
+  "net2240",
   "net2248",
   "net2251",
   "net3691",

@@ -1,6 +1,12 @@
 # SCAN CHAIN 5
-# Chain 5 of the A1 top holds twelve stages from reg_clk into clk. After
-# the restitch one is left, which 30 spare gates delay by about 250 ps at
-# the fast corner.
-set scan_exit_cells 30
+# Chain 5 of the A1 top holds 19 stages from reg_clk into clk. After the
+# restitch one is left, which 26 spare gates delay by about 215 ps at the
+# fast corner. Fewer gates than B1 leave A1's top at its 2% of unused
+# spares.
+set scan_exit_cells 26
 source eco/scan_exit.tcl
+
+# ROUTING
+# Nets whose pins stay keep their wires, so that M1 and V1 differ from the
+# start on the rewired nets alone.
+set hold_other_nets 1

@@ -8,3 +8,8 @@ set scan_exit_cells 38
 # functional change does not bind it.
 set spare_limit 38
 source eco/scan_exit.tcl
+
+# ROUTING
+# Nets whose pins stay keep their wires, so that M1 and V1 differ from the
+# start on the rewired nets alone.
+set hold_other_nets 1

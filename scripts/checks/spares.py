@@ -321,6 +321,11 @@ def compare_steppings(before, after, masters, used):
         if old[:4] != new[:4]:
             faults.append(f"spare {name} moved or changed cell: {old[0]} at {old[1:3]} to {new[0]} at {new[1:3]}")
         rewired = changes(before, after, masters, name)
+        # A spare flop whose scan input alone moved has been restitched, not
+        # used: it stays in its chain with its data, clock and scan enable
+        # free for a later change.
+        if kind_of(after["spare_masters"][name]) == "flop":
+            rewired = [change for change in rewired if not change.startswith("SI ")]
         if rewired and name not in used:
             faults.append(f"spare {name} is rewired but not listed as used: {'; '.join(rewired)}")
     extra = sorted(set(after["spare_masters"]) - set(before["spare_masters"]), key=natural)
