@@ -99,7 +99,7 @@ proc pin_slew {pin corner} {
 }
 set clock_moves 0
 if {[info exists eco_clock_slew]} {
-  lassign $eco_clock_slew slew_corner slew_limit reach_um
+  lassign $eco_clock_slew slew_corner slew_limit reach_um arrival_window
   set reach [expr {$reach_um * $dbu}]
   # Leaf buffers by root: a leaf drives registers or gates, not buffers.
   set leaves [dict create]
@@ -141,7 +141,16 @@ if {[info exists eco_clock_slew]} {
       }
       set best ""
       set best_distance 1e18
+      if {$arrival_window ne ""} {
+        set arrival [get_property $pin arrival_max_rise]
+      }
       foreach leaf [dict get $leaves $root] {
+        if {$arrival_window ne "" && $leaf ne [$driver getInst]} {
+          set leaf_arrival [get_property [get_pins "[$leaf getName]/Y"] arrival_max_rise]
+          if {abs($leaf_arrival - $arrival) > $arrival_window} {
+            continue
+          }
+        }
         lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
         set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
         if {$distance < $best_distance} {

@@ -173,11 +173,14 @@ set hold_repair_options {-max_buffer_percent 50 -setup_margin 20}
 # among the partitions' own registers: the inputs keep 5 ps over the margin.
 set eco_setup_margin 10
 # Clock sinks over 45 ps of slew at the typical corner, more than 30 um from
-# their leaf buffer, move to the nearest leaf. Sign-off's limit is 60 ps,
-# and it read 63.6 ps at a merge flop 110 um from its leaf where the ECO's
-# own extraction read 50.9 ps (run at 9913ba5), so the ECO keeps a quarter
-# of the limit in hand.
-set eco_clock_slew {typical 45 30}
+# their leaf buffer, move to the nearest leaf whose output arrives within
+# 20 ps of the sink's own clock. Sign-off's slew limit is 60 ps, and it read
+# 63.6 ps at a merge flop 110 um from its leaf where the ECO's own
+# extraction read 50.9 ps (run at 9913ba5), so the ECO keeps a quarter of
+# the limit in hand. The nearest leaf alone put a C0 merge gate 123 ps late,
+# 145 ps over the mean of the port registers at SS against a skew limit of
+# 47 ps.
+set eco_clock_slew {typical 45 30 20}
 set eco_hold_margin 2
 set eco_hold_rounds 4
 set eco_passes 3
