@@ -1207,11 +1207,12 @@ Respins A2 and B1
 ~~~~~~~~~~~~~~~~~
 
 Chain 5 of the top holds the register port's 88 reg_clk flops among its
-clk flops, stitched by location. In A0 and A1 it enters reg_clk 14 times and
-leaves it 14 times, in B0 19 times each way. Every stage from reg_clk into
-clk misses hold in shift, by up to 192 ps at FF and 310 ps at SS in A0 and
-A1 and up to 261 and 411 ps in B0, since the clk tree reaches the register
-port about 230 ps after the reg_clk tree. Stages from clk into reg_clk hold by about 190 ps. Sign-off's
+clk flops, stitched by location. In A0 and A1 it enters reg_clk 19 times and
+leaves it 19 times, in B0 13 times each way. Every stage from reg_clk into
+clk misses hold in shift, by up to 199 ps at FF and 329 ps at SS in A0 and
+A1 and up to 250 and 404 ps in B0, since the clk tree reaches the register
+port about 230 ps after the reg_clk tree. Stages from clk into reg_clk hold
+by about 190 ps. Sign-off's
 shift mode reads the fault since release 1.3 (signoff/pending), and C0 mends
 it with lockup latches. A2 and B1 mend it in A1 and B0 by a metal-only ECO of
 the top, under A1's respin rules: devices, M1 and placement stay, no cell is
@@ -1225,11 +1226,11 @@ from spare cells.
   captures much later than it launches, except that the reg_clk flop with
   the latest arrival goes last, because it launches the exit and so leaves
   it the least delay to make up. The first clk flop of the new order
-  arrives 9.3 ps after the flop before it in A2, which keeps its place, and
-  0.1 ps before it in B1 (the ECO stage's log).
-- The part is the register port's corner of the top: 119 flops in A2 and
-  128 in B1, spare flop included, so the new stages are short wherever they
-  fall in the order.
+  arrives 0.8 ps after the flop before it in A2, which keeps its place, and
+  0.6 ps after it in B1 (the ECO stage's log).
+- The part is the register port's corner of the top: 123 flops in A2 and
+  126 in B1, spare flop included, so the new stages are short wherever they
+  fall in the order. 118 scan inputs move in each.
 - A hold buffer that serves one scan input alone moves with its flop, so
   that no buffer is left without a load.
 - The exit stage runs through a chain of spare gates, taken from the
@@ -1243,13 +1244,21 @@ from spare cells.
   derates. The other gates have all their inputs on the signal, but for
   each XOR2, whose second input stays tied low, and the inversions come out
   even, so the chain keeps its polarity and length.
-- A2 takes 30 spare gates and B1 38, since the spare flop that ends B1's
+- A2 takes 26 spare gates and B1 38, since the spare flop that ends B1's
   chain is clocked later. The counts were set on the routed and extracted
-  ECO at FF, and the scan-crossing report of this release's layouts reads
-  the exit's hold at +108.6 ps (A2) and +17.1 ps (B1) at FF. A1's limit of
-  30 gates bounds a functional change, and B1's configuration raises the
-  ECO stage's limit to 38 for gates that lie on the scan path alone. Each top keeps over 2.6% of its instances as
-  unused spares, and no spare flop is used.
+  ECO at FF, and the scan-crossing report reads the exit's hold at +68.4 ps
+  (A2) and +27.5 ps (B1) at FF. A1's limit of 30 gates bounds a functional
+  change, and B1's configuration raises the ECO stage's limit to 38 for
+  gates that lie on the scan path alone. A2 leaves 2.02% of its instances
+  as unused spares and B1 2.26%, over the 2% that the spare report asks of
+  a respin. The spare flop that ends the chain gets a new scan input and
+  stays free for a later change.
+- The detailed router would move neighbouring wires to make way for the
+  changed nets, and re-land V1 cuts of nets that the ECO left alone. Every
+  other routed net is therefore drawn as special wiring for the route,
+  which the router does not move, and gets its own wire back after it. In
+  A2 a few nets beside a full spare cluster are let go after the first
+  round and move on M2 to M7 only.
 - scan_en must settle before the first shift edge after capture through the
   gate and the delay, about 0.9 ns at SS, which the tester's half period
   covers (integration notes, Scan).
