@@ -372,8 +372,8 @@ to 436 bump pins on M9 (226 VDD, 210 VSS, 18 um apart on each net, each
 positions are the M9 shapes of pins VDD and VSS in hje_top.lef, the same in
 both steppings. The bumps take
 325 mA on each rail at the typical corner. The project's grid analysis
-(make check-grid-drop) reads 1.50% on VDD and 1.68% on VSS at the shuffle
-from the bumps to its M5 pins, and 2.57% and 2.47% with the shuffle's own
+(make check-grid-drop) reads 1.49% on VDD and 1.68% on VSS at the shuffle
+from the bumps to its M5 pins, and 2.32% and 2.64% with the shuffle's own
 worst cell (run record hje_top_grid). Signals use M2 to M7, and no signal is
 routed on M1, M8 or M9.
 
@@ -385,12 +385,13 @@ VDD and 1.24% on VSS at the top.
 Status
 ------
 
-Release 1.4 is make signoff from a clean checkout of commit 1fdd9a6,
-beside the specification's locked limits (run record signoff_v1_4). No
-stepping is signed off at every level in it, and its run did not end for
-every level. The power and IR figures above are those of release 1.3's
-layouts. In release 1.4 the A0 top draws 228.3 mW and the B0 and B1 tops
-105.0 mW, and B0 and B1 read 1.98% of IR drop on VDD.
+B1 and C0 are signed off at every level in release 1.5 (run record
+signoff_v1_5), and their project checks pass. For a chip, B1 is the
+stepping on B0's masks and C0 the smaller block (63,251 um2 against
+80,204 um2 as bounding boxes), each with the port mends. The power and IR
+figures above are those of release 1.3's layouts. In release 1.5 the A0 top
+draws 228.2 mW, the B0 and B1 tops 105.0 mW and the C0 top 104.1 mW, and
+B0, B1 and C0 read 1.97%, 1.97% and 1.78% of IR drop on VDD.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +409,7 @@ layouts. In release 1.4 the A0 top draws 228.3 mW and the B0 and B1 tops
      - A1's
      - SIGNOFF PASS
      - B0's
-     - SIGNOFF OPEN on C0's own die-area goal
+     - SIGNOFF PASS
    * - hje_shuffle
      - SIGNOFF PASS
      - SIGNOFF OPEN on equiv and frozen M1 ('tool:')
@@ -417,43 +418,36 @@ layouts. In release 1.4 the A0 top draws 228.3 mW and the B0 and B1 tops
      - B0's
      - SIGNOFF PASS
    * - hje_top
-     - SIGNOFF FAIL on the die-area goal alone (80,793 against 80,250 um2),
-       open on ir ('tool:') and shift hold (A0's fault)
-     - no whole run
-     - no whole run
-     - SIGNOFF FAIL on the die-area goal alone, open on shift hold (B0's
-       fault)
-     - SIGNOFF FAIL on the die-area goal alone, open on frozen M1 ('tool:')
-     - not ended
-
-For a chip, B1 remains the stepping on B0's masks and C0 the smaller block
-(64,908 um2 against 80,793 um2 as bounding boxes), each with the port
-mends. Neither is signed off in this release: the A and B tops exceed the
-specification's die area by 0.7% with the ten-entry slice inputs, and C0
-misses its own area goals in the same way.
+     - SIGNOFF OPEN on ir ('tool:') and shift hold (A0's fault)
+     - SIGNOFF OPEN on ir ('tool:'), shift hold (the fault) and levels
+     - run not ended when this was written
+     - SIGNOFF OPEN on shift hold (B0's fault)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
 
 The shift hold of A0, A1 and B0 is their scan fault (Scan, above): sign-off
 reads it since the shift mode times clk and reg_clk as one clock, and
 signoff/pending lists it as each stepping's own. A2 and B1 mend it.
 
-The metal-only steppings hold M1 in their frozen checks on every net but
-those that the ECO rewired. The check counts V1 cuts that the router
-re-landed on neighbouring nets as M1 changes (29 in the A1 shuffle, 2 in the
-A1 slice, 2 in the B1 top, none in the A2 top), so each of those stands
-under a 'tool:' row, and the layer comparison, which finds no M1
-difference, stands in (run records a1_frozen_m1 and a2_b1_respin). The A1
-and A2 tops' levels checks are open for the A1 partitions' sake alone.
+The A1 partitions hold M1 in their frozen checks on every net but those that
+the ECO rewired. The check counts V1 cuts that the router re-landed on
+neighbouring nets as M1 changes (29 in the A1 shuffle and 2 in the A1
+slice), so each stands under a 'tool:' row, and the layer comparison, which
+finds no M1 difference, stands in (run record a1_frozen_m1). The respins A2
+and B1 hold every net whose pins they do not change while they route, so
+their frozen checks pass. The A1 and A2 tops' levels checks are open for
+the A1 partitions' sake alone.
 
 The IR drop of the A0, A1 and A2 tops stands under 'tool:' rows:
 
 - The check shares each partition's current by the partition's M5 pins and
   puts each share on one node in the row of the partition's centre, where
-  the partition draws it along its pins. It reads 6.47% on VDD and 4.07% on
+  the partition draws it along its pins. It reads 6.46% on VDD and 4.08% on
   VSS at the shuffle.
 - The project's own analysis of the drawn grid puts each partition's current
-  where its own run draws it. It reads 1.50% on VDD and 1.68% on VSS at the
-  top, and 2.57% and 2.47% with the shuffle's own worst cell, against 2% and
-  3% of 0.63 V.
+  where its own run draws it. It reads 1.49% on VDD and 1.68% on VSS at
+  the shuffle's M5 pins from the bumps, against the top's 2%, and 2.32% and
+  2.64% with the shuffle's own worst cell, against 3% of 0.63 V.
 - A1 and A2 have the same grid, cells and partition pins as A0, and their
   partitions draw the same power to 0.1%.
 
@@ -462,14 +456,14 @@ must run that analysis again.
 
 Flat timing across the levels passes at both corners in both modes in A2,
 B1 and C0, and in the func mode in every stepping. In A0, A1 and B0 its
-shift mode reads the scan fault of chain 5 (-361.9, -361.9 and -374.9 ps
+shift mode reads the scan fault of chain 5 (-328.4, -328.4 and -395.6 ps
 at SS), as sign-off does.
 
-- A0: setup +9.3 ps, hold +2.6 ps.
-- A1: setup +14.2 ps, hold +2.6 ps.
-- A2: setup +8.3 ps, hold +2.6 ps.
-- B0 and B1: setup +49.6 ps, hold +2.9 ps.
-- C0: setup +30.2 ps, hold +5.2 ps.
+- A0: setup +29.6 ps, hold +4.4 ps.
+- A1: setup +29.6 ps, hold +4.0 ps.
+- A2: setup +29.6 ps, hold +3.7 ps.
+- B0: setup +6.1 ps, hold +2.5 ps. @B1FLATI@
+- C0: setup +28.2 ps, hold +6.1 ps.
 
 Other items that were not checked:
 

@@ -139,18 +139,18 @@ hje_slice_c0,bench_link_to_result_cycles,21
 hje_slice_c0,bench_probe_to_result_cycles,14
 hje_slice_c0,bench_probe_tuples_per_cycle,0.842
 hje_slice_c0,bench_receive_tuples_per_cycle,1.882
-hje_slice_c0,cell_area_um2,2721.33
-hje_slice_c0,core_area_um2,8263.71
-hje_slice_c0,die_area_um2,8622.03
+hje_slice_c0,cell_area_um2,2722.26
+hje_slice_c0,core_area_um2,8034.16
+hje_slice_c0,die_area_um2,8386.88
 hje_slice_c0,excepted_endpoints,0
 hje_slice_c0,exceptions,2
-hje_slice_c0,hold_slack_ns,0.004954
+hje_slice_c0,hold_slack_ns,0.009793
 hje_slice_c0,period_ns,0.943
-hje_slice_c0,power_mw,14.6941
-hje_slice_c0,setup_slack_ns,0.041143
+hje_slice_c0,power_mw,14.6799
+hje_slice_c0,setup_slack_ns,0.021363
 hje_slice_c0,synth_cells,13077
 hje_slice_c0,timed_endpoints,18600
-hje_slice_c0,wire_length_um,119643
+hje_slice_c0,wire_length_um,120001
 hje_top,bench_cycles,18828
 hje_top,bench_flush_cycles,183
 hje_top,bench_host_tuples_per_cycle,1.918
@@ -158,39 +158,39 @@ hje_top,bench_link_to_result_cycles,21
 hje_top,bench_probe_to_result_cycles,14
 hje_top,bench_probe_tuples_per_cycle,0.929
 hje_top,bench_receive_tuples_per_cycle,1.882
-hje_top,cell_area_um2,2969.63
-hje_top,core_area_um2,79695.9
-hje_top,die_area_um2,80793.3
-hje_top,excepted_endpoints,263
+hje_top,cell_area_um2,2803.4
+hje_top,core_area_um2,79109.9
+hje_top,die_area_um2,80203.5
+hje_top,excepted_endpoints,283
 hje_top,exceptions,9
-hje_top,hold_slack_ns,-0.309627
+hje_top,hold_slack_ns,-0.328678
 hje_top,max_delays_ns,0.943
 hje_top,period_ns,0.943
-hje_top,power_mw,228.268
-hje_top,setup_slack_ns,0.035621
+hje_top,power_mw,228.154
+hje_top,setup_slack_ns,0.064542
 hje_top,synth_cells,7416
-hje_top,timed_endpoints,18578
-hje_top,wire_length_um,347219
-hje_top_a1,bench_cycles,19178
+hje_top,timed_endpoints,18574
+hje_top,wire_length_um,327395
+hje_top_a1,bench_cycles,18828
 hje_top_a1,bench_flush_cycles,203
-hje_top_a1,bench_host_tuples_per_cycle,1.819
+hje_top_a1,bench_host_tuples_per_cycle,1.908
 hje_top_a1,bench_link_to_result_cycles,21
 hje_top_a1,bench_probe_to_result_cycles,14
-hje_top_a1,bench_probe_tuples_per_cycle,0.826
+hje_top_a1,bench_probe_tuples_per_cycle,0.842
 hje_top_a1,bench_receive_tuples_per_cycle,1.882
-hje_top_a1,cell_area_um2,3020.29
+hje_top_a1,cell_area_um2,2803.4
 hje_top_a1,core_area_um2,79109.9
 hje_top_a1,die_area_um2,80203.5
-hje_top_a1,excepted_endpoints,255
+hje_top_a1,excepted_endpoints,283
 hje_top_a1,exceptions,9
-hje_top_a1,hold_slack_ns,-0.361741
+hje_top_a1,hold_slack_ns,-0.328678
 hje_top_a1,max_delays_ns,0.943
 hje_top_a1,period_ns,0.943
-hje_top_a1,power_mw,227.787
-hje_top_a1,setup_slack_ns,0.01238
-hje_top_a1,synth_cells,7459
-hje_top_a1,timed_endpoints,18570
-hje_top_a1,wire_length_um,328552
+hje_top_a1,power_mw,228.131
+hje_top_a1,setup_slack_ns,0.064652
+hje_top_a1,synth_cells,7416
+hje_top_a1,timed_endpoints,18574
+hje_top_a1,wire_length_um,327395
 hje_top_a2,bench_cycles,19178
 hje_top_a2,bench_flush_cycles,203
 hje_top_a2,bench_host_tuples_per_cycle,1.819
@@ -218,19 +218,19 @@ hje_top_b0,bench_link_to_result_cycles,21
 hje_top_b0,bench_probe_to_result_cycles,14
 hje_top_b0,bench_probe_tuples_per_cycle,0.842
 hje_top_b0,bench_receive_tuples_per_cycle,1.882
-hje_top_b0,cell_area_um2,2975.12
-hje_top_b0,core_area_um2,79695.9
-hje_top_b0,die_area_um2,80793.3
-hje_top_b0,excepted_endpoints,283
+hje_top_b0,cell_area_um2,2992.14
+hje_top_b0,core_area_um2,79109.9
+hje_top_b0,die_area_um2,80203.5
+hje_top_b0,excepted_endpoints,259
 hje_top_b0,exceptions,9
-hje_top_b0,hold_slack_ns,-0.430825
+hje_top_b0,hold_slack_ns,-0.404363
 hje_top_b0,max_delays_ns,0.943
 hje_top_b0,period_ns,0.943
-hje_top_b0,power_mw,104.992
-hje_top_b0,setup_slack_ns,0.029581
+hje_top_b0,power_mw,105.023
+hje_top_b0,setup_slack_ns,0.027041
 hje_top_b0,synth_cells,7416
-hje_top_b0,timed_endpoints,18578
-hje_top_b0,wire_length_um,332205
+hje_top_b0,timed_endpoints,18588
+hje_top_b0,wire_length_um,344282
 hje_top_b1,bench_cycles,18828
 hje_top_b1,bench_flush_cycles,203
 hje_top_b1,bench_host_tuples_per_cycle,1.908
@@ -238,36 +238,36 @@ hje_top_b1,bench_link_to_result_cycles,21
 hje_top_b1,bench_probe_to_result_cycles,14
 hje_top_b1,bench_probe_tuples_per_cycle,0.842
 hje_top_b1,bench_receive_tuples_per_cycle,1.882
-hje_top_b1,cell_area_um2,2975.12
-hje_top_b1,core_area_um2,79695.9
-hje_top_b1,die_area_um2,80793.3
+hje_top_b1,cell_area_um2,2992.14
+hje_top_b1,core_area_um2,79109.9
+hje_top_b1,die_area_um2,80203.5
 hje_top_b1,excepted_endpoints,209
 hje_top_b1,exceptions,9
-hje_top_b1,hold_slack_ns,0.001865
+hje_top_b1,hold_slack_ns,0.003537
 hje_top_b1,max_delays_ns,0.943
 hje_top_b1,period_ns,0.943
-hje_top_b1,power_mw,104.992
-hje_top_b1,setup_slack_ns,0.031412
+hje_top_b1,power_mw,105.024
+hje_top_b1,setup_slack_ns,0.027041
 hje_top_b1,synth_cells,7416
-hje_top_b1,timed_endpoints,18577
-hje_top_b1,wire_length_um,332992
-hje_top_c0,bench_cycles,19178
+hje_top_b1,timed_endpoints,18587
+hje_top_b1,wire_length_um,344868
+hje_top_c0,bench_cycles,18828
 hje_top_c0,bench_flush_cycles,203
-hje_top_c0,bench_host_tuples_per_cycle,1.819
+hje_top_c0,bench_host_tuples_per_cycle,1.908
 hje_top_c0,bench_link_to_result_cycles,21
 hje_top_c0,bench_probe_to_result_cycles,14
-hje_top_c0,bench_probe_tuples_per_cycle,0.826
+hje_top_c0,bench_probe_tuples_per_cycle,0.842
 hje_top_c0,bench_receive_tuples_per_cycle,1.882
-hje_top_c0,cell_area_um2,2478.83
+hje_top_c0,cell_area_um2,2429.55
 hje_top_c0,core_area_um2,62274.6
 hje_top_c0,die_area_um2,63250.6
 hje_top_c0,excepted_endpoints,215
 hje_top_c0,exceptions,9
-hje_top_c0,hold_slack_ns,0.006144
+hje_top_c0,hold_slack_ns,0.005932
 hje_top_c0,max_delays_ns,0.943
 hje_top_c0,period_ns,0.943
-hje_top_c0,power_mw,103.631
-hje_top_c0,setup_slack_ns,0.009994
-hje_top_c0,synth_cells,7441
-hje_top_c0,timed_endpoints,18574
-hje_top_c0,wire_length_um,301707
+hje_top_c0,power_mw,104.105
+hje_top_c0,setup_slack_ns,0.016895
+hje_top_c0,synth_cells,7394
+hje_top_c0,timed_endpoints,18598
+hje_top_c0,wire_length_um,320766
