@@ -322,15 +322,15 @@ flop needs a lockup latch or delay.
      - Shift hold at FF
      - Use
    * - A0, A1
-     - 14, none mended
-     - -192.0 ps (signoff/pending)
+     - 19, none mended
+     - -199.5 ps (signoff/pending)
      - Chain 5 loses bits; treat it as faulty
    * - B0
-     - 19, none mended
-     - -260.8 ps (signoff/pending)
+     - 13, none mended
+     - -249.8 ps (signoff/pending)
      - Chain 5 loses bits; treat it as faulty
    * - A2, B1
-     - 1, through 30 (A2) or 38 (B1) spare gates
+     - 1, through 26 (A2) or 38 (B1) spare gates
      - met at every corner (sign-off)
      - Every chain shifts
    * - C0
@@ -338,9 +338,9 @@ flop needs a lockup latch or delay.
      - met at every corner (sign-off)
      - Every chain shifts
 
-Every chain keeps its length in every stepping: chains 0 to 4 of the top
-hold 664 flops and chain 5 660 in A0, A1, A2, B0 and B1, and in C0 the
-chains hold 665 flops and 663. A2 and B1 put chain 5's part in the register
+Every chain keeps its length in every stepping: the top's six chains hold
+663 flops each in A0, A1 and A2, chains 0 to 4 hold 665 flops and chain 5
+660 in B0 and B1, and in C0 the chains hold 665 flops and 661. A2 and B1 put chain 5's part in the register
 port's corner in a new order, its clk flops first and its reg_clk flops
 after them, and end it on the same spare flop. The hand-off gives each stepping's chains, flop by flop from
 scan_in to scan_out, in hje_top_scan.txt. In A2 and B1 the one stage from
@@ -462,7 +462,7 @@ at SS), as sign-off does.
 - A0: setup +29.6 ps, hold +4.4 ps.
 - A1: setup +29.6 ps, hold +4.0 ps.
 - A2: setup +29.6 ps, hold +3.7 ps.
-- B0: setup +6.1 ps, hold +2.5 ps. @B1FLATI@
+- B0 and B1: setup +6.1 ps, hold +2.5 ps.
 - C0: setup +28.2 ps, hold +6.1 ps.
 
 Other items that were not checked:

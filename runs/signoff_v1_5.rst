@@ -144,9 +144,14 @@ manifests of the final commit, beside the release runs. Its grid-drop checks
 read the sign-off runs of the working build, which this release did not
 make, and failed for that alone; they were run again on the clone's runs
 (``SIGNOFF_RUNS=`` the clone's build/signoff) and pass for A0, B0, B1 and
-C0. Every other check passed but the flat timing of A0, A1 and B0, which
-reads their scan fault in shift and is listed in signoff/pending
-(flat_timing_a0, flat_timing_a1, flat_timing_b0).
+C0. The bad case of the respins' spare report still looked for the figures
+of an earlier B1 layout (2.71% of 19,200 instances), so it failed on the
+new one; it now holds B1 to a bar between its spares before and after the
+ECO and fails as planted. 90 checks passed. Every other check passed but
+the flat timing of A0, A1 and B0, which reads their scan fault in shift and
+is listed in signoff/pending (flat_timing_a0, flat_timing_a1,
+flat_timing_b0). Flat timing of B0 and B1 reads the merge select at +6.1 ps
+setup, where the top's own sign-off reads +27.0 ps.
 
 Not checked
 -----------

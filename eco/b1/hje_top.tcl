@@ -1,5 +1,5 @@
 # SCAN CHAIN 5
-# Chain 5 of the B0 top holds 19 stages from reg_clk into clk. After the
+# Chain 5 of the B0 top holds 13 stages from reg_clk into clk. After the
 # restitch one is left, which 38 spare gates delay by about 300 ps at the
 # fast corner, since the spare flop that ends the chain is clocked later
 # than in A1.
