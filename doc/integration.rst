@@ -420,7 +420,7 @@ B0, B1 and C0 read 1.97%, 1.97% and 1.78% of IR drop on VDD.
    * - hje_top
      - SIGNOFF OPEN on ir ('tool:') and shift hold (A0's fault)
      - SIGNOFF OPEN on ir ('tool:'), shift hold (the fault) and levels
-     - run not ended when this was written
+     - SIGNOFF OPEN on ir ('tool:') and levels
      - SIGNOFF OPEN on shift hold (B0's fault)
      - SIGNOFF PASS
      - SIGNOFF PASS

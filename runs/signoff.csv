@@ -191,26 +191,26 @@ hje_top_a1,setup_slack_ns,0.064652
 hje_top_a1,synth_cells,7416
 hje_top_a1,timed_endpoints,18574
 hje_top_a1,wire_length_um,327395
-hje_top_a2,bench_cycles,19178
+hje_top_a2,bench_cycles,18828
 hje_top_a2,bench_flush_cycles,203
-hje_top_a2,bench_host_tuples_per_cycle,1.819
+hje_top_a2,bench_host_tuples_per_cycle,1.908
 hje_top_a2,bench_link_to_result_cycles,21
 hje_top_a2,bench_probe_to_result_cycles,14
-hje_top_a2,bench_probe_tuples_per_cycle,0.826
+hje_top_a2,bench_probe_tuples_per_cycle,0.842
 hje_top_a2,bench_receive_tuples_per_cycle,1.882
-hje_top_a2,cell_area_um2,3020.29
+hje_top_a2,cell_area_um2,2803.4
 hje_top_a2,core_area_um2,79109.9
 hje_top_a2,die_area_um2,80203.5
 hje_top_a2,excepted_endpoints,209
 hje_top_a2,exceptions,9
-hje_top_a2,hold_slack_ns,0.002447
+hje_top_a2,hold_slack_ns,0.004258
 hje_top_a2,max_delays_ns,0.943
 hje_top_a2,period_ns,0.943
-hje_top_a2,power_mw,227.787
-hje_top_a2,setup_slack_ns,0.01238
-hje_top_a2,synth_cells,7459
-hje_top_a2,timed_endpoints,18569
-hje_top_a2,wire_length_um,328990
+hje_top_a2,power_mw,228.132
+hje_top_a2,setup_slack_ns,0.062516
+hje_top_a2,synth_cells,7416
+hje_top_a2,timed_endpoints,18573
+hje_top_a2,wire_length_um,328260
 hje_top_b0,bench_cycles,18828
 hje_top_b0,bench_flush_cycles,203
 hje_top_b0,bench_host_tuples_per_cycle,1.908

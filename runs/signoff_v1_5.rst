@@ -46,8 +46,8 @@ Verdicts
     SIGNOFF OPEN hje_top_b0 (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, record
     SIGNOFF PASS hje_top_b1: 31 passed; not applicable: antenna, rebuilt, record
     SIGNOFF PASS hje_top_c0: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF OPEN hje_top_a2 (not signed off): 29 passed; open: ir, levels; not applicable: antenna, rebuilt, record
 
-The A2 top's run of 11:29 had not ended when this record was written.
 With the partition runs of release 1.4 (PASS for hje_slice, hje_shuffle,
 hje_slice_b0, hje_shuffle_b0 and hje_shuffle_c0; OPEN under 'tool:' rows for
 hje_slice_a1 and hje_shuffle_a1), B1 and C0 are signed off at every level.
@@ -64,7 +64,8 @@ Open items
 - A0 and A1, ir ('tool:'): 6.46% on VDD and 4.08% on VSS at u_shuffle, as
   in earlier releases. The project's grid analysis reads 1.49% and 1.68%
   (make check-grid-drop, on this release's runs).
-- A1, levels: the A1 partitions' 'tool:' rows. Tried again in this release
+- A1 and A2, levels: the A1 partitions' 'tool:' rows. A2's shift hold and
+  frozen checks pass, so A2 is open on the 'tool:' rows alone (ir as A0). Tried again in this release
   with ``--only frozen`` and ``--only equiv`` in folders of their own, they
   read as before: 29 and 2 re-landed VIA12 cuts, and 210 of 4,348 registers
   undecided.
@@ -114,6 +115,12 @@ Figures
      - 228.1 mW
      - 6.46% ('tool:')
      - 100% and 100%
+   * - hje_top_a2
+     - +62.5 ps
+     - +4.3 ps
+     - 228.1 mW
+     - 6.46% ('tool:')
+     - 100% and 100%
    * - hje_top_b0
      - +27.0 ps
      - +3.5 ps
@@ -143,8 +150,8 @@ Project checks
 manifests of the final commit, beside the release runs. Its grid-drop checks
 read the sign-off runs of the working build, which this release did not
 make, and failed for that alone; they were run again on the clone's runs
-(``SIGNOFF_RUNS=`` the clone's build/signoff) and pass for A0, B0, B1 and
-C0. The bad case of the respins' spare report still looked for the figures
+(``SIGNOFF_RUNS=`` the clone's build/signoff) and pass for A0, A2, B0, B1
+and C0. The bad case of the respins' spare report still looked for the figures
 of an earlier B1 layout (2.71% of 19,200 instances), so it failed on the
 new one; it now holds B1 to a bar between its spares before and after the
 ECO and fails as planted. 90 checks passed. Every other check passed but
@@ -152,6 +159,9 @@ the flat timing of A0, A1 and B0, which reads their scan fault in shift and
 is listed in signoff/pending (flat_timing_a0, flat_timing_a1,
 flat_timing_b0). Flat timing of B0 and B1 reads the merge select at +6.1 ps
 setup, where the top's own sign-off reads +27.0 ps.
+
+``make ci`` of 040b931, in a fresh clone with HOME unset and at low
+priority beside the A2 top's run, passed 22 of 22 steps in 23 min 7 s.
 
 Not checked
 -----------
