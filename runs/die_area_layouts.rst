@@ -67,10 +67,8 @@ slices' result pins, through eight buffers in series that the slew repair
 had put on it (361 ps, against 229 ps through the release 1.4 layout's
 buffer tree of BUFx6f cells). At global route the setup repair had reached
 +22.7 ps, and the router then took the whole repair back because it cost
-hold slack on the merge buffers' scan inputs::
-
-    [INFO RSZ-9930] The repair is taken back (WNS 22.723, TNS -2.3, area -0.1%): it cost hold slack.
-    [WARNING RSZ-0062] Unable to repair all setup violations.
+hold slack on the merge buffers' scan inputs, and reported that setup was
+left unrepaired (its messages are in tools/README.rst, Log excerpts).
 
 The route stage now repairs setup once more, and hold after it, where setup
 still misses once hold is repaired. Only the B0 top takes that branch, and
