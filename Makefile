@@ -463,7 +463,7 @@ port-tests:
 # every run of the matching test must end in BENCH FAIL on it. The
 # simulator's exit code is left aside, since a failing run exits 1, and a run
 # that does not build, crashes or hangs prints no verdict and fails the case.
-PORT_CASES := reset_run header_error_full ingress_rate dropped_access
+PORT_CASES := reset_run header_error_full ingress_rate dropped_access early_drop
 PORT_FILE_reset_run := rtl/hje_shuffle_rx.sv
 PORT_UNDO_reset_run := s/assign tail_reset = run_tail & kind_reset & crc16_ok;/assign tail_reset = 1'b0;/
 PORT_FILE_header_error_full := rtl/hje_shuffle_rx.sv
@@ -472,6 +472,8 @@ PORT_FILE_ingress_rate := rtl/hje_shuffle_enqueue.sv
 PORT_UNDO_ingress_rate := s/ == 5'd31 && used\[q\] == 3'd3;/ == 5'd31;/
 PORT_FILE_dropped_access := rtl/hje_top_regport.sv
 PORT_UNDO_dropped_access := s/assign abandon = dropped \|\| !reg_req;/assign abandon = 1'b0;/
+PORT_FILE_early_drop := rtl/hje_top_regport.sv
+PORT_UNDO_early_drop := s/assign start = !port_rst && !busy && request && reg_req;/assign start = !port_rst && !busy && request;/
 
 define port_case
 .PHONY: port-tests-case-$(1)

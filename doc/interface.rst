@@ -420,14 +420,17 @@ rising edge of reg_clk after the one on which the host raises reg_req, or on
 the sixth when a synchronizer resolves late. It falls on the second edge after
 the one on which the host lowers reg_req.
 
-A host that lowers reg_req before reg_ack rises drops the access, as it may
-at a reset. The access may still be performed, but reg_ack does not rise
-for it, and a new request is not started until the dropped access has come
-back from the clk domain or the port has been reset. Each acknowledge
-therefore belongs to the request that it answers, with that request's read
-data. A request lowered on the edge at which reg_ack rises is still
-acknowledged, so the host starts its next request only once it has sampled
-reg_ack low.
+The port starts an access no earlier than the second edge after the one on
+which the host raises reg_req, and only on an edge at which it samples reg_req
+high. It takes reg_write, reg_addr and reg_wdata on that edge. A host that lowers reg_req before reg_ack
+rises drops the access, as it may at a reset or at any other time. An access
+dropped on the first edge after its request rose is never performed. One
+dropped later may still be performed, but reg_ack does not rise for it, and a
+new request is not started until the dropped access has come back from the
+clk domain or the port has been reset. Each acknowledge therefore belongs to
+the request that it answers, with that request's read data. A request lowered
+on the edge at which reg_ack rises is still acknowledged, so the host starts
+its next request only once it has sampled reg_ack low.
 
 .. list-table:: Register map
    :header-rows: 1

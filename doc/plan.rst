@@ -159,8 +159,12 @@ address, write flag and write data are held in reg_clk flops whose clock is
 gated off while an access is open, so clk takes them without synchronizers.
 The clk half performs the access, holds the read data and flips an acknowledge
 toggle, which is synchronized back. reg_ack rises once the toggles agree, and
-reg_rdata is loaded only then. A flag records an access whose reg_req fell
-before that. Its acknowledge then only frees the port, so that the next
+reg_rdata is loaded only then. An access starts only on an edge at which
+reg_req itself is still high as well as the request register, because the
+hold flops take the bus on that edge and the bus is stable only while reg_req
+is high; a request dropped before its start leaves nothing to come back. A
+flag records an access whose reg_req fell after its start and before the
+acknowledge. Its acknowledge then only frees the port, so that the next
 request waits for the dropped access to come back (about 6 reg_clk cycles
 at most) and gets its own acknowledge. reg_req is read directly there, since
 the request register sees a fall a cycle late.

@@ -119,7 +119,11 @@ module hje_top_regport (
     .q   (ack_seen)
   );
 
-  assign start = !port_rst && !busy && request;
+  // An access starts only while reg_req is still high, since the hold
+  // registers take the bus on the start edge and the bus is stable only while
+  // reg_req is high. A request dropped before its start leaves nothing to
+  // come back from the clk domain.
+  assign start = !port_rst && !busy && request && reg_req;
   assign complete = busy && !reg_ack && (ack_seen == request_toggle);
 
   // An access whose request fell before its acknowledge, as when the host

@@ -99,13 +99,17 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 
 # PORT TESTS
-# Four faults once seen at the ports, each with a run that must fail on the
+# Five faults once seen at the ports, each with a run that must fail on the
 # RTL before its mend: the link reset after a frame cut by a core reset, a
 # failing header while every lane-buffer slot is taken, the host ingress
-# rate, and a register access dropped at a core reset. make port-tests runs
-# them and make port-tests-case shows that each sees its fault.
+# rate, a register access dropped at a core reset, and one dropped before the
+# port starts it. make port-tests runs them and make port-tests-case shows
+# that each sees its fault. The reset_access runs hold the register port's
+# access time after each reset to the interface specification.
 [[extra_bench]]
 top = "hje_port_tb"
 files = ["tb/cells/ICGx1_ASAP7_75t_L.sv", "tb/hje_tb_pkg.sv", "tb/hje_port_fabric.sv", "tb/hje_port_tb.sv"]
 plusargs = ["+test=reset_run", "+test=header_error_full +seed=1", "+test=ingress_rate +seed=1",
-            "+test=ingress_rate +seed=2", "+test=ingress_rate +seed=3", "+test=dropped_access +seed=1"]
+            "+test=ingress_rate +seed=2", "+test=ingress_rate +seed=3", "+test=dropped_access +seed=1",
+            "+test=early_drop +seed=1", "+test=early_drop +seed=2", "+test=reset_access +seed=1",
+            "+test=reset_access +seed=2"]

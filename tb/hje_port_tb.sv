@@ -1,4 +1,5 @@
-// Port tests of hje_top for the link reset, link errors, host ingress rate and dropped register accesses.
+// Port tests of hje_top for the link reset, link errors, host ingress rate, dropped register accesses and
+// register accesses after a reset.
 module hje_port_tb;
 
   import hje_tb_pkg::*;
@@ -180,7 +181,17 @@ module hje_port_tb;
   longint reset_fell_ps = -1;
   int     acks_in_flight = 0;
 
+  // reg_edges counts rising edges of reg_clk. ack_edge is the edge on which
+  // reg_ack last rose, and reset_edge the first edge after the last rise of
+  // a reset pin.
+  int reg_edges = 0;
+  int ack_edge = -1;
+  int reset_edge = -1;
+
+  always @(posedge reg_clk) reg_edges++;
+
   always @(negedge reg_clk) begin
+    if (reg_ack === 1'b1 && ack_before !== 1'b1) ack_edge = reg_edges;
     if (started && reg_ack === 1'b1 && ack_before === 1'b0 && req_before !== 1'b1) begin
       fail("reg_ack rose at an edge where reg_req was low, an acknowledge of a dropped access");
     end
@@ -713,6 +724,160 @@ module hje_port_tb;
     if (drops == 0) fail("bench: no access was dropped");
   endtask
 
+  // CASE: REGISTER ACCESS DROPPED BEFORE ITS START
+  // The host raises a read of ID, lowers reg_req drop_edges edges later and
+  // drives another access on the free bus: a write of COUNT or SELECT, or a
+  // read of STATE. It then raises a read of COUNT, on the next edge
+  // (immediate) or five edges later. Nothing but the ID read may be
+  // performed, the COUNT read gets an acknowledge of its own no earlier than
+  // the fifth edge after it was raised, with COUNT's value, and COUNT and
+  // SELECT keep what the host wrote.
+  int early_drops = 0;
+
+  task automatic early_drop_case(input int drop_edges, input bit immediate, input int bus_kind, input int index);
+    logic [31:0] count_value = 32'h00001400 | 32'(index);
+    logic [31:0] select_value = 32'(index % 4) | (32'((index / 4) % 5) << 4);
+    logic [31:0] word;
+    logic [7:0]  bad_addr;
+    logic [31:0] bad_wdata = rng.next();
+    bit          bad_write;
+    bit          ok;
+    int          raised;
+    string       what;
+
+    case (bus_kind)
+      0: begin bad_write = 1'b1; bad_addr = REG_COUNT; end
+      1: begin bad_write = 1'b1; bad_addr = REG_SELECT; end
+      default: begin bad_write = 1'b0; bad_addr = REG_STATE; end
+    endcase
+    bad_wdata[31:28] = 4'hB;
+    what = $sformatf("(ID read dropped %0d edges after its rise, %s %s on the free bus, COUNT read raised %s)",
+                     drop_edges, bad_write ? "write of" : "read of", register_name(bad_addr),
+                     immediate ? "on the next edge" : "five edges later");
+
+    reg_write_word(REG_COUNT, count_value);
+    reg_write_word(REG_SELECT, select_value);
+
+    wait_ack_low();
+    raise_request(1'b0, REG_ID, 32'd0);
+    repeat (drop_edges) reg_edge();
+    reg_req = 1'b0;
+    reg_write = bad_write;
+    reg_addr = bad_addr;
+    reg_wdata = bad_wdata;
+    early_drops++;
+
+    repeat (immediate ? 1 : 5) reg_edge();
+    while (host_ack !== 1'b0) reg_edge();
+    raise_request(1'b0, REG_COUNT, 32'd0);
+    raised = reg_edges;
+    finish_request(word, ok);
+    if (!ok) begin
+      fail($sformatf("no acknowledge for the COUNT read %s", what));
+      return;
+    end
+    if (ack_edge - raised < 5) begin
+      fail($sformatf("COUNT read acknowledged %0d edges after it was raised, want 5 or more, %s",
+                     ack_edge - raised, what));
+    end
+    if (drop_edges == 1 && ack_edge - raised > 6) begin
+      fail($sformatf("COUNT read acknowledged %0d edges after it was raised with the port idle, want 5 or 6, %s",
+                     ack_edge - raised, what));
+    end
+    if (word !== count_value) fail($sformatf("COUNT read returned %h, want %h %s", word, count_value, what));
+    expect_register(REG_COUNT, count_value, {"after ", what});
+    expect_register(REG_SELECT, select_value, {"after ", what});
+  endtask
+
+  task automatic test_early_drop();
+    int index = 0;
+    wait_link_up("after power-on");
+    for (int drop_edges = 1; drop_edges <= 4; drop_edges++) begin
+      for (int immediate = 1; immediate >= 0; immediate--) begin
+        for (int bus_kind = 0; bus_kind < 3; bus_kind++) begin
+          early_drop_case(drop_edges, immediate[0], bus_kind, index++);
+          if (errors > 0) return;
+        end
+      end
+    end
+    $display("[%0t] %0d requests dropped in their first four edges", $time, early_drops);
+    wait_link_up("after the drops");
+  endtask
+
+  // CASE: REGISTER ACCESS AFTER A RESET
+  // reg_rst_n alone, rst_n alone or both are held low for the minimum length
+  // and released, and the host raises a read of ID on edge 1 to 6 after the
+  // pin rises (the later pin for both). reg_ack must rise no earlier than the
+  // ninth edge after the rise and no later than the tenth, and on the fifth or
+  // sixth edge after the request once that is later.
+  int reset_ack_edges[3][2];               // earliest and latest acknowledge edge after the rise, per reset
+
+  task automatic reset_access_case(input int kind, input int request_edge);
+    logic [31:0] word;
+    bit          ok;
+    int          since_rise;
+    int          since_request;
+    int          raised;
+    string       names[3] = '{"reg_rst_n", "rst_n", "both reset pins"};
+    string       what = $sformatf("(read of ID raised on edge %0d after %s rose)", request_edge, names[kind]);
+
+    wait_ack_low();
+    reg_edge();
+    if (kind != 1) reg_rst_n = 1'b0;
+    if (kind != 0) begin
+      rst_n = 1'b0;
+      reset_fell_ps = now_ps();
+    end
+    #(min_reset_ps * 1ps);
+    #(rng.below(REG_PERIOD_PS) * 1ps);
+    reg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    // reset_edge is the first edge after the rise
+    reset_edge = reg_edges + 1;
+    repeat (request_edge) reg_edge();
+    raise_request(1'b0, REG_ID, 32'd0);
+    raised = reg_edges;
+    finish_request(word, ok);
+    if (!ok) begin
+      fail($sformatf("no acknowledge %s", what));
+      return;
+    end
+    since_rise = ack_edge - reset_edge + 1;
+    since_request = ack_edge - raised;
+    $display("[%0t] %s: reg_ack rose on edge %0d after the rise, %0d after the request", $time, what,
+             since_rise, since_request);
+    if (since_rise < reset_ack_edges[kind][0]) reset_ack_edges[kind][0] = since_rise;
+    if (since_rise > reset_ack_edges[kind][1]) reset_ack_edges[kind][1] = since_rise;
+    if (since_rise < 9) fail($sformatf("reg_ack rose on edge %0d after the reset pin rose, want the ninth or later %s",
+                                       since_rise, what));
+    if (since_request < 5 || (since_request > 6 && since_rise > 10)) begin
+      fail($sformatf("reg_ack rose %0d edges after the request and on edge %0d after the rise %s", since_request,
+                     since_rise, what));
+    end
+    if (word !== ENGINE_ID) fail($sformatf("ID reads %h %s", word, what));
+  endtask
+
+  task automatic test_reset_access();
+    for (int kind = 0; kind < 3; kind++) begin
+      reset_ack_edges[kind][0] = 1000;
+      reset_ack_edges[kind][1] = 0;
+    end
+    expect_register(REG_ID, ENGINE_ID, "after power-on");
+    for (int round = 0; round < 4; round++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int request_edge = 1; request_edge <= 6; request_edge++) begin
+          reset_access_case(kind, request_edge);
+          if (errors > 0) return;
+        end
+      end
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("[%0t] reset %0d: acknowledge on edge %0d to %0d after the rise", $time, kind,
+               reset_ack_edges[kind][0], reset_ack_edges[kind][1]);
+    end
+    wait_link_up("after the resets");
+  endtask
+
   // MAIN
   function automatic void finish_run();
     $display("run %s seed %0d ended at cycle %0d with %0d errors", test, seed, cycle, errors);
@@ -743,6 +908,8 @@ module hje_port_tb;
       "header_error_full": test_header_error_full();
       "ingress_rate": test_ingress_rate();
       "dropped_access": test_dropped_access();
+      "early_drop": test_early_drop();
+      "reset_access": test_reset_access();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     repeat (4) @(posedge clk);
