@@ -418,7 +418,13 @@ the host lowers reg_req, and the engine lowers reg_ack. A new request may start
 once reg_ack is low. At the stated clock periods reg_ack rises on the fifth
 rising edge of reg_clk after the one on which the host raises reg_req, or on
 the sixth when a synchronizer resolves late. It falls on the second edge after
-the one on which the host lowers reg_req.
+the one on which the host lowers reg_req. After a reset, no request is taken
+until both halves of the port and every partition are out of reset, so
+reg_ack rises no earlier than the ninth edge after the reset pin rises (the
+later pin, when both were low). A request raised on one of the first four
+edges after the rise is acknowledged on the ninth or tenth edge after the
+rise, as the phase of the two clocks falls, or one edge later when a
+synchronizer resolves late; a request raised later is acknowledged as above.
 
 The port starts an access no earlier than the second edge after the one on
 which the host raises reg_req, and only on an edge at which it samples reg_req
