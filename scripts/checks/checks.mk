@@ -63,7 +63,10 @@ check-spare-report:
 
 # The good copy moves an inverter's input off the tie net and lets its output
 # drive a flop. The bad copy also moves the spare flop's scan enable, which
-# leaves no tied pin and no load behind and must still be caught.
+# leaves no tied pin and no load behind and must still be caught. A third
+# copy lets the spare flop's output, which a restitched chain may move from
+# one scan input to another, drive a flop's data input as well, and the
+# report must list that flop as used.
 SPARE_REPORT_CASE = python3 scripts/checks/spares.py --lef $(KIT_LEFS) --report --near 'spare_case=u_arbiter.*' \
 	--a1 $(CHECK_CASES)/spare_report/$(1).def -- $(CHECK_CASES)/spare_report/a0.def
 
@@ -75,6 +78,10 @@ check-spare-report-case:
 		|| { cat $(CHECK_OUT)/spare_report_good.log; echo "the spare report did not list spare_0_0 as used"; exit 1; }
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/spare_report_case.log "spare spare_0_14 is rewired but not listed as used" \
 		$(call SPARE_REPORT_CASE,a1_bad)
+	@$(call SPARE_REPORT_CASE,a1_qn) > $(CHECK_OUT)/spare_report_qn_case.log 2>&1 \
+		|| { cat $(CHECK_OUT)/spare_report_qn_case.log; echo "the spare report failed on a used spare flop"; exit 1; }
+	@grep -q "^    spare_0_14 .* QN drives 1 loads (u_arbiter.grant_q/D)" $(CHECK_OUT)/spare_report_qn_case.log \
+		|| { cat $(CHECK_OUT)/spare_report_qn_case.log; echo "the spare report did not list spare_0_14 as used"; exit 1; }
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/spare_report_missing_case.log "could not run: no DEF .*/none.def" \
 		$(call SPARE_REPORT_CASE,none)
 
@@ -643,8 +650,8 @@ $(foreach respin,a2 b1,check-spare-report-$(respin)): check-spare-report-%:
 		--steppings $(RESPIN_STEPPINGS_$*) --a1 build/$*/hje_top/final.def -- $(RESPIN_BASE_$*)/final.def \
 		| tee $(CHECK_OUT)/$*/spare_report.txt
 
-# The case holds B1 to a bar of 2.4%, which its spares meet before the ECO
-# (2.46%) and its unused spares do not after it (2.26%).
+# The case holds B1 to a bar of 2.4%, which its unused spares do not meet
+# after the ECO (2.14% of the top's instances).
 check-spare-report-respin-case:
 	@$(EXPECT_FAILURE) $(CHECK_OUT)/spare_report_respin_case.log "unused spares are [0-9.]+% of [0-9]+ instances, under 2.4%" \
 		python3 scripts/checks/spares.py --lef $(KIT_LEFS) --report --share 2.4 --steppings B0 B1 \

@@ -311,6 +311,17 @@ def farthest(result, masters, spare_flops):
     return worst
 
 
+def chain_only(before, after, masters, name, pin):
+    """Whether an output of a spare flop drives the scan chain alone, before
+    and after the change."""
+    for result in (before, after):
+        _, loads = spare_pins(result["design"], masters, result["by_pin"], name)
+        if pin not in loads or loads_past_chain(result["design"], masters, result["by_pin"], loads[pin],
+                                                result["spare_masters"]):
+            return False
+    return True
+
+
 def compare_steppings(before, after, masters, used):
     faults = []
     for name in before["spare_masters"]:
@@ -321,11 +332,13 @@ def compare_steppings(before, after, masters, used):
         if old[:4] != new[:4]:
             faults.append(f"spare {name} moved or changed cell: {old[0]} at {old[1:3]} to {new[0]} at {new[1:3]}")
         rewired = changes(before, after, masters, name)
-        # A spare flop whose scan input alone moved has been restitched, not
-        # used: it stays in its chain with its data, clock and scan enable
-        # free for a later change.
+        # A spare flop whose scan input moved, or whose output moved from one
+        # scan input to another, has been restitched, not used: it stays in
+        # a chain with its data, clock and scan enable free for a later
+        # change.
         if kind_of(after["spare_masters"][name]) == "flop":
-            rewired = [change for change in rewired if not change.startswith("SI ")]
+            rewired = [change for change in rewired if not change.startswith("SI ")
+                       and not chain_only(before, after, masters, name, change.split()[0])]
         if rewired and name not in used:
             faults.append(f"spare {name} is rewired but not listed as used: {'; '.join(rewired)}")
     extra = sorted(set(after["spare_masters"]) - set(before["spare_masters"]), key=natural)
