@@ -131,15 +131,35 @@ foreach line $start_chains {
       error "$name is on clock $clock"
     }
   }
+  # The stage into the new order is launched by the flop before it, which
+  # stays. Where that flop is clocked earlier than the clk flop clocked last
+  # in the new order, it joins the order, and the flop before it launches
+  # the stage instead, so that the stage into the order, too, captures no
+  # later than it launches.
+  set start $first
+  while {$start > 0 && [llength $core_part] > 0 && [lindex $clocks $start-1] eq $core_clock_port} {
+    set entry [lindex $names $start-1]
+    set entry_arrival [clock_arrival [instance $entry] $core_clock_port]
+    set latest [tcl::mathfunc::max {*}[lmap item $core_part {lindex $item 1}]]
+    if {$entry_arrival >= $latest} {
+      break
+    }
+    puts [format "ECO: chain %d takes %s at %.1f ps into the new order, which holds a clk flop at %.1f ps" \
+      [llength $new_chains] $entry $entry_arrival $latest]
+    lappend core_part [list $entry $entry_arrival]
+    incr start -1
+  }
   set core_part [lmap entry [lsort -real -decreasing -index 1 $core_part] {lindex $entry 0}]
   set register_part [lmap entry [lsort -real -decreasing -index 1 $register_part] {lindex $entry 0}]
   # The exit stage is launched by the reg_clk flop clocked last, which
   # needs the least delay.
   set register_part [concat [lrange $register_part 1 end] [lrange $register_part 0 0]]
-  puts [format "ECO: chain %d enters the new order from %s at %.1f ps into %s at %.1f ps" [llength $new_chains] \
-    [lindex $names $first-1] [clock_arrival [instance [lindex $names $first-1]] $core_clock_port] \
-    [lindex $core_part 0] [clock_arrival [instance [lindex $core_part 0]] $core_clock_port]]
-  set order [concat [lrange $names 0 [expr {$first - 1}]] $core_part $register_part [list [lindex $names end]]]
+  if {$start > 0} {
+    puts [format "ECO: chain %d enters the new order from %s at %.1f ps into %s at %.1f ps" [llength $new_chains] \
+      [lindex $names $start-1] [clock_arrival [instance [lindex $names $start-1]] $core_clock_port] \
+      [lindex $core_part 0] [clock_arrival [instance [lindex $core_part 0]] $core_clock_port]]
+  }
+  set order [concat [lrange $names 0 [expr {$start - 1}]] $core_part $register_part [list [lindex $names end]]]
 
   # Segment tops are found before any pin moves.
   set tops [dict create]
@@ -147,7 +167,7 @@ foreach line $start_chains {
     dict set tops $name [segment_top [instance $name]]
   }
   set chain_index [llength $new_chains]
-  for {set position $first} {$position < [llength $order]} {incr position} {
+  for {set position $start} {$position < [llength $order]} {incr position} {
     set name [lindex $order $position]
     set before [lindex $order [expr {$position - 1}]]
     if {$before eq [lindex $names [expr {[lsearch -exact $names $name] - 1}]] && $position != [llength $order] - 1} {
@@ -168,7 +188,7 @@ foreach line $start_chains {
     $cell setDoNotTouch $kept
     incr restitched
   }
-  puts "ECO: chain $chain_index restitched from position $first: [llength $core_part] clk flops, then [llength $register_part] reg_clk flops"
+  puts "ECO: chain $chain_index restitched from position $start: [llength $core_part] clk flops, then [llength $register_part] reg_clk flops"
   lappend new_chains [join $order " "]
 }
 if {[dict size $exits] == 0} {
