@@ -165,6 +165,7 @@ proc new_net {name} {
 # CHANGE
 set eco_report_pins {}
 set hold_other_nets 0
+set via_in_pin_layer ""
 global_route -start_incremental
 source $::env(ECO_CHANGE)
 
@@ -210,6 +211,15 @@ foreach net [$block getNets] {
 puts "ECO: $spare_count spare cells rewired, [llength $rerouted] nets routed again: $rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 
+# A change script that sets via_in_pin_layer has the router keep each via
+# from that layer up inside the pin it lands on where it can, so that no
+# landing widens the pin's shape on a layer that the respin must leave as it
+# was.
+set route_options [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+if {$via_in_pin_layer ne ""} {
+  lappend route_options -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer
+}
+
 # HOLD THE OTHER NETS
 # The detailed router moves neighbouring wires and clock trunks to make way,
 # and a FIXED wire or dont_touch does not stop it. A change script that sets
@@ -220,8 +230,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/eco_con
 # layers. The router counts the widened shapes against their neighbours, so
 # the held wires are put back and the layout is checked again.
 if {!$hold_other_nets} {
-  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $build_dir/reports/eco_drc.rpt
+  detailed_route {*}$route_options -output_drc $build_dir/reports/eco_drc.rpt
 } else {
   set changed_nets [dict create]
   foreach name $rerouted {
@@ -274,8 +283,7 @@ if {!$hold_other_nets} {
     }
     puts "ECO: [expr {[llength $held] / 3}] other nets held"
 
-    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-      -output_drc $build_dir/reports/eco_drc.rpt
+    detailed_route {*}$route_options -output_drc $build_dir/reports/eco_drc.rpt
     foreach {net wire special} $held {
       odb::dbSWire_destroy $special
       $net clearSpecial

@@ -13,3 +13,5 @@ source eco/scan_exit.tcl
 # Nets whose pins stay keep their wires, so that M1 and V1 differ from the
 # start on the rewired nets alone.
 set hold_other_nets 1
+# The respin keeps M1, so each V1 landing stays inside its M1 pin.
+set via_in_pin_layer M1
