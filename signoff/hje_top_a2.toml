@@ -18,87 +18,114 @@ start = "build/a1/hje_top/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
 except = [
-  "_00002_",
-  "_00003_",
+  "_00001_",
   "_00004_",
   "_00005_",
   "_00006_",
   "_00007_",
   "_00008_",
-  "_00009_",
   "_00010_",
   "_00011_",
-  "_00013_",
+  "_00012_",
   "_00014_",
   "_00016_",
-  "_00019_",
+  "_00017_",
+  "_00018_",
   "_00020_",
   "_00022_",
   "_00023_",
   "_00024_",
   "_00025_",
+  "_00026_",
   "_00027_",
   "_00029_",
   "_00030_",
   "_00031_",
   "_00032_",
+  "_00334_",
+  "_00335_",
+  "_00337_",
   "_00339_",
+  "_00340_",
   "_00341_",
   "_00342_",
+  "_00343_",
+  "_00344_",
   "_00346_",
   "_00347_",
   "_00348_",
-  "_00350_",
-  "_00352_",
+  "_00349_",
+  "_00351_",
   "_00353_",
-  "_00354_",
   "_00355_",
   "_00357_",
   "_00358_",
+  "_00359_",
+  "_00360_",
   "_00361_",
-  "_00362_",
   "_00363_",
+  "_00367_",
+  "_00368_",
   "_00369_",
-  "_00371_",
+  "_00370_",
   "_00372_",
   "_00373_",
-  "_00377_",
+  "_00374_",
+  "_00375_",
   "_00378_",
   "_00379_",
+  "_00380_",
+  "_00383_",
   "_00384_",
+  "_00385_",
+  "_00386_",
   "_00387_",
   "_00388_",
   "_00389_",
   "_00390_",
+  "_00391_",
   "_00392_",
+  "_00393_",
   "_00394_",
   "_00395_",
   "_00396_",
+  "_00397_",
+  "_03784_",
   "_03788_",
+  "_03789_",
   "_03790_",
   "_03791_",
   "_03792_",
   "_03793_",
-  "_03794_",
-  "_03795_",
   "_03796_",
-  "_03799_",
+  "_03798_",
   "_03902_",
-  "_03903_",
+  "_03904_",
+  "_03905_",
   "_03930_",
+  "_03931_",
   "_03932_",
   "_03933_",
+  "_03934_",
   "_03935_",
   "_03936_",
   "_03937_",
   "_03938_",
-  "_03942_",
+  "_03940_",
+  "_03943_",
   "_03944_",
-  "_03947_",
   "_03948_",
+  "_03950_",
+  "_03951_",
   "_03952_",
   "_03953_",
-  "net9767",
+  "net11671",
+  "net11675",
+  "net16845",
+  "net2269",
+  "net3253",
+  "net3254",
+  "net3919",
   "scan_exit_5_1",
   "scan_exit_5_10",
   "scan_exit_5_11",
