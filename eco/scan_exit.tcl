@@ -1,7 +1,19 @@
 # Sourced by a respin's change script inside flow/functional_eco.tcl, which
 # gives the start database, the spare helpers and the routing of the changed
 # nets. The caller sets scan_exit_cells, the number of spare gates that delay
-# the chain's one remaining stage from reg_clk into clk.
+# the chain's one remaining stage from reg_clk into clk. It may set
+# scan_entry_joins, the most flops before the new order that may join it
+# (no bound if unset), and scan_entry_cells, an even number of spare
+# inverters that delay the stage into the new order (none if unset).
+if {![info exists scan_entry_joins]} {
+  set scan_entry_joins -1
+}
+if {![info exists scan_entry_cells]} {
+  set scan_entry_cells 0
+}
+if {$scan_entry_cells % 2} {
+  error "scan_entry_cells must be even, so that the chain keeps its polarity"
+}
 
 # CHAIN ORDER AT THE START
 set core_clock_port clk
@@ -105,6 +117,7 @@ proc scan_output {inst} {
 # no new stage captures later than it launches.
 set new_chains {}
 set exits {}
+set entries {}
 set restitched 0
 foreach line $start_chains {
   set names [split $line]
@@ -135,9 +148,11 @@ foreach line $start_chains {
   # stays. Where that flop is clocked earlier than the clk flop clocked last
   # in the new order, it joins the order, and the flop before it launches
   # the stage instead, so that the stage into the order, too, captures no
-  # later than it launches.
+  # later than it launches; up to scan_entry_joins flops join, and spare
+  # inverters may delay the stage instead (below).
   set start $first
-  while {$start > 0 && [llength $core_part] > 0 && [lindex $clocks $start-1] eq $core_clock_port} {
+  while {$start > 0 && [llength $core_part] > 0 && [lindex $clocks $start-1] eq $core_clock_port
+      && ($scan_entry_joins < 0 || $first - $start < $scan_entry_joins)} {
     set entry [lindex $names $start-1]
     set entry_arrival [clock_arrival [instance $entry] $core_clock_port]
     set latest [tcl::mathfunc::max {*}[lmap item $core_part {lindex $item 1}]]
@@ -189,6 +204,9 @@ foreach line $start_chains {
     incr restitched
   }
   puts "ECO: chain $chain_index restitched from position $start: [llength $core_part] clk flops, then [llength $register_part] reg_clk flops"
+  if {$start > 0 && $scan_entry_cells > 0} {
+    dict set entries $chain_index [list [lindex $order $start-1] [lindex $order $start] [dict get $tops [lindex $order $start]]]
+  }
   lappend new_chains [join $order " "]
 }
 if {[dict size $exits] == 0} {
@@ -262,6 +280,33 @@ proc scan_enable_net {inst} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   error "no $scan_enable_port within 64 cells of [$inst getName]/SE"
+}
+
+# DELAY AT THE ENTRY
+# Where flops may not join the new order, the stage into it is delayed by an
+# even number of spare inverters, taken one by one nearest the last one
+# taken, on the scan input alone. They are taken before the exit's gates,
+# which would leave none near the entry.
+dict for {chain entry} $entries {
+  lassign $entry launch capture top
+  set signal [scan_output [instance $launch]]
+  set here [pin_location [[instance $launch] findITerm QN]]
+  for {set count 0} {$count < $scan_entry_cells} {incr count} {
+    set master [[[nearest_spare $here {INVx1_ASAP7_75t_L}] getMaster] getName]
+    set gate [take_spare $master $here "chain $chain entry delay [expr {$count + 1}]"]
+    set output [new_net scan_entry_${chain}_[expr {$count + 1}]]
+    wire_pin $gate A $signal
+    wire_pin $gate Y $output
+    set signal $output
+    set here [$gate getLocation]
+  }
+  set cell [$top getInst]
+  set kept [$cell isDoNotTouch]
+  $cell setDoNotTouch 0
+  $top disconnect
+  $top connect $signal
+  $cell setDoNotTouch $kept
+  puts "ECO: chain $chain entry from $launch to $capture through $scan_entry_cells spare inverters"
 }
 
 dict for {chain exit} $exits {

@@ -27,7 +27,6 @@ except = [
   "_00002_",
   "_00003_",
   "_00004_",
-  "_00005_",
   "_00007_",
   "_00008_",
   "_00009_",
@@ -35,8 +34,6 @@ except = [
   "_00011_",
   "_00012_",
   "_00013_",
-  "_00014_",
-  "_00015_",
   "_00016_",
   "_00017_",
   "_00018_",
@@ -50,136 +47,27 @@ except = [
   "_00027_",
   "_00028_",
   "_00029_",
-  "_00033_",
-  "_00035_",
-  "_00038_",
-  "_00039_",
-  "_00040_",
-  "_00042_",
-  "_00043_",
-  "_00044_",
-  "_00045_",
-  "_00046_",
-  "_00047_",
-  "_00050_",
-  "_00051_",
-  "_00052_",
-  "_00053_",
-  "_00055_",
-  "_00057_",
-  "_00058_",
-  "_00059_",
-  "_00060_",
-  "_00061_",
-  "_00062_",
-  "_00064_",
-  "_00067_",
-  "_00068_",
-  "_00069_",
-  "_00076_",
-  "_00077_",
-  "_00078_",
-  "_00079_",
-  "_00081_",
-  "_00082_",
-  "_00108_",
-  "_00109_",
-  "_00110_",
-  "_00111_",
-  "_00112_",
-  "_00113_",
-  "_00114_",
-  "_00172_",
-  "_00173_",
-  "_00174_",
-  "_00175_",
-  "_00176_",
-  "_00177_",
-  "_00180_",
-  "_00181_",
-  "_00182_",
-  "_00183_",
-  "_00184_",
-  "_00185_",
-  "_00186_",
-  "_00187_",
-  "_00188_",
-  "_00189_",
-  "_00190_",
-  "_00191_",
-  "_00192_",
-  "_00193_",
-  "_00194_",
-  "_00197_",
-  "_00198_",
-  "_00199_",
-  "_00200_",
-  "_00201_",
-  "_00203_",
-  "_00208_",
-  "_00209_",
-  "_00212_",
-  "_00223_",
-  "_00226_",
-  "_00229_",
-  "_00233_",
-  "_00236_",
-  "_00239_",
-  "_00241_",
-  "_00242_",
-  "_00246_",
-  "_00249_",
-  "_00250_",
-  "_00251_",
-  "_00252_",
-  "_00255_",
-  "_00260_",
-  "_00261_",
-  "_00267_",
-  "_00273_",
-  "_00274_",
-  "_00280_",
-  "_00281_",
-  "_00286_",
-  "_00291_",
-  "_00295_",
-  "_00296_",
-  "_00298_",
-  "_00303_",
-  "_00304_",
-  "_00305_",
-  "_00307_",
-  "_00308_",
-  "_00311_",
-  "_00313_",
-  "_00314_",
-  "_00322_",
-  "_00323_",
-  "_00325_",
-  "_00326_",
-  "_00328_",
+  "_00032_",
   "_00332_",
   "_00333_",
   "_00334_",
   "_00336_",
   "_00342_",
-  "_00343_",
   "_00344_",
   "_00345_",
   "_00347_",
   "_00350_",
   "_00351_",
   "_00353_",
-  "_00354_",
   "_00355_",
   "_00356_",
   "_00357_",
   "_00358_",
   "_00359_",
   "_00360_",
+  "_00361_",
   "_00367_",
   "_00369_",
-  "_00370_",
   "_00371_",
   "_00374_",
   "_00375_",
@@ -197,26 +85,22 @@ except = [
   "_00394_",
   "_00395_",
   "_00396_",
-  "_00701_",
   "_03784_",
-  "_03789_",
   "_03793_",
   "_03795_",
   "_03797_",
   "_03798_",
-  "_03854_",
   "_03902_",
   "_03903_",
   "_03904_",
   "_03905_",
   "_03911_",
-  "_03920_",
+  "_03929_",
   "_03931_",
   "_03932_",
   "_03934_",
   "_03936_",
   "_03938_",
-  "_03940_",
   "_03941_",
   "_03942_",
   "_03943_",
@@ -227,19 +111,14 @@ except = [
   "_03950_",
   "_03952_",
   "_03953_",
-  "net10512",
-  "net10539",
-  "net10554",
-  "net10653",
-  "net12718",
-  "net13392",
-  "net13393",
   "net2214",
   "net2216",
   "net2222",
   "net2232",
   "net2244",
   "net2245",
+  "scan_entry_5_1",
+  "scan_entry_5_2",
   "scan_exit_5_1",
   "scan_exit_5_10",
   "scan_exit_5_11",
@@ -278,16 +157,10 @@ except = [
   "scan_exit_5_7",
   "scan_exit_5_8",
   "scan_exit_5_9",
-  "spare_13_14_scan_out",
-  "spare_15_14_scan_out",
   "spare_15_low",
-  "spare_18_14_scan_out",
   "spare_22_low",
-  "spare_25_14_scan_out",
-  "spare_27_14_scan_out",
   "spare_7_14_scan_out",
   "spare_7_low",
-  "spare_9_14_scan_out",
 ]
 reason = "B1 restitches scan chain 5 of the B0 top and delays its exit from reg_clk with spare gates, on V1 and above, and these are the nets whose pins it changed"
 
