@@ -338,9 +338,9 @@ flop needs a lockup latch or delay.
      - met at every corner (sign-off)
      - Every chain shifts
 
-Every chain keeps its length in every stepping: the top's six chains hold
-663 flops each in A0, A1 and A2, chains 0 to 4 hold 665 flops and chain 5
-660 in B0 and B1, and in C0 the chains hold 665 flops and 661. A2 and B1 put chain 5's part in the register
+Every chain keeps its length in every stepping: the top's chains 0 to 4
+hold 665 flops and chain 5 660 in A0, A1, A2, B0 and B1, and the six chains
+hold 664 flops each in C0. A2 and B1 put chain 5's part in the register
 port's corner in a new order, its clk flops first and its reg_clk flops
 after them, and end it on the same spare flop. The hand-off gives each stepping's chains, flop by flop from
 scan_in to scan_out, in hje_top_scan.txt. In A2 and B1 the one stage from

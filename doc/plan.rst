@@ -1227,14 +1227,22 @@ from spare cells.
   its clk flops, then its reg_clk flops, then the spare flop that ends the
   chain. One stage from reg_clk into clk is left. Each clock's flops go in
   order of falling clock arrival at FF, so that no new stage within a clock
-  captures much later than it launches, except that the reg_clk flop with
-  the latest arrival goes last, because it launches the exit and so leaves
-  it the least delay to make up. The first clk flop of the new order
-  arrives 0.8 ps after the flop before it in A2, which keeps its place, and
-  0.6 ps after it in B1 (the ECO stage's log).
-- The part is the register port's corner of the top: 123 flops in A2 and
-  126 in B1, spare flop included, so the new stages are short wherever they
-  fall in the order. 118 scan inputs move in each.
+  captures later than it launches, except that the reg_clk flop with the
+  latest arrival goes last, because it launches the exit and so leaves it
+  the least delay to make up. The flop before the part launches the stage
+  into the new order and keeps its place. While it arrives earlier than the
+  part's latest clk flop, it joins the part and the flop before it takes its
+  role, since a stage between neighbouring flops of one leaf holds by a few
+  ps only. In A2 one synchronizer flop joins, and the order is entered from
+  read_hold[28] at 263.7 ps into a flop at 253.6 ps (the ECO stage's log).
+  In B1 the flops before the order arrive earlier than its latest flop for
+  187 flops back, and joined, they would spread the order over the
+  register file, whose long new stages break the slew limit at SS. B1
+  therefore lets no flop join, and two spare inverters delay the stage
+  from acc_addr[4] at 291.7 ps into spare_7_14 at 300.5 ps.
+- The part is 141 flops in A2 and 138 in B1, spare flop included, in the
+  register port's corner, so the new stages are short wherever they fall
+  in the order. 129 scan inputs move in A2 and 134 in B1.
 - A hold buffer that serves one scan input alone moves with its flop, so
   that no buffer is left without a load.
 - The exit stage runs through a chain of spare gates, taken from the
@@ -1248,21 +1256,23 @@ from spare cells.
   derates. The other gates have all their inputs on the signal, but for
   each XOR2, whose second input stays tied low, and the inversions come out
   even, so the chain keeps its polarity and length.
-- A2 takes 26 spare gates and B1 38, since the spare flop that ends B1's
-  chain is clocked later. The counts were set on the routed and extracted
-  ECO at FF, and the scan-crossing report reads the exit's hold at +68.4 ps
-  (A2) and +27.5 ps (B1) at FF. A1's limit of 30 gates bounds a functional
-  change, and B1's configuration raises the ECO stage's limit to 38 for
-  gates that lie on the scan path alone. A2 leaves 2.02% of its instances
-  as unused spares and B1 2.26%, over the 2% that the spare report asks of
+- A2's exit takes 26 spare gates and B1's 38, since the spare flop that
+  ends B1's chain is clocked later. The counts were set on the routed and
+  extracted ECO at FF, and the scan-crossing report reads the exit's hold
+  at +26.1 ps (A2) and +62.1 ps (B1) at FF. A1's limit of 30 gates bounds a
+  functional change, and B1's configuration raises the ECO stage's limit to
+  40 for gates that lie on the scan path alone, its exit and entry delays.
+  A2 leaves 2.13% of its instances as unused spares and B1 2.13%, over the 2% that the spare report asks of
   a respin. The spare flop that ends the chain gets a new scan input and
   stays free for a later change.
 - The detailed router would move neighbouring wires to make way for the
   changed nets, and re-land V1 cuts of nets that the ECO left alone. Every
   other routed net is therefore drawn as special wiring for the route,
-  which the router does not move, and gets its own wire back after it. In
-  A2 a few nets beside a full spare cluster are let go after the first
-  round and move on M2 to M7 only.
+  which the router does not move, and gets its own wire back after it.
+  Where violations are left, the nets near them are let go in up to two
+  more rounds; the routes of A2 and B1 close in the first. Each V1 landing
+  of a changed net is kept inside its M1 pin, so that M1 stays as it was
+  on every net, the changed ones included.
 - scan_en must settle before the first shift edge after capture through the
   gate and the delay, about 0.9 ns at SS, which the tester's half period
   covers (integration notes, Scan).
