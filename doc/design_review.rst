@@ -567,17 +567,21 @@ fix and the run that covers it.
        the clk flop with the latest arrival, which may capture later than
        it launches by up to 26 ps.
      - Moderate
-     - The first flop of the new order arrives 1.1 ps (A2) and 0.1 ps (B1)
-       after its predecessor, which the ECO stage prints. The stage is
-       timed by sign-off.
-     - ECO stage logs; sign-off shift hold.
+     - While the flop before the part arrives earlier than the part's
+       latest clk flop, it joins the part (A2: one flop). B1, where 187
+       flops would join, lets none join and delays the stage into the order
+       by two spare inverters. The ECO stage prints the entry's arrivals.
+     - ECO stage logs; flat timing hold of A2 and B1 (make
+       check-flat-timing-a2, -b1); sign-off shift hold.
    * - 48
      - Ordering by arrival alone could stitch flops across the top logic,
        with long wires and slews that no buffer can mend.
      - Moderate
-     - The restitched part lies within the register port's corner (123 and
-       111 flops within 32 x 3 um), so every new stage is short. The plan
-       now says so.
+     - The restitched part lies within the register port's corner (141
+       flops in A2 and 138 in B1), so every new stage is short. Joining the
+       187 flops before B1's part spread it over the register file, and
+       sign-off read the slew of its longest new stages over the limit at
+       SS; B1 therefore lets no flop join. The plan says so.
      - Sign-off electrical of hje_top_a2 and hje_top_b1; run record
        a2_b1_respin (wire of the changed nets).
    * - 49

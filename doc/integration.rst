@@ -454,16 +454,20 @@ The IR drop of the A0, A1 and A2 tops stands under 'tool:' rows:
 An integrator who takes the block's supply at other bumps than its 436 pins
 must run that analysis again.
 
-Flat timing across the levels passes at both corners in both modes in A2,
-B1 and C0, and in the func mode in every stepping. In A0, A1 and B0 its
-shift mode reads the scan fault of chain 5 (-328.4, -328.4 and -395.6 ps
-at SS), as sign-off does.
+Flat timing across the levels passes at both corners in both modes in A2
+and C0, and in the func mode in A0, A1 and B0. In A0, A1 and B0 its shift
+mode reads the scan fault of chain 5 (-306.8, -306.8 and -357.4 ps at SS),
+as sign-off does. In B1 it reads one func setup path short, u_slice1's last
+scan stage to scan_out[22] at -8.5 ps, whose data path is B0's: the port
+budgets count from the register nearest the mean clock arrival over every
+flop of the levels, and in B1 that register shares less of the launch
+clock's path than in B0 (signoff/pending, flat_timing_b1).
 
-- A0: setup +29.6 ps, hold +4.4 ps.
-- A1: setup +29.6 ps, hold +4.0 ps.
-- A2: setup +29.6 ps, hold +3.7 ps.
-- B0 and B1: setup +6.1 ps, hold +2.5 ps.
-- C0: setup +28.2 ps, hold +6.1 ps.
+- A0 and A1: setup +29.6 ps, hold +2.3 ps.
+- A2: setup +29.6 ps, hold +2.3 ps.
+- B0: setup +22.2 ps, hold +2.1 ps.
+- B1: setup -8.5 ps on scan_out[22], hold +2.1 ps.
+- C0: setup +23.3 ps, hold +9.0 ps.
 
 Other items that were not checked:
 
