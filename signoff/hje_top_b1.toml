@@ -34,8 +34,8 @@ except = [
   "_00011_",
   "_00012_",
   "_00013_",
+  "_00015_",
   "_00016_",
-  "_00017_",
   "_00018_",
   "_00019_",
   "_00020_",
@@ -51,7 +51,9 @@ except = [
   "_00332_",
   "_00333_",
   "_00334_",
+  "_00335_",
   "_00336_",
+  "_00341_",
   "_00342_",
   "_00344_",
   "_00345_",
@@ -66,6 +68,7 @@ except = [
   "_00359_",
   "_00360_",
   "_00361_",
+  "_00362_",
   "_00367_",
   "_00369_",
   "_00371_",
@@ -86,6 +89,7 @@ except = [
   "_00395_",
   "_00396_",
   "_03784_",
+  "_03788_",
   "_03793_",
   "_03795_",
   "_03797_",
@@ -95,7 +99,6 @@ except = [
   "_03904_",
   "_03905_",
   "_03911_",
-  "_03929_",
   "_03931_",
   "_03932_",
   "_03934_",
@@ -119,6 +122,8 @@ except = [
   "net2245",
   "scan_entry_5_1",
   "scan_entry_5_2",
+  "scan_entry_5_3",
+  "scan_entry_5_4",
   "scan_exit_5_1",
   "scan_exit_5_10",
   "scan_exit_5_11",
