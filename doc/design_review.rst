@@ -570,7 +570,7 @@ fix and the run that covers it.
      - While the flop before the part arrives earlier than the part's
        latest clk flop, it joins the part (A2: one flop). B1, where 187
        flops would join, lets none join and delays the stage into the order
-       by two spare inverters. The ECO stage prints the entry's arrivals.
+       by four spare inverters. The ECO stage prints the entry's arrivals.
      - ECO stage logs; flat timing hold of A2 and B1 (make
        check-flat-timing-a2, -b1); sign-off shift hold.
    * - 48

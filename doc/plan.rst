@@ -1238,7 +1238,7 @@ from spare cells.
   In B1 the flops before the order arrive earlier than its latest flop for
   187 flops back, and joined, they would spread the order over the
   register file, whose long new stages break the slew limit at SS. B1
-  therefore lets no flop join, and two spare inverters delay the stage
+  therefore lets no flop join, and four spare inverters delay the stage
   from acc_addr[4] at 291.7 ps into spare_7_14 at 300.5 ps.
 - The part is 141 flops in A2 and 138 in B1, spare flop included, in the
   register port's corner, so the new stages are short wherever they fall
@@ -1261,8 +1261,9 @@ from spare cells.
   extracted ECO at FF, and the scan-crossing report reads the exit's hold
   at +26.1 ps (A2) and +62.1 ps (B1) at FF. A1's limit of 30 gates bounds a
   functional change, and B1's configuration raises the ECO stage's limit to
-  40 for gates that lie on the scan path alone, its exit and entry delays.
-  A2 leaves 2.13% of its instances as unused spares and B1 2.13%, over the 2% that the spare report asks of
+  42 for gates that lie on the scan path alone, its exit and entry delays.
+  A2 leaves 2.13% of its instances as unused spares and B1 2.12%, over the
+  2% that the spare report asks of
   a respin. The spare flop that ends the chain gets a new scan input and
   stays free for a later change.
 - The detailed router would move neighbouring wires to make way for the

@@ -717,6 +717,78 @@ The table below is written from ``runs.csv`` by ``scripts/runs_table.py``
      - 0
      - 3135.8
      - b4599de
+   * - hje_top
+     - 5_route
+     - 0.0391
+     - 0.0000
+     - -0.0177
+     - 0
+     - 0
+     - 3227.5
+     - 824dbbd
+   * - hje_top
+     - 6_final
+     - 0.0526
+     - 0.0000
+     - 0.0023
+     - 0
+     - 0
+     - 3227.7
+     - 824dbbd
+   * - hje_top_b0
+     - 5_route
+     - 0.0192
+     - 0.0000
+     - -0.0034
+     - 0
+     - 0
+     - 3093.5
+     - 824dbbd
+   * - hje_top_b0
+     - 6_final
+     - 0.0112
+     - 0.0000
+     - 0.0021
+     - 0
+     - 0
+     - 3108.2
+     - 824dbbd
+   * - hje_top_c0
+     - 5_route
+     - -0.0301
+     - -0.0301
+     - 0.0079
+     - 0
+     - 0
+     - 2616.6
+     - 824dbbd
+   * - hje_top_c0
+     - 6_final
+     - 0.0057
+     - 0.0000
+     - 0.0090
+     - 0
+     - 0
+     - 2616.6
+     - 824dbbd
+   * - hje_top_a2
+     - functional_eco
+     - 0.0526
+     - 0.0000
+     - 0.0023
+     - n/a
+     - 0
+     - 3227.7
+     - 824dbbd
+   * - hje_top_b1
+     - functional_eco
+     - 0.0112
+     - 0.0000
+     - 0.0021
+     - n/a
+     - 0
+     - 3108.2
+     - 824dbbd
 
 .. end of the table of runs
 

@@ -76,9 +76,10 @@ its power is in the release record.
 Found on the way
 ----------------
 
-The project's checks on the new layouts and two B1 sign-off runs found
+The project's checks on the new layouts and three B1 sign-off runs found
 each of these, and the flow, the checks or the configuration were mended.
-Both B1 runs were stopped and the top was run again:
+The first two B1 runs were stopped, and the third passed with a hold
+margin that the fourth run widens:
 
 - B1, scan exit ECO: the stage into chain 5's new order was launched by
   acc_addr[4] at 291.7 ps and captured by spare_7_14 at 300.5 ps. Flat
@@ -96,10 +97,14 @@ Both B1 runs were stopped and the top was run again:
       fail slew/func/SS: 3 pins over; worst spare_7_14/SI 0.4117 ns (at most 0.32), _08836_/B2 0.3911 ns (at most 0.32)
 
   That run was stopped. B1 now lets no flop join (scan_entry_joins 0) and
-  delays the stage into the order by two spare inverters, taken before the
-  exit's gates so that they stand beside it (commit 252629a). B1 moves 134
-  scan inputs with 40 spare gates, flat timing reads its hold at +2.1 ps
-  (FF), and sign-off's electrical and slack checks pass on it.
+  delays the stage into the order by spare inverters, taken before the
+  exit's gates so that they stand beside it (commit 252629a). With two,
+  sign-off passed B1 and read this stage as its worst hold, +0.1 ps at FF::
+
+      SIGNOFF PASS hje_top_b1: 31 passed; not applicable: antenna, rebuilt, record
+
+  B1 takes four (commit 824dbbd) and was run again. It moves 134 scan
+  inputs with 42 spare gates.
 - A2, layer comparison: two V1 landings of restitched scan inputs reached
   1 and 11 nm past the ends of their M1 pins, and the comparison of A1 and
   A2 read 2 M1 shapes (0.0002 um2) changed, where the respin keeps M1. The
@@ -111,7 +116,7 @@ Both B1 runs were stopped and the top was run again:
   dcce54e).
 - A2 and B1, frozen tables: the rewired nets have other names in the new
   layouts, and signoff/hje_top_a2.toml and hje_top_b1.toml list them anew
-  (136 and 138 nets). The first B1 run had started with the old table.
+  (136 and 143 nets). The first B1 run had started with the old table.
 
 Open
 ----
