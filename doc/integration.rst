@@ -322,12 +322,12 @@ flop needs a lockup latch or delay.
      - Shift hold at FF
      - Use
    * - A0, A1
-     - 19, none mended
-     - -199.5 ps (signoff/pending)
+     - 20, none mended
+     - -191.4 ps (signoff/pending)
      - Chain 5 loses bits; treat it as faulty
    * - B0
-     - 13, none mended
-     - -249.8 ps (signoff/pending)
+     - 20, none mended
+     - -240.8 ps (signoff/pending)
      - Chain 5 loses bits; treat it as faulty
    * - A2, B1
      - 1, through 26 (A2) or 38 (B1) spare gates
@@ -385,13 +385,14 @@ VDD and 1.24% on VSS at the top.
 Status
 ------
 
-B1 and C0 are signed off at every level in release 1.5 (run record
-signoff_v1_5), and their project checks pass. For a chip, B1 is the
-stepping on B0's masks and C0 the smaller block (63,251 um2 against
-80,204 um2 as bounding boxes), each with the port mends. The power and IR
-figures above are those of release 1.3's layouts. In release 1.5 the A0 top
-draws 228.2 mW, the B0 and B1 tops 105.0 mW and the C0 top 104.1 mW, and
-B0, B1 and C0 read 1.97%, 1.97% and 1.78% of IR drop on VDD.
+B1 and C0 are signed off at every level in release 1.6 (run record
+signoff_v1_6), and their project checks pass but for B1's flat timing of
+one scan output (below). For a chip, B1 is the stepping on B0's masks and
+C0 the smaller block (63,251 um2 against 80,204 um2 as bounding boxes),
+each with the port mends. The power and IR figures above are those of
+release 1.3's layouts. In release 1.6 the A0, A1 and A2 tops draw 228.5 mW,
+the B0 and B1 tops 105.3 mW and the C0 top 104.1 mW, and B0, B1 and C0
+read 1.97%, 1.97% and 1.78% of IR drop on VDD.
 
 .. list-table::
    :header-rows: 1

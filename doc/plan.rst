@@ -1211,11 +1211,11 @@ Respins A2 and B1
 ~~~~~~~~~~~~~~~~~
 
 Chain 5 of the top holds the register port's 88 reg_clk flops among its
-clk flops, stitched by location. In A0 and A1 it enters reg_clk 19 times and
-leaves it 19 times, in B0 13 times each way. Every stage from reg_clk into
-clk misses hold in shift, by up to 199 ps at FF and 329 ps at SS in A0 and
-A1 and up to 250 and 404 ps in B0, since the clk tree reaches the register
-port about 230 ps after the reg_clk tree. Stages from clk into reg_clk hold
+clk flops, stitched by location. In A0, A1 and B0 it enters reg_clk 20 times
+and leaves it 20 times. Every stage from reg_clk into clk misses hold in
+shift, by up to 191 ps at FF and 309 ps at SS in A0 and A1 and up to 241
+and 366 ps in B0, since the clk tree reaches the register port about 230 ps
+after the reg_clk tree. Stages from clk into reg_clk hold
 by about 190 ps. Sign-off's
 shift mode reads the fault since release 1.3 (signoff/pending), and C0 mends
 it with lockup latches. A2 and B1 mend it in A1 and B0 by a metal-only ECO of

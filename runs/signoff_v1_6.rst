@@ -30,7 +30,13 @@ The release is not one ``make signoff`` call. In the order it happened:
   stages (411.7 ps at spare_7_14/SI against 320 ps) and was stopped at
   19:45. B1 was mended (252629a), rebuilt in the clone equal to the
   manifest, and its run started at 20:06, when the C0 top's had ended.
-- RUNS_A0_A1
+- The third B1 run, with two entry inverters, passed at 21:18 and read the
+  entry stage as its worst hold, +0.1 ps at FF. B1 took four inverters
+  (824dbbd), was rebuilt in the clone equal to the manifest, and its fourth
+  run started at 21:30.
+- The A0 top started at 20:52 and the A1 top at 21:02, as runs ended; at
+  most three tops ran at once. The A0 top ended at 21:46 and the A1 top at
+  22:07.
 - Every product of the clone equals the manifests of the last commit.
 
 Verdicts
