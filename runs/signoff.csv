@@ -158,19 +158,19 @@ hje_top,bench_link_to_result_cycles,21
 hje_top,bench_probe_to_result_cycles,14
 hje_top,bench_probe_tuples_per_cycle,0.929
 hje_top,bench_receive_tuples_per_cycle,1.882
-hje_top,cell_area_um2,2803.4
+hje_top,cell_area_um2,3186.15
 hje_top,core_area_um2,79109.9
 hje_top,die_area_um2,80203.5
-hje_top,excepted_endpoints,283
+hje_top,excepted_endpoints,287
 hje_top,exceptions,9
-hje_top,hold_slack_ns,-0.328678
+hje_top,hold_slack_ns,-0.309299
 hje_top,max_delays_ns,0.943
 hje_top,period_ns,0.943
-hje_top,power_mw,228.154
-hje_top,setup_slack_ns,0.064542
-hje_top,synth_cells,7416
-hje_top,timed_endpoints,18574
-hje_top,wire_length_um,327395
+hje_top,power_mw,228.55
+hje_top,setup_slack_ns,0.064337
+hje_top,synth_cells,7419
+hje_top,timed_endpoints,18588
+hje_top,wire_length_um,385706
 hje_top_a1,bench_cycles,18828
 hje_top_a1,bench_flush_cycles,203
 hje_top_a1,bench_host_tuples_per_cycle,1.908
@@ -178,19 +178,19 @@ hje_top_a1,bench_link_to_result_cycles,21
 hje_top_a1,bench_probe_to_result_cycles,14
 hje_top_a1,bench_probe_tuples_per_cycle,0.842
 hje_top_a1,bench_receive_tuples_per_cycle,1.882
-hje_top_a1,cell_area_um2,2803.4
+hje_top_a1,cell_area_um2,3186.15
 hje_top_a1,core_area_um2,79109.9
 hje_top_a1,die_area_um2,80203.5
-hje_top_a1,excepted_endpoints,283
+hje_top_a1,excepted_endpoints,287
 hje_top_a1,exceptions,9
-hje_top_a1,hold_slack_ns,-0.328678
+hje_top_a1,hold_slack_ns,-0.309299
 hje_top_a1,max_delays_ns,0.943
 hje_top_a1,period_ns,0.943
-hje_top_a1,power_mw,228.131
-hje_top_a1,setup_slack_ns,0.064652
-hje_top_a1,synth_cells,7416
-hje_top_a1,timed_endpoints,18574
-hje_top_a1,wire_length_um,327395
+hje_top_a1,power_mw,228.527
+hje_top_a1,setup_slack_ns,0.064337
+hje_top_a1,synth_cells,7419
+hje_top_a1,timed_endpoints,18588
+hje_top_a1,wire_length_um,385706
 hje_top_a2,bench_cycles,18828
 hje_top_a2,bench_flush_cycles,203
 hje_top_a2,bench_host_tuples_per_cycle,1.908
@@ -198,19 +198,19 @@ hje_top_a2,bench_link_to_result_cycles,21
 hje_top_a2,bench_probe_to_result_cycles,14
 hje_top_a2,bench_probe_tuples_per_cycle,0.842
 hje_top_a2,bench_receive_tuples_per_cycle,1.882
-hje_top_a2,cell_area_um2,2803.4
+hje_top_a2,cell_area_um2,3186.15
 hje_top_a2,core_area_um2,79109.9
 hje_top_a2,die_area_um2,80203.5
 hje_top_a2,excepted_endpoints,209
 hje_top_a2,exceptions,9
-hje_top_a2,hold_slack_ns,0.004258
+hje_top_a2,hold_slack_ns,0.002785
 hje_top_a2,max_delays_ns,0.943
 hje_top_a2,period_ns,0.943
-hje_top_a2,power_mw,228.132
-hje_top_a2,setup_slack_ns,0.062516
-hje_top_a2,synth_cells,7416
-hje_top_a2,timed_endpoints,18573
-hje_top_a2,wire_length_um,328260
+hje_top_a2,power_mw,228.524
+hje_top_a2,setup_slack_ns,0.064336
+hje_top_a2,synth_cells,7419
+hje_top_a2,timed_endpoints,18587
+hje_top_a2,wire_length_um,386452
 hje_top_b0,bench_cycles,18828
 hje_top_b0,bench_flush_cycles,203
 hje_top_b0,bench_host_tuples_per_cycle,1.908
@@ -218,19 +218,19 @@ hje_top_b0,bench_link_to_result_cycles,21
 hje_top_b0,bench_probe_to_result_cycles,14
 hje_top_b0,bench_probe_tuples_per_cycle,0.842
 hje_top_b0,bench_receive_tuples_per_cycle,1.882
-hje_top_b0,cell_area_um2,2992.14
+hje_top_b0,cell_area_um2,3066.68
 hje_top_b0,core_area_um2,79109.9
 hje_top_b0,die_area_um2,80203.5
-hje_top_b0,excepted_endpoints,259
+hje_top_b0,excepted_endpoints,287
 hje_top_b0,exceptions,9
-hje_top_b0,hold_slack_ns,-0.404363
+hje_top_b0,hold_slack_ns,-0.366126
 hje_top_b0,max_delays_ns,0.943
 hje_top_b0,period_ns,0.943
-hje_top_b0,power_mw,105.023
-hje_top_b0,setup_slack_ns,0.027041
-hje_top_b0,synth_cells,7416
+hje_top_b0,power_mw,105.248
+hje_top_b0,setup_slack_ns,0.049925
+hje_top_b0,synth_cells,7415
 hje_top_b0,timed_endpoints,18588
-hje_top_b0,wire_length_um,344282
+hje_top_b0,wire_length_um,351139
 hje_top_b1,bench_cycles,18828
 hje_top_b1,bench_flush_cycles,203
 hje_top_b1,bench_host_tuples_per_cycle,1.908
@@ -238,19 +238,19 @@ hje_top_b1,bench_link_to_result_cycles,21
 hje_top_b1,bench_probe_to_result_cycles,14
 hje_top_b1,bench_probe_tuples_per_cycle,0.842
 hje_top_b1,bench_receive_tuples_per_cycle,1.882
-hje_top_b1,cell_area_um2,2992.14
+hje_top_b1,cell_area_um2,3066.68
 hje_top_b1,core_area_um2,79109.9
 hje_top_b1,die_area_um2,80203.5
 hje_top_b1,excepted_endpoints,209
 hje_top_b1,exceptions,9
-hje_top_b1,hold_slack_ns,0.003537
+hje_top_b1,hold_slack_ns,0.001447
 hje_top_b1,max_delays_ns,0.943
 hje_top_b1,period_ns,0.943
-hje_top_b1,power_mw,105.024
-hje_top_b1,setup_slack_ns,0.027041
-hje_top_b1,synth_cells,7416
+hje_top_b1,power_mw,105.248
+hje_top_b1,setup_slack_ns,0.049925
+hje_top_b1,synth_cells,7415
 hje_top_b1,timed_endpoints,18587
-hje_top_b1,wire_length_um,344868
+hje_top_b1,wire_length_um,351992
 hje_top_c0,bench_cycles,18828
 hje_top_c0,bench_flush_cycles,203
 hje_top_c0,bench_host_tuples_per_cycle,1.908
@@ -258,16 +258,16 @@ hje_top_c0,bench_link_to_result_cycles,21
 hje_top_c0,bench_probe_to_result_cycles,14
 hje_top_c0,bench_probe_tuples_per_cycle,0.842
 hje_top_c0,bench_receive_tuples_per_cycle,1.882
-hje_top_c0,cell_area_um2,2429.55
+hje_top_c0,cell_area_um2,2578.43
 hje_top_c0,core_area_um2,62274.6
 hje_top_c0,die_area_um2,63250.6
 hje_top_c0,excepted_endpoints,215
 hje_top_c0,exceptions,9
-hje_top_c0,hold_slack_ns,0.005932
+hje_top_c0,hold_slack_ns,0.008497
 hje_top_c0,max_delays_ns,0.943
 hje_top_c0,period_ns,0.943
-hje_top_c0,power_mw,104.105
-hje_top_c0,setup_slack_ns,0.016895
-hje_top_c0,synth_cells,7394
-hje_top_c0,timed_endpoints,18598
-hje_top_c0,wire_length_um,320766
+hje_top_c0,power_mw,104.11
+hje_top_c0,setup_slack_ns,0.005664
+hje_top_c0,synth_cells,7419
+hje_top_c0,timed_endpoints,18594
+hje_top_c0,wire_length_um,324547
